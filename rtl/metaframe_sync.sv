@@ -1,0 +1,107 @@
+// Lane metaframe sync
+
+module metaframe_sync (
+    input  logic        clk,
+    input  logic        reset,
+    input  logic        word_locked,
+    input  logic [12:0] metaframe_length,
+    input  logic        sync_word,
+    input  logic        state_word,
+    input  logic        skip_word,
+    output logic        metaframe_locked,
+    output logic        write_word,
+    output logic        sync_position,
+    output logic        skip_position,
+    output logic        descramble_load,
+    output logic        descramble_advance
+);
+
+    logic [12:0] last_position_q;
+    logic [12:0] position_q;
+    logic        tracking_q;
+    logic [1:0]  sync_count_q;
+    logic [1:0]  miss_count_q;
+    logic        state_position;
+    logic        last_position;
+    logic        extra_skip;
+    logic        locking;
+    logic        losing;
+
+    // Clamp the metaframe length to 64 words
+    always_ff @(posedge clk) begin
+        if (metaframe_length < 13'd64) begin
+            last_position_q <= 13'd63;
+        end else begin
+            last_position_q <= metaframe_length - 13'd1;
+        end
+    end
+
+    // Decode the metaframe position
+    assign sync_position = (position_q == 13'd0);
+    assign state_position = (position_q == 13'd1);
+    assign last_position = (position_q == last_position_q);
+
+    // Repeated skip words after the metaframe's skip word take no position
+    assign extra_skip = (position_q == 13'd3) & skip_word;
+
+    // Mark the skip word by position, so that a bad header cannot turn it into data on one lane
+    assign skip_position = (position_q == 13'd2) | extra_skip;
+
+    assign locking = tracking_q & !metaframe_locked & sync_position & sync_word & (sync_count_q == 2'd3);
+    assign losing = metaframe_locked & sync_position & !sync_word & (miss_count_q == 2'd3);
+
+    // Write every word of a locked metaframe but the state and diagnostic words
+    assign write_word = word_locked & ((metaframe_locked & !losing) | locking) & !state_position & !last_position;
+
+    // Steer the descrambler
+    assign descramble_load = word_locked & tracking_q & state_position & state_word;
+    assign descramble_advance = word_locked & tracking_q & !sync_position & !state_position;
+
+    // Follow the sync words
+    always_ff @(posedge clk) begin
+        if (reset || !word_locked) begin
+            position_q <= '0;
+            tracking_q <= 1'b0;
+            sync_count_q <= '0;
+            miss_count_q <= '0;
+            metaframe_locked <= 1'b0;
+        end else if (!tracking_q) begin
+            if (sync_word) begin
+                position_q <= 13'd1;
+                tracking_q <= 1'b1;
+                sync_count_q <= 2'd1;
+            end
+        end else begin
+            // Step the position
+            if (last_position) begin
+                position_q <= '0;
+            end else if (!extra_skip) begin
+                position_q <= position_q + 13'd1;
+            end
+
+            // Count matches and misses at the sync position
+            if (sync_position && !metaframe_locked) begin
+                if (!sync_word) begin
+                    tracking_q <= 1'b0;
+                    sync_count_q <= '0;
+                end else if (sync_count_q == 2'd3) begin
+                    metaframe_locked <= 1'b1;
+                    miss_count_q <= '0;
+                end else begin
+                    sync_count_q <= sync_count_q + 2'd1;
+                end
+            end else if (sync_position) begin
+                if (sync_word) begin
+                    miss_count_q <= '0;
+                end else if (losing) begin
+                    metaframe_locked <= 1'b0;
+                    tracking_q <= 1'b0;
+                    sync_count_q <= '0;
+                end else begin
+                    miss_count_q <= miss_count_q + 2'd1;
+                end
+            end
+        end
+    end
+
+endmodule
