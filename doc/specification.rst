@@ -1,0 +1,984 @@
+=======================
+Tern-DSS specification
+=======================
+
+Tern-DSS is the downstream preemption scheduler for two 50G-PON ports. It receives a
+four-lane Interlaken stream from the packet processor, stores the frames in a shared 32 KB
+packet buffer and sends them to two PON framers as XGEM frames. Express frames
+(fronthaul) go ahead of everything else and are cut through. Preemptible frames are served
+by deficit round robin (DRR) over 256 ONUs and leave as XGEM fragments of at most 128
+bytes, so an express frame never waits for more than one fragment. The block also carries
+the chip's 288-bit upstream burst bus through two register stages.
+
+The block is one hard macro, ``tern_dss``, built flat in ASAP7 at a 933.12 MHz core
+clock. The OLT line-card chip carries eight copies. The ports and registers are specified
+in the interface document, and the chip team's notes are in the integration notes. This
+specification follows the architecture and refines it where stated. The section
+`Refinements of the architecture`_ lists each change with its reason.
+
+Units and data flow
+===================
+
+Each lane receiver locks to its lane, descrambles it and writes its words into an elastic
+buffer on the lane's own recovered clock. The deskew reads the four buffers on the core
+clock, aligns the lanes and hands 256-bit groups to the burst unit. The burst unit checks
+CRC24, parses each frame's descriptor, and writes the frame into the packet buffer in
+128-bit words. Preemptible frames are enqueued to their port's scheduler once they are
+complete and good. Express frames are pushed to their port's express queue at their first
+written word. Each port's fragment engine takes frames from its scheduler, reads them from
+the buffer and sends them to its framer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 50 24
+
+   * - Unit
+     - Clock
+     - Job
+     - Memories
+   * - ``lane_rx`` (four)
+     - ``lane_clkN``
+     - Word lock, descrambler, metaframe sync, elastic buffer write side and Gray write
+       pointer
+     - two ``sram_32x46`` each, 32 entries of 92 bits
+   * - ``lane_deskew``
+     - ``core_clk``
+     - Read side of the four buffers, lane alignment, skip word deletion, 256-bit groups
+     -
+   * - ``burst_unit``
+     - ``core_clk``
+     - Burst and frame parse, CRC24, descriptor checks, cell allocation, buffer and link
+       writes, enqueue and express push
+     -
+   * - ``packet_buffer``
+     - ``core_clk``
+     - Eight banks, bank arbitration for one writer and two readers, write queue
+     - eight ``sram_256x128``
+   * - ``cell_list``
+     - ``core_clk``
+     - Next-cell links, frame information, free-cell map with pipelined first-one finder
+     - two ``sram_256x32``
+   * - ``port_scheduler`` (two)
+     - ``core_clk``
+     - Express queues in flops, DRR over 256 ONUs, queue table
+     - one ``sram_256x32`` each
+   * - ``fragment_engine`` (two)
+     - ``core_clk``
+     - Continue-or-preempt choice, fragment preparation, buffer read stream, XGEM header
+       and HEC, alignment, egress
+     - one ``sram_256x128`` context each
+   * - ``upbus_pipe``
+     - ``core_clk``
+     - Two register stages for the upstream bus, no logic and no reset
+     -
+   * - ``ahb_regs``
+     - ``hclk``
+     - AHB-Lite slave, registers, counters, crossings to the other domains
+     -
+
+The throughput targets are 256 ingress bits per lane word clock over the four lanes, and
+one egress word per core cycle on each port while its framer is ready. The burst unit takes
+one group every two core cycles (two 128-bit halves), 1.2 groups for every lane word, so
+it never limits ingress. SRAMs, clock gates and
+synchronisers are reached only through the wrappers ``sram_256x128``, ``sram_256x32``,
+``sram_32x46``, ``clock_gate``, ``sync_bit`` and ``reset_sync``.
+
+Interlaken lanes
+================
+
+Lane words
+----------
+
+Each ``laneN_data`` piece is 67 bits of the raw lane stream in transmission order, with
+bit 66 sent first. The pieces are not aligned to words. A word ``W[66:0]`` has the
+inversion bit in ``W[66]``, the framing bits in ``W[65:64]`` (``01`` data, ``10``
+control) and the payload in ``W[63:0]``.
+
+Word lock searches the bit offset (0 to 66) at which the framing bits are ``01`` or
+``10``. While unlocked, a bad framing header slips the offset by one bit and clears the
+count of good headers, and 64 good headers in a row declare lock. Once locked, lock is
+lost on the word that makes 16 bad headers within the last 64 words. When ``W[66]`` is
+set, the payload is inverted before it is descrambled.
+
+The descrambler is the additive scrambler x^58 + x^39 + 1 with a 58-bit state ``S``. For
+each payload bit, bit 63 first, ``k = S[57] ^ S[38]``, the output is the input XOR ``k``,
+and ``S`` becomes ``{S[56:0], k}``. The sync word and the scrambler state word are not
+scrambled, and the state advances by 64 steps on every other word.
+
+.. list-table:: Framing layer words (framing ``10``)
+   :header-rows: 1
+   :widths: 22 42 36
+
+   * - Word
+     - Payload
+     - Use
+   * - Sync
+     - ``78F6_78F6_78F6_78F6``, not scrambled
+     - Metaframe position 0, lane alignment
+   * - Scrambler state
+     - ``[63:58] = 001010``, ``[57:0]`` the state for the next word, not scrambled
+     - Position 1, loads the descrambler, then discarded
+   * - Skip
+     - ``1E00_0000_0000_0000`` after descrambling
+     - Position 2, rate matching, deleted by the deskew
+   * - Diagnostic
+     - ``[63:58] = 011001``, status and CRC32, not checked
+     - Last position, discarded
+
+A metaframe is a sync word, a scrambler state word, a skip word, ``METAFRAME_LENGTH`` - 4
+payload words and a diagnostic word. ``METAFRAME_LENGTH`` is a register (see the
+interface, Registers). Values below 64 act as 64, and the value must not change while a
+lane is locked. Metaframe sync runs only while word lock holds. Four sync words
+``METAFRAME_LENGTH`` words apart declare it, and four sync words missing in a row at
+position 0 lose it. Nothing is written to the elastic buffer before metaframe sync. The
+transmitter sends the same metaframe structure on all four lanes, so the framing layer
+words occupy the same positions on every lane.
+
+Elastic buffer
+--------------
+
+Each lane writes its data words, burst and idle control words, sync words and skip words
+into a 32-entry buffer of two ``sram_32x46``. The scrambler state and diagnostic words
+are not written.
+
+.. list-table:: Elastic buffer entry, 92 bits
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Bits
+     - Field
+   * - ``[63:0]``
+     - Descrambled payload, raw for a sync word
+   * - ``[64]``
+     - Control word (framing ``10``)
+   * - ``[65]``
+     - Sync word, set by metaframe position
+   * - ``[66]``
+     - Skip word
+   * - ``[67]``
+     - Gap, set on the first word written after metaframe sync is gained and after an
+       overflow
+   * - ``[91:68]``
+     - Zero
+
+The write and read pointers are six bits (five address bits and a wrap bit). Each is
+converted to Gray code in a register of its own domain and crosses through a two-flop
+``sync_bit`` per bit. A word that finds the buffer full is dropped and counted in
+``LANE_OVERFLOWn``, and every later word is dropped without counting until the next sync
+word, which is written with the gap bit set. The read side therefore never sees a stream
+with words missing in the middle. It sees a sync word with the gap bit, and realigns.
+
+Deskew and rate matching
+------------------------
+
+Packet words are striped over the lanes in order, so word ``k`` of the stream is on lane
+``k mod 4``. The deskew reads one word per lane per core cycle. While unaligned it
+discards every head word that is not a sync word, and gives up a held sync word when 16 or
+more words stand behind it. When all four heads are sync words it drops them together and
+declares alignment. The window covers the 14.4 words that 12 words of injected skew can
+become at the deskew, once clock phase, synchroniser delay and drift between skip words
+are added (review R12).
+
+While aligned, a skip word is deleted from its own lane alone. A group is offered when
+all four heads hold a word that is neither a skip nor a sync word, and the four sync words
+of a metaframe are dropped together. A sync word on some lanes only, or a sync word with
+the gap bit, drops alignment. A lane that delivers no word for 64 core cycles while
+aligned is declared lost, which also drops alignment. Alignment returns at the next
+metaframe boundary common to all four lanes.
+
+Skip words are deleted per lane because the four lane clocks are independent. A lane
+that runs 200 ppm faster than another gains one word every 5,000 words, and the only words
+a receiver can delete are skip words. The transmitter must therefore repeat the skip word
+at metaframe position 3 on a lane that is two or more words ahead. A repeated skip word is
+recognised by its content and takes no metaframe position. With plus and minus 100 ppm and
+a metaframe of 2,048 words the drift between skip words is 0.8 words.
+
+Bursts and frames
+=================
+
+Burst control words
+-------------------
+
+A burst or idle control word has framing ``10`` and ``payload[63] = 1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Bits
+     - Field
+   * - ``[62]``
+     - Type, 1 burst control (starts a burst on a channel), 0 idle control
+   * - ``[61]``
+     - SOP
+   * - ``[60:57]``
+     - EOP format. ``0000`` no EOP, ``0001`` EOP with error, ``1xxx`` EOP with ``xxx``
+       valid bytes in the last 8-byte word (``000`` means 8)
+   * - ``[56]``
+     - Reset calendar, ignored
+   * - ``[55:40]``
+     - Flow control, ignored
+   * - ``[39:32]``
+     - Channel, the ONU number
+   * - ``[31:24]``
+     - Multi-use, ignored
+   * - ``[23:0]``
+     - CRC24 of the burst before this word
+
+The CRC24 polynomial is x^24 + x^21 + x^20 + x^17 + x^15 + x^11 + x^9 + x^8 + x^6 + x^5 +
+x + 1 (``0x328B63``). The register starts at ``FFFFFF`` after each control word and takes
+every data word of the burst and then the control word that ends it, with that word's CRC
+field taken as zero, bit 63 first. The transmitted CRC is the complement of the register.
+An idle control word right after another control word carries the CRC of itself alone.
+
+A frame runs from SOP to EOP on one channel and may span several bursts of up to 256
+bytes. A burst control word on another channel while a frame is open, or a second SOP on
+the open frame's own channel, is an interleaved burst. The open frame is dropped, and the
+new burst starts a frame only if it has SOP. A CRC24 error in any burst of a frame, or an
+EOP with error, marks the frame bad.
+
+Frame descriptor
+----------------
+
+The first 8-byte data word after SOP is the frame's descriptor. The frame's byte 0 is
+``payload[63:56]`` of the second data word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Bits
+     - Field
+   * - ``[63:48]``
+     - XGEM port-ID
+   * - ``[47:41]``
+     - Reserved, ignored
+   * - ``[40:36]``
+     - Express queue, must be below ``EXPRESS_QUEUES``
+   * - ``[35]``
+     - Express flag
+   * - ``[34]``
+     - Egress port
+   * - ``[33:12]``
+     - Reserved, ignored
+   * - ``[11:0]``
+     - Frame length ``L`` in bytes, Ethernet frame with its FCS, 1 to 2,048
+
+The descriptor is not stored in the buffer. Its port-ID and length go into the frame
+information entry of the frame's first cell, and its other fields steer the frame.
+
+Packet buffer
+=============
+
+A cell is one row across the eight banks, eight 16-byte words or 128 bytes, so the buffer
+holds 256 cells and word ``w`` of cell ``c`` lies in bank ``w`` at address ``c``. Bytes
+are big-endian in a word (byte 0 is ``data[127:120]``). A frame starts at byte 0 of a new
+cell, and its cells are chained.
+
+The ``cell_list`` keeps two ``sram_256x32``. The link RAM entry of a cell holds the next
+cell of its frame in bits ``[7:0]``. For the last cell of a preemptible frame it holds the
+first cell of the next frame in the same ONU queue, written by the scheduler when that
+frame is enqueued. The information RAM entry of a frame's first cell is
+``{port_id[15:0], length[11:0], 3'b000, bad}``, written by the burst unit at frame end.
+The first cell is freed only when the frame ends, because it holds this entry.
+
+Free cells are kept in a 256-bit map. A pipelined first-one finder keeps a queue of up to
+four free cells ready for the burst unit, and the free count includes them. A register,
+``EXPRESS_RESERVE``, keeps cells back for express frames. A preemptible frame may take a
+new cell only while the free count is above the reserve. An express frame is admitted
+only if its whole cell count, ``ceil(L/128)``, is free at its first word, reserve included.
+Only one frame is received at a time, so the cells counted at admission are still there
+when the frame needs them. What happens when allocations and frees meet in one cycle is
+given in the interface, Where requests meet.
+
+Bank access
+===========
+
+Each bank serves one access per cycle. An engine reads its stream in order and so walks
+the banks in sequence. Every cycle each bank is granted in this order:
+
+#. an engine that continues a run, meaning that its primary read was granted in the
+   previous cycle,
+#. an engine that starts a run, which includes an engine that resumes after a stall or
+   after any lost cycle, two starters alternating round robin,
+#. the writer,
+#. a second read by an engine, two of them alternating round robin.
+
+Each engine may make a second read in a cycle, of the word after its primary, into a
+prefetch queue of four words. It uses the second read to make up a cycle lost to a
+collision. Two engines that both run are one bank apart and never collide, and a stalled
+engine can never hold back the other. Read data is registered two cycles after the grant.
+
+The writer keeps a queue of eight words and writes, each cycle, the oldest queued word
+whose bank is free, or the arriving word at once when no queued word can go. Because the
+readers hold at most two banks in a cycle, they can never stop the writer for more than a
+cycle. Ingress needs at most 82.5% of the write slots (98.5 Gb/s into 119.4 Gb/s).
+
+Because the writer may write words out of order, the packet buffer reports
+``express_written``, the number of leading words of the current express frame that are
+written with every earlier word also written. The engines use this count and never a
+count of words merely accepted (second review, case 1).
+
+Scheduling
+==========
+
+Express queues
+--------------
+
+Each port has ``EXPRESS_QUEUES`` express queues in flops, four frames deep. The lowest
+numbered queue with a frame goes first. An express frame whose queue is full is dropped
+at its descriptor, before it takes any cell. Express frames are served before any
+preemptible fragment, and the engine chooses only at fragment boundaries, never inside a
+fragment or an express frame.
+
+Deficit round robin
+-------------------
+
+Preemptible frames are scheduled per fragment over 256 ONUs. ``DRR_QUANTUMn`` sets the
+quantum of port ``n`` in bytes, and values below 128 act as 128. An ONU gains the quantum
+when it is visited and sends fragments of its head frame and the frames behind it while
+its deficit is above zero. Each fragment subtracts its payload bytes, so a deficit can end
+a visit below zero and carries the shortfall into the next visit. When an ONU's queue
+empties its deficit is set to zero. The visit then moves to the next active ONU in
+increasing number, wrapping at 255.
+
+Each scheduler keeps a queue table (``sram_256x32``) with one entry per ONU, holding the
+head cell, the tail cell and the deficit, and a 256-bit map of active ONUs. Per port,
+frames of one ONU leave in arrival order and the fragments of a frame in order. Express
+frames of one queue leave in arrival order. Between ONUs the order is the DRR's.
+
+Scheduler and engine
+--------------------
+
+The scheduler offers the engine two things at once: the head of the highest-priority
+express queue, with its length, port-ID and reception status, and the ONU that the DRR is
+visiting, with its head frame's first cell. The engine prepares up to two fragments ahead
+from the DRR offer. To prepare one it reads the ONU's context entry, the frame's
+information entry and, when the fragment crosses a cell, a link. It commits each prepared
+fragment to the scheduler with its payload bytes, whether it is the frame's last, and the
+frame's last cell. The scheduler charges the deficit at this commit and advances the head
+when the frame ends, so the DRR runs up to two fragments ahead of the pins. A prepared
+fragment is never discarded. At the choice the engine either takes the express offer,
+which pops that express queue, or sends the oldest prepared fragment.
+
+Cells are freed as the stream leaves them. A cell of a preemptible frame is freed when the
+first word of the next cell is read, and the first cell when the frame's last word is
+read, because it holds the frame information. The engine returns the frame's last cell to
+its scheduler, which frees it once its link read of that cell is done. An express frame's
+cells are freed as they are left, and its first cell at its last word.
+
+Fragment engine and egress
+==========================
+
+XGEM frames
+-----------
+
+Each egress word is 128 bits with byte 0 in ``egN_data[127:120]``. Every XGEM frame starts
+at byte 0 of a word with its 8-byte header, followed by its payload padded with zero bytes
+to a multiple of 4 bytes. An XGEM frame with a payload of ``P`` bytes takes
+``ceil((P + 8)/16)`` words.
+
+.. list-table:: XGEM header, bit 63 sent first in ``egN_data[127]``
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Bits
+     - Field
+   * - ``[63:50]``
+     - PLI, payload length in bytes before padding
+   * - ``[49:48]``
+     - Key index, 0
+   * - ``[47:32]``
+     - XGEM port-ID from the descriptor
+   * - ``[31:14]``
+     - Options, 0
+   * - ``[13]``
+     - LF, last fragment
+   * - ``[12:0]``
+     - HEC
+
+The HEC is a BCH(63,51) code over header bits ``[63:13]`` with the generator x^12 + x^10
++ x^8 + x^5 + x^4 + x^3 + 1. Bits ``[12:1]`` hold the remainder of ``header[63:13]`` times
+x^12 divided by the generator, most significant bit first. Bit 0 makes the parity of the
+whole 64-bit header even.
+
+An express frame leaves as one XGEM frame with PLI equal to ``L`` and LF set. A preemptible
+frame leaves as fragments with a payload of ``min(remaining, 120)`` bytes, so that a
+fragment is at most 128 bytes and at most 8 words. LF is set on its last fragment. Every
+fragment of a frame carries the frame's port-ID. Fragments of different ONUs may
+interleave, and express frames may come between any two fragments.
+
+Bad express frames
+------------------
+
+An express frame is already on its way when its CRC24 is checked, so it cannot be dropped.
+A bad express frame is sent with its FCS inverted, which makes the ONU discard it. A frame
+is bad after a CRC24 error, an EOP with error, a lost or reset lane, or a received length
+that differs from ``L``. A frame that ends early is padded with zero bytes to ``L``, and a
+frame that runs long is cut at ``L``. The last four payload bytes (bytes ``L`` - 4 to
+``L`` - 1) are then sent inverted, after the padding, and all bytes are inverted when
+``L`` is below 4. The engine pads, and the burst unit writes only the words it received.
+The engine reads an express frame's last two buffer words only after the burst unit has
+reported the frame's end and whether it is bad, because the inverted bytes can span two
+words.
+
+Express path
+============
+
+The burst unit pushes an admitted express frame to its port's scheduler once its first
+word is written, with its length, port-ID and queue, so express frames are cut through.
+While the frame is received, the burst unit passes each new cell number straight to the
+engines, and the engine never reads a word of the frame before ``express_written`` has
+passed it. Ingress is slower than egress, so ``egN_valid`` can drop inside an express
+frame. Preemptible frames are enqueued only after their CRC24 has passed and their last
+word has entered the buffer queue.
+
+Choice loop and latency
+=======================
+
+The continue-or-preempt choice is made at the last read of every fragment. In one cycle
+the engine chooses from the registered express pending flag, the prepared fragments and
+the count of words still owed to the egress, and loads the registered buffer read select.
+The loop through the fragment counters cannot be pipelined, so the choice logic and its
+register sit above the middle of the bank row. From the read select register to the pins
+there are four stages: bank arbitration and SRAM address, SRAM read and bank multiplexer
+into the read register, header merge and alignment into the egress register, and the
+pins.
+
+Two rules bound the words that can stand ahead of an express header (second review,
+case 3). A choice waits until the chosen header can reach the pins within five cycles,
+which means that at most four words are still owed to the egress when it is made. No read
+of a fragment is issued before the choice of that fragment, so the read-ahead of the
+prefetch queue never passes an unmade choice. Without these rules, short fragments chosen
+back to back pile up in the egress path and an express header waits behind all of them.
+
+The worst case starts with the express frame's word 0 written in cycle 0. A choice that
+is made just before the express pending flag is seen picks a full preemptible fragment,
+with four words owed ahead of it. The plan puts the flag in cycle 1.
+
+.. list-table:: Worst-case express latency in the plan
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Cycle
+     - Event
+   * - 0
+     - Express word 0 written. The engine chooses an 8-word fragment with four words owed.
+   * - 1
+     - The express pending flag is seen.
+   * - 1 to 4
+     - The four owed words leave the pins.
+   * - 1 to 8
+     - The fragment's eight reads.
+   * - 5 to 12
+     - The fragment's eight words leave the pins.
+   * - 8
+     - Last read of the fragment with four words owed. The choice takes the express frame.
+   * - 13
+     - The express header leaves the pins behind the fragment's last word.
+
+The header reaches the pins in cycle 13, or in cycle 14 when a bank collision delays it.
+A read loses at most one collision in a row, because the engine that beat it moves on to
+the next bank, and the second reads make up the lost cycle. That leaves two cycles of
+margin against the specification's limit of 16 cycles.
+
+In the RTL the flag takes three cycles from the write instead of one. The packet buffer's
+count includes word 0 from cycle 1, the burst unit registers the push in cycle 2, and the
+scheduler registers the flag in cycle 3. Every cycle of flag delay moves the whole table
+by one cycle, so the RTL's worst case is cycle 15, or 16 after a collision, which meets
+the limit with no margin.
+
+Each engine measures the latency from the cycle in which ``express_written`` first counts
+the frame's word 0, one cycle after the write, to the cycle in which its header is
+accepted at the pins. It counts only frames that find no other express frame waiting on
+their port and see ``egN_ready`` high throughout, and keeps the largest value in
+``EXPRESS_LATENCYn``. The bench takes the larger of the two registers as its express
+latency figure, which therefore reads one cycle less than the budget above.
+
+Context and queue table
+=======================
+
+Context entries
+---------------
+
+A suspended frame's position is kept in the port's context SRAM entry for its ONU.
+
+.. list-table:: Context entry, 128 bits
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Bits
+     - Field
+   * - ``[127:96]``
+     - Reserved
+   * - ``[95:32]``
+     - Up to 8 bytes read from the buffer but not yet sent
+   * - ``[31]``
+     - Suspended, the frame has fragments left
+   * - ``[30:23]``
+     - Cell of the last word read, or the frame's first cell
+   * - ``[22:16]``
+     - Index in the frame of the next word to read
+   * - ``[15:5]``
+     - Bytes sent
+   * - ``[4:1]``
+     - Count of bytes held in ``[95:32]``
+   * - ``[0]``
+     - Reserved
+
+The frame's length and port-ID stay in the information entry of its first cell. A
+fragment of 120 payload bytes ends in the middle of a 16-byte word half of the time, so
+the entry holds the 8 bytes that were read but not sent. The engine writes the entry back
+in the cycle after each preemptible fragment has left its aligner, with the suspended bit
+clear at the frame's last fragment, and the write has priority over a context read. The
+context memory keeps its contents through a reset, so a 256-bit map in flops marks the
+entries that hold a suspended frame, and a core reset clears it.
+
+The engine reads an ONU's context while the current fragment is still being read, as
+part of preparing its next fragment. When the DRR offers the ONU whose fragment was
+prepared last, the engine takes that fragment's end position from its own register
+instead of the SRAM. When the offer names another ONU whose write-back has not landed,
+the engine waits until it lands. Because every fragment parks its position, an express
+frame between two fragments needs no extra step.
+
+Queue table
+-----------
+
+Each scheduler is the only writer of its own queue table (review R5). The burst unit
+sends it enqueue requests. The scheduler holds the entries of the ONU it is visiting and
+of the next one in registers. An enqueue to either of these ONUs is applied to the
+registers, and its link write goes out at once. Every other enqueue runs through one
+read, data and write sequence. That sequence waits while a prefetch, a write-back or a
+link write touches the same ONU, and ``enqueue_ready`` stays low meanwhile. Each port
+takes one enqueue at a time. The queue table port serves, in order, a write-back, an
+enqueue write, an enqueue read and a prefetch read.
+
+The scheduler reads the head frame's link ahead, so that the next head is known when the
+frame's last fragment is committed. When no other ONU is active, it starts a new visit to
+the same ONU at once.
+
+Protocol model
+==============
+
+The queue table and the context pipeline are model-checked in Murphi (rumur). ``make
+model`` runs two models outside CI. The
+message model covers the engine's requests and the scheduler's grants. The pipeline model
+follows the queue table and context memory cycle by cycle. Both check ownership, data,
+order and deadlock at two ONUs, two frames per ONU, three fragments per frame, two
+express frames in one express queue and a quantum of two fragments.
+
+.. list-table:: Model runs
+   :header-rows: 1
+   :widths: 46 30 24
+
+   * - Configuration
+     - Result
+     - States
+   * - Messages
+     - pass
+     - 207,362
+   * - Pipeline
+     - pass
+     - 233,007
+   * - Pipeline without engine bypass
+     - start of a frame not queued
+     - 47,452
+   * - Pipeline without enqueue forwarding
+     - held frame and queue head disagree
+     - 61,888
+   * - Pipeline without forwarding from a dequeue to an enqueue (R5)
+     - start of a frame not queued
+     - 118,579
+   * - Pipeline without dequeue forwarding
+     - start of a frame not queued
+     - 67,684
+
+Larger single runs with three ONUs or three frames per ONU also pass, the largest with
+4.0 million states in 30 seconds.
+
+The models found these rules, and their writer had to decide the following.
+
+* Queue table forwarding must cover every read-modify-write of one entry that is in
+  flight, not only an enqueue during a dequeue. An enqueue right behind an enqueue loses
+  the first frame, an enqueue during the dequeue of the last frame sends it twice, and a
+  DRR pick read just before a dequeue restarts the old head. A computed entry is
+  forwarded into every younger operation on the same ONU, and a pick whose entry empties
+  is withdrawn.
+* The engine takes no pick of an ONU whose dequeue is requested or in flight.
+* When the pick names the ONU whose frame the engine still holds, the engine continues
+  that frame from its registers with a new quantum and ignores the stale context word.
+* At every fragment end where the engine leaves a frame it writes that ONU's context
+  entry, with the parked state on a suspend and marked empty at frame end. Otherwise a
+  stale entry would resume a finished frame.
+* Express preemption parks nothing.
+* The express reception signals must reach the engine no later than the push reaches the
+  scheduler, and the information entry of an express frame is written no later than its
+  end.
+* When the next frame comes from the same ONU that just finished, the modelled pipeline
+  leaves up to 13 idle cycles. The RTL shortens this gap with the link read ahead
+  described under `Queue table`_, and a bench case holds it to one word a cycle.
+
+The models leave out the second port, framer stalls, resets, drops and CRC errors on
+preemptible frames. Fragment lengths are fixed, the deficit is counted in fragments, and
+the link and information RAMs have no arbitration. The RTL protects the same hazards with
+the held entries, waits and forwarding described above rather than with the modelled
+pipeline, so the model result does not carry over to the RTL by itself. Each
+counterexample runs as a bench case (``test=cases``). A model of the RTL's own scheme has
+not been written yet.
+
+Drop rules
+==========
+
+A dropped frame frees its cells and is counted once. Every frame whose descriptor arrives
+is also counted in ``FRAMES_IN``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 22 28
+
+   * - Condition
+     - Counter
+     - Outcome
+   * - SOP while ``CONTROL.ingress_enable`` is 0
+     - ``DROP_DISABLED``
+     - Frame discarded, open frames finish
+   * - Express queue at or above ``EXPRESS_QUEUES``, ``L`` of 0 or above 2,048, or a frame
+       that ends before its descriptor
+     - ``DROP_DESCRIPTOR``
+     - Frame discarded
+   * - Express frame whose queue is full, or whose cells are not all free at its first
+       word
+     - ``DROP_EXPRESS_FULL``
+     - Dropped before its push
+   * - Express frame with no data word
+     - ``DROP_LENGTH``
+     - Dropped, never pushed
+   * - Interleaved burst on an open preemptible frame
+     - ``DROP_INTERLEAVE``
+     - Open frame dropped
+   * - CRC24 error or EOP with error on a preemptible frame
+     - ``DROP_CRC``
+     - Frame dropped
+   * - Preemptible frame whose received length differs from ``L``, or cut by a lost or
+       reset lane
+     - ``DROP_LENGTH``
+     - Frame dropped
+   * - Preemptible frame that needs a cell while the free count is at or below the reserve
+     - ``DROP_FULL``
+     - Frame dropped
+   * - Any bad express frame
+     - ``EXPRESS_BAD``
+     - Sent with inverted FCS
+   * - Word arriving at a full elastic buffer
+     - ``LANE_OVERFLOWn``
+     - Words dropped up to the next sync word
+
+Clocks and crossings
+====================
+
+The clocks are asynchronous to each other. No clock group or false setup path is declared
+between them. Each crossing path is bounded by ``set_max_delay -ignore_clock_latency`` of
+900 ps, with its hold left to the synchroniser. That bound is also the limit of the eight
+Gray pointer buses from source flop to first synchroniser, and their bit-to-bit skew limit
+of 150 ps is a variable in the constraints that the Gray pointer report reads.
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Clock
+     - Period in the constraints
+     - Setup uncertainty
+     - Sinks (estimate)
+   * - ``core_clk``
+     - 1,071.67 ps
+     - 32.15 ps
+     - 9,000 flops and 22 SRAM clock pins
+   * - ``lane_clk0`` to ``lane_clk3``
+     - 2,598.4 ps (384.8 MHz plus 100 ppm)
+     - 77.95 ps
+     - 600 each
+   * - ``hclk``
+     - 2,500 ps
+     - 75 ps
+     - 1,500
+   * - every clock in mode ``shift``
+     - 10,000 ps
+     - 300 ps
+     -
+
+Hold uncertainty is 8 ps everywhere. Skew within each domain is at most 80 ps, and the
+insertion delay of ``core_clk`` and of each lane clock is at most 350 ps. Every cell and
+net is derated by 5% early and late, and the typical-only SRAM views by 10%.
+
+.. list-table:: Crossings
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Signals
+     - Direction
+     - Scheme
+   * - Gray write pointer of each lane, 6 bits
+     - lane to core
+     - Gray code, two-flop ``sync_bit`` per bit
+   * - Gray read pointer of each lane, 6 bits
+     - core to lane
+     - Gray code, two-flop ``sync_bit`` per bit
+   * - Elastic buffer words
+     - lane to core
+     - Two-clock SRAM, read only behind the synchronised write pointer
+   * - Reset pins
+     - pin to every domain that they clear
+     - Two-flop ``reset_sync`` per domain
+   * - ``CONTROL``, ``EXPRESS_RESERVE``, ``DRR_QUANTUMn``
+     - hclk to core
+     - Held word qualified by a toggle handshake
+   * - ``METAFRAME_LENGTH``
+     - hclk to each lane
+     - Held word qualified by a toggle handshake
+   * - Counter and level reads
+     - core or lane to hclk
+     - Snapshot qualified by a toggle handshake
+   * - ``LANE_STATUS`` bits, domain reset levels
+     - core or lane to hclk
+     - Two-flop ``sync_bit``
+
+Resets
+======
+
+The reset pins are active low and asynchronous. Every flop has a synchronous reset or
+none, because no ASAP7 scan flop has an asynchronous one. Each pin enters a two-flop
+``reset_sync`` in every domain that it clears. Both sides of an elastic buffer must be
+reset together or the Gray pointers disagree (review R7). A lane reset is therefore also
+synchronised into ``core_clk``, where it holds that lane's read side, and ``core_rst_n``
+into each lane clock, where it holds every write side. The ``clock_gate`` wrapper opens
+the gate while its domain is in reset, so that gated registers take their reset (review
+R8).
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - Pin
+     - Clears
+     - Minimum length
+   * - ``lane_rst_n[i]``
+     - Lane ``i`` in ``lane_clk[i]``, its read side and deskew state in ``core_clk``
+     - 8 cycles of ``lane_clk[i]``, which is 19 core cycles. The lane clock must run.
+   * - ``core_rst_n``
+     - ``core_clk`` and every lane's write side
+     - 20 core cycles and 8 cycles of the slowest lane clock
+   * - ``hresetn``
+     - ``hclk``
+     - 8 cycles of ``hclk``
+
+Each synchroniser asserts its domain reset within four edges of its clock after the pin
+falls. With 8 lane cycles the two sides of a lane's buffer are in reset together for at
+least 12.5 ns, and both pointer synchronisers sample a constant zero when they are
+released. The core reset needs 20 core cycles for the core's own pipelines and
+handshakes. A lane reset with its clock stopped would leave the write side unreset, and
+the read side would replay old entries.
+
+.. list-table:: A reset alone
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Pin
+     - Effect
+   * - ``lane_rst_n[i]``
+     - Lane ``i`` loses word lock and metaframe sync, and its buffer empties. Alignment of
+       all four lanes drops and returns at the next common metaframe boundary after lane
+       ``i`` has locked again. An open preemptible frame is dropped, and an open express
+       frame ends bad. ``LANE_OVERFLOWi`` is cleared. Frames already in the buffer are
+       sent.
+   * - ``core_rst_n``
+     - Every core unit returns to reset. The buffer, queues and express queues empty,
+       all cells are free, and frames in flight are lost. Every lane loses lock. Core
+       counters, ``LANE_OVERFLOWn`` and ``EXPRESS_LATENCYn`` are cleared. The core and
+       lane configuration takes its reset values and then the programmed values again.
+       The upstream bus keeps passing, because its stages have no reset.
+   * - ``hresetn``
+     - The registers in ``hclk`` return to their reset values, and those values are sent
+       to the core and lanes. Traffic continues, and counters are not cleared. A
+       transfer in progress is discarded.
+
+No port accepts a transfer while the logic behind it is in reset. Lane words are ignored
+while the lane's domain reset is active, ``egN_valid`` is low while the core is in reset,
+and the AHB slave executes no transfer while it is in reset. The interface document gives
+the cycle-exact rules, including an AHB access in the first cycle after ``hresetn`` rises
+(review R9 and second review, case 4).
+
+Test
+====
+
+The block has full scan with nine chains, and no chain crosses a clock domain. Chains 0 to
+3 run on ``core_clk``, chain 4 on ``hclk`` and chains 5 to 8 on ``lane_clk0`` to
+``lane_clk3``. No lockup latches are needed. Flops are swapped to ``SDFH`` scan flops by
+an odb script after floorplan and stitched by location after global placement, because
+``scan_replace`` does not work on ASAP7. The scan ports stand in the RTL with
+``scan_out`` tied low.
+
+``test_mode`` holds every domain reset inactive, so that scan controls every flop.
+``scan_en`` drives the test enable of every clock gate, so that gated flops shift. Clock
+gates are instantiated in the RTL through the ``clock_gate`` wrapper for every register
+group of 8 bits or more with a shared enable. In mode ``shift`` every clock pin runs at
+100 MHz, and the scan ports have half the period each way.
+
+Floorplan
+=========
+
+The outline comes from a starting utilisation of 54% (cells, taps and macros over the
+core) in a 3:2 aspect.
+
+.. list-table:: Area estimate
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Item
+     - Each
+     - Total
+   * - Ten ``sram_256x128``, 16.72 x 84.0 um
+     - 1,404 um2
+     - 14,045 um2
+   * - Four ``sram_256x32``, 8.36 x 42.0 um
+     - 351 um2
+     - 1,404 um2
+   * - Eight ``sram_32x46``, 6.08 x 16.8 um
+     - 102 um2
+     - 817 um2
+   * - 13,000 scan flops
+     - 0.36 um2
+     - 4,680 um2
+   * - 36,000 other cells
+     - 0.09 um2
+     - 3,240 um2
+   * - Total, cells rounded up to 8,000 um2
+     -
+     - 24,270 um2
+
+At 54% the core is 44,940 um2, which in 3:2 is 259.6 x 173.1 um. Taps add about 0.5%,
+and the floorplan script includes them when it sizes the core. The die adds a margin of
+2.16 um on each side.
+
+The eight banks and the two context SRAMs stand in one row along the south edge, 84 um
+tall, as five facing pairs around pin channels of 10 um. The row is 10 x 16.72 + 5 x 10 =
+217.2 um wide and stands flush with the east edge. The lane strip of 34 um runs the full
+height of the west edge, so the core width leaves 259.6 - 34 - 217.2 = 8.4 um between the
+strip and the row. The floorplan step stops when this spare width falls below 2 um (review
+R10). The eight lane SRAMs stand in a column at the west edge, one pair per quarter of the
+height, 134.4 um in all, with pins toward the lane logic. The logic band above the row is
+89 um tall. The four ``sram_256x32`` stand in two facing pairs on the row, over the joints
+of the bank pairs.
+
+All pins of the large SRAMs lie on one 84 um edge, so the west member of each pair is
+placed R180 and the east member MX (review R14). Their pins then face the channel with
+``rd_out`` at its north end, next to the logic, and clock, address, write and chip
+enables at its south end. Banks 0 to 7 run west to east, and the context pair ends the
+row at the east. Soft blockages keep the channel mouths free of unrelated logic and leave
+room for about five hold buffers at each SRAM input.
+
+The logic band holds, west to east, the deskew and burst unit, the cell list, the two
+schedulers and the two engines next to the east edge. Each engine's choice logic and read
+select register sit above the middle of the bank row. The upstream bus crosses the row on
+M7 without repeaters over the banks, and both its stages lie near the north edge, so that
+the long span from the south pins falls in the first stage's cycle.
+
+The figures above rest on the architecture's estimates. When the first synthesis has run,
+the measured cell area, the outline that the floorplan step derives from it and the spare
+width of the macro row are entered in this section next to the estimates.
+
+Power
+=====
+
+The block has VDD and VSS only. Rails run on M1 and M2, straps on M5 to M7, and a mesh on
+M8 and M9, which carry nothing else. Every SRAM gets M5 straps across its M4 supply pins.
+The static drop limit is 3% per rail, at the workload's power plus the SRAM power in the
+table below, with the chip's bumps as the feed points.
+
+.. list-table:: SRAM power for IR analysis
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - SRAM
+     - Count
+     - Each
+     - Total
+   * - ``sram_256x128``
+     - 10
+     - 4 mW
+     - 40 mW
+   * - ``sram_256x32``
+     - 4
+     - 1.5 mW
+     - 6 mW
+   * - ``sram_32x46``
+     - 8
+     - 1.2 mW
+     - 9.6 mW
+   * - All
+     - 22
+     -
+     - 55.6 mW
+
+The power density is about 1.6 to 2 W/mm2. A checkerboard of bumps on a 50 um grid gives
+each rail one bump per 5,000 um2 and a drop of about 5% (review R11). The block therefore
+requires of the chip that each rail has its own bump every 50 um in both directions, with
+the VSS grid offset from the VDD grid by 25 um in each direction, and each bump a 20 um
+square pad that feeds every M9 strap beneath it. That is one bump per rail per 2,500 um2,
+about 18 per rail over the core. The M8 and M9 mesh is sized from this map, with straps of
+1.6 um every 10 um so that two straps of each rail lie under each of its pads.
+
+Sizing parameter
+================
+
+``EXPRESS_QUEUES`` sets the number of express queues per port. It is 16 as planned, and any
+value from 8 to 32 is accepted once trial synthesis has shown the cost. Each queue holds
+four entries of 46 bits in flops on each port, so every queue costs 368 flops in the
+block. The descriptor's queue field is 5 bits wide, and a frame that names a queue at or
+above ``EXPRESS_QUEUES`` is dropped.
+
+Refinements of the architecture
+===============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Change
+     - Reason
+   * - A fragment is at most 128 bytes with its header, so its payload is at most 120
+       bytes and it takes at most 8 words.
+     - The requirement limits an XGEM fragment to 128 bytes, and the header is part of
+       the fragment.
+   * - The context entry holds up to 8 unsent bytes, not 12.
+     - A 120-byte payload ends either on a word boundary or 8 bytes into a word.
+   * - The descriptor is not stored in the buffer.
+     - Its fields are kept in the frame information entry, so frame byte 0 starts the
+       first cell and no write slot is spent on it.
+   * - The engine pads an express frame that ends early. The burst unit writes only the
+       words it received and takes cells only for them.
+     - The engine knows the declared length from the push, so padding needs no write
+       slots, cells or buffer reads.
+   * - Express cells are not claimed separately. Admission compares the frame's cell
+       count with the free count.
+     - Only one frame is received at a time, so nothing else can take those cells.
+   * - The engine prepares fragments ahead and commits them to the scheduler, which
+       charges the deficit at the commit.
+     - The engine needs the next fragment ready at the choice, and the scheduler needs
+       the byte count before it can decide the next ONU.
+   * - ``express_written`` counts only leading words with every earlier word written.
+     - The writer writes out of order (second review, case 1).
+   * - A choice waits until the chosen header can reach the pins within five cycles, and
+       no read passes an unmade choice.
+     - Back-to-back fragments otherwise push express latency past 16 cycles (second
+       review, case 3).
+   * - Skip words are deleted per lane, and a lane may repeat its skip word.
+     - The lane clocks are independent, so a faster lane must carry words that the
+       receiver can delete.
+   * - Elastic buffer entries carry a gap bit, and a lane resumes after an overflow only
+       at a sync word.
+     - The deskew then realigns instead of taking a lane that has lost words.
+   * - The queue table and context hazards are handled by held entries, waits and
+       forwarding of the latest committed position.
+     - This keeps the single-port SRAMs off the choice loop. See `Protocol model`_ for
+       what this leaves open.
