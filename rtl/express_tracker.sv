@@ -1,0 +1,137 @@
+// Express frame tracker
+
+module express_tracker (
+    input  logic        clk,
+    input  logic        reset,
+    input  logic        scan_en,
+
+    // Buffer writes and express status from the burst unit
+    input  logic        write_valid,
+    input  logic        write_ready,
+    input  logic        write_express,
+    input  logic [6:0]  write_index,
+    input  logic [7:0]  write_cell,
+    input  logic [7:0]  express_written,
+    input  logic        express_cell_valid,
+    input  logic [7:0]  express_cell,
+    input  logic        express_end_valid,
+    input  logic        express_end_bad,
+
+    // State of the frame being received
+    output logic        frame_valid,
+    output logic [7:0]  frame_first,
+    output logic        frame_start,
+    output logic [7:0]  frame_accepted,
+    output logic [7:0]  frame_accepted_now,
+    output logic [7:0]  frame_written,
+    output logic        frame_written_start,
+    output logic        frame_ended,
+    output logic        frame_bad,
+    output logic [4:0]  frame_cell_count,
+    output logic [7:0]  frame_cells [16],
+    output logic        settled
+);
+
+    logic       word_accepted;
+    logic       word_first;
+    logic       written_seen;
+    logic [4:0] settle_count;
+
+    assign word_accepted = write_valid & write_ready & write_express;
+    assign word_first = word_accepted & (write_index == 7'd0);
+    assign frame_start = word_first;
+
+    // Count the words taken by the packet buffer
+    always_comb begin
+        frame_accepted_now = frame_accepted;
+        if (word_accepted) begin
+            frame_accepted_now = {1'b0, write_index} + 8'd1;
+        end
+    end
+
+    // Signal the first word written of a new frame
+    assign frame_written_start = frame_valid & ~written_seen & (express_written != 8'd0) & ~word_first;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            frame_valid <= 1'b0;
+            frame_first <= '0;
+            frame_accepted <= '0;
+            frame_written <= '0;
+            frame_ended <= 1'b0;
+            frame_bad <= 1'b0;
+            written_seen <= 1'b0;
+            settle_count <= '0;
+            settled <= 1'b1;
+        end else begin
+            frame_accepted <= frame_accepted_now;
+
+            // Follow the written count of this frame only
+            if (word_first) begin
+                frame_written <= '0;
+            end else begin
+                frame_written <= express_written;
+            end
+
+            if (word_first) begin
+                frame_valid <= 1'b1;
+                frame_first <= write_cell;
+                frame_ended <= 1'b0;
+                frame_bad <= 1'b0;
+                written_seen <= 1'b0;
+            end else begin
+                if (frame_written_start) begin
+                    written_seen <= 1'b1;
+                end
+                if (express_end_valid) begin
+                    frame_ended <= 1'b1;
+                    frame_bad <= express_end_bad;
+                end
+            end
+
+            // Give words of the previous frame time to leave the write queue
+            if (word_first) begin
+                settle_count <= '0;
+                settled <= 1'b0;
+            end else if (!settled) begin
+                settle_count <= settle_count + 5'd1;
+                settled <= (settle_count == 5'd15);
+            end
+        end
+    end
+
+    // Record the cells of the frame in order
+    logic       cells_clk;
+    logic       cells_enable;
+    logic [7:0] cells_q [16];
+
+    assign cells_enable = word_first | (express_cell_valid & (frame_cell_count != 5'd16));
+
+    clock_gate u_cells_gate (
+        .clk       (clk),
+        .enable    (cells_enable),
+        .force_on  (reset),
+        .scan_en   (scan_en),
+        .gated_clk (cells_clk)
+    );
+
+    always_ff @(posedge cells_clk) begin
+        if (reset) begin
+            frame_cell_count <= '0;
+            for (int i = 0; i < 16; i++) begin
+                cells_q[i] <= '0;
+            end
+        end else begin
+            if (word_first) begin
+                frame_cell_count <= 5'd1;
+                cells_q[0] <= write_cell;
+            end else begin
+                frame_cell_count <= frame_cell_count + 5'd1;
+                cells_q[frame_cell_count[3:0]] <= express_cell;
+            end
+        end
+    end
+
+    assign frame_cells = cells_q;
+
+endmodule

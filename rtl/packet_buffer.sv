@@ -1,0 +1,528 @@
+// Packet buffer banks
+
+module packet_buffer (
+    input  logic                  clk,
+    input  logic                  reset,
+    input  logic                  scan_en,
+
+    // Write port
+    input  logic                  write_valid,
+    input  logic [7:0]            write_cell,
+    input  logic [2:0]            write_word,
+    input  logic [127:0]          write_data,
+    input  logic                  write_express,
+    input  logic [6:0]            write_index,
+    output logic                  write_ready,
+    output logic [7:0]            express_written,
+
+    // Engine read ports
+    input  logic [1:0]            read_valid,
+    input  logic [1:0][7:0]       read_cell,
+    input  logic [1:0][2:0]       read_bank,
+    input  logic [1:0]            read_second_valid,
+    input  logic [1:0][7:0]       read_second_cell,
+    input  logic [1:0][2:0]       read_second_bank,
+    output logic [1:0]            read_grant,
+    output logic [1:0]            read_second_grant,
+    output logic [1:0]            read_data_valid,
+    output logic [1:0][127:0]     read_data,
+    output logic [1:0]            read_second_data_valid,
+    output logic [1:0][127:0]     read_second_data
+);
+
+    localparam int Slots = 8;
+    localparam int Banks = 8;
+    localparam int Pairs = Slots * (Slots - 1) / 2;
+
+    // Bit of the slot age triangle for slots first < second
+    function automatic int pair_bit(input int first, input int second);
+        return first * (2 * Slots - first - 1) / 2 + second - first - 1;
+    endfunction
+
+    // Queue slots
+    logic [Slots-1:0]        slot_valid;
+    logic [Slots-1:0]        slot_express;
+    logic [Slots-1:0][7:0]   slot_cell;
+    logic [Slots-1:0][2:0]   slot_word;
+    logic [Slots-1:0][6:0]   slot_index;
+    logic [Slots-1:0][127:0] slot_data;
+    logic [Pairs-1:0]        slot_age;
+
+    // Arbitration state
+    logic [1:0] continuing;
+    logic       start_turn;
+    logic       second_turn;
+
+    // Express progress
+    logic [7:0] express_entered;
+
+    // Bank ports
+    logic [Banks-1:0]            bank_enable;
+    logic [Banks-1:0]            bank_write;
+    logic [Banks-1:0][7:0]       bank_address;
+    logic [Banks-1:0][127:0]     bank_read_data;
+
+    // Decode primary requests
+    logic [1:0][Banks-1:0] primary_request;
+    logic [Banks-1:0]      bank_primary;
+
+    always_comb begin
+        for (int e = 0; e < 2; e++) begin
+            primary_request[e] = '0;
+            primary_request[e][read_bank[e]] = read_valid[e];
+        end
+    end
+
+    // Take bank use from the requests, because every primary request wins its bank for one engine or the other
+    assign bank_primary = primary_request[0] | primary_request[1];
+
+    // Rank the two primaries
+    logic primary_conflict;
+    logic equal_rank;
+    logic primary_winner;
+
+    assign primary_conflict = read_valid[0] & read_valid[1] & (read_bank[0] == read_bank[1]);
+    assign equal_rank = continuing[0] == continuing[1];
+    assign primary_winner = equal_rank ? start_turn : continuing[1];
+
+    // Grant primaries
+    assign read_grant[0] = read_valid[0] & ~reset & ~(primary_conflict & primary_winner);
+    assign read_grant[1] = read_valid[1] & ~reset & ~(primary_conflict & ~primary_winner);
+
+    // Order slots by age
+    logic [Slots-1:0][Slots-1:0] slot_ahead;
+
+    always_comb begin
+        for (int s = 0; s < Slots; s++) begin
+            for (int t = 0; t < Slots; t++) begin
+                if (t < s) begin
+                    slot_ahead[s][t] = slot_age[pair_bit(t, s)];
+                end else if (t > s) begin
+                    slot_ahead[s][t] = ~slot_age[pair_bit(s, t)];
+                end else begin
+                    slot_ahead[s][t] = 1'b0;
+                end
+            end
+        end
+    end
+
+    // Decode slot banks
+    logic [Slots-1:0][Banks-1:0] slot_bank;
+    logic [Slots-1:0][Slots-1:0] same_bank;
+
+    always_comb begin
+        for (int s = 0; s < Slots; s++) begin
+            slot_bank[s] = '0;
+            slot_bank[s][slot_word[s]] = 1'b1;
+            for (int t = 0; t < Slots; t++) begin
+                same_bank[s][t] = slot_word[s] == slot_word[t];
+            end
+        end
+    end
+
+    // Find the oldest slot of each bank
+    logic [Slots-1:0] candidate;
+
+    always_comb begin
+        for (int s = 0; s < Slots; s++) begin
+            candidate[s] = slot_valid[s] & ~|(slot_valid & same_bank[s] & slot_ahead[s]);
+        end
+    end
+
+    // Pick the oldest slot whose bank is free
+    logic [Slots-1:0] eligible;
+    logic [Slots-1:0] write_pick;
+    logic             any_eligible;
+
+    always_comb begin
+        for (int s = 0; s < Slots; s++) begin
+            eligible[s] = candidate[s] & ~|(slot_bank[s] & bank_primary);
+        end
+        for (int s = 0; s < Slots; s++) begin
+            write_pick[s] = eligible[s] & ~|(eligible & slot_ahead[s]);
+        end
+    end
+
+    assign any_eligible = |eligible;
+
+    // Write an arriving word at once when nothing older can go
+    logic [Banks-1:0] incoming_bank;
+    logic             write_accept;
+    logic             incoming_write;
+    logic             incoming_store;
+
+    always_comb begin
+        incoming_bank = '0;
+        incoming_bank[write_word] = 1'b1;
+    end
+
+    assign write_accept = write_valid & write_ready;
+    assign incoming_write = write_accept & ~|(incoming_bank & bank_primary) & ~any_eligible;
+    assign incoming_store = write_accept & ~incoming_write;
+
+    // Mark the banks written
+    logic [Banks-1:0] bank_written;
+
+    always_comb begin
+        bank_written = incoming_bank & {Banks{incoming_write}};
+        for (int s = 0; s < Slots; s++) begin
+            bank_written = bank_written | (slot_bank[s] & {Banks{write_pick[s]}});
+        end
+    end
+
+    // Drive the write bus shared by all banks
+    logic [7:0]   write_bus_cell;
+    logic [127:0] write_bus_data;
+
+    always_comb begin
+        if (incoming_write) begin
+            write_bus_cell = write_cell;
+            write_bus_data = write_data;
+        end else begin
+            write_bus_cell = '0;
+            write_bus_data = '0;
+            for (int s = 0; s < Slots; s++) begin
+                write_bus_cell = write_bus_cell | (slot_cell[s] & {8{write_pick[s]}});
+                write_bus_data = write_bus_data | (slot_data[s] & {128{write_pick[s]}});
+            end
+        end
+    end
+
+    // Grant second reads in the banks left over, and only with their primary, so that data returns in stream order
+    logic [1:0][Banks-1:0] second_request;
+    logic [1:0]            second_open;
+    logic                  second_conflict;
+
+    always_comb begin
+        for (int e = 0; e < 2; e++) begin
+            second_request[e] = '0;
+            second_request[e][read_second_bank[e]] = read_second_valid[e] & read_grant[e];
+            second_open[e] = |(second_request[e] & ~bank_primary & ~bank_written);
+        end
+    end
+
+    assign second_conflict = second_open[0] & second_open[1] & (read_second_bank[0] == read_second_bank[1]);
+    assign read_second_grant[0] = second_open[0] & ~(second_conflict & second_turn);
+    assign read_second_grant[1] = second_open[1] & ~(second_conflict & ~second_turn);
+
+    // Drive the bank ports
+    logic [1:0][Banks-1:0] primary_at;
+    logic [1:0][Banks-1:0] second_at;
+
+    always_comb begin
+        for (int e = 0; e < 2; e++) begin
+            primary_at[e] = primary_request[e] & {Banks{read_grant[e]}};
+            second_at[e] = second_request[e] & {Banks{read_second_grant[e]}};
+        end
+        for (int w = 0; w < Banks; w++) begin
+            bank_enable[w] = primary_at[0][w] | primary_at[1][w] | second_at[0][w] | second_at[1][w] | bank_written[w];
+            bank_write[w] = bank_written[w];
+            bank_address[w] = (read_cell[0] & {8{primary_at[0][w]}})
+                            | (read_cell[1] & {8{primary_at[1][w]}})
+                            | (read_second_cell[0] & {8{second_at[0][w]}})
+                            | (read_second_cell[1] & {8{second_at[1][w]}})
+                            | (write_bus_cell & {8{bank_written[w]}});
+        end
+    end
+
+    // Track runs and turns
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            continuing <= '0;
+            start_turn <= 1'b0;
+            second_turn <= 1'b0;
+        end else begin
+            continuing <= read_grant;
+            if (primary_conflict & equal_rank) begin
+                start_turn <= ~primary_winner;
+            end
+            if (second_conflict) begin
+                second_turn <= ~second_turn;
+            end
+        end
+    end
+
+    // Choose the slot for an arriving word
+    logic [Slots-1:0] free_slot;
+
+    always_comb begin
+        for (int s = 0; s < Slots; s++) begin
+            free_slot[s] = ~slot_valid[s];
+            for (int t = 0; t < s; t++) begin
+                free_slot[s] = free_slot[s] & slot_valid[t];
+            end
+        end
+    end
+
+    // Update slot state
+    logic [Slots-1:0] slot_valid_next;
+    logic             new_express_frame;
+
+    assign new_express_frame = write_accept & write_express & (write_index == 7'd0);
+    assign slot_valid_next = (slot_valid & ~write_pick) | (free_slot & {Slots{incoming_store}});
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            slot_valid <= '0;
+            slot_express <= '0;
+            slot_age <= '0;
+            write_ready <= 1'b0;
+        end else begin
+            slot_valid <= slot_valid_next;
+            write_ready <= ~&slot_valid_next;
+            for (int s = 0; s < Slots; s++) begin
+                if (incoming_store & free_slot[s]) begin
+                    slot_express[s] <= write_express;
+                end else if (new_express_frame) begin
+                    slot_express[s] <= 1'b0;
+                end
+            end
+
+            // Queue a stored word behind every other slot
+            for (int s = 0; s < Slots; s++) begin
+                if (incoming_store & free_slot[s]) begin
+                    for (int t = 0; t < Slots; t++) begin
+                        if (t < s) begin
+                            slot_age[pair_bit(t, s)] <= 1'b1;
+                        end else if (t > s) begin
+                            slot_age[pair_bit(s, t)] <= 1'b0;
+                        end
+                    end
+                end
+            end
+        end
+    end
+
+    // Load slot contents
+    for (genvar s = 0; s < Slots; s++) begin : g_slot
+        logic         slot_clk;
+        logic [7:0]   cell_q;
+        logic [2:0]   word_q;
+        logic [6:0]   index_q;
+        logic [127:0] data_q;
+
+        clock_gate u_slot_gate (
+            .clk       (clk),
+            .enable    (write_accept & free_slot[s]),
+            .force_on  (reset),
+            .scan_en   (scan_en),
+            .gated_clk (slot_clk)
+        );
+
+        always_ff @(posedge slot_clk) begin
+            cell_q <= write_cell;
+            word_q <= write_word;
+            index_q <= write_index;
+            data_q <= write_data;
+        end
+
+        assign slot_cell[s] = cell_q;
+        assign slot_word[s] = word_q;
+        assign slot_index[s] = index_q;
+        assign slot_data[s] = data_q;
+    end
+
+    // Find the two oldest express slots
+    // Words of one express frame enter in index order, so the oldest one still queued holds the count.
+    logic [Slots-1:0] express_slot;
+    logic [Slots-1:0] express_first;
+    logic [Slots-1:0] express_later;
+    logic [Slots-1:0] express_second;
+    logic [6:0]       express_first_index;
+    logic [6:0]       express_second_index;
+
+    assign express_slot = slot_valid & slot_express;
+    assign express_later = express_slot & ~express_first;
+
+    always_comb begin
+        for (int s = 0; s < Slots; s++) begin
+            express_first[s] = express_slot[s] & ~|(express_slot & slot_ahead[s]);
+        end
+        for (int s = 0; s < Slots; s++) begin
+            express_second[s] = express_later[s] & ~|(express_later & slot_ahead[s]);
+        end
+        express_first_index = '0;
+        express_second_index = '0;
+        for (int s = 0; s < Slots; s++) begin
+            express_first_index = express_first_index | (slot_index[s] & {7{express_first[s]}});
+            express_second_index = express_second_index | (slot_index[s] & {7{express_second[s]}});
+        end
+    end
+
+    // Count leading express words written
+    logic       express_first_held;
+    logic       express_second_held;
+    logic [7:0] express_entered_next;
+    logic [7:0] express_written_next;
+
+    assign express_first_held = |express_first & ~new_express_frame;
+    assign express_second_held = |express_second & ~new_express_frame;
+    assign express_entered_next = (write_accept & write_express) ? {1'b0, write_index} + 8'd1 : express_entered;
+
+    always_comb begin
+        if (express_first_held & ~|(express_first & write_pick)) begin
+            express_written_next = {1'b0, express_first_index};
+        end else if (express_first_held & express_second_held) begin
+            express_written_next = {1'b0, express_second_index};
+        end else if (incoming_store & write_express) begin
+            express_written_next = {1'b0, write_index};
+        end else begin
+            express_written_next = express_entered_next;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            express_entered <= '0;
+            express_written <= '0;
+        end else begin
+            express_entered <= express_entered_next;
+            express_written <= express_written_next;
+        end
+    end
+
+    // Banks
+    sram_256x128 u_bank0 (
+        .clk          (clk),
+        .chip_enable  (bank_enable[0]),
+        .write_enable (bank_write[0]),
+        .address      (bank_address[0]),
+        .write_data   (write_bus_data),
+        .read_data    (bank_read_data[0])
+    );
+
+    sram_256x128 u_bank1 (
+        .clk          (clk),
+        .chip_enable  (bank_enable[1]),
+        .write_enable (bank_write[1]),
+        .address      (bank_address[1]),
+        .write_data   (write_bus_data),
+        .read_data    (bank_read_data[1])
+    );
+
+    sram_256x128 u_bank2 (
+        .clk          (clk),
+        .chip_enable  (bank_enable[2]),
+        .write_enable (bank_write[2]),
+        .address      (bank_address[2]),
+        .write_data   (write_bus_data),
+        .read_data    (bank_read_data[2])
+    );
+
+    sram_256x128 u_bank3 (
+        .clk          (clk),
+        .chip_enable  (bank_enable[3]),
+        .write_enable (bank_write[3]),
+        .address      (bank_address[3]),
+        .write_data   (write_bus_data),
+        .read_data    (bank_read_data[3])
+    );
+
+    sram_256x128 u_bank4 (
+        .clk          (clk),
+        .chip_enable  (bank_enable[4]),
+        .write_enable (bank_write[4]),
+        .address      (bank_address[4]),
+        .write_data   (write_bus_data),
+        .read_data    (bank_read_data[4])
+    );
+
+    sram_256x128 u_bank5 (
+        .clk          (clk),
+        .chip_enable  (bank_enable[5]),
+        .write_enable (bank_write[5]),
+        .address      (bank_address[5]),
+        .write_data   (write_bus_data),
+        .read_data    (bank_read_data[5])
+    );
+
+    sram_256x128 u_bank6 (
+        .clk          (clk),
+        .chip_enable  (bank_enable[6]),
+        .write_enable (bank_write[6]),
+        .address      (bank_address[6]),
+        .write_data   (write_bus_data),
+        .read_data    (bank_read_data[6])
+    );
+
+    sram_256x128 u_bank7 (
+        .clk          (clk),
+        .chip_enable  (bank_enable[7]),
+        .write_enable (bank_write[7]),
+        .address      (bank_address[7]),
+        .write_data   (write_bus_data),
+        .read_data    (bank_read_data[7])
+    );
+
+    // Register the bank of each read in flight
+    logic [1:0][Banks-1:0] primary_select;
+    logic [1:0][Banks-1:0] second_select;
+    logic [1:0]            primary_pending;
+    logic [1:0]            second_pending;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            primary_pending <= '0;
+            second_pending <= '0;
+            read_data_valid <= '0;
+            read_second_data_valid <= '0;
+        end else begin
+            primary_pending <= read_grant;
+            second_pending <= read_second_grant;
+            read_data_valid <= primary_pending;
+            read_second_data_valid <= second_pending;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        primary_select <= primary_at;
+        second_select <= second_at;
+    end
+
+    // Multiplex the banks into the read registers
+    for (genvar e = 0; e < 2; e++) begin : g_engine
+        logic [127:0] primary_word;
+        logic [127:0] second_word;
+        logic         primary_clk;
+        logic         second_clk;
+        logic [127:0] primary_q;
+        logic [127:0] second_q;
+
+        always_comb begin
+            primary_word = '0;
+            second_word = '0;
+            for (int w = 0; w < Banks; w++) begin
+                primary_word = primary_word | (bank_read_data[w] & {128{primary_select[e][w]}});
+                second_word = second_word | (bank_read_data[w] & {128{second_select[e][w]}});
+            end
+        end
+
+        clock_gate u_primary_gate (
+            .clk       (clk),
+            .enable    (primary_pending[e]),
+            .force_on  (reset),
+            .scan_en   (scan_en),
+            .gated_clk (primary_clk)
+        );
+
+        clock_gate u_second_gate (
+            .clk       (clk),
+            .enable    (second_pending[e]),
+            .force_on  (reset),
+            .scan_en   (scan_en),
+            .gated_clk (second_clk)
+        );
+
+        always_ff @(posedge primary_clk) begin
+            primary_q <= primary_word;
+        end
+
+        always_ff @(posedge second_clk) begin
+            second_q <= second_word;
+        end
+
+        assign read_data[e] = primary_q;
+        assign read_second_data[e] = second_q;
+    end
+
+endmodule
