@@ -81,6 +81,7 @@ module lane_rx (
     metaframe_sync u_metaframe_sync (
         .clk                (clk),
         .reset              (reset),
+        .scan_en            (scan_en),
         .word_locked        (word_locked),
         .metaframe_length   (metaframe_length),
         .sync_word          (sync_word),

@@ -3,6 +3,7 @@
 module metaframe_sync (
     input  logic        clk,
     input  logic        reset,
+    input  logic        scan_en,
     input  logic        word_locked,
     input  logic [12:0] metaframe_length,
     input  logic        sync_word,
@@ -17,6 +18,8 @@ module metaframe_sync (
 );
 
     logic [12:0] last_position_q;
+    logic [12:0] last_position_next;
+    logic        length_change;
     logic [12:0] position_q;
     logic        tracking_q;
     logic [1:0]  sync_count_q;
@@ -24,17 +27,34 @@ module metaframe_sync (
     logic        state_position;
     logic        last_position;
     logic        extra_skip;
+    logic        mismatch;
+    logic        misplaced_sync;
     logic        locking;
     logic        losing;
 
     // Clamp the metaframe length to 64 words
-    always_ff @(posedge clk) begin
-        if (metaframe_length < 13'd64) begin
-            last_position_q <= 13'd63;
-        end else begin
-            last_position_q <= metaframe_length - 13'd1;
-        end
+    assign last_position_next = (metaframe_length < 13'd64) ? 13'd63 : metaframe_length - 13'd1;
+
+    // Gate the length register
+    logic length_clk;
+
+    clock_gate u_length_gate (
+        .clk       (clk),
+        .enable    (!metaframe_locked),
+        .force_on  (reset),
+        .scan_en   (scan_en),
+        .gated_clk (length_clk)
+    );
+
+    // Keep the length the lane locked with.
+    // An AHB reset sends the reset value and then the rewritten one; a locked lane
+    // ignores both, and a real change takes effect after four missed sync words.
+    always_ff @(posedge length_clk) begin
+        last_position_q <= last_position_next;
     end
+
+    // Hunt again when the length changes before lock
+    assign length_change = !metaframe_locked & (last_position_next != last_position_q);
 
     // Decode the metaframe position
     assign sync_position = (position_q == 13'd0);
@@ -47,8 +67,13 @@ module metaframe_sync (
     // Mark the skip word by position, so that a bad header cannot turn it into data on one lane
     assign skip_position = (position_q == 13'd2) | extra_skip;
 
-    assign locking = tracking_q & !metaframe_locked & sync_position & sync_word & (sync_count_q == 2'd3);
-    assign losing = metaframe_locked & sync_position & !sync_word & (miss_count_q == 2'd3);
+    // A sync word away from position 0 is a mismatch too.
+    // Otherwise a lane would stay locked with a multiple of the real length.
+    assign mismatch = (sync_position != sync_word);
+    assign misplaced_sync = sync_word & !sync_position;
+
+    assign locking = tracking_q & !metaframe_locked & !length_change & sync_position & sync_word & (sync_count_q == 2'd3);
+    assign losing = metaframe_locked & mismatch & (miss_count_q == 2'd3);
 
     // Write every word of a locked metaframe but the state and diagnostic words
     assign write_word = word_locked & ((metaframe_locked & !losing) | locking) & !state_position & !last_position;
@@ -59,7 +84,7 @@ module metaframe_sync (
 
     // Follow the sync words
     always_ff @(posedge clk) begin
-        if (reset || !word_locked) begin
+        if (reset || !word_locked || length_change) begin
             position_q <= '0;
             tracking_q <= 1'b0;
             sync_count_q <= '0;
@@ -79,27 +104,30 @@ module metaframe_sync (
                 position_q <= position_q + 13'd1;
             end
 
-            // Count matches and misses at the sync position
-            if (sync_position && !metaframe_locked) begin
-                if (!sync_word) begin
+            // Compare the word with its position
+            if (!metaframe_locked) begin
+                if (misplaced_sync) begin
+                    position_q <= 13'd1;
+                    sync_count_q <= 2'd1;
+                end else if (mismatch) begin
                     tracking_q <= 1'b0;
                     sync_count_q <= '0;
-                end else if (sync_count_q == 2'd3) begin
-                    metaframe_locked <= 1'b1;
-                    miss_count_q <= '0;
-                end else begin
-                    sync_count_q <= sync_count_q + 2'd1;
+                end else if (sync_position) begin
+                    if (sync_count_q == 2'd3) begin
+                        metaframe_locked <= 1'b1;
+                        miss_count_q <= '0;
+                    end else begin
+                        sync_count_q <= sync_count_q + 2'd1;
+                    end
                 end
+            end else if (losing) begin
+                metaframe_locked <= 1'b0;
+                tracking_q <= 1'b0;
+                sync_count_q <= '0;
+            end else if (mismatch) begin
+                miss_count_q <= miss_count_q + 2'd1;
             end else if (sync_position) begin
-                if (sync_word) begin
-                    miss_count_q <= '0;
-                end else if (losing) begin
-                    metaframe_locked <= 1'b0;
-                    tracking_q <= 1'b0;
-                    sync_count_q <= '0;
-                end else begin
-                    miss_count_q <= miss_count_q + 2'd1;
-                end
+                miss_count_q <= '0;
             end
         end
     end
