@@ -28,14 +28,12 @@ module express_tracker (
     output logic        frame_ended,
     output logic        frame_bad,
     output logic [4:0]  frame_cell_count,
-    output logic [7:0]  frame_cells [16],
-    output logic        settled
+    output logic [7:0]  frame_cells [16]
 );
 
     logic       word_accepted;
     logic       word_first;
     logic       written_seen;
-    logic [4:0] settle_count;
 
     assign word_accepted = write_valid & write_ready & write_express;
     assign word_first = word_accepted & (write_index == 7'd0);
@@ -61,8 +59,6 @@ module express_tracker (
             frame_ended <= 1'b0;
             frame_bad <= 1'b0;
             written_seen <= 1'b0;
-            settle_count <= '0;
-            settled <= 1'b1;
         end else begin
             frame_accepted <= frame_accepted_now;
 
@@ -87,15 +83,6 @@ module express_tracker (
                     frame_ended <= 1'b1;
                     frame_bad <= express_end_bad;
                 end
-            end
-
-            // Give words of the previous frame time to leave the write queue
-            if (word_first) begin
-                settle_count <= '0;
-                settled <= 1'b0;
-            end else if (!settled) begin
-                settle_count <= settle_count + 5'd1;
-                settled <= (settle_count == 5'd15);
             end
         end
     end

@@ -112,7 +112,6 @@ module fragment_engine #(
     logic       tracker_bad;
     logic [4:0] tracker_cell_count;
     logic [7:0] tracker_cells [16];
-    logic       tracker_settled;
 
     express_tracker u_tracker (
         .clk                 (clk),
@@ -138,8 +137,7 @@ module fragment_engine #(
         .frame_ended         (tracker_ended),
         .frame_bad           (tracker_bad),
         .frame_cell_count    (tracker_cell_count),
-        .frame_cells         (tracker_cells),
-        .settled             (tracker_settled)
+        .frame_cells         (tracker_cells)
     );
 
     // Context memory
@@ -647,6 +645,7 @@ module fragment_engine #(
     logic       select_bad;
     logic [7:0] select_received;
     logic [7:0] select_frozen;
+    logic       select_complete;
     logic       select_owned;
     logic [7:0] select_owned_cell;
     logic       select_fetch_waiting;
@@ -664,7 +663,7 @@ module fragment_engine #(
         limit_received = select_bound ? tracker_accepted : select_received;
         if (select_bound) begin
             limit_written = tracker_written;
-        end else if (tracker_settled) begin
+        end else if (select_complete) begin
             limit_written = 8'hFF;
         end else begin
             limit_written = select_frozen;
@@ -757,11 +756,18 @@ module fragment_engine #(
     // Express frame length in words and reads
     logic [7:0] express_words;
     logic [7:0] express_reads;
+    logic       express_match;
     logic       express_bound;
 
     assign express_words = 8'((13'(express_offer_length) + 13'd23) >> 4);
     assign express_reads = 8'((13'(express_offer_length) + 13'd15) >> 4);
-    assign express_bound = tracker_valid & (tracker_first == express_offer_first);
+    assign express_match = tracker_valid & (tracker_first == express_offer_first);
+    assign express_bound = express_match & ~tracker_start;
+
+    // Learn that an express frame older than the tracked one is written, from the tracked frame's count
+    logic newer_written;
+
+    assign newer_written = tracker_written != 8'd0;
 
     // Fetch the next cell of an express frame
     logic       fetch_from_table;
@@ -905,6 +911,7 @@ module fragment_engine #(
             select_bad <= 1'b0;
             select_received <= '0;
             select_frozen <= '0;
+            select_complete <= 1'b0;
             select_owned <= 1'b0;
             select_owned_cell <= '0;
         end else if (choice_go) begin
@@ -919,10 +926,20 @@ module fragment_engine #(
                 select_left <= express_reads;
                 select_last_index <= 7'(express_reads - 8'd1);
                 select_bound <= express_bound;
-                select_ended <= express_offer_ended;
-                select_bad <= express_offer_bad;
-                select_received <= express_offer_words;
-                select_frozen <= '0;
+                select_complete <= ~express_match & newer_written;
+
+                // Take what the tracker knew when a new express frame replaces it in this cycle
+                if (express_match && tracker_start) begin
+                    select_ended <= 1'b1;
+                    select_bad <= tracker_bad | ~tracker_ended;
+                    select_received <= tracker_accepted;
+                    select_frozen <= tracker_written;
+                end else begin
+                    select_ended <= express_offer_ended;
+                    select_bad <= express_offer_bad;
+                    select_received <= express_offer_words;
+                    select_frozen <= '0;
+                end
             end else begin
                 select_active <= (head_reads != 4'd0);
                 select_express <= 1'b0;
@@ -963,6 +980,9 @@ module fragment_engine #(
             end
 
             // Keep what the tracker knew when a new express frame replaces it
+            if (!select_bound && newer_written) begin
+                select_complete <= 1'b1;
+            end
             if (select_bound && tracker_start) begin
                 select_bound <= 1'b0;
                 select_ended <= 1'b1;

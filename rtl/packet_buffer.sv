@@ -42,6 +42,7 @@ module packet_buffer (
     // Queue slots
     logic [Slots-1:0]        slot_valid;
     logic [Slots-1:0]        slot_express;
+    logic [Slots-1:0]        slot_older;
     logic [Slots-1:0][7:0]   slot_cell;
     logic [Slots-1:0][2:0]   slot_word;
     logic [Slots-1:0][6:0]   slot_index;
@@ -265,6 +266,7 @@ module packet_buffer (
         if (reset) begin
             slot_valid <= '0;
             slot_express <= '0;
+            slot_older <= '0;
             slot_age <= '0;
             write_ready <= 1'b0;
         end else begin
@@ -273,8 +275,10 @@ module packet_buffer (
             for (int s = 0; s < Slots; s++) begin
                 if (incoming_store & free_slot[s]) begin
                     slot_express[s] <= write_express;
+                    slot_older[s] <= 1'b0;
                 end else if (new_express_frame) begin
                     slot_express[s] <= 1'b0;
+                    slot_older[s] <= slot_older[s] | slot_express[s];
                 end
             end
 
@@ -359,8 +363,19 @@ module packet_buffer (
     assign express_second_held = |express_second & ~new_express_frame;
     assign express_entered_next = (write_accept & write_express) ? {1'b0, write_index} + 8'd1 : express_entered;
 
+    // Find express words of earlier frames that stay queued
+    logic [Slots-1:0] slot_staying;
+    logic             older_staying;
+
+    assign slot_staying = slot_valid & ~write_pick;
+    assign older_staying = |(slot_staying & (slot_older | (slot_express & {Slots{new_express_frame}})));
+
+    // Hold the count at zero while an earlier express frame has a word queued, so that a count above zero
+    // also tells the engines that every earlier express frame is written
     always_comb begin
-        if (express_first_held & ~|(express_first & write_pick)) begin
+        if (older_staying) begin
+            express_written_next = '0;
+        end else if (express_first_held & ~|(express_first & write_pick)) begin
             express_written_next = {1'b0, express_first_index};
         end else if (express_first_held & express_second_held) begin
             express_written_next = {1'b0, express_second_index};
@@ -474,9 +489,42 @@ module packet_buffer (
         end
     end
 
+    // Register the cell of each read in flight
+    logic [1:0][7:0] primary_cell;
+    logic [1:0][7:0] second_cell;
+
     always_ff @(posedge clk) begin
         primary_select <= primary_at;
         second_select <= second_at;
+        primary_cell <= read_cell;
+        second_cell <= read_second_cell;
+    end
+
+    // Find a queued write to the address of a read in flight
+    // A preemptible frame is enqueued once its last word enters the queue, so an engine may read a word
+    // that still waits for its bank; the read then takes the queued word. A slot that matches now was
+    // queued when the bank was read, because the read kept the bank from the writer in that cycle.
+    // The youngest match wins, since a reused cell may still have an older word queued for one bank.
+    logic [1:0][Slots-1:0] primary_match;
+    logic [1:0][Slots-1:0] second_match;
+    logic [1:0][Slots-1:0] primary_latest;
+    logic [1:0][Slots-1:0] second_latest;
+
+    always_comb begin
+        for (int e = 0; e < 2; e++) begin
+            for (int s = 0; s < Slots; s++) begin
+                primary_match[e][s] = slot_valid[s] & (slot_cell[s] == primary_cell[e]) & |(slot_bank[s] & primary_select[e]);
+                second_match[e][s] = slot_valid[s] & (slot_cell[s] == second_cell[e]) & |(slot_bank[s] & second_select[e]);
+            end
+            for (int s = 0; s < Slots; s++) begin
+                primary_latest[e][s] = primary_match[e][s];
+                second_latest[e][s] = second_match[e][s];
+                for (int t = 0; t < Slots; t++) begin
+                    primary_latest[e][s] = primary_latest[e][s] & ~(primary_match[e][t] & slot_ahead[t][s]);
+                    second_latest[e][s] = second_latest[e][s] & ~(second_match[e][t] & slot_ahead[t][s]);
+                end
+            end
+        end
     end
 
     // Multiplex the banks into the read registers
@@ -491,9 +539,23 @@ module packet_buffer (
         always_comb begin
             primary_word = '0;
             second_word = '0;
-            for (int w = 0; w < Banks; w++) begin
-                primary_word = primary_word | (bank_read_data[w] & {128{primary_select[e][w]}});
-                second_word = second_word | (bank_read_data[w] & {128{second_select[e][w]}});
+            if (|primary_match[e]) begin
+                for (int s = 0; s < Slots; s++) begin
+                    primary_word = primary_word | (slot_data[s] & {128{primary_latest[e][s]}});
+                end
+            end else begin
+                for (int w = 0; w < Banks; w++) begin
+                    primary_word = primary_word | (bank_read_data[w] & {128{primary_select[e][w]}});
+                end
+            end
+            if (|second_match[e]) begin
+                for (int s = 0; s < Slots; s++) begin
+                    second_word = second_word | (slot_data[s] & {128{second_latest[e][s]}});
+                end
+            end else begin
+                for (int w = 0; w < Banks; w++) begin
+                    second_word = second_word | (bank_read_data[w] & {128{second_select[e][w]}});
+                end
             end
         end
 

@@ -341,7 +341,8 @@ module port_scheduler #(
     logic [7:0] finder_onu;
     logic [7:0] finder_start;
 
-    assign search_start = current_onu;
+    // Search from the prefetched ONU as soon as its read starts, so that the ONU after it is known when it becomes current
+    assign search_start = prefetch_busy ? prefetch_onu : (next_valid ? next_onu : current_onu);
 
     active_onu_finder u_finder (
         .clk          (clk),
@@ -357,8 +358,13 @@ module port_scheduler #(
     logic finder_current;
     logic finder_none;
 
+    // Distrust an empty search for three cycles after an ONU left the active set, because the finder
+    // may still have searched the old set from the prefetched ONU
+    logic [2:0] emptied_recent;
+    logic       turn_emptied;
+
     assign finder_current = finder_valid & (finder_start == search_start);
-    assign finder_none = finder_current & ~finder_found;
+    assign finder_none = finder_current & ~finder_found & ~|emptied_recent;
 
     // Effective quantum
     logic [11:0] quantum;
@@ -447,7 +453,7 @@ module port_scheduler #(
 
     always_comb begin
         table_write_update = (update_state == UPDATE_WRITE) & ~writeback_valid & ~link_write_pending;
-        table_read_update = (update_state == UPDATE_READ) & ~writeback_valid;
+        table_read_update = (update_state == UPDATE_READ) & ~writeback_valid & ~prefetch_start;
         table_enable = 1'b0;
         table_write = 1'b0;
         table_address = '0;
@@ -477,9 +483,9 @@ module port_scheduler #(
         prefetch_wanted = 1'b0;
         prefetch_target = finder_onu;
         if (!next_valid && !prefetch_busy && finder_current) begin
-            if (finder_found) begin
+            if (finder_found && active[finder_onu]) begin
                 prefetch_wanted = 1'b1;
-            end else if (!current_valid && active[current_onu]) begin
+            end else if (!finder_found && !current_valid && active[current_onu]) begin
                 prefetch_wanted = 1'b1;
                 prefetch_target = current_onu;
             end
@@ -492,7 +498,8 @@ module port_scheduler #(
         end
     end
 
-    assign prefetch_start = prefetch_wanted & ~writeback_valid & ~table_write_update & ~table_read_update;
+    // Prefetch ahead of an update read, because the DRR waits on it
+    assign prefetch_start = prefetch_wanted & ~writeback_valid & ~table_write_update;
     assign prefetch_land = prefetch_busy;
 
     // Speculative link of the head, as held or as it arrives
@@ -881,6 +888,17 @@ module port_scheduler #(
                 writeback_onu <= writeback_onu_next;
                 writeback_entry <= writeback_entry_next;
             end
+        end
+    end
+
+    // Note turns that empty their ONU
+    assign turn_emptied = writeback_start & ~writeback_entry_next[0];
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            emptied_recent <= '0;
+        end else begin
+            emptied_recent <= {emptied_recent[1:0], turn_emptied};
         end
     end
 
