@@ -1,0 +1,1684 @@
+// Tern-DSS testbench
+
+`timescale 1ns/1ps
+
+module tern_dss_tb;
+
+    import tern_dss_bench_pkg::*;
+
+    // Register map
+    localparam logic [15:0] REG_ID = 16'h000;
+    localparam logic [15:0] REG_CONTROL = 16'h004;
+    localparam logic [15:0] REG_METAFRAME_LENGTH = 16'h008;
+    localparam logic [15:0] REG_EXPRESS_RESERVE = 16'h00C;
+    localparam logic [15:0] REG_DRR_QUANTUM0 = 16'h010;
+    localparam logic [15:0] REG_DRR_QUANTUM1 = 16'h014;
+    localparam logic [15:0] REG_LANE_STATUS = 16'h018;
+    localparam logic [15:0] REG_FREE_CELLS = 16'h01C;
+    localparam logic [15:0] REG_EXPRESS_LATENCY0 = 16'h020;
+    localparam logic [15:0] REG_EXPRESS_LATENCY1 = 16'h024;
+    localparam logic [15:0] REG_FRAMES_IN = 16'h040;
+    localparam logic [15:0] REG_DROP_CRC = 16'h044;
+    localparam logic [15:0] REG_DROP_INTERLEAVE = 16'h048;
+    localparam logic [15:0] REG_DROP_FULL = 16'h04C;
+    localparam logic [15:0] REG_DROP_EXPRESS_FULL = 16'h050;
+    localparam logic [15:0] REG_DROP_LENGTH = 16'h054;
+    localparam logic [15:0] REG_DROP_DESCRIPTOR = 16'h058;
+    localparam logic [15:0] REG_EXPRESS_BAD = 16'h05C;
+    localparam logic [15:0] REG_EGRESS_FRAMES0 = 16'h060;
+    localparam logic [15:0] REG_EGRESS_FRAGMENTS0 = 16'h068;
+    localparam logic [15:0] REG_LANE_OVERFLOW0 = 16'h070;
+    localparam logic [15:0] REG_DROP_DISABLED = 16'h080;
+
+    // Register values
+    localparam logic [31:0] ID_VALUE = 32'h5444_5301;
+    localparam logic [31:0] STATUS_MASK = 32'h0001_7777;
+    localparam logic [31:0] STATUS_ALIGNED = 32'h0001_3333;
+    localparam int CELLS = 256;
+    localparam int EXPRESS_QUEUES = 8;
+    localparam int RESERVE_CELLS = 32;
+    localparam int METAFRAME_WORDS = 64;
+
+    // Clock periods in ns
+    localparam real LANE_NOMINAL_NS = 1000.0 / 384.8;
+    localparam real HCLK_NS = 2.5;
+    real core_period;
+    real lane_period[LANES];
+    bit lane_stopped[LANES];
+    int lane_ppm[LANES] = '{100, -100, 50, -50};
+
+    // Reset minimum lengths in ns
+    real core_reset_min;
+    real lane_reset_min;
+    real ahb_reset_min;
+
+    // Pins
+    logic core_clk;
+    logic [3:0] lane_clk;
+    logic hclk;
+    logic core_rst_n;
+    logic [3:0] lane_rst_n;
+    logic hresetn;
+    logic [66:0] lane0_data;
+    logic [66:0] lane1_data;
+    logic [66:0] lane2_data;
+    logic [66:0] lane3_data;
+    logic [127:0] eg0_data;
+    logic [3:0] eg0_keep;
+    logic eg0_first;
+    logic eg0_last;
+    logic eg0_valid;
+    logic eg0_ready;
+    logic [127:0] eg1_data;
+    logic [3:0] eg1_keep;
+    logic eg1_first;
+    logic eg1_last;
+    logic eg1_valid;
+    logic eg1_ready;
+    logic [287:0] upbus_in;
+    logic [287:0] upbus_out;
+    logic hsel;
+    logic [15:0] haddr;
+    logic [1:0] htrans;
+    logic hwrite;
+    logic [2:0] hsize;
+    logic [2:0] hburst;
+    logic [3:0] hprot;
+    logic [31:0] hwdata;
+    logic hreadyout;
+    logic hresp;
+    logic [31:0] hrdata;
+    logic scan_en;
+    logic test_mode;
+    logic [8:0] scan_in;
+    logic [8:0] scan_out;
+
+    // Run state
+    string test_name;
+    longint seed;
+    bit feeding;
+    int expect_drop_crc;
+    int expect_drop_interleave;
+    int expect_drop_length;
+    int expect_drop_descriptor;
+    int expect_drop_disabled;
+    int expect_drop_full;
+    int expect_drop_express_full;
+    bit expect_no_overflow;
+    bit check_drop_counters;
+    bit upbus_checking;
+    logic [287:0] upbus_history[3];
+    longint core_reset_edges;
+
+    // Traffic mix
+    int mix_ports;
+    int mix_express_per_mille;
+    int mix_short_per_mille;
+    int mix_long_per_mille;
+    int mix_onus;
+    int mix_express_max;
+    int mix_low_length;
+    int mix_high_length;
+    int mix_depth;
+
+    // Design under test
+    tern_dss dut (
+        .lane_clk   (lane_clk),
+        .lane_rst_n (lane_rst_n),
+        .lane0_data (lane0_data),
+        .lane1_data (lane1_data),
+        .lane2_data (lane2_data),
+        .lane3_data (lane3_data),
+        .eg0_data   (eg0_data),
+        .eg0_keep   (eg0_keep),
+        .eg0_first  (eg0_first),
+        .eg0_last   (eg0_last),
+        .eg0_valid  (eg0_valid),
+        .eg0_ready  (eg0_ready),
+        .eg1_data   (eg1_data),
+        .eg1_keep   (eg1_keep),
+        .eg1_first  (eg1_first),
+        .eg1_last   (eg1_last),
+        .eg1_valid  (eg1_valid),
+        .eg1_ready  (eg1_ready),
+        .upbus_in   (upbus_in),
+        .upbus_out  (upbus_out),
+        .hclk       (hclk),
+        .hresetn    (hresetn),
+        .hsel       (hsel),
+        .haddr      (haddr),
+        .htrans     (htrans),
+        .hwrite     (hwrite),
+        .hsize      (hsize),
+        .hburst     (hburst),
+        .hprot      (hprot),
+        .hwdata     (hwdata),
+        .hready     (hreadyout),
+        .hreadyout  (hreadyout),
+        .hresp      (hresp),
+        .hrdata     (hrdata),
+        .core_clk   (core_clk),
+        .core_rst_n (core_rst_n),
+        .scan_en    (scan_en),
+        .test_mode  (test_mode),
+        .scan_in    (scan_in),
+        .scan_out   (scan_out)
+    );
+
+    // Lane transmitters
+    interlaken_lane_source #(.LANE(0)) u_lane0 (.clk(lane_clk[0]), .data(lane0_data));
+    interlaken_lane_source #(.LANE(1)) u_lane1 (.clk(lane_clk[1]), .data(lane1_data));
+    interlaken_lane_source #(.LANE(2)) u_lane2 (.clk(lane_clk[2]), .data(lane2_data));
+    interlaken_lane_source #(.LANE(3)) u_lane3 (.clk(lane_clk[3]), .data(lane3_data));
+
+    // Framers
+    xgem_egress_monitor #(.PORT(0)) u_port0 (
+        .clk   (core_clk),
+        .data  (eg0_data),
+        .keep  (eg0_keep),
+        .first (eg0_first),
+        .last  (eg0_last),
+        .valid (eg0_valid),
+        .ready (eg0_ready)
+    );
+
+    xgem_egress_monitor #(.PORT(1)) u_port1 (
+        .clk   (core_clk),
+        .data  (eg1_data),
+        .keep  (eg1_keep),
+        .first (eg1_first),
+        .last  (eg1_last),
+        .valid (eg1_valid),
+        .ready (eg1_ready)
+    );
+
+    // Configuration master
+    ahb_master u_ahb (
+        .hclk      (hclk),
+        .hsel      (hsel),
+        .haddr     (haddr),
+        .htrans    (htrans),
+        .hwrite    (hwrite),
+        .hsize     (hsize),
+        .hburst    (hburst),
+        .hprot     (hprot),
+        .hwdata    (hwdata),
+        .hreadyout (hreadyout),
+        .hresp     (hresp),
+        .hrdata    (hrdata)
+    );
+
+    // Pin defaults
+    initial begin
+        core_clk = 0;
+        lane_clk = '0;
+        hclk = 0;
+        core_rst_n = 0;
+        lane_rst_n = '0;
+        hresetn = 0;
+        upbus_in = '0;
+        scan_en = 0;
+        test_mode = 0;
+        scan_in = '0;
+        feeding = 0;
+        upbus_checking = 0;
+        core_reset_edges = 0;
+        lane_stopped = '{0, 0, 0, 0};
+        upbus_history = '{'0, '0, '0};
+    end
+
+    // Run a clock from accumulated edge times so that its average period is exact
+    task automatic run_core_clock(real phase);
+        real edge_time;
+        edge_time = phase;
+        forever begin
+            #(edge_time - $realtime);
+            core_clk = ~core_clk;
+            edge_time += core_period / 2.0;
+        end
+    endtask
+
+    task automatic run_hclk(real phase);
+        real edge_time;
+        edge_time = phase;
+        forever begin
+            #(edge_time - $realtime);
+            hclk = ~hclk;
+            edge_time += HCLK_NS / 2.0;
+        end
+    endtask
+
+    // Hold a stopped lane clock low
+    task automatic run_lane_clock(int lane, real phase);
+        real edge_time;
+        edge_time = phase;
+        forever begin
+            #(edge_time - $realtime);
+            if (!lane_stopped[lane] || lane_clk[lane]) begin
+                lane_clk[lane] = ~lane_clk[lane];
+            end
+            edge_time += lane_period[lane] / 2.0;
+        end
+    endtask
+
+    // Count core cycles and advance the scoreboard
+    always @(posedge core_clk) begin
+        cycle++;
+        if (board != null) begin
+            board.tick();
+        end
+        if (!core_rst_n) begin
+            core_reset_edges++;
+        end else begin
+            core_reset_edges = 0;
+        end
+    end
+
+    // Let the framers know that a core reset is on its way
+    always @(core_rst_n) begin
+        core_reset_pin = !core_rst_n;
+    end
+
+    // Mark the core reset as effective once the synchroniser has passed it
+    always @(negedge core_clk) begin
+        if (core_reset_edges >= 3 && !core_in_reset) begin
+            core_in_reset = 1;
+            core_reset_seen = 1;
+            board.core_reset();
+            u_port0.forget();
+            u_port1.forget();
+        end else if (core_rst_n && core_in_reset) begin
+            core_in_reset = 0;
+        end
+    end
+
+    // Check the pass-through bus, two stages with no reset
+    always @(posedge core_clk) begin
+        if (upbus_checking && upbus_out !== upbus_history[2]) begin
+            fail($sformatf("upstream bus out %h, expected %h", upbus_out[31:0], upbus_history[2][31:0]));
+        end
+        upbus_history[2] = upbus_history[1];
+        upbus_history[1] = upbus_history[0];
+        if (random != null) begin
+            upbus_history[0] = {random.next64(), random.next64(), random.next64(), random.next64(), random.next32()};
+            upbus_in <= upbus_history[0];
+        end
+        if (scan_out !== '0) begin
+            fail($sformatf("scan_out %h outside test", scan_out));
+        end
+    end
+
+    // Frames
+
+    // Build a frame with random content
+    function automatic bench_frame make_frame(int port, bit express, int index, int length);
+        bench_frame frame;
+        frame = new();
+        frame.port = port;
+        frame.express = express;
+        frame.length = length;
+        frame.sent_bytes = length;
+        if (express) begin
+            frame.queue = index;
+            frame.channel = random.range(0, 255);
+            frame.port_id = int'({EXPRESS_PORT_ID_PREFIX, 3'b000, 1'(port), 3'b000, 5'(index)});
+        end else begin
+            frame.channel = index;
+            frame.port_id = int'({4'h1, 3'b000, 1'(port), 8'(index)});
+        end
+        frame.data = new[length];
+        foreach (frame.data[position]) begin
+            frame.data[position] = 8'(random.next32());
+        end
+        return frame;
+    endfunction
+
+    // Pick a frame from the current mix
+    function automatic bench_frame random_frame();
+        int port;
+        int choice;
+        int length;
+        bit express;
+        do begin
+            port = random.range(0, 1);
+        end while (((mix_ports >> port) & 1) == 0);
+        express = random.chance(mix_express_per_mille);
+        choice = random.range(0, 999);
+        if (choice < mix_short_per_mille) begin
+            length = (port == 0) ? 72 : 88;
+        end else if (choice < mix_short_per_mille + mix_long_per_mille) begin
+            length = random.range(1000, 1518);
+        end else begin
+            length = random.range(mix_low_length, mix_high_length);
+        end
+        if (express) begin
+            if (length > mix_express_max) begin
+                length = random.range(64, mix_express_max);
+            end
+            return make_frame(port, 1, random.range(0, EXPRESS_QUEUES - 1), length);
+        end
+        return make_frame(port, 0, random.range(0, mix_onus - 1), length);
+    endfunction
+
+    // Keep the stream supplied from the mix
+    task automatic feed();
+        while (feeding) begin
+            if (stream.pending.size() < mix_depth) begin
+                board.add(random_frame());
+            end
+            @(posedge core_clk);
+        end
+    endtask
+
+    // Set the default mix
+    function automatic void default_mix();
+        mix_ports = 3;
+        mix_express_per_mille = 80;
+        mix_short_per_mille = 600;
+        mix_long_per_mille = 20;
+        mix_onus = 256;
+        mix_express_max = 400;
+        mix_low_length = 1;
+        mix_high_length = 600;
+        mix_depth = 4;
+    endfunction
+
+    // Run mixed traffic for a number of core cycles
+    task automatic traffic(int cycles);
+        feeding = 1;
+        fork
+            feed();
+        join_none
+        repeat (cycles) @(posedge core_clk);
+        feeding = 0;
+        @(posedge core_clk);
+    endtask
+
+    // Wait for a number of core cycles
+    task automatic wait_cycles(int cycles);
+        repeat (cycles) @(posedge core_clk);
+    endtask
+
+    // Set both framers
+    function automatic void set_ready(int mode0, int mode1);
+        ready_mode[0] = mode0;
+        ready_mode[1] = mode1;
+    endfunction
+
+    // Wait until every frame that must arrive has arrived
+    task automatic drain(int timeout_cycles);
+        int waited;
+        set_ready(READY_ALWAYS, READY_ALWAYS);
+        waited = 0;
+        while (!(stream.idle() && board.drained()) && waited < timeout_cycles) begin
+            wait_cycles(50);
+            waited += 50;
+        end
+        if (waited >= timeout_cycles) begin
+            fail($sformatf("frames still missing %0d cycles after traffic stopped", timeout_cycles));
+        end
+
+        // Wait until the ports fall quiet, then count the frames that may be lost
+        wait_cycles(300);
+        waited = 0;
+        while (cycle - board.last_arrival < 300 && waited < timeout_cycles) begin
+            wait_cycles(50);
+            waited += 50;
+        end
+        board.settle();
+    endtask
+
+    // Send one frame and wait until it has arrived
+    task automatic send_and_wait(bench_frame frame, int timeout_cycles);
+        int waited;
+        board.add(frame);
+        waited = 0;
+        while (!frame.delivered && !frame.lost && waited < timeout_cycles) begin
+            wait_cycles(10);
+            waited += 10;
+        end
+        if (!frame.delivered) begin
+            fail($sformatf("%s did not arrive within %0d cycles", frame.describe(), timeout_cycles));
+        end
+    endtask
+
+    // Wait until a frame has left the lane pins
+    task automatic wait_sent(bench_frame frame);
+        while (frame.end_sent_cycle < 0) begin
+            @(posedge core_clk);
+        end
+    endtask
+
+    // Configuration and status
+
+    // Write the run's configuration
+    task automatic configure();
+        u_ahb.write(REG_METAFRAME_LENGTH, METAFRAME_WORDS);
+        u_ahb.write(REG_EXPRESS_RESERVE, RESERVE_CELLS);
+        u_ahb.write(REG_DRR_QUANTUM0, 256);
+        u_ahb.write(REG_DRR_QUANTUM1, 256);
+        u_ahb.write(REG_CONTROL, 1);
+    endtask
+
+    // Poll the lane status until every lane is locked and aligned
+    task automatic wait_aligned(int timeout_cycles);
+        logic [31:0] status;
+        longint start;
+        start = cycle;
+        forever begin
+            u_ahb.read(REG_LANE_STATUS, status);
+            if ((status & STATUS_MASK) == STATUS_ALIGNED) begin
+                note($sformatf("lanes aligned, status %h", status));
+                return;
+            end
+            if (cycle - start > longint'(timeout_cycles)) begin
+                fail($sformatf("lanes not aligned after %0d cycles, status %h", timeout_cycles, status));
+                return;
+            end
+            wait_cycles(40);
+        end
+    endtask
+
+    // Start clocks, reset everything and lock the lanes
+    task automatic power_up();
+        note("power up");
+        repeat (10) @(posedge hclk);
+        #(random.range(100, 2300) / 1000.0);
+        hresetn = 1;
+        repeat (2) @(posedge hclk);
+        configure();
+        wait_cycles(40);
+        #(random.range(100, 1000) / 1000.0);
+        core_rst_n = 1;
+        lane_rst_n = 4'hF;
+        upbus_checking = 1;
+        wait_cycles(100);
+        wait_aligned(6000);
+        lane_offered = '{0, 0, 0, 0};
+        lane_counting = 1;
+    endtask
+
+    // Read a counter and compare it when an expectation is given
+    task automatic expect_counter(logic [15:0] address, int wanted, string name);
+        logic [31:0] value;
+        u_ahb.read(address, value);
+        if (wanted >= 0 && value != wanted) begin
+            fail($sformatf("%s is %0d, expected %0d", name, value, wanted));
+        end else begin
+            note($sformatf("%s = %0d", name, value));
+        end
+    endtask
+
+    // Compare the block's counters with the bench's counts
+    task automatic check_counters();
+        logic [31:0] value;
+        logic [31:0] frames_in;
+        note("checking counters");
+        if (check_drop_counters) begin
+            expect_counter(REG_DROP_CRC, expect_drop_crc, "DROP_CRC");
+            expect_counter(REG_DROP_INTERLEAVE, expect_drop_interleave, "DROP_INTERLEAVE");
+            expect_counter(REG_DROP_LENGTH, expect_drop_length, "DROP_LENGTH");
+            expect_counter(REG_DROP_DESCRIPTOR, expect_drop_descriptor, "DROP_DESCRIPTOR");
+            expect_counter(REG_DROP_DISABLED, expect_drop_disabled, "DROP_DISABLED");
+        end
+        expect_counter(REG_DROP_FULL, expect_drop_full, "DROP_FULL");
+        expect_counter(REG_DROP_EXPRESS_FULL, expect_drop_express_full, "DROP_EXPRESS_FULL");
+        expect_counter(REG_EXPRESS_BAD, board.express_bad, "EXPRESS_BAD");
+        for (int port = 0; port < PORTS; port++) begin
+            expect_counter(REG_EGRESS_FRAMES0 + 16'(4 * port), board.delivered_frames[port],
+                           $sformatf("EGRESS_FRAMES%0d", port));
+            u_ahb.read(REG_EGRESS_FRAGMENTS0 + 16'(4 * port), value);
+            if (value != board.xgem_frames[port] && value != board.preemptible_fragments[port]) begin
+                fail($sformatf("EGRESS_FRAGMENTS%0d is %0d, the bench saw %0d XGEM frames, %0d of them fragments",
+                               port, value, board.xgem_frames[port], board.preemptible_fragments[port]));
+            end
+        end
+        u_ahb.read(REG_FRAMES_IN, frames_in);
+        if (frames_in < board.delivered_frames[0] + board.delivered_frames[1]) begin
+            fail($sformatf("FRAMES_IN %0d is below the %0d frames sent out", frames_in,
+                           board.delivered_frames[0] + board.delivered_frames[1]));
+        end
+        if (expect_no_overflow) begin
+            for (int lane = 0; lane < LANES; lane++) begin
+                expect_counter(REG_LANE_OVERFLOW0 + 16'(4 * lane), 0, $sformatf("LANE_OVERFLOW%0d", lane));
+            end
+        end
+    endtask
+
+    // Read both express latency monitors
+    task automatic read_express_latency(output int worst, output int port0, output int port1);
+        logic [31:0] value;
+        u_ahb.read(REG_EXPRESS_LATENCY0, value);
+        port0 = int'(value[7:0]);
+        u_ahb.read(REG_EXPRESS_LATENCY1, value);
+        port1 = int'(value[7:0]);
+        worst = (port0 > port1) ? port0 : port1;
+    endtask
+
+    // Resets
+
+    // Wait a random part of a clock period
+    task automatic random_delay(real period);
+        #(random.range(1, 999) * period / 1000.0);
+    endtask
+
+    // Pause the stream and take a core reset of the given length
+    task automatic core_reset(real length_ns);
+        note($sformatf("core reset for %.2f ns", length_ns));
+        #(0.03);
+        stream.paused = 1;
+        core_rst_n = 0;
+        #(length_ns);
+        core_rst_n = 1;
+    endtask
+
+    // Clear the bench's counts that a core reset clears
+    function automatic void clear_expected_counters();
+        expect_drop_crc = 0;
+        expect_drop_interleave = 0;
+        expect_drop_length = 0;
+        expect_drop_descriptor = 0;
+        expect_drop_disabled = 0;
+        expect_drop_full = 0;
+        expect_drop_express_full = 0;
+        board.express_bad = 0;
+    endfunction
+
+    // Pause the stream and take a lane reset of the given length
+    task automatic lane_reset(int lane, real length_ns);
+        note($sformatf("lane %0d reset for %.2f ns", lane, length_ns));
+        #(0.03);
+        stream.paused = 1;
+        board.lane_disturbed(cycle);
+        lane_rst_n[lane] = 0;
+        #(length_ns);
+        lane_rst_n[lane] = 1;
+    endtask
+
+    // Check hreadyout at every hclk edge while the AHB reset is held
+    task automatic watch_hreadyout();
+        int edges;
+        edges = 0;
+        while (!hresetn) begin
+            @(posedge hclk);
+            edges++;
+            if (edges >= 2 && !hresetn && !hreadyout) begin
+                fail("hreadyout low during hresetn");
+            end
+        end
+    endtask
+
+    // Take an AHB reset, then write the configuration from the first cycle after it
+    task automatic ahb_reset(int hclk_cycles, real release_offset);
+        note($sformatf("AHB reset for %0d hclk cycles", hclk_cycles));
+        #(0.2);
+        u_ahb.drive_idle();
+        hresetn = 0;
+        fork
+            watch_hreadyout();
+        join_none
+        repeat (hclk_cycles) @(posedge hclk);
+        #(release_offset);
+        hresetn = 1;
+        u_ahb.write(REG_METAFRAME_LENGTH, METAFRAME_WORDS);
+        u_ahb.expect_read(REG_METAFRAME_LENGTH, METAFRAME_WORDS, "METAFRAME_LENGTH after hresetn");
+        configure();
+    endtask
+
+    // Resume traffic once the lanes are aligned again
+    task automatic resume();
+        wait_cycles(60);
+        wait_aligned(6000);
+        stream.paused = 0;
+    endtask
+
+    // Finish the run with its verdict
+    task automatic finish_run();
+        board.finish();
+        note($sformatf("run %s ends at cycle %0d, %0d frames, %0d allowed losses, %0d AHB transfers",
+                       test_name, cycle, board.all_frames.size(), board.lost_count, u_ahb.transfers));
+        if (errors == 0) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("BENCH FAIL %0d errors in %s", errors, test_name);
+        end
+        $finish;
+    endtask
+
+    // Tests
+
+    // Sustained workload with throughput and latency figures
+    task automatic test_workload();
+        int worst;
+        int port0;
+        int port1;
+        real ratio[PORTS];
+        real egress;
+        real ingress;
+        real lane_ratio;
+        longint lost_words[LANES];
+        logic [31:0] overflow;
+
+        // Keep each framer busy whenever whole frames wait for it
+        default_mix();
+        mix_high_length = 260;
+        ready_high_level = '{12, 12};
+        ready_low_level = '{1, 1};
+        ready_drop_per_mille = '{20, 20};
+        set_ready(READY_BACKLOG, READY_BACKLOG);
+        u_port0.clear_counts();
+        u_port1.clear_counts();
+        note("workload traffic starts");
+        traffic(31000);
+        lane_counting = 0;
+        note("workload traffic stops");
+        drain(2500);
+        check_counters();
+
+        // Egress words per counted cycle
+        ratio[0] = (u_port0.counted_cycles > 0) ? real'(u_port0.counted_words) / real'(u_port0.counted_cycles) : 0.0;
+        ratio[1] = (u_port1.counted_cycles > 0) ? real'(u_port1.counted_words) / real'(u_port1.counted_cycles) : 0.0;
+        for (int port = 0; port < PORTS; port++) begin
+            note($sformatf("port %0d sent %0d words in %0d counted cycles", port,
+                           (port == 0) ? u_port0.counted_words : u_port1.counted_words,
+                           (port == 0) ? u_port0.counted_cycles : u_port1.counted_cycles));
+        end
+        egress = (ratio[0] < ratio[1]) ? ratio[0] : ratio[1];
+
+        // Ingress words taken without loss
+        lost_words = '{0, 0, 0, 0};
+        foreach (board.all_frames[index]) begin
+            if (board.all_frames[index].lost || (!board.all_frames[index].delivered
+                && board.all_frames[index].outcome != OUTCOME_DROP)) begin
+                for (int lane = 0; lane < LANES; lane++) begin
+                    lost_words[lane] += longint'(board.all_frames[index].lane_words[lane]);
+                end
+            end
+        end
+        ingress = 256.0;
+        for (int lane = 0; lane < LANES; lane++) begin
+            u_ahb.read(REG_LANE_OVERFLOW0 + 16'(4 * lane), overflow);
+            lost_words[lane] += longint'(overflow);
+            lane_ratio = 256.0 * real'(lane_offered[lane] - lost_words[lane]) / real'(lane_offered[lane]);
+            note($sformatf("lane %0d offered %0d words, lost %0d", lane, lane_offered[lane], lost_words[lane]));
+            if (lane_ratio < ingress) begin
+                ingress = lane_ratio;
+            end
+        end
+
+        // Express latency at the buffer write port and from the lane pins
+        read_express_latency(worst, port0, port1);
+        note($sformatf("express latency registers: port 0 %0d, port 1 %0d cycles", port0, port1));
+        note($sformatf("express lane-to-pin latency: %0d samples, %0d to %0d cycles",
+                       board.express_latency_samples, board.express_latency_min, board.express_latency_max));
+        $display("FIGURE express_latency_cycles %0d", worst);
+        $display("FIGURE egress_words_per_cycle %.4f", egress);
+        $display("FIGURE ingress_bits_per_lane_cycle %.2f", ingress);
+        $display("FIGURE cycles %0d", cycle);
+
+        // Hold the figures to the specification's targets
+        if (worst == 0 || worst > 16) begin
+            fail($sformatf("express latency %0d cycles, the limit is 16 and at least one frame must be measured", worst));
+        end
+        if (egress < 1.0) begin
+            fail($sformatf("egress %.4f words a cycle, below 1.0", egress));
+        end
+        if (ingress < 256.0) begin
+            fail($sformatf("ingress %.2f bits a lane word, below 256", ingress));
+        end
+        if (cycle >= 40000) begin
+            fail($sformatf("workload took %0d cycles, the limit is 40,000", cycle));
+        end
+    endtask
+
+    // Both ports draining short frames under full ingress, and one ONU emptied and refilled
+    task automatic test_drain();
+        bench_frame frame;
+        real ratio;
+
+        // Build a backlog, then drain it while ingress stays full
+        default_mix();
+        mix_express_per_mille = 0;
+        mix_short_per_mille = 1000;
+        ready_drop_per_mille = '{0, 0};
+        u_port0.clear_counts();
+        u_port1.clear_counts();
+        for (int round = 0; round < 3; round++) begin
+            note($sformatf("drain round %0d: framers held", round));
+            set_ready(READY_NEVER, READY_NEVER);
+            traffic(700);
+            note($sformatf("drain round %0d: framers ready", round));
+            set_ready(READY_ALWAYS, READY_ALWAYS);
+            traffic(700);
+        end
+        drain(2000);
+        for (int port = 0; port < PORTS; port++) begin
+            longint words;
+            longint cycles;
+            words = (port == 0) ? u_port0.counted_words : u_port1.counted_words;
+            cycles = (port == 0) ? u_port0.counted_cycles : u_port1.counted_cycles;
+            ratio = (cycles > 0) ? real'(words) / real'(cycles) : 0.0;
+            note($sformatf("port %0d drained %0d words in %0d counted cycles, %.4f a cycle", port, words, cycles, ratio));
+            if (ratio < 1.0) begin
+                fail($sformatf("port %0d drained %.4f words a cycle, below 1.0", port, ratio));
+            end
+        end
+
+        // Empty and refill one ONU's queue with every spacing
+        note("refilling one ONU back to back");
+        set_ready(READY_ALWAYS, READY_ALWAYS);
+        for (int gap = 0; gap < 48; gap++) begin
+            stream.gap_max = 0;
+            for (int port = 0; port < PORTS; port++) begin
+                board.add(make_frame(port, 0, 5, (gap % 2 == 0) ? 64 : 200));
+            end
+            frame = make_frame(gap % 2, 0, 5, 17 + gap);
+            board.add(frame);
+            wait_sent(frame);
+            wait_cycles(gap);
+        end
+
+        // Two ONUs sharing the DRR with one of them refilled in bursts
+        for (int round = 0; round < 24; round++) begin
+            board.add(make_frame(0, 0, 9, 300));
+            board.add(make_frame(0, 0, 5, 100 + round));
+            board.add(make_frame(0, 0, 5, 121));
+            frame = make_frame(0, 0, 9, 64);
+            board.add(frame);
+            wait_sent(frame);
+            wait_cycles(round * 3);
+        end
+        drain(2000);
+        check_counters();
+    endtask
+
+    // One framer toggling ready while the other stays ready
+    task automatic test_ready_toggle();
+        bench_frame frame;
+        int worst;
+        int port0;
+        int port1;
+        real ratio;
+
+        // Build a backlog of long and short frames on both ports
+        default_mix();
+        mix_express_per_mille = 0;
+        mix_long_per_mille = 200;
+        mix_short_per_mille = 500;
+        ready_drop_per_mille = '{0, 0};
+        set_ready(READY_NEVER, READY_NEVER);
+        traffic(1400);
+
+        // Drain port 0 at full rate while port 1 toggles, with express frames arriving
+        note("port 0 ready, port 1 toggling");
+        u_port0.clear_counts();
+        set_ready(READY_ALWAYS, READY_RANDOM);
+        feeding = 1;
+        fork
+            feed();
+        join_none
+        for (int count = 0; count < 24; count++) begin
+            wait_cycles(random.range(40, 90));
+            frame = make_frame(count % 2, 1, random.range(0, EXPRESS_QUEUES - 1), random.range(64, 300));
+            board.add(frame);
+        end
+        feeding = 0;
+        ratio = (u_port0.counted_cycles > 0) ? real'(u_port0.counted_words) / real'(u_port0.counted_cycles) : 0.0;
+        note($sformatf("port 0 sent %0d words in %0d counted cycles, %.4f a cycle",
+                       u_port0.counted_words, u_port0.counted_cycles, ratio));
+        if (ratio < 1.0) begin
+            fail($sformatf("ready port 0 sent %.4f words a cycle next to a toggling port", ratio));
+        end
+        drain(4000);
+
+        // Check the express latency after back-to-back fragments
+        read_express_latency(worst, port0, port1);
+        note($sformatf("express latency registers: port 0 %0d, port 1 %0d cycles; lane-to-pin %0d to %0d",
+                       port0, port1, board.express_latency_min, board.express_latency_max));
+        if (port0 == 0 || port0 > 16) begin
+            fail($sformatf("express latency on the ready port is %0d cycles", port0));
+        end
+        if (port1 > 16) begin
+            fail($sformatf("express latency on the toggling port is %0d cycles", port1));
+        end
+        check_counters();
+    endtask
+
+    // Long express frames on idle and on busy ports
+    task automatic test_long_express();
+        int lengths[8] = '{1500, 1501, 1518, 1600, 1999, 2000, 2047, 2048};
+        bench_frame frame;
+
+        // Cut-through on idle ports
+        set_ready(READY_ALWAYS, READY_ALWAYS);
+        foreach (lengths[index]) begin
+            note($sformatf("express frame of %0d bytes on an idle port", lengths[index]));
+            frame = make_frame(index % 2, 1, index, lengths[index]);
+            send_and_wait(frame, 3000);
+        end
+
+        // Cut-through while both ports read and the writer must reorder
+        note("long express frames under load");
+        default_mix();
+        mix_express_per_mille = 0;
+        mix_short_per_mille = 700;
+        mix_high_length = 200;
+        set_ready(READY_NEVER, READY_NEVER);
+        traffic(600);
+        set_ready(READY_ALWAYS, READY_ALWAYS);
+        feeding = 1;
+        fork
+            feed();
+        join_none
+        for (int count = 0; count < 10; count++) begin
+            board.add(make_frame(count % 2, 1, random.range(0, EXPRESS_QUEUES - 1), random.range(1500, 2048)));
+            board.add(make_frame((count + 1) % 2, 1, 3, random.range(64, 200)));
+            board.add(make_frame((count + 1) % 2, 1, 3, random.range(64, 200)));
+            wait_cycles(300);
+        end
+        feeding = 0;
+        drain(3000);
+        check_counters();
+    endtask
+
+    // Error cases with their counters
+    task automatic test_errors();
+        bench_frame frame;
+        bench_frame first_frame;
+        logic [31:0] value;
+        bit error;
+
+        set_ready(READY_ALWAYS, READY_ALWAYS);
+        stream.gap_max = 0;
+
+        // CRC24 failures on preemptible frames
+        note("CRC24 failures");
+        frame = make_frame(0, 0, 20, 100);
+        frame.crc_error_burst = 999;
+        frame.outcome = OUTCOME_DROP;
+        board.add(frame);
+        expect_drop_crc++;
+        frame = make_frame(1, 0, 21, 600);
+        frame.crc_error_burst = 0;
+        frame.outcome = OUTCOME_DROP;
+        board.add(frame);
+        expect_drop_crc++;
+        frame = make_frame(0, 0, 22, 90);
+        frame.eop_error = 1;
+        frame.outcome = OUTCOME_DROP;
+        board.add(frame);
+        expect_drop_crc++;
+        board.add(make_frame(0, 0, 20, 77));
+
+        // CRC24 failures on express frames
+        frame = make_frame(0, 1, 2, 300);
+        frame.crc_error_burst = 999;
+        frame.outcome = OUTCOME_BAD;
+        board.add(frame);
+        frame = make_frame(1, 1, 3, 700);
+        frame.crc_error_burst = 0;
+        frame.outcome = OUTCOME_BAD;
+        board.add(frame);
+        frame = make_frame(1, 1, 3, 2);
+        frame.eop_error = 1;
+        frame.outcome = OUTCOME_BAD;
+        board.add(frame);
+        board.add(make_frame(1, 1, 3, 80));
+
+        // Interleaved bursts
+        note("interleaved bursts");
+        frame = make_frame(0, 0, 30, 200);
+        frame.abort_after_words = 10;
+        frame.outcome = OUTCOME_DROP;
+        board.add(frame);
+        expect_drop_interleave++;
+        board.add(make_frame(0, 0, 31, 150));
+        frame = make_frame(1, 0, 32, 300);
+        frame.abort_after_words = 5;
+        frame.outcome = OUTCOME_DROP;
+        board.add(frame);
+        expect_drop_interleave++;
+        frame = make_frame(1, 0, 33, 100);
+        frame.no_sop = 1;
+        frame.outcome = OUTCOME_DROP;
+        board.add(frame);
+        board.add(make_frame(1, 0, 32, 64));
+
+        // Lengths that disagree with the descriptor
+        note("descriptor lengths");
+        frame = make_frame(0, 1, 4, 200);
+        frame.sent_bytes = 150;
+        frame.outcome = OUTCOME_BAD;
+        board.add(frame);
+        frame = make_frame(0, 1, 4, 140);
+        frame.length = 100;
+        frame.outcome = OUTCOME_BAD;
+        board.add(frame);
+        frame = make_frame(1, 0, 40, 100);
+        frame.sent_bytes = 96;
+        frame.outcome = OUTCOME_DROP;
+        board.add(frame);
+        expect_drop_length++;
+        frame = make_frame(1, 0, 40, 104);
+        frame.length = 100;
+        frame.outcome = OUTCOME_DROP;
+        board.add(frame);
+        expect_drop_length++;
+        board.add(make_frame(1, 0, 40, 100));
+
+        // Descriptors that the block must refuse
+        frame = make_frame(0, 1, EXPRESS_QUEUES, 64);
+        frame.outcome = OUTCOME_DROP;
+        board.add(frame);
+        expect_drop_descriptor++;
+        frame = make_frame(0, 0, 41, 8);
+        frame.length = 0;
+        frame.outcome = OUTCOME_DROP;
+        board.add(frame);
+        expect_drop_descriptor++;
+        frame = make_frame(0, 0, 41, 64);
+        frame.length = 3000;
+        frame.outcome = OUTCOME_DROP;
+        board.add(frame);
+        expect_drop_descriptor++;
+
+        // Smallest frames
+        for (int length = 1; length <= 9; length++) begin
+            board.add(make_frame(length % 2, 0, 50, length));
+            board.add(make_frame(length % 2, 1, 6, length));
+        end
+        frame = make_frame(0, 1, 6, 3);
+        frame.crc_error_burst = 999;
+        frame.outcome = OUTCOME_BAD;
+        board.add(frame);
+        drain(3000);
+
+        // Ingress disabled
+        note("ingress disabled");
+        u_ahb.write(REG_CONTROL, 0);
+        wait_cycles(100);
+        frame = make_frame(0, 0, 60, 120);
+        frame.outcome = OUTCOME_DROP;
+        board.add(frame);
+        expect_drop_disabled++;
+        wait_sent(frame);
+        wait_cycles(100);
+        u_ahb.write(REG_CONTROL, 1);
+        wait_cycles(100);
+        board.add(make_frame(0, 0, 60, 120));
+        drain(2000);
+
+        // Express queue overflow with the framer held
+        note("express queue overflow");
+        set_ready(READY_ALWAYS, READY_NEVER);
+        for (int count = 0; count < 7; count++) begin
+            frame = make_frame(1, 1, 7, 64);
+            frame.may_lose = 1;
+            frame.reason = "express queue full";
+            board.add(frame);
+        end
+        wait_sent(frame);
+        wait_cycles(200);
+        set_ready(READY_ALWAYS, READY_ALWAYS);
+        drain(2000);
+        expect_drop_express_full = board.lost_count;
+        if (board.lost_count == 0) begin
+            fail("seven express frames on one held queue were all taken");
+        end
+
+        // Register access errors
+        note("AHB error responses");
+        u_ahb.transfer(0, 16'h0200, '0, 3'd2, value, error);
+        if (!error) begin
+            fail("read of an unmapped address got OKAY");
+        end
+        u_ahb.transfer(1, REG_DRR_QUANTUM0, 32'h123, 3'd0, value, error);
+        if (!error) begin
+            fail("byte write got OKAY");
+        end
+        u_ahb.expect_read(REG_DRR_QUANTUM0, 256, "DRR_QUANTUM0 after a refused write");
+        u_ahb.write(REG_ID, 0);
+        u_ahb.expect_read(REG_ID, ID_VALUE, "ID after a write");
+        check_counters();
+    endtask
+
+    // Buffer full with the reserve kept for express frames
+    task automatic test_buffer_full();
+        bench_frame frame;
+        logic [31:0] free_cells;
+        int extra;
+
+        // Fill the buffer with one-cell frames while both framers are held
+        note("filling the buffer");
+        set_ready(READY_NEVER, READY_NEVER);
+        extra = 40;
+        for (int count = 0; count < CELLS - RESERVE_CELLS + extra; count++) begin
+            frame = make_frame(count % 2, 0, count % 64, (count % 2 == 0) ? 72 : 88);
+            frame.may_lose = 1;
+            frame.reason = "buffer full";
+            board.add(frame);
+        end
+        wait_sent(frame);
+        wait_cycles(200);
+        u_ahb.read(REG_FREE_CELLS, free_cells);
+        note($sformatf("free cells after filling: %0d", free_cells));
+        if (free_cells != RESERVE_CELLS) begin
+            fail($sformatf("%0d free cells after filling, expected the reserve of %0d", free_cells, RESERVE_CELLS));
+        end
+
+        // Each engine may already hold the head of its queue and have freed its cell
+        u_ahb.read(REG_DROP_FULL, free_cells);
+        note($sformatf("DROP_FULL after filling: %0d", free_cells));
+        if (free_cells > extra || free_cells + 4 < extra) begin
+            fail($sformatf("DROP_FULL is %0d after filling, expected %0d less the few frames the engines hold", free_cells, extra));
+        end
+
+        // Express frames take the reserve until it runs out
+        note("express frames into the reserve");
+        board.add(make_frame(0, 1, 1, 1500));
+        board.add(make_frame(0, 1, 2, 1500));
+        frame = make_frame(1, 1, 3, 1500);
+        frame.outcome = OUTCOME_DROP;
+        board.add(frame);
+        board.add(make_frame(1, 1, 4, 1000));
+        frame = make_frame(0, 0, 70, 64);
+        frame.may_lose = 1;
+        frame.reason = "buffer full";
+        board.add(frame);
+        wait_sent(frame);
+        wait_cycles(200);
+        u_ahb.read(REG_FREE_CELLS, free_cells);
+        if (free_cells != 0) begin
+            fail($sformatf("%0d free cells after the express frames, expected 0", free_cells));
+        end
+        expect_counter(REG_DROP_EXPRESS_FULL, 1, "DROP_EXPRESS_FULL");
+
+        // Drain and compare the losses with the counter
+        drain(4000);
+        expect_drop_full = board.lost_count;
+        expect_drop_express_full = 1;
+        note($sformatf("%0d frames lost to the full buffer", board.lost_count));
+        if (board.lost_count > extra + 1 || board.lost_count + 4 < extra + 1) begin
+            fail($sformatf("%0d frames lost, expected about %0d", board.lost_count, extra + 1));
+        end
+        u_ahb.expect_read(REG_FREE_CELLS, CELLS, "FREE_CELLS after draining");
+
+        // Normal traffic afterwards
+        default_mix();
+        traffic(1500);
+        drain(2000);
+        check_counters();
+    endtask
+
+    // A lane whose clock stops during an express frame
+    task automatic test_lane_lost();
+        bench_frame frame;
+        logic [31:0] status;
+        longint stop_cycle;
+        real stop_time;
+        int missed;
+
+        default_mix();
+        set_ready(READY_ALWAYS, READY_ALWAYS);
+        traffic(800);
+        for (int round = 0; round < 2; round++) begin
+            int lane;
+            lane = (round == 0) ? 2 : 0;
+
+            // Stop the lane clock in the middle of a long express frame
+            frame = make_frame(round, 1, 5, 1600);
+            board.add(frame);
+            while (frame.data_sent_cycle < 0) begin
+                @(posedge core_clk);
+            end
+            wait_cycles(RESET_MARGIN_CYCLES + 10);
+            note($sformatf("lane %0d clock stops", lane));
+            stream.paused = 1;
+            board.lane_disturbed(cycle);
+            stop_time = $realtime;
+            lane_stopped[lane] = 1;
+            stop_cycle = cycle;
+
+            // The block must declare the lane lost and end the frame
+            wait_cycles(150);
+            u_ahb.read(REG_LANE_STATUS, status);
+            if (!status[4 * lane + 2]) begin
+                fail($sformatf("lane %0d not reported lost 150 cycles after its clock stopped, status %h", lane, status));
+            end
+            wait_cycles(250);
+            if (!frame.delivered) begin
+                fail($sformatf("express frame cut by the lost lane has not ended 400 cycles later"));
+            end
+
+            // Restart the clock as the transmitter has moved on meanwhile
+            missed = int'(($realtime - stop_time) / lane_period[lane]);
+            lane_catch_up[lane] = missed;
+            lane_stopped[lane] = 0;
+            note($sformatf("lane %0d clock restarts, %0d words missed", lane, missed));
+            resume();
+            u_ahb.read(REG_LANE_STATUS, status);
+            if (status[4 * lane + 2]) begin
+                fail($sformatf("lane %0d still reported lost after realignment", lane));
+            end
+            traffic(800);
+        end
+        drain(3000);
+        check_counters();
+    endtask
+
+    // Core resets in traffic, with queued express frames, and at minimum length across a pointer transfer
+    task automatic test_reset_core();
+        logic [31:0] value;
+        longint words_before;
+
+        default_mix();
+        ready_high_level = '{6, 6};
+        ready_low_level = '{0, 0};
+        set_ready(READY_BACKLOG, READY_ALWAYS);
+        traffic(1200);
+
+        // Core reset in traffic and a register read in the first cycle after it
+        feeding = 1;
+        fork
+            feed();
+        join_none
+        wait_cycles(random.range(10, 100));
+        core_reset(60 * core_period);
+        u_ahb.read(REG_FREE_CELLS, value);
+        if (value != 0 && value != CELLS) begin
+            fail($sformatf("FREE_CELLS read right after the core reset is %0d", value));
+        end
+        clear_expected_counters();
+        resume();
+        wait_cycles(1000);
+        feeding = 0;
+        drain(3000);
+        check_counters();
+
+        // Queue frames on every express queue of both ports, then reset the core
+        note("express queues full at a core reset");
+        set_ready(READY_NEVER, READY_NEVER);
+        for (int queue = 0; queue < EXPRESS_QUEUES; queue++) begin
+            for (int port = 0; port < PORTS; port++) begin
+                board.add(make_frame(port, 1, queue, 64 + queue));
+                if (queue % 4 == 0) begin
+                    board.add(make_frame(port, 1, queue, 100));
+                end
+            end
+            board.add(make_frame(queue % 2, 0, queue, 150));
+        end
+        while (!stream.idle()) begin
+            wait_cycles(10);
+        end
+        wait_cycles(200);
+        u_ahb.read(REG_FREE_CELLS, value);
+        if (value == CELLS) begin
+            fail("no cell in use with frames queued");
+        end
+        words_before = u_port0.words_sent + u_port1.words_sent;
+        core_reset(core_reset_min);
+        set_ready(READY_ALWAYS, READY_ALWAYS);
+        clear_expected_counters();
+        wait_cycles(1500);
+        if (u_port0.words_sent + u_port1.words_sent != words_before) begin
+            fail($sformatf("%0d words left the block after the core reset with nothing sent",
+                           u_port0.words_sent + u_port1.words_sent - words_before));
+        end
+        u_ahb.expect_read(REG_FREE_CELLS, CELLS, "FREE_CELLS after the core reset");
+        resume();
+        traffic(600);
+        drain(2000);
+
+        // Minimum-length core resets swept across a read pointer transfer
+        for (int step = 0; step < 8; step++) begin
+            note($sformatf("minimum core reset, step %0d", step));
+            feeding = 1;
+            fork
+                feed();
+            join_none
+            wait_cycles(random.range(300, 500));
+            @(posedge core_clk);
+            #((step + 0.5) * lane_period[0] / 4.0);
+            core_reset(core_reset_min);
+            clear_expected_counters();
+            resume();
+            wait_cycles(400);
+            feeding = 0;
+            drain(2000);
+        end
+        check_counters();
+    endtask
+
+    // Lane resets in traffic, during an express frame, and at minimum length across a pointer transfer
+    task automatic test_reset_lane();
+        bench_frame frame;
+        logic [31:0] status;
+
+        default_mix();
+        set_ready(READY_ALWAYS, READY_ALWAYS);
+        traffic(800);
+        for (int lane = 0; lane < LANES; lane++) begin
+            feeding = 1;
+            fork
+                feed();
+            join_none
+
+            // Reset lane 2 inside a long express frame
+            if (lane == 2) begin
+                frame = make_frame(1, 1, 6, 1800);
+                board.add(frame);
+                while (frame.data_sent_cycle < 0) begin
+                    @(posedge core_clk);
+                end
+                wait_cycles(RESET_MARGIN_CYCLES + 20);
+            end else begin
+                wait_cycles(random.range(200, 400));
+            end
+            random_delay(lane_period[lane]);
+            lane_reset(lane, 30 * lane_period[lane]);
+            u_ahb.read(REG_LANE_STATUS, status);
+            if (status[4 * lane]) begin
+                fail($sformatf("lane %0d word lock reported right after its reset, status %h", lane, status));
+            end
+            resume();
+            wait_cycles(600);
+            feeding = 0;
+            drain(3000);
+            if (lane == 2 && !frame.delivered) begin
+                fail("express frame cut by the lane reset never ended");
+            end
+        end
+
+        // Minimum-length lane resets swept across a write pointer transfer
+        for (int step = 0; step < 8; step++) begin
+            note($sformatf("minimum lane reset, step %0d", step));
+            feeding = 1;
+            fork
+                feed();
+            join_none
+            wait_cycles(random.range(200, 400));
+            @(posedge lane_clk[1]);
+            #((step + 0.2) * core_period / 2.0);
+            lane_reset(1, lane_reset_min);
+            resume();
+            wait_cycles(400);
+            feeding = 0;
+            drain(2000);
+        end
+        check_counters();
+    endtask
+
+    // AHB resets in traffic, transfers across them, and register behaviour
+    task automatic test_reset_ahb();
+        logic [31:0] value;
+        bit error;
+
+        // Reset values and access rules
+        note("register reset values");
+        u_ahb.expect_read(REG_ID, ID_VALUE, "ID");
+        u_ahb.expect_read(REG_EXPRESS_LATENCY0, 0, "EXPRESS_LATENCY0 before traffic");
+        u_ahb.write(REG_DRR_QUANTUM1, 32'h0000_0ABC);
+        u_ahb.expect_read(REG_DRR_QUANTUM1, 32'h0000_0ABC, "DRR_QUANTUM1");
+        u_ahb.write(REG_DRR_QUANTUM1, 256);
+        u_ahb.transfer(1, 16'h0100, 32'h1, 3'd2, value, error);
+        if (!error) begin
+            fail("write to an unmapped address got OKAY");
+        end
+        u_ahb.transfer(0, REG_ID, '0, 3'd1, value, error);
+        if (!error) begin
+            fail("halfword read got OKAY");
+        end
+        u_ahb.transfer(0, 16'h0006, '0, 3'd2, value, error);
+        if (!error) begin
+            fail("unaligned read got OKAY");
+        end
+
+        // AHB reset in traffic, swept across the release instant
+        default_mix();
+        set_ready(READY_ALWAYS, READY_ALWAYS);
+        traffic(800);
+        for (int step = 0; step < 4; step++) begin
+            feeding = 1;
+            fork
+                feed();
+            join_none
+            wait_cycles(random.range(100, 300));
+            @(posedge hclk);
+            ahb_reset((step == 0) ? 20 : 8, 0.1 + step * 0.6);
+            wait_cycles(300);
+            feeding = 0;
+            drain(2000);
+        end
+
+        // A read in the first cycle after the reset
+        note("read in the first cycle after hresetn");
+        u_ahb.drive_idle();
+        hresetn = 0;
+        repeat (8) @(posedge hclk);
+        #(0.7);
+        hresetn = 1;
+        u_ahb.expect_read(REG_ID, ID_VALUE, "ID read in the first cycle after hresetn");
+        u_ahb.expect_read(REG_EXPRESS_RESERVE, RESERVE_CELLS, "EXPRESS_RESERVE reset value");
+        u_ahb.expect_read(REG_CONTROL, 1, "CONTROL reset value");
+        u_ahb.expect_read(REG_METAFRAME_LENGTH, 2048, "METAFRAME_LENGTH reset value");
+        u_ahb.write(REG_METAFRAME_LENGTH, METAFRAME_WORDS);
+        configure();
+
+        // A write whose data phase meets the reset must not land after it
+        note("write cut by hresetn");
+        u_ahb.drive_address(1, REG_EXPRESS_RESERVE, 3'd2);
+        @(posedge hclk);
+        u_ahb.drive_data(32'd7);
+        u_ahb.drive_idle();
+        #(0.3);
+        hresetn = 0;
+        fork
+            watch_hreadyout();
+        join_none
+        repeat (9) @(posedge hclk);
+        #(0.5);
+        hresetn = 1;
+        repeat (3) @(posedge hclk);
+        u_ahb.expect_read(REG_EXPRESS_RESERVE, RESERVE_CELLS, "EXPRESS_RESERVE after a write cut by hresetn");
+
+        // A transfer held on the bus through the reset must not land either
+        note("transfer held through hresetn");
+        hresetn = 0;
+        fork
+            watch_hreadyout();
+        join_none
+        u_ahb.drive_address(1, REG_EXPRESS_RESERVE, 3'd2);
+        u_ahb.drive_data(32'd9);
+        repeat (8) @(posedge hclk);
+        #(1.1);
+        hresetn = 1;
+        u_ahb.drive_idle();
+        repeat (3) @(posedge hclk);
+        u_ahb.expect_read(REG_EXPRESS_RESERVE, RESERVE_CELLS, "EXPRESS_RESERVE after a transfer held through hresetn");
+
+        // A wait-stated read that meets the reset
+        note("counter read cut by hresetn");
+        u_ahb.drive_address(0, REG_FRAMES_IN, 3'd2);
+        @(posedge hclk);
+        u_ahb.drive_idle();
+        #(0.2);
+        hresetn = 0;
+        fork
+            watch_hreadyout();
+        join_none
+        repeat (8) @(posedge hclk);
+        #(0.4);
+        hresetn = 1;
+        u_ahb.write(REG_METAFRAME_LENGTH, METAFRAME_WORDS);
+        u_ahb.expect_read(REG_METAFRAME_LENGTH, METAFRAME_WORDS, "METAFRAME_LENGTH written in the first cycle");
+        configure();
+
+        // AHB resets swept across a configuration handshake
+        for (int step = 0; step < 6; step++) begin
+            u_ahb.write(REG_DRR_QUANTUM0, 128 + step);
+            #(step * HCLK_NS / 2.0);
+            ahb_reset(8, 0.3);
+        end
+        traffic(600);
+        drain(2000);
+        check_counters();
+    endtask
+
+    // Every reset together at its minimum length from random states
+    task automatic test_reset_all();
+        real start;
+        for (int step = 0; step < 4; step++) begin
+            note($sformatf("all resets together, step %0d", step));
+            default_mix();
+            ready_high_level = '{4, 4};
+            ready_low_level = '{0, 0};
+            set_ready(step % 2 == 0 ? READY_BACKLOG : READY_RANDOM, READY_ALWAYS);
+            feeding = 1;
+            fork
+                feed();
+            join_none
+            wait_cycles(random.range(200, 700));
+            @(posedge core_clk);
+            #((step + 0.5) * core_period / 4.0);
+
+            // Assert together and release each at its own minimum
+            stream.paused = 1;
+            u_ahb.drive_idle();
+            start = $realtime;
+            core_rst_n = 0;
+            lane_rst_n = '0;
+            hresetn = 0;
+            fork
+                begin
+                    #(ahb_reset_min);
+                    hresetn = 1;
+                    u_ahb.write(REG_METAFRAME_LENGTH, METAFRAME_WORDS);
+                    configure();
+                end
+                begin
+                    #(lane_reset_min);
+                    lane_rst_n = 4'hF;
+                end
+                begin
+                    #(core_reset_min);
+                    core_rst_n = 1;
+                end
+                watch_hreadyout();
+            join
+            clear_expected_counters();
+            feeding = 0;
+            resume();
+            traffic(500);
+            drain(2000);
+            check_counters();
+        end
+    endtask
+
+    // One frame of a model counterexample
+    typedef struct {
+        bit express;
+        int index;
+        int length;
+        int ready_cycle;
+        bit swept;
+    } case_frame_t;
+
+    // Stream words that a frame takes before its anchor: its last word, or the first data word of an express frame
+    function automatic int anchor_words(case_frame_t item);
+        int words;
+        words = 1 + (item.length + 7) / 8;
+        if (item.express) begin
+            return 2;
+        end
+        return words + (words + BURST_MAX_WORDS - 1) / BURST_MAX_WORDS + 1;
+    endfunction
+
+    // Send a counterexample with its frames placed at their ready cycles, shifted by a number of cycles
+    task automatic run_case(string name, case_frame_t items[], int shift, bit hold_ready);
+        case_frame_t order[$];
+        case_frame_t item;
+        bench_frame frame;
+        bench_frame last_frame;
+        real words_per_cycle;
+        real target;
+        real position;
+        int start;
+
+        // Order the frames by the stream word at which each must start
+        words_per_cycle = 4.0 * core_period / lane_period[0] * real'(METAFRAME_WORDS - 4) / real'(METAFRAME_WORDS);
+        foreach (items[index]) begin
+            item = items[index];
+            if (item.swept) begin
+                item.ready_cycle += shift;
+            end
+            order.push_back(item);
+        end
+        order.sort(entry) with (real'(entry.ready_cycle) * words_per_cycle - real'(anchor_words(entry)));
+
+        // Place each frame after the previous one, idling where the targets allow
+        position = 0.0;
+        set_ready(hold_ready ? READY_NEVER : READY_ALWAYS, READY_ALWAYS);
+        foreach (order[index]) begin
+            item = order[index];
+            target = real'(item.ready_cycle) * words_per_cycle - real'(anchor_words(item));
+            start = (index == 0 || target <= position) ? 0 : int'(target - position);
+            frame = make_frame(0, item.express, item.index, item.length);
+            frame.gap_before = start;
+            frame.reason = $sformatf("case %s, shift %0d", name, shift);
+            board.add(frame);
+            position = ((index == 0) ? target : position + real'(start)) + real'(anchor_words(item))
+                       + (item.express ? real'((item.length + 7) / 8) : 1.0);
+            last_frame = frame;
+        end
+        wait_sent(last_frame);
+        if (hold_ready) begin
+            wait_cycles(INGRESS_LATENCY_CYCLES);
+            u_port0.clear_counts();
+        end
+        drain(2000);
+    endtask
+
+    // Model counterexamples as bench cases
+    task automatic test_cases();
+        case_frame_t items[];
+        real ratio;
+
+        u_ahb.write(REG_DRR_QUANTUM0, 240);
+
+        // DRR pick of the ONU whose frame the engine holds
+        items = '{'{0, 0, 241, 0, 0}, '{1, 0, 72, 1, 0}, '{0, 0, 241, 2, 0}, '{0, 1, 241, 8, 1}, '{0, 1, 241, 10, 1},
+                  '{1, 0, 72, 27, 0}};
+        for (int shift = -12; shift <= 12; shift += 3) begin
+            run_case("engine held pick", items, shift, 0);
+        end
+
+        // Two enqueues to one ONU in consecutive read slots
+        items = '{'{0, 0, 241, 0, 0}, '{1, 0, 72, 1, 0}, '{0, 0, 241, 2, 1}, '{0, 1, 241, 8, 0}, '{0, 1, 241, 10, 0},
+                  '{1, 0, 72, 27, 0}};
+        for (int shift = -2; shift <= 6; shift++) begin
+            run_case("enqueue back to back", items, shift, 0);
+        end
+
+        // Enqueue while the dequeue of the last frame is in flight
+        items = '{'{0, 0, 241, 0, 0}, '{1, 0, 72, 1, 0}, '{0, 0, 241, 27, 1}, '{1, 0, 72, 28, 0}, '{0, 1, 241, 31, 0},
+                  '{0, 1, 241, 33, 0}};
+        for (int shift = -12; shift <= 12; shift += 2) begin
+            run_case("enqueue during dequeue", items, shift, 0);
+        end
+
+        // DRR pick read of an ONU just before its dequeue
+        items = '{'{0, 0, 241, 0, 0}, '{1, 0, 72, 1, 0}, '{0, 0, 241, 2, 0}, '{0, 1, 241, 25, 1}, '{0, 1, 241, 27, 1},
+                  '{1, 0, 72, 33, 0}};
+        for (int shift = -12; shift <= 12; shift += 3) begin
+            run_case("pick during dequeue", items, shift, 0);
+        end
+
+        // One ONU with back-to-back frames, drained at one word a cycle
+        items = '{'{0, 0, 241, 0, 0}, '{0, 0, 241, 1, 0}, '{0, 0, 241, 2, 0}, '{0, 0, 241, 3, 0}};
+        run_case("single ONU frame gap", items, 0, 1);
+        ratio = (u_port0.counted_cycles > 0) ? real'(u_port0.counted_words) / real'(u_port0.counted_cycles) : 0.0;
+        note($sformatf("one ONU drained %0d words in %0d counted cycles, %.4f a cycle",
+                       u_port0.counted_words, u_port0.counted_cycles, ratio));
+        if (ratio < 1.0) begin
+            fail($sformatf("one ONU's back-to-back frames left at %.4f words a cycle", ratio));
+        end
+        check_counters();
+    endtask
+
+    // Run selection
+    initial begin
+        real watchdog_ns;
+        if (!$value$plusargs("test=%s", test_name)) begin
+            test_name = "workload";
+        end
+        if (!$value$plusargs("seed=%d", seed)) begin
+            seed = 1;
+        end
+        if (!$value$plusargs("period_ns=%f", core_period)) begin
+            core_period = 1.07167;
+        end
+        random = new(seed);
+        stream = new();
+        board = new();
+
+        // Lane clocks and the minimum reset lengths
+        for (int lane = 0; lane < LANES; lane++) begin
+            lane_period[lane] = LANE_NOMINAL_NS / (1.0 + lane_ppm[lane] * 1.0e-6);
+            lane_seed[lane] = random.next64();
+            lane_offset[lane] = random.range(0, 66);
+        end
+        lane_skew = '{12, 0, 8, 3};
+        lane_reset_min = 8.0 * lane_period[1] + 0.01;
+        core_reset_min = (lane_reset_min > 20.0 * core_period) ? lane_reset_min : 20.0 * core_period + 0.01;
+        ahb_reset_min = 8.0 * HCLK_NS + 0.01;
+        metaframe_length = METAFRAME_WORDS;
+        default_mix();
+        ready_high_level = '{8, 8};
+        ready_low_level = '{1, 1};
+        ready_drop_per_mille = '{0, 0};
+        set_ready(READY_ALWAYS, READY_ALWAYS);
+        clear_expected_counters();
+        check_drop_counters = 1;
+        expect_no_overflow = 1;
+        $display("INFO run %s, seed %0d, core period %.5f ns", test_name, seed, core_period);
+
+        // Start every clock at a random phase
+        fork
+            run_core_clock(random.range(100, 1000) / 1000.0);
+            run_hclk(random.range(100, 2400) / 1000.0);
+            run_lane_clock(0, random.range(100, 2500) / 1000.0);
+            run_lane_clock(1, random.range(100, 2500) / 1000.0);
+            run_lane_clock(2, random.range(100, 2500) / 1000.0);
+            run_lane_clock(3, random.range(100, 2500) / 1000.0);
+        join_none
+
+        // Watchdog
+        case (test_name)
+            "workload": watchdog_ns = 45000.0;
+            "reset_core", "reset_lane", "reset_all": watchdog_ns = 40000.0;
+            default: watchdog_ns = 30000.0;
+        endcase
+        fork
+            begin
+                #(watchdog_ns);
+                fail($sformatf("watchdog after %.0f ns", watchdog_ns));
+                $display("BENCH FAIL watchdog in %s", test_name);
+                $finish;
+            end
+        join_none
+
+        power_up();
+        case (test_name)
+            "workload": test_workload();
+            "drain": test_drain();
+            "ready_toggle": test_ready_toggle();
+            "long_express": test_long_express();
+            "errors": test_errors();
+            "buffer_full": test_buffer_full();
+            "lane_lost": begin
+                check_drop_counters = 0;
+                expect_no_overflow = 0;
+                test_lane_lost();
+            end
+            "reset_core": begin
+                check_drop_counters = 0;
+                test_reset_core();
+            end
+            "reset_lane": begin
+                check_drop_counters = 0;
+                expect_no_overflow = 0;
+                test_reset_lane();
+            end
+            "reset_ahb": test_reset_ahb();
+            "cases": test_cases();
+            "reset_all": begin
+                check_drop_counters = 0;
+                expect_no_overflow = 0;
+                test_reset_all();
+            end
+            default: fail($sformatf("unknown test %s", test_name));
+        endcase
+        finish_run();
+    end
+
+endmodule
