@@ -127,10 +127,14 @@ scrambled, and the state advances by 64 steps on every other word.
 
 A metaframe is a sync word, a scrambler state word, a skip word, ``METAFRAME_LENGTH`` - 4
 payload words and a diagnostic word. ``METAFRAME_LENGTH`` is a register (see the
-interface, Registers). Values below 64 act as 64, and the value must not change while a
-lane is locked. Metaframe sync runs only while word lock holds. Four sync words
-``METAFRAME_LENGTH`` words apart declare it, and four sync words missing in a row at
-position 0 lose it. Nothing is written to the elastic buffer before metaframe sync. The
+interface, Registers). Values below 64 act as 64. Metaframe sync runs only while word
+lock holds. Four sync words ``METAFRAME_LENGTH`` words apart declare it, and four misses
+in a row lose it, where a miss is a word at position 0 that is not a sync word or a sync
+word at any other position. A lane takes the length when it gains metaframe sync and keeps
+it while it stays in sync, so an AHB reset, which re-sends the reset value of 2,048 before
+software rewrites the register, does not disturb a locked lane. A real change of length
+takes effect after four misses, when the lane loses sync and locks again at the new
+length. Nothing is written to the elastic buffer before metaframe sync. The
 transmitter sends the same metaframe structure on all four lanes, so the framing layer
 words occupy the same positions on every lane.
 
@@ -883,9 +887,43 @@ select register sit above the middle of the bank row. The upstream bus crosses t
 M7 without repeaters over the banks, and both its stages lie near the north edge, so that
 the long span from the south pins falls in the first stage's cycle.
 
-The figures above rest on the architecture's estimates. When the first synthesis has run,
-the measured cell area, the outline that the floorplan step derives from it and the spare
-width of the macro row are entered in this section next to the estimates.
+The first synthesis of the full design, with ``EXPRESS_QUEUES`` at 8, measured far more
+than this estimate. The table compares it with the figures that the floorplan step then
+derived (run ``place-1`` in the run table).
+
+.. list-table:: Measured sizes
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Item
+     - Estimate
+     - Measured
+   * - Synthesised cells, without taps
+     - 49,300
+     - 110,609
+   * - Flip-flops
+     - 13,000
+     - about 21,000
+   * - Standard cell area with taps, after the scan swap
+     - 8,000 um2
+     - 14,514 um2
+   * - Core at 54%, 3:2
+     - 259.6 x 173.1 um
+     - 300.2 x 200.3 um
+   * - Spare width between lane strip and macro row
+     - 8.4 um
+     - 49.0 um
+   * - Placed instances, with taps and buffers
+     - about 48,000
+     - 119,297
+
+Most of the excess lies in flops and wide multiplexers that the plan did not count: the
+express queues and the look-ahead registers of the two schedulers (about 3,800 flops
+each at 16 queues), the prefetch, skid and context registers of the engines (about 3,200
+each), the write queue and read registers of the packet buffer with their 8:1 selects,
+and the sliding error windows of the lane receivers. The corrected planned size of the
+block is therefore about 120,000 placed instances, within the ceiling of 96,000
+synthesised cells times 1.5 that the sign-off limits allow.
 
 Power
 =====
@@ -931,8 +969,10 @@ about 18 per rail over the core. The M8 and M9 mesh is sized from this map, with
 Sizing parameter
 ================
 
-``EXPRESS_QUEUES`` sets the number of express queues per port. It is 16 as planned, and any
-value from 8 to 32 is accepted once trial synthesis has shown the cost. Each queue holds
+``EXPRESS_QUEUES`` sets the number of express queues per port. It was planned at 16, and
+any value from 8 to 32 is accepted once trial synthesis has shown the cost. The first
+synthesis at 16 gave 123,102 cells against the planned 48,000, so it is set to 8, the
+value nearest the plan, which gave 110,609. Each queue holds
 four entries of 46 bits in flops on each port, so every queue costs 368 flops in the
 block. The descriptor's queue field is 5 bits wide, and a frame that names a queue at or
 above ``EXPRESS_QUEUES`` is dropped.

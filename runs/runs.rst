@@ -1,0 +1,40 @@
+=========
+Run table
+=========
+
+Each row is one run of the flow. Slack is the worst setup slack of the slow corner over
+all clocks and path groups, and TNS its sum, both with OCV and uncertainty and placement
+parasitics. Hold is the worst hold slack at the fast corner. Area is the standard cell
+area with taps and buffers, macros not included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 12 10 12 10 10 8 14
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - ``synth-0``
+     - ``b3ba0f2`` with 16 express queues
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 32,081 with macros, 123,102 cells
+   * - ``place-1``
+     - ``bff1c42``
+     - detailed placement
+     - -671.0
+     - -1,806,536
+     - 15.4
+     - not routed
+     - not routed
+     - 16,426, 119,297 instances
