@@ -144,7 +144,8 @@ Second review
      - serious
      - The earliest lane input arrival is referenced to the ``lane_clk`` pin, so hold is
        repaired against a launch at the pin.
-     - signoff slack check, hold at the fast corner
+     - signoff slack check, hold at the fast corner; not run yet, because no clock tree
+       has been built
    * - 3
      - Short fragments chosen back to back pile up ahead of the egress, and an express
        header then reaches the pins after more than 16 cycles.

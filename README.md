@@ -33,7 +33,15 @@ have not been made yet. Figures below come from commit `bff1c42` (run `place-1`,
 | Static IR drop | 3% per rail | not run | not run |
 | Hold at FF, DRC, LVS, antennas | | not run | not run |
 
-Bench runs that fail stand in `signoff/pending` with their figures.
+Bench runs that fail stand in `signoff/pending` with their figures. Other open items:
+
+- Lane input hold against a launch at the `lane_clk` pin (second review, case 2): the
+  constraints reference the earliest lane arrival to the pin, but hold can only be judged
+  after the clock tree, which has not been built.
+- The Murphi models check the protocol as the architecture describes it, not the RTL's
+  scheme of held entries, waits and forwarding; a model of that scheme is still to be
+  written (specification, Protocol model).
+- Coverage and mutants are not in CI yet, because the bench does not pass every run.
 
 ## Building and testing
 
