@@ -52,9 +52,12 @@ paths.
    period of input delay. In the functional mode the constraints must hold ``scan_en`` at
    0 by case analysis, as sign-off does; the shift mode times it.
 3. The lane clock and some core paths fall in the path-delay group at 900 ps where they
-   should not, for example a lane overflow counter to ``scan_out[7]`` against an output
-   delay of half a lane period. The crossing bounds of the constraints match more than the
-   crossings and must be narrowed to the synchroniser and held-word endpoints.
+   should not, for example the engine's read select to a bank's write data, or a lane
+   overflow counter to ``scan_out[7]`` against an output delay of half a lane period. The
+   scan swap rebuilds every flop under its old name, so the crossing bounds that named the
+   old flops' pins lose them, and a bound left with only its clock then covers every path
+   from that clock. The fix is to read the constraints again after the swap. It has been
+   written but not yet run, so it is not part of this run.
 
 Not run or not checked
 ======================
