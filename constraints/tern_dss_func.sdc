@@ -17,6 +17,8 @@ set_clock_uncertainty -setup 75 [get_clocks hclk]
 # Hold uncertainty
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Hold scan enable off, because the functional mode never shifts
+set_case_analysis 0 [get_ports scan_en]
 # Hold test mode off, because the functional mode never bypasses the reset synchronisers
 set_case_analysis 0 [get_ports test_mode]
 
@@ -67,7 +69,7 @@ foreach clock $chain_clocks chain {0 1 2 3 4 5 6 7 8} {
     set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
 }
 
-# Scan enable and test mode, counted from the core clock; they reach the other domains as crossings
+# Scan enable and test mode, held by case analysis above
 set outside [at_mean_arrival core_clk]
 set half [expr {[get_property [get_clocks core_clk] period] / 2}]
 set_input_delay {*}$outside -max $half [get_ports {scan_en test_mode}]

@@ -2,6 +2,6 @@
 
 read_db $::env(PICTURE_DB)
 
-# Hide the mesh above M7 so that the floorplan below stays readable
-save_image -resolution 0.2 -display_option {Layers/M8 false} -display_option {Layers/M9 false} -display_option {Layers/V8 false} -display_option {Layers/V7 false} -display_option {Layers/M7 false} $::env(PICTURE_FILE)
+# Hide the rails and straps so that cells and macros stay readable
+save_image -resolution 0.2 -display_option {Layers/M1 false} -display_option {Layers/M2 false} -display_option {Layers/M5 false} -display_option {Layers/M6 false} -display_option {Layers/M7 false} -display_option {Layers/M8 false} -display_option {Layers/M9 false} $::env(PICTURE_FILE)
 puts "Saved $::env(PICTURE_FILE)"

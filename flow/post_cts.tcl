@@ -2,21 +2,6 @@
 
 set block [ord::get_db_block]
 
-# Leaf nets of the register tree: clock pins of scan flops driven straight from a tree buffer
-proc leaf_nets {} {
-    set leaves {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![string match SDF* [[$inst getMaster] getName]]} continue
-        set net [[$inst findITerm CLK] getNet]
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal] && [string match *BUF* [[[$iterm getInst] getMaster] getName]]} {
-                dict set leaves [$net getName] [$inst getLocation]
-            }
-        }
-    }
-    return $leaves
-}
-
 # Find the root net of a clock net, through the tree's buffers
 proc clock_root {net} {
     while {1} {
@@ -33,8 +18,19 @@ proc clock_root {net} {
     }
 }
 
+# Find the leaf nets of the register tree: flop clock pins driven straight from a tree buffer
+set leaves [dict create]
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match *BUF* [[[$iterm getInst] getMaster] getName]]} {
+            dict set leaves [$net getName] [$inst getLocation]
+        }
+    }
+}
+
 # Hang each SRAM clock pin on the nearest leaf net of its own clock
-set leaves [leaf_nets]
 set roots [dict create]
 dict for {leaf location} $leaves {
     dict set roots $leaf [clock_root [$block findNet $leaf]]
@@ -67,5 +63,11 @@ estimate_parasitics -placement
 
 # Repair setup and hold against the built tree
 repair_timing_helper
+
+# Repair the shift paths' hold with scan enable held on, as in the shift mode
+set_case_analysis 1 [get_ports scan_en]
+repair_timing_helper -hold
+set_case_analysis 0 [get_ports scan_en]
+
 detailed_placement
 check_placement -verbose

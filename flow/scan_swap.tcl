@@ -47,3 +47,8 @@ puts "Swapped $swapped flops to scan flops"
 if {[llength $others]} {
     error "[llength $others] registers have no scan twin:\n[join $others \n]"
 }
+
+# Read the constraints again. Exceptions that named the old flops have lost those pins, and
+# a bound left with only its clock would cover every path from that clock.
+delete_clock [all_clocks]
+read_sdc $::env(FLOW_SDC_FILE)

@@ -19,7 +19,7 @@ proc unit_of {name} {
 # Worst slack of every clock at the slow corner
 puts "Worst setup slack at the slow corner, in ps"
 foreach clock {core_clk hclk lane_clk0 lane_clk1 lane_clk2 lane_clk3} {
-    set ends [find_timing_paths -path_delay max -corner slow -to [get_clocks $clock] -group_path_count 1]
+    set ends [find_timing_paths -path_delay max -corner slow -to [get_clocks $clock] -group_path_count 1 -sort_by_slack]
     if {[llength $ends]} {
         puts [format "  %-10s %9.1f" $clock [get_property [lindex $ends 0] slack]]
     }
