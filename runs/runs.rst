@@ -38,3 +38,12 @@ area with taps and buffers, macros not included.
      - not routed
      - not routed
      - 16,426, 119,297 instances
+   * - ``place-2``
+     - ``7f3ab18``
+     - detailed placement
+     - -335.4
+     - -239,082
+     - -14.2 (ideal clocks)
+     - not routed
+     - not routed
+     - 16,135, 116,780 instances
