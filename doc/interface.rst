@@ -401,7 +401,8 @@ Packet buffer banks
        alternate, the loser of one cycle winning the next such contest. The loser is
        not granted and asks again.
    * - An engine's read and the writer in one bank
-     - The read wins. The writer writes the oldest queued word whose bank is free.
+     - The read wins, and a write chosen for that bank in the previous cycle is
+       cancelled. The word stays queued and is written later.
    * - Writer and a second read in one bank
      - The writer wins.
    * - Second reads of both engines in one bank

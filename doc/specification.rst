@@ -313,10 +313,23 @@ prefetch queue of four words. It uses the second read to make up a cycle lost to
 collision. Two engines that both run are one bank apart and never collide, and a stalled
 engine can never hold back the other. Read data is registered two cycles after the grant.
 
-The writer keeps a queue of eight words and writes, each cycle, the oldest queued word
-whose bank is free, or the arriving word at once when no queued word can go. Because the
-readers hold at most two banks in a cycle, they can never stop the writer for more than a
-cycle. Ingress needs at most 82.5% of the write slots (98.5 Gb/s into 119.4 Gb/s).
+The writer keeps a queue of eight words and chooses each write one cycle ahead, because
+the engines' requests arrive late in the cycle. At the end of a cycle it registers the
+oldest queued word whose bank no engine is expected to read in the next cycle and which is
+not the bank written in the current cycle. An engine that made a primary request is
+expected one bank beyond the bank it asks for next, and an engine that paused for one cycle
+is expected back at the bank where it stopped. When no queued word qualifies, a stored
+arriving word can be chosen. When nothing is chosen, the arriving word is written in its own
+cycle, unless an older word for its bank is still queued.
+
+A primary read of the chosen bank wins it and cancels the write. The word keeps its slot
+and is chosen again later, so a word holds its slot until it is written and
+``write_ready`` falls only when all eight slots are held. Second reads are never granted in
+the chosen bank. While the expectation holds, the readers can delay a word by at most two
+cycles. Each read that it misses costs one write cycle, which happens for the first two
+reads of a run that starts from idle, the read after a second read, and the first read of a
+fragment in another bank. Ingress needs at most 82.5% of the write slots (98.5 Gb/s into
+119.4 Gb/s).
 
 Because the writer may write words out of order, the packet buffer reports
 ``express_written``, the number of leading words of the current express frame that are
@@ -1006,6 +1019,9 @@ Refinements of the architecture
        charges the deficit at the commit.
      - The engine needs the next fragment ready at the choice, and the scheduler needs
        the byte count before it can decide the next ONU.
+   * - The writer chooses its write a cycle ahead, and a primary read cancels it.
+     - The engines' requests would otherwise run through the write choice and the 128-bit
+       write bus in one cycle (run place-2, -335 ps).
    * - ``express_written`` counts only leading words with every earlier word written.
      - The writer writes out of order (second review, case 1).
    * - A choice waits until the chosen header can reach the pins within five cycles, and

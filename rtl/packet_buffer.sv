@@ -110,16 +110,87 @@ module packet_buffer (
     // Decode slot banks
     logic [Slots-1:0][Banks-1:0] slot_bank;
     logic [Slots-1:0][Slots-1:0] same_bank;
+    logic [Banks-1:0]            queued_bank;
 
     always_comb begin
+        queued_bank = '0;
         for (int s = 0; s < Slots; s++) begin
             slot_bank[s] = '0;
             slot_bank[s][slot_word[s]] = 1'b1;
+            queued_bank = queued_bank | (slot_bank[s] & {Banks{slot_valid[s]}});
             for (int t = 0; t < Slots; t++) begin
                 same_bank[s][t] = slot_word[s] == slot_word[t];
             end
         end
     end
+
+    // Decode the arriving word
+    logic [Banks-1:0] incoming_bank;
+    logic             write_accept;
+
+    always_comb begin
+        incoming_bank = '0;
+        incoming_bank[write_word] = 1'b1;
+    end
+
+    assign write_accept = write_valid & write_ready;
+
+    // Drive this cycle's write from the choice register
+    // The write was chosen in the previous cycle. Without a queued word chosen, the write port takes
+    // the arriving word at once unless an older word for its bank is still queued.
+    logic               write_pending;
+    logic [Slots-1:0]   write_slot;
+    logic [Banks-1:0]   write_bank;
+    logic [7:0]         write_chosen_cell;
+    logic [127:0]       write_chosen_data;
+    logic [Banks-1:0]   write_bank_now;
+    logic [7:0]         write_bus_cell;
+    logic [127:0]       write_bus_data;
+
+    assign write_bank_now = write_pending ? write_bank : (incoming_bank & {Banks{write_accept}} & ~queued_bank);
+    assign write_bus_cell = write_pending ? write_chosen_cell : write_cell;
+    assign write_bus_data = write_pending ? write_chosen_data : write_data;
+
+    // Cancel the write on a bank that a primary read takes
+    // Reads win their bank, so a primary request of this cycle only cancels the write. The word stays
+    // queued and is chosen again.
+    logic [Banks-1:0] bank_written;
+    logic             write_done;
+    logic [Slots-1:0] slot_written;
+    logic             incoming_write;
+    logic             incoming_store;
+
+    assign bank_written = write_bank_now & ~bank_primary;
+    assign write_done = |bank_written;
+    assign slot_written = write_slot & {Slots{write_pending & write_done}};
+    assign incoming_write = ~write_pending & write_done;
+    assign incoming_store = write_accept & ~incoming_write;
+
+    // Predict the banks of next cycle's primary reads
+    // A stream walks the banks in order, so an engine that asks now will ask one bank on in the next
+    // cycle, and one that paused for a cycle resumes where it stopped. A wrong guess costs a cancelled
+    // write.
+    logic [1:0]       last_request;
+    logic [1:0]       earlier_request;
+    logic [1:0][2:0]  stream_bank;
+    logic [Banks-1:0] bank_predicted;
+
+    always_comb begin
+        bank_predicted = '0;
+        for (int e = 0; e < 2; e++) begin
+            if (last_request[e]) begin
+                bank_predicted[stream_bank[e] + 3'd1] = 1'b1;
+            end
+            if (~last_request[e] & earlier_request[e]) begin
+                bank_predicted[stream_bank[e]] = 1'b1;
+            end
+        end
+    end
+
+    // Keep next cycle's write off predicted banks and off the bank written now
+    logic [Banks-1:0] bank_blocked;
+
+    assign bank_blocked = bank_predicted | (write_bank & {Banks{write_pending}});
 
     // Find the oldest slot of each bank
     logic [Slots-1:0] candidate;
@@ -130,14 +201,14 @@ module packet_buffer (
         end
     end
 
-    // Pick the oldest slot whose bank is free
+    // Pick the oldest slot whose bank is open next cycle
     logic [Slots-1:0] eligible;
     logic [Slots-1:0] write_pick;
     logic             any_eligible;
 
     always_comb begin
         for (int s = 0; s < Slots; s++) begin
-            eligible[s] = candidate[s] & ~|(slot_bank[s] & bank_primary);
+            eligible[s] = candidate[s] & ~|(slot_bank[s] & bank_blocked);
         end
         for (int s = 0; s < Slots; s++) begin
             write_pick[s] = eligible[s] & ~|(eligible & slot_ahead[s]);
@@ -146,47 +217,91 @@ module packet_buffer (
 
     assign any_eligible = |eligible;
 
-    // Write an arriving word at once when nothing older can go
-    logic [Banks-1:0] incoming_bank;
-    logic             write_accept;
-    logic             incoming_write;
-    logic             incoming_store;
+    // Retry a cancelled write when its bank looks open next cycle and no older word can go
+    logic [Slots-1:0] slot_before_write;
+    logic             write_retry;
 
     always_comb begin
-        incoming_bank = '0;
-        incoming_bank[write_word] = 1'b1;
-    end
-
-    assign write_accept = write_valid & write_ready;
-    assign incoming_write = write_accept & ~|(incoming_bank & bank_primary) & ~any_eligible;
-    assign incoming_store = write_accept & ~incoming_write;
-
-    // Mark the banks written
-    logic [Banks-1:0] bank_written;
-
-    always_comb begin
-        bank_written = incoming_bank & {Banks{incoming_write}};
+        slot_before_write = '0;
         for (int s = 0; s < Slots; s++) begin
-            bank_written = bank_written | (slot_bank[s] & {Banks{write_pick[s]}});
+            slot_before_write = slot_before_write | (slot_ahead[s] & {Slots{write_slot[s]}});
         end
     end
 
-    // Drive the write bus shared by all banks
-    logic [7:0]   write_bus_cell;
-    logic [127:0] write_bus_data;
+    assign write_retry = write_pending & ~write_done & ~|(write_bank & bank_predicted) & ~|(eligible & slot_before_write);
+
+    // Pick the arriving word when it is stored and no slot can go
+    logic incoming_pick;
+
+    assign incoming_pick = incoming_store & ~any_eligible & ~|(incoming_bank & (bank_blocked | queued_bank));
+
+    // Choose the slot for an arriving word
+    logic [Slots-1:0] free_slot;
 
     always_comb begin
-        if (incoming_write) begin
-            write_bus_cell = write_cell;
-            write_bus_data = write_data;
-        end else begin
-            write_bus_cell = '0;
-            write_bus_data = '0;
-            for (int s = 0; s < Slots; s++) begin
-                write_bus_cell = write_bus_cell | (slot_cell[s] & {8{write_pick[s]}});
-                write_bus_data = write_bus_data | (slot_data[s] & {128{write_pick[s]}});
+        for (int s = 0; s < Slots; s++) begin
+            free_slot[s] = ~slot_valid[s];
+            for (int t = 0; t < s; t++) begin
+                free_slot[s] = free_slot[s] & slot_valid[t];
             end
         end
+    end
+
+    // Register next cycle's write
+    logic             write_load;
+    logic [Slots-1:0] pick_slot;
+    logic [Banks-1:0] pick_bank;
+    logic [7:0]       pick_cell;
+    logic [127:0]     pick_data;
+
+    assign write_load = ~write_retry & (any_eligible | incoming_pick);
+
+    always_comb begin
+        if (any_eligible) begin
+            pick_slot = write_pick;
+            pick_bank = '0;
+            pick_cell = '0;
+            pick_data = '0;
+            for (int s = 0; s < Slots; s++) begin
+                pick_bank = pick_bank | (slot_bank[s] & {Banks{write_pick[s]}});
+                pick_cell = pick_cell | (slot_cell[s] & {8{write_pick[s]}});
+                pick_data = pick_data | (slot_data[s] & {128{write_pick[s]}});
+            end
+        end else begin
+            pick_slot = free_slot;
+            pick_bank = incoming_bank;
+            pick_cell = write_cell;
+            pick_data = write_data;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            write_pending <= 1'b0;
+            write_slot <= '0;
+            write_bank <= '0;
+        end else begin
+            write_pending <= write_retry | write_load;
+            if (~write_retry) begin
+                write_slot <= pick_slot;
+                write_bank <= pick_bank;
+            end
+        end
+    end
+
+    logic write_clk;
+
+    clock_gate u_write_gate (
+        .clk       (clk),
+        .enable    (write_load),
+        .force_on  (reset),
+        .scan_en   (scan_en),
+        .gated_clk (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+        write_chosen_cell <= pick_cell;
+        write_chosen_data <= pick_data;
     end
 
     // Grant second reads in the banks left over, and only with their primary, so that data returns in stream order
@@ -198,7 +313,7 @@ module packet_buffer (
         for (int e = 0; e < 2; e++) begin
             second_request[e] = '0;
             second_request[e][read_second_bank[e]] = read_second_valid[e] & read_grant[e];
-            second_open[e] = |(second_request[e] & ~bank_primary & ~bank_written);
+            second_open[e] = |(second_request[e] & ~bank_primary & ~write_bank_now);
         end
     end
 
@@ -243,14 +358,21 @@ module packet_buffer (
         end
     end
 
-    // Choose the slot for an arriving word
-    logic [Slots-1:0] free_slot;
-
-    always_comb begin
-        for (int s = 0; s < Slots; s++) begin
-            free_slot[s] = ~slot_valid[s];
-            for (int t = 0; t < s; t++) begin
-                free_slot[s] = free_slot[s] & slot_valid[t];
+    // Follow each engine's place in its stream
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            last_request <= '0;
+            earlier_request <= '0;
+            stream_bank <= '0;
+        end else begin
+            last_request <= read_valid;
+            earlier_request <= last_request;
+            for (int e = 0; e < 2; e++) begin
+                if (read_grant[e]) begin
+                    stream_bank[e] <= read_bank[e] + 3'd1 + 3'(read_second_grant[e]);
+                end else if (read_valid[e]) begin
+                    stream_bank[e] <= read_bank[e];
+                end
             end
         end
     end
@@ -260,7 +382,7 @@ module packet_buffer (
     logic             new_express_frame;
 
     assign new_express_frame = write_accept & write_express & (write_index == 7'd0);
-    assign slot_valid_next = (slot_valid & ~write_pick) | (free_slot & {Slots{incoming_store}});
+    assign slot_valid_next = (slot_valid & ~slot_written) | (free_slot & {Slots{incoming_store}});
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -367,7 +489,7 @@ module packet_buffer (
     logic [Slots-1:0] slot_staying;
     logic             older_staying;
 
-    assign slot_staying = slot_valid & ~write_pick;
+    assign slot_staying = slot_valid & ~slot_written;
     assign older_staying = |(slot_staying & (slot_older | (slot_express & {Slots{new_express_frame}})));
 
     // Hold the count at zero while an earlier express frame has a word queued, so that a count above zero
@@ -375,7 +497,7 @@ module packet_buffer (
     always_comb begin
         if (older_staying) begin
             express_written_next = '0;
-        end else if (express_first_held & ~|(express_first & write_pick)) begin
+        end else if (express_first_held & ~|(express_first & slot_written)) begin
             express_written_next = {1'b0, express_first_index};
         end else if (express_first_held & express_second_held) begin
             express_written_next = {1'b0, express_second_index};

@@ -47,3 +47,12 @@ area with taps and buffers, macros not included.
      - not routed
      - not routed
      - 16,135, 116,780 instances
+   * - ``place-3``
+     - packet buffer of the next commit on ``7f3ab18``
+     - detailed placement
+     - -15.5
+     - -223.7
+     - -14.5 (ideal clocks)
+     - not routed
+     - not routed
+     - 16,162, 116,498 instances
