@@ -48,7 +48,7 @@ area with taps and buffers, macros not included.
      - not routed
      - 16,135, 116,780 instances
    * - ``place-3``
-     - packet buffer of the next commit on ``7f3ab18``
+     - ``3680a36``
      - detailed placement
      - -15.5
      - -223.7
