@@ -22,6 +22,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench -j $(THREADS)
 
 include flow/flow.mk
+include tb/verify.mk
 
 # Checks that CI runs on every landing
 ci: model-test bench ci-flow

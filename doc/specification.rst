@@ -841,6 +841,20 @@ gates are instantiated in the RTL through the ``clock_gate`` wrapper for every r
 group of 8 bits or more with a shared enable. In mode ``shift`` every clock pin runs at
 100 MHz, and the scan ports have half the period each way.
 
+You check the chains with ``make scan-flush``. It writes the netlist of the routed
+database, follows each chain from its ``scan_in`` to its ``scan_out``, and checks that
+every scan flop lies on exactly one chain, on the clock that the chain numbering above
+gives, with its test enable driven from ``scan_en``. It then shifts a pseudo-random pattern
+through all nine chains in simulation with ``scan_en`` and ``test_mode`` high. Each chain
+must return the pattern after exactly its length, inverted when the chain holds an odd
+number of inversions, because ``SDFH`` flops have only an inverted output.
+
+``make reset-sim`` simulates the synthesised netlist in Icarus with four-state values from
+an unknown start. It asserts every reset at its minimum length and then each reset alone,
+and fails when a control output of either egress port, ``hreadyout`` or ``hresp`` is
+unknown after its domain's reset has acted. It uses the netlist because Icarus does not
+read the packed array parameters of the CRC24 step.
+
 Floorplan
 =========
 

@@ -17,6 +17,7 @@ module interlaken_lane_source #(
     int filler;
     int offset;
     bit running;
+    bit repeated;
 
     initial begin
         data = '0;
@@ -26,7 +27,20 @@ module interlaken_lane_source #(
         position = 0;
         filler = 0;
         offset = 0;
+        repeated = 0;
     end
+
+    // Words this lane has sent ahead of the slowest lane, its injected skew aside
+    function automatic longint lead();
+        longint lowest;
+        lowest = lane_sent[0] + longint'(lane_skew[0]);
+        for (int lane = 1; lane < LANES; lane++) begin
+            if (lane_sent[lane] + longint'(lane_skew[lane]) < lowest) begin
+                lowest = lane_sent[lane] + longint'(lane_skew[lane]);
+            end
+        end
+        return lane_sent[LANE] + longint'(lane_skew[LANE]) - lowest;
+    endfunction
 
     // Scramble a payload with the running state, MSB first
     function automatic logic [63:0] scramble(logic [63:0] payload);
@@ -66,6 +80,13 @@ module interlaken_lane_source #(
             scrambled = 0;
         end else if (position == 2) begin
             payload = 64'h1E00_0000_0000_0000;
+            repeated = 0;
+        end else if (position == 3 && !repeated && lead() >= 2) begin
+
+            // Repeat the skip word once on a lane two or more words ahead, taking no position
+            payload = 64'h1E00_0000_0000_0000;
+            repeated = 1;
+            position--;
         end else if (position == metaframe_length - 1) begin
             noise = random.next64();
             payload = {6'b011001, noise[57:0]};
@@ -83,6 +104,12 @@ module interlaken_lane_source #(
         invert = random.chance(500);
         if (invert) begin
             payload = ~payload;
+        end
+
+        // Break the framing bits when a test asks for bad headers
+        if (lane_bad_headers[LANE] > 0) begin
+            lane_bad_headers[LANE]--;
+            framing = {framing[0], framing[0]};
         end
         return {invert, framing, payload};
     endfunction

@@ -41,6 +41,7 @@ package tern_dss_bench_pkg;
     longint lane_sent[LANES] = '{0, 0, 0, 0};
     longint lane_offered[LANES] = '{0, 0, 0, 0};
     int lane_catch_up[LANES] = '{0, 0, 0, 0};
+    int lane_bad_headers[LANES] = '{0, 0, 0, 0};
     bit lane_counting = 0;
     int ready_mode[PORTS] = '{0, 0};
     int ready_high_level[PORTS] = '{8, 8};

@@ -1012,8 +1012,14 @@ module tern_dss_tb;
         note("express queue overflow");
         set_ready(READY_ALWAYS, READY_NEVER);
         for (int count = 0; count < 7; count++) begin
-            frame = make_frame(1, 1, 7, 64);
-            frame.may_lose = 1;
+            frame = make_frame(1, 1, 7, (count == 1) ? 300 : 64);
+
+            // The queue holds four, so the first four must leave, the second one bad
+            if (count == 1) begin
+                frame.crc_error_burst = 999;
+                frame.outcome = OUTCOME_BAD;
+            end
+            frame.may_lose = count >= 4;
             frame.reason = "express queue full";
             board.add(frame);
         end
@@ -1121,12 +1127,13 @@ module tern_dss_tb;
         default_mix();
         set_ready(READY_ALWAYS, READY_ALWAYS);
         traffic(800);
-        for (int round = 0; round < 2; round++) begin
+        for (int round = 0; round < LANES; round++) begin
+            int lanes[LANES] = '{2, 0, 3, 1};
             int lane;
-            lane = (round == 0) ? 2 : 0;
+            lane = lanes[round];
 
             // Stop the lane clock in the middle of a long express frame
-            frame = make_frame(round, 1, 5, 1600);
+            frame = make_frame(round % 2, 1, 5, 1600);
             board.add(frame);
             while (frame.data_sent_cycle < 0) begin
                 @(posedge core_clk);
@@ -1162,6 +1169,33 @@ module tern_dss_tb;
             end
             traffic(800);
         end
+
+        // Break 20 framing headers in a row on lane 1, which must lose word lock
+        note("framing errors on lane 1");
+        feeding = 1;
+        fork
+            feed();
+        join_none
+        wait_cycles(200);
+        @(posedge lane_clk[1]);
+        stream.paused = 1;
+        board.lane_disturbed(cycle);
+        lane_bad_headers[1] = 20;
+        while (lane_bad_headers[1] > 0) begin
+            @(posedge core_clk);
+        end
+        stop_cycle = cycle;
+        do begin
+            u_ahb.read(REG_LANE_STATUS, status);
+        end while (status[4] && cycle - stop_cycle < 300);
+        if (status[4]) begin
+            fail($sformatf("lane 1 kept word lock through 20 bad framing headers, status %h", status));
+        end else begin
+            note($sformatf("lane 1 lost word lock, status %h", status));
+        end
+        feeding = 0;
+        resume();
+        traffic(800);
         drain(3000);
         check_counters();
     endtask
@@ -1304,6 +1338,55 @@ module tern_dss_tb;
             wait_cycles(400);
             feeding = 0;
             drain(2000);
+        end
+
+        // Reset a lane inside a lone preemptible frame, then inside a lone express frame
+        for (int express = 0; express < 2; express++) begin
+            logic [31:0] length_before;
+            logic [31:0] crc_before;
+            logic [31:0] interleave_before;
+            logic [31:0] value;
+            int bad_before;
+            string kind;
+            kind = (express != 0) ? string'("express") : string'("preemptible");
+            note($sformatf("lane reset inside a lone %s frame", kind));
+            u_ahb.read(REG_DROP_LENGTH, length_before);
+            u_ahb.read(REG_DROP_CRC, crc_before);
+            u_ahb.read(REG_DROP_INTERLEAVE, interleave_before);
+            bad_before = board.express_bad;
+            frame = make_frame(express, express, express ? 2 : 77, 2048);
+            frame.outcome = express ? OUTCOME_BAD : OUTCOME_DROP;
+            board.add(frame);
+            while (frame.data_sent_cycle < 0) begin
+                @(posedge core_clk);
+            end
+            wait_cycles(RESET_MARGIN_CYCLES + 10);
+            if (frame.end_sent_cycle >= 0) begin
+                fail("the lone frame ended before the lane reset");
+            end
+            lane_reset(3, 30 * lane_period[3]);
+            resume();
+            drain(2000);
+
+            // Compare the drop counters with the frame's outcome
+            u_ahb.read(REG_DROP_LENGTH, value);
+            note($sformatf("DROP_LENGTH went from %0d to %0d", length_before, value));
+            if (value != length_before + 32'(1 - express)) begin
+                fail($sformatf("DROP_LENGTH went from %0d to %0d for a lone %s frame cut by a lane reset",
+                               length_before, value, kind));
+            end
+            u_ahb.read(REG_DROP_CRC, value);
+            if (value != crc_before) begin
+                fail($sformatf("DROP_CRC went from %0d to %0d for a frame cut by a lane reset", crc_before, value));
+            end
+            u_ahb.read(REG_DROP_INTERLEAVE, value);
+            if (value != interleave_before) begin
+                fail($sformatf("DROP_INTERLEAVE went from %0d to %0d for a frame cut by a lane reset",
+                               interleave_before, value));
+            end
+            if (express && board.express_bad != bad_before + 1) begin
+                fail("the express frame cut by a lane reset did not leave bad");
+            end
         end
         check_counters();
     endtask
@@ -1494,7 +1577,7 @@ module tern_dss_tb;
     endfunction
 
     // Send a counterexample with its frames placed at their ready cycles, shifted by a number of cycles
-    task automatic run_case(string name, case_frame_t items[], int shift, bit hold_ready);
+    task automatic run_case(string name, case_frame_t items[], int shift, bit hold_ready, int port = 0);
         case_frame_t order[$];
         case_frame_t item;
         bench_frame frame;
@@ -1517,12 +1600,13 @@ module tern_dss_tb;
 
         // Place each frame after the previous one, idling where the targets allow
         position = 0.0;
-        set_ready(hold_ready ? READY_NEVER : READY_ALWAYS, READY_ALWAYS);
+        set_ready(READY_ALWAYS, READY_ALWAYS);
+        ready_mode[port] = hold_ready ? READY_NEVER : READY_ALWAYS;
         foreach (order[index]) begin
             item = order[index];
             target = real'(item.ready_cycle) * words_per_cycle - real'(anchor_words(item));
             start = (index == 0 || target <= position) ? 0 : int'(target - position);
-            frame = make_frame(0, item.express, item.index, item.length);
+            frame = make_frame(port, item.express, item.index, item.length);
             frame.gap_before = start;
             frame.reason = $sformatf("case %s, shift %0d", name, shift);
             board.add(frame);
@@ -1534,6 +1618,7 @@ module tern_dss_tb;
         if (hold_ready) begin
             wait_cycles(INGRESS_LATENCY_CYCLES);
             u_port0.clear_counts();
+            u_port1.clear_counts();
         end
         drain(2000);
     endtask
@@ -1573,14 +1658,21 @@ module tern_dss_tb;
             run_case("pick during dequeue", items, shift, 0);
         end
 
-        // One ONU with back-to-back frames, drained at one word a cycle
+        // One ONU with back-to-back frames, drained at one word a cycle on each port
         items = '{'{0, 0, 241, 0, 0}, '{0, 0, 241, 1, 0}, '{0, 0, 241, 2, 0}, '{0, 0, 241, 3, 0}};
-        run_case("single ONU frame gap", items, 0, 1);
-        ratio = (u_port0.counted_cycles > 0) ? real'(u_port0.counted_words) / real'(u_port0.counted_cycles) : 0.0;
-        note($sformatf("one ONU drained %0d words in %0d counted cycles, %.4f a cycle",
-                       u_port0.counted_words, u_port0.counted_cycles, ratio));
-        if (ratio < 1.0) begin
-            fail($sformatf("one ONU's back-to-back frames left at %.4f words a cycle", ratio));
+        u_ahb.write(REG_DRR_QUANTUM1, 240);
+        for (int port = 0; port < PORTS; port++) begin
+            longint words;
+            longint cycles;
+            run_case("single ONU frame gap", items, 0, 1, port);
+            words = (port == 0) ? u_port0.counted_words : u_port1.counted_words;
+            cycles = (port == 0) ? u_port0.counted_cycles : u_port1.counted_cycles;
+            ratio = (cycles > 0) ? real'(words) / real'(cycles) : 0.0;
+            note($sformatf("one ONU drained %0d words in %0d counted cycles on port %0d, %.4f a cycle",
+                           words, cycles, port, ratio));
+            if (ratio < 1.0) begin
+                fail($sformatf("one ONU's back-to-back frames left port %0d at %.4f words a cycle", port, ratio));
+            end
         end
         check_counters();
     endtask
@@ -1635,7 +1727,7 @@ module tern_dss_tb;
         // Watchdog
         case (test_name)
             "workload": watchdog_ns = 45000.0;
-            "reset_core", "reset_lane", "reset_all": watchdog_ns = 40000.0;
+            "reset_core", "reset_lane", "reset_all": watchdog_ns = 45000.0;
             default: watchdog_ns = 30000.0;
         endcase
         fork
