@@ -480,7 +480,8 @@ Context entries
      - The engine takes the end position of that fragment from its register, not from
        the SRAM.
    * - Offer of another ONU whose write-back has not landed
-     - The engine waits until the write lands.
+     - The engine takes that ONU's latest pending position and reads its held bytes
+       again from the buffer.
    * - Outcome for every case
      - Each fragment continues its frame at exactly the next byte.
 

@@ -309,7 +309,7 @@ the banks in sequence. Every cycle each bank is granted in this order:
 #. a second read by an engine, two of them alternating round robin.
 
 Each engine may make a second read in a cycle, of the word after its primary, into a
-prefetch queue of four words. It uses the second read to make up a cycle lost to a
+prefetch queue of six words. It uses the second read to make up a cycle lost to a
 collision. Two engines that both run are one bank apart and never collide, and a stalled
 engine can never hold back the other. Read data is registered two cycles after the grant.
 
@@ -455,7 +455,9 @@ Choice loop and latency
 
 The continue-or-preempt choice is made at the last read of every fragment. In one cycle
 the engine chooses from the registered express pending flag, the prepared fragments and
-the count of words still owed to the egress, and loads the registered buffer read select.
+the count of words still owed to the egress, and loads the registered buffer read select. When the window is already open one read
+before a fragment ends, the next preemptible fragment is chosen then, and its first word
+is read beside the last word of the one before.
 The loop through the fragment counters cannot be pipelined, so the choice logic and its
 register sit above the middle of the bank row. From the read select register to the pins
 there are four stages: bank arbitration and SRAM address, SRAM read and bank multiplexer
@@ -526,8 +528,11 @@ A suspended frame's position is kept in the port's context SRAM entry for its ON
 
    * - Bits
      - Field
-   * - ``[127:96]``
+   * - ``[127:104]``
      - Reserved
+   * - ``[103:96]``
+     - Link after the cell of the last word read, so that a resumed fragment needs no
+       link read
    * - ``[95:32]``
      - Up to 8 bytes read from the buffer but not yet sent
    * - ``[31]``
@@ -551,12 +556,19 @@ clear at the frame's last fragment, and the write has priority over a context re
 context memory keeps its contents through a reset, so a 256-bit map in flops marks the
 entries that hold a suspended frame, and a core reset clears it.
 
-The engine reads an ONU's context while the current fragment is still being read, as
-part of preparing its next fragment. When the DRR offers the ONU whose fragment was
-prepared last, the engine takes that fragment's end position from its own register
-instead of the SRAM. When the offer names another ONU whose write-back has not landed,
-the engine waits until it lands. Because every fragment parks its position, an express
-frame between two fragments needs no extra step.
+The engine prepares fragments ahead in two builders. One builder prepares the successor
+of each committed fragment, from the position and link that the commit carries. The other
+gathers the ONU that the DRR offers, or ahead of time the scheduler's prefetched next ONU.
+Each committed fragment enters a pending list of eight entries, in commit order, which
+holds the ONU, the position after the fragment and the link after its last cell, and
+leaves the list in the cycle its context write happens. A builder takes an ONU's state
+from that ONU's latest pending entry when it is suspended, else from the context entry
+when the suspended map is set, else it starts the head frame at the scheduler's head cell.
+A fragment resumed from a pending entry reads its held bytes again from the buffer, as the
+word before its next word. A fragment is committed only when a builder holds exactly the
+offered ONU and frame and has worked the fragment out, so at most one fragment is committed
+every two cycles, and fragments reach the pins in commit order. Because every fragment
+parks its position, an express frame between two fragments needs no extra step.
 
 Queue table
 -----------
@@ -1038,6 +1050,10 @@ Refinements of the architecture
        write bus in one cycle (run place-2, -335 ps).
    * - ``express_written`` counts only leading words with every earlier word written.
      - The writer writes out of order (second review, case 1).
+   * - The engine prepares fragments in two builders with a pending list of committed
+       positions, and the context entry keeps the link after the last cell read.
+     - A resumed fragment otherwise waits for a context read and then a link read, which
+       left gaps in the egress stream at ONU changes.
    * - A choice waits until the chosen header can reach the pins within five cycles, and
        no read passes an unmade choice.
      - Back-to-back fragments otherwise push express latency past 16 cycles (second

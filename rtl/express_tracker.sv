@@ -28,7 +28,12 @@ module express_tracker (
     output logic        frame_ended,
     output logic        frame_bad,
     output logic [4:0]  frame_cell_count,
-    output logic [7:0]  frame_cells [16]
+    output logic [7:0]  frame_cells [16],
+
+    // Frame received before the current one, as far as it was written when the current one began
+    output logic        previous_valid,
+    output logic [7:0]  previous_first,
+    output logic [7:0]  previous_written
 );
 
     logic       word_accepted;
@@ -84,6 +89,19 @@ module express_tracker (
                     frame_bad <= express_end_bad;
                 end
             end
+        end
+    end
+
+    // Keep the written count of the frame that a new frame replaces
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            previous_valid <= 1'b0;
+            previous_first <= '0;
+            previous_written <= '0;
+        end else if (word_first) begin
+            previous_valid <= frame_valid;
+            previous_first <= frame_first;
+            previous_written <= frame_written;
         end
     end
 

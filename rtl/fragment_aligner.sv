@@ -12,13 +12,12 @@ module fragment_aligner (
     input  logic [7:0]   record_words,
     input  logic [7:0]   record_reads,
     input  logic         record_direct,
+    input  logic         record_reread,
     input  logic         record_parked,
     input  logic [63:0]  record_residual,
     input  logic [4:0]   record_last_bytes,
     input  logic [15:0]  record_invert_last,
     input  logic [15:0]  record_invert_previous,
-    input  logic [7:0]   record_onu,
-    input  logic [31:0]  record_position,
     input  logic         record_final,
     output logic         record_done,
 
@@ -37,23 +36,22 @@ module fragment_aligner (
     output logic [1:0]   out_side,
     input  logic         out_ready,
 
-    // Parked state of a finished fragment
-    output logic         writeback_valid,
-    output logic [7:0]   writeback_onu,
-    output logic [127:0] writeback_data
+    // Held bytes of a finished preemptible fragment
+    output logic         park_valid,
+    output logic [63:0]  park_residual
 );
 
     logic [7:0]  word_index;
     logic [63:0] carry;
     logic        bad_seen;
-    logic [63:0] parked_residual;
 
     // Decide whether this word takes a buffer word
     logic need_data;
     logic last_word;
     logic emit;
 
-    assign need_data = record_direct ? (word_index != 8'd0) : (word_index < record_reads);
+    // A fragment that reads its held bytes again takes a buffer word for every egress word
+    assign need_data = (record_direct & ~record_reread) ? (word_index != 8'd0) : (word_index < record_reads);
     assign last_word = (word_index == record_words - 8'd1);
     assign emit = record_valid & out_ready & (~need_data | data_valid);
     assign data_take = emit & need_data;
@@ -61,16 +59,17 @@ module fragment_aligner (
 
     // Merge the header and shift the payload
     logic [127:0] merged;
-    logic [63:0]  residual;
     logic [63:0]  carry_next;
-
-    assign residual = record_parked ? parked_residual : record_residual;
 
     always_comb begin
         carry_next = carry;
         if (record_direct) begin
-            if (word_index == 8'd0) begin
-                merged = {record_header, residual};
+            if ((word_index == 8'd0) && record_reread) begin
+                merged = {record_header, data_word[63:0]};
+            end else if ((word_index == 8'd0) && record_parked) begin
+                merged = {record_header, park_residual};
+            end else if (word_index == 8'd0) begin
+                merged = {record_header, record_residual};
             end else begin
                 merged = data_word;
             end
@@ -163,7 +162,7 @@ module fragment_aligner (
         end
     end
 
-    // Park the residual of each preemptible fragment
+    // Park the held bytes of each preemptible fragment
     logic park;
     logic park_clk;
 
@@ -179,21 +178,17 @@ module fragment_aligner (
 
     always_ff @(posedge park_clk) begin
         if (reset) begin
-            parked_residual <= '0;
-            writeback_onu <= '0;
-            writeback_data <= '0;
+            park_residual <= '0;
         end else begin
-            parked_residual <= carry_next;
-            writeback_onu <= record_onu;
-            writeback_data <= {32'd0, carry_next, record_position};
+            park_residual <= carry_next;
         end
     end
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            writeback_valid <= 1'b0;
+            park_valid <= 1'b0;
         end else begin
-            writeback_valid <= park;
+            park_valid <= park;
         end
     end
 

@@ -20,6 +20,9 @@ module fragment_engine #(
     input  logic         drr_offer_valid,
     input  logic [7:0]   drr_offer_onu,
     input  logic [7:0]   drr_offer_head,
+    input  logic         drr_next_valid,
+    input  logic [7:0]   drr_next_onu,
+    input  logic [7:0]   drr_next_head,
 
     // Takes and commits to the port scheduler
     output logic         express_take,
@@ -94,11 +97,45 @@ module fragment_engine #(
     // Most words a choice may find ahead of its header
     localparam logic [8:0] WINDOW_WORDS = 9'd4;
 
+    // Prepared fragments waiting for the choice
+    localparam int CANDIDATES = 3;
+
+    // Prefetch queue of words read ahead of the aligner
+    // A stream that pauses on a full queue starts a new run when it resumes and can lose that
+    // cycle to the other engine, so the queue is deep enough to ride over the aligner's own pauses.
+    localparam int PREFETCH = 6;
+
+    // Committed fragments whose parked state has not been written yet
+    localparam int PENDING = 8;
+
+    // Builders of the next fragment: the successor of the last commit, and a stage that gathers ahead
+    localparam int FOLLOW = 0;
+    localparam int STAGE = 1;
+
+    // Owners of the link port
+    localparam logic [1:0] OWNER_NONE = 2'd0;
+    localparam logic [1:0] OWNER_STREAM = 2'd1;
+    localparam logic [1:0] OWNER_FOLLOW = 2'd2;
+    localparam logic [1:0] OWNER_STAGE = 2'd3;
+
     // Signals used ahead of their logic
-    logic info_arrives;
-    logic prepare_link_arrives;
-    logic prepare_link_request;
-    logic select_fetch_arrives;
+    logic       push;
+    logic       push_builder;
+    logic       choice_go;
+    logic       choose_express;
+    logic       writeback_valid;
+    logic [1:0] link_return_owner;
+    logic       link_return_epoch;
+    logic       info_return_valid;
+    logic       info_return_builder;
+    logic       info_return_epoch;
+    logic       context_return_valid;
+    logic       context_return_epoch;
+    logic [1:0] link_return_builder;
+    logic [1:0] info_return_here;
+    logic [1:0] link_ask;
+    logic       context_arrives;
+    logic       stage_drop;
 
     // Express frame in reception
 
@@ -112,6 +149,9 @@ module fragment_engine #(
     logic       tracker_bad;
     logic [4:0] tracker_cell_count;
     logic [7:0] tracker_cells [16];
+    logic       tracker_previous_valid;
+    logic [7:0] tracker_previous_first;
+    logic [7:0] tracker_previous_written;
 
     express_tracker u_tracker (
         .clk                 (clk),
@@ -137,36 +177,102 @@ module fragment_engine #(
         .frame_ended         (tracker_ended),
         .frame_bad           (tracker_bad),
         .frame_cell_count    (tracker_cell_count),
-        .frame_cells         (tracker_cells)
+        .frame_cells         (tracker_cells),
+        .previous_valid      (tracker_previous_valid),
+        .previous_first      (tracker_previous_first),
+        .previous_written    (tracker_previous_written)
     );
+
+    // Pending list of committed fragments
+
+    // Each entry holds the position after its fragment: suspended, last cell read, next word index,
+    // bytes sent and held bytes, with the link of the last cell read. Entries leave in commit order
+    // when the aligner parks their fragment.
+    logic [PENDING-1:0]    pending_valid;
+    logic [PENDING-1:0]    pending_latest;
+    logic [7:0]            pending_onu      [PENDING];
+    logic [31:0]           pending_position [PENDING];
+    logic [7:0]            pending_link     [PENDING];
+    logic [2:0]            pending_write;
+    logic [2:0]            pending_read;
+    logic [3:0]            pending_count;
+    logic [7:0]            push_onu;
+    logic [31:0]           push_position;
+    logic [7:0]            push_link;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            pending_valid <= '0;
+            pending_latest <= '0;
+            pending_write <= '0;
+            pending_read <= '0;
+            pending_count <= '0;
+        end else begin
+            if (writeback_valid) begin
+                pending_valid[pending_read] <= 1'b0;
+                pending_latest[pending_read] <= 1'b0;
+                pending_read <= pending_read + 3'd1;
+            end
+            if (push) begin
+                for (int i = 0; i < PENDING; i++) begin
+                    if (pending_valid[i] && (pending_onu[i] == push_onu)) begin
+                        pending_latest[i] <= 1'b0;
+                    end
+                end
+                pending_valid[pending_write] <= 1'b1;
+                pending_latest[pending_write] <= 1'b1;
+                pending_write <= pending_write + 3'd1;
+            end
+            pending_count <= pending_count + 4'(push) - 4'(writeback_valid);
+        end
+    end
+
+    // Pending entry contents
+    logic pending_clk;
+
+    clock_gate u_pending_gate (
+        .clk       (clk),
+        .enable    (push),
+        .force_on  (reset),
+        .scan_en   (scan_en),
+        .gated_clk (pending_clk)
+    );
+
+    // Leave the entries without a reset, because their valid bits qualify them
+    always_ff @(posedge pending_clk) begin
+        pending_onu[pending_write] <= push_onu;
+        pending_position[pending_write] <= push_position;
+        pending_link[pending_write] <= push_link;
+    end
 
     // Context memory
 
+    logic         context_read;
+    logic [7:0]   context_read_onu;
     logic         context_enable;
-    logic         context_write;
     logic [7:0]   context_address;
     logic [127:0] context_write_data;
-    // The top 32 bits and bit 0 of an entry are reserved
+    // The top 24 bits and bit 0 of an entry are reserved
     /* verilator lint_off UNUSEDSIGNAL */
     logic [127:0] context_read_data;
     /* verilator lint_on UNUSEDSIGNAL */
-    logic         writeback_valid;
     logic [7:0]   writeback_onu;
-    logic [127:0] writeback_data;
-    logic         context_read_start;
+    logic [31:0]  writeback_position;
+    logic [63:0]  park_residual;
 
-    // Give the parked state write priority over a prefetch read
-    always_comb begin
-        context_enable = writeback_valid | context_read_start;
-        context_write = writeback_valid;
-        context_address = writeback_valid ? writeback_onu : drr_offer_onu;
-        context_write_data = writeback_data;
-    end
+    // Write the oldest pending entry when the aligner parks its fragment
+    assign writeback_onu = pending_onu[pending_read];
+    assign writeback_position = pending_position[pending_read];
+    assign context_write_data = {24'd0, pending_link[pending_read], park_residual, writeback_position};
+
+    // Give the parked state write priority over a stage read
+    assign context_enable = writeback_valid | context_read;
+    assign context_address = writeback_valid ? writeback_onu : context_read_onu;
 
     sram_256x128 u_context (
         .clk          (clk),
         .chip_enable  (context_enable),
-        .write_enable (context_write),
+        .write_enable (writeback_valid),
         .address      (context_address),
         .write_data   (context_write_data),
         .read_data    (context_read_data)
@@ -188,328 +294,734 @@ module fragment_engine #(
         if (reset) begin
             context_live <= '0;
         end else begin
-            context_live[writeback_onu] <= writeback_data[31];
+            context_live[writeback_onu] <= writeback_position[31];
         end
     end
 
-    // List the ONUs whose parked state has not landed yet
-    logic [7:0] pending_onu [8];
-    logic [7:0] pending_valid;
-    logic       pending_push;
-    logic [7:0] pending_push_onu;
-    logic       pending_hit;
+    // Fragment builders
+
+    // A builder holds the position of one ONU's next fragment, gathers what the fragment needs,
+    // works the fragment out and fetches the link after its last cell. The follow builder takes the
+    // successor of each commit. The stage builder gathers the ONU that the scheduler offers, when no
+    // builder holds it, or else the ONU that the scheduler has prefetched as its next one.
+    logic        builder_valid          [2];
+    logic        builder_epoch          [2];
+    logic [7:0]  builder_onu            [2];
+    logic [7:0]  builder_head           [2];
+    logic        builder_position_valid [2];
+    logic [7:0]  builder_cell           [2];
+    logic [7:0]  builder_next           [2];
+    logic [6:0]  builder_index          [2];
+    logic [10:0] builder_sent           [2];
+    logic        builder_held           [2];
+    logic        builder_stored         [2];
+    logic [63:0] builder_residual       [2];
+    logic        builder_info_valid     [2];
+    logic        builder_fresh          [2];
+    logic        builder_parked         [2];
+    logic [11:0] builder_length         [2];
+    logic [15:0] builder_port_id        [2];
+    logic        builder_info_busy      [2];
+    logic        builder_link_busy      [2];
+    logic        builder_after_valid    [2];
+    logic [7:0]  builder_after_target   [2];
+    logic [7:0]  builder_after          [2];
+    logic        builder_ready          [2];
+    logic        builder_info_wanted    [2];
+    logic        builder_link_wanted    [2];
+    logic [7:0]  builder_link_target    [2];
+
+    // Fragment worked out by each builder
+    logic        fragment_valid       [2];
+    logic [7:0]  fragment_first_cell  [2];
+    logic [6:0]  fragment_start       [2];
+    logic [3:0]  fragment_reads       [2];
+    logic [3:0]  fragment_words       [2];
+    logic [6:0]  fragment_payload     [2];
+    logic        fragment_reread      [2];
+    logic        fragment_final       [2];
+    logic [6:0]  fragment_last_index  [2];
+    logic [7:0]  fragment_last_cell   [2];
+    logic        fragment_link_needed [2];
+    logic [6:0]  fragment_index_after [2];
+    logic [10:0] fragment_sent_after  [2];
+    logic [3:0]  fragment_held_after  [2];
+    logic [11:0] fragment_length      [2];
+    logic [15:0] fragment_port_id     [2];
+    logic [7:0]  fragment_after       [2];
+
+    // Offer and next ONU held by a builder
+    logic [1:0] builder_has_offer;
+    logic [1:0] builder_has_next;
+    logic       offer_held;
+    logic       next_held;
 
     always_comb begin
-        pending_hit = 1'b0;
-        for (int i = 0; i < 8; i++) begin
-            if (pending_valid[i] && (pending_onu[i] == drr_offer_onu)) begin
-                pending_hit = 1'b1;
+        for (int b = 0; b < 2; b++) begin
+            builder_has_offer[b] = builder_valid[b] & (builder_onu[b] == drr_offer_onu) & (builder_head[b] == drr_offer_head);
+            builder_has_next[b] = builder_valid[b] & (builder_onu[b] == drr_next_onu) & (builder_head[b] == drr_next_head);
+        end
+    end
+
+    assign offer_held = |builder_has_offer;
+    assign next_held = |builder_has_next;
+
+    // Choose a target to gather while no commit is in flight, so that the offer is current
+    logic       gather_load;
+    logic       gather_offer;
+    logic       stage_load;
+    logic       follow_gather;
+    logic [7:0] stage_onu;
+    logic [7:0] stage_head;
+
+    always_comb begin
+        gather_load = 1'b0;
+        gather_offer = 1'b0;
+        stage_onu = drr_offer_onu;
+        stage_head = drr_offer_head;
+        if (!commit_valid) begin
+            if (drr_offer_valid && !offer_held) begin
+                gather_load = 1'b1;
+                gather_offer = 1'b1;
+            end else if (drr_next_valid && !next_held && (drr_next_onu != drr_offer_onu)
+                         && !(drr_offer_valid && builder_has_offer[STAGE])) begin
+                gather_load = 1'b1;
+                stage_onu = drr_next_onu;
+                stage_head = drr_next_head;
             end
         end
     end
+
+    // Find the latest pending entry of the stage's target
+    logic        stage_pending_hit;
+    logic [31:0] stage_pending_position;
+    logic [7:0]  stage_pending_link;
+
+    always_comb begin
+        stage_pending_hit = 1'b0;
+        stage_pending_position = '0;
+        stage_pending_link = '0;
+        for (int i = 0; i < PENDING; i++) begin
+            if (pending_valid[i] && pending_latest[i] && (pending_onu[i] == stage_onu)) begin
+                stage_pending_hit = 1'b1;
+                stage_pending_position = stage_pending_position | pending_position[i];
+                stage_pending_link = stage_pending_link | pending_link[i];
+            end
+        end
+    end
+
+    // Resume from the pending entry, from the context memory, or start the head frame
+    logic stage_from_pending;
+    logic stage_from_context;
+    logic context_wanted;
+    logic context_busy;
+
+    assign stage_from_pending = stage_pending_hit & stage_pending_position[31];
+    assign stage_from_context = ~stage_pending_hit & context_live[stage_onu];
+
+    // Let an idle follow builder gather a head frame of the offered ONU, so that the stage stays on the
+    // next ONU
+    assign follow_gather = gather_offer & ~builder_valid[FOLLOW] & ~stage_from_pending & ~stage_from_context;
+    assign stage_load = gather_load & ~follow_gather;
+
+    // Read the context entry when the memory is free of a write-back
+    assign context_read = context_wanted & ~writeback_valid;
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            pending_valid <= '0;
-            for (int i = 0; i < 8; i++) begin
-                pending_onu[i] <= '0;
-            end
+            context_wanted <= 1'b0;
+            context_busy <= 1'b0;
+            context_read_onu <= '0;
         end else begin
-            if (writeback_valid) begin
-                for (int i = 0; i < 7; i++) begin
-                    pending_onu[i] <= pending_onu[i+1];
-                    pending_valid[i] <= pending_valid[i+1];
-                end
-                pending_valid[7] <= 1'b0;
+            if (stage_load) begin
+                context_wanted <= stage_from_context;
+                context_read_onu <= stage_onu;
+            end else if (context_read) begin
+                context_wanted <= 1'b0;
             end
-            if (pending_push) begin
-                for (int i = 0; i < 8; i++) begin
-                    if (writeback_valid ? (pending_valid[i] && ((i == 7) || !pending_valid[i+1]))
-                                        : (!pending_valid[i] && ((i == 0) || pending_valid[i-1]))) begin
-                        pending_onu[i] <= pending_push_onu;
-                        pending_valid[i] <= 1'b1;
-                    end
-                end
-                if (writeback_valid && !pending_valid[0]) begin
-                    pending_onu[0] <= pending_push_onu;
-                    pending_valid[0] <= 1'b1;
-                end
-            end
+            context_busy <= context_read;
         end
     end
 
-    // Preparation of preemptible fragments
+    assign context_return_valid = context_busy;
 
-    typedef enum logic [1:0] {
-        PREPARE_IDLE,
-        PREPARE_CONTEXT,
-        PREPARE_GATHER
-    } prepare_state_t;
+    // Keep the stage's epoch of the context read
+    logic context_epoch;
 
-    prepare_state_t prepare_state;
-    logic [7:0]  prepare_onu;
-    logic [7:0]  prepare_head;
-    logic        prepare_live;
-    logic [7:0]  prepare_cell;
-    logic [6:0]  prepare_index;
-    logic [10:0] prepare_sent;
-    logic        prepare_residual_held;
-    logic        prepare_parked;
-    logic [63:0] prepare_residual;
-    logic        prepare_info_valid;
-    logic        prepare_info_wanted;
-    logic [11:0] prepare_length;
-    logic [15:0] prepare_port_id;
-    logic        prepare_link_valid;
-    logic        prepare_link_wanted;
-    logic [7:0]  prepare_link;
-
-    // Latest committed fragment, forwarded to the next fragment of its ONU
-    logic        recent_valid;
-    logic [7:0]  recent_onu;
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [31:0] recent_position;
-    /* verilator lint_on UNUSEDSIGNAL */
-    logic [11:0] recent_length;
-    logic [15:0] recent_port_id;
-
-    // Candidate queue
-    localparam int CANDIDATE_BITS = 184;
-
-    logic [CANDIDATE_BITS-1:0] candidate [2];
-    logic [1:0]                candidate_count;
-    logic                      candidate_push;
-    logic                      candidate_pop;
-    logic [CANDIDATE_BITS-1:0] candidate_new;
-
-    // Start preparing when the offer is fresh and a slot is free
-    logic prepare_start;
-    logic prepare_forward;
-    logic commit_blind;
-
-    assign commit_blind = commit_valid;
-    assign prepare_forward = recent_valid & (recent_onu == drr_offer_onu);
-    assign prepare_start = (prepare_state == PREPARE_IDLE) & drr_offer_valid & ~commit_blind
-                         & (candidate_count != 2'd2) & (prepare_forward | (~pending_hit & ~writeback_valid));
-    assign context_read_start = prepare_start & ~prepare_forward;
-
-    // Work out the fragment from the gathered state
-    logic [11:0] fragment_remaining;
-    logic        fragment_final;
-    logic [6:0]  fragment_payload;
-    logic [6:0]  fragment_from_reads;
-    logic [3:0]  fragment_reads;
-    logic [3:0]  fragment_words;
-    logic [6:0]  fragment_last_index;
-    logic [7:0]  fragment_cell_first;
-    logic [7:0]  fragment_last_cell;
-    logic [6:0]  fragment_index_after;
-    logic [10:0] fragment_sent_after;
-    logic [3:0]  fragment_left_after;
-    logic [3:0]  fragment_last_read;
-    logic [3:0]  fragment_index_before;
-    logic [31:0] fragment_position;
-    logic        prepare_ready;
-
-    // Use the information and the link in the cycle they arrive
-    logic [11:0] gathered_length;
-    logic [15:0] gathered_port_id;
-    logic [7:0]  gathered_link;
-
-    assign gathered_length = info_arrives ? engine_info_data[15:4] : prepare_length;
-    assign gathered_port_id = info_arrives ? engine_info_data[31:16] : prepare_port_id;
-    assign gathered_link = prepare_link_arrives ? engine_link_next : prepare_link;
-
-    always_comb begin
-        fragment_remaining = gathered_length - {1'b0, prepare_sent};
-        fragment_final = (fragment_remaining <= 12'd120);
-        fragment_payload = fragment_final ? fragment_remaining[6:0] : 7'd120;
-        if (prepare_residual_held) begin
-            fragment_from_reads = (fragment_payload > 7'd8) ? (fragment_payload - 7'd8) : 7'd0;
-        end else begin
-            fragment_from_reads = fragment_payload;
-        end
-        fragment_reads = 4'((8'(fragment_from_reads) + 8'd15) >> 4);
-        fragment_words = 4'((8'(fragment_payload) + 8'd23) >> 4);
-        fragment_last_index = 7'(((13'(gathered_length) + 13'd15) >> 4) - 13'd1);
-
-        // Find the cells of the first and last reads
-        fragment_index_before = 4'((prepare_index - 7'd1) >> 3);
-        fragment_last_read = 4'((prepare_index + 7'(fragment_reads) - 7'd1) >> 3);
-        if ((prepare_index != 7'd0) && (prepare_index[2:0] == 3'd0)) begin
-            fragment_cell_first = gathered_link;
-        end else begin
-            fragment_cell_first = prepare_cell;
-        end
-        if ((fragment_reads == 4'd0) || (prepare_index == 7'd0)
-            || (fragment_last_read == fragment_index_before)) begin
-            fragment_last_cell = prepare_cell;
-        end else begin
-            fragment_last_cell = gathered_link;
-        end
-
-        // Position after the fragment
-        fragment_index_after = prepare_index + 7'(fragment_reads);
-        fragment_sent_after = prepare_sent + 11'(fragment_payload);
-        fragment_left_after = 4'((prepare_residual_held ? 8'd8 : 8'd0) + {fragment_reads, 4'd0} - 8'(fragment_payload));
-        fragment_position = {~fragment_final, fragment_last_cell, fragment_index_after,
-                             fragment_sent_after, fragment_left_after, 1'b0};
-
-        prepare_ready = (prepare_state == PREPARE_GATHER) & (prepare_info_valid | info_arrives)
-                      & (prepare_link_valid | prepare_link_arrives | (prepare_index == 7'd0));
-    end
-
-    assign candidate_push = prepare_ready;
-    assign candidate_new = {prepare_onu, prepare_head, prepare_cell, fragment_cell_first, gathered_link,
-                            prepare_index, fragment_reads, fragment_words, fragment_payload,
-                            prepare_residual_held, prepare_parked, prepare_residual, fragment_final,
-                            fragment_last_index, gathered_port_id, fragment_position};
-
-    // Step the preparation
     always_ff @(posedge clk) begin
         if (reset) begin
-            prepare_state <= PREPARE_IDLE;
-            prepare_live <= 1'b0;
-        end else begin
-            case (prepare_state)
-                PREPARE_IDLE: begin
-                    if (prepare_start) begin
-                        if (prepare_forward) begin
-                            prepare_state <= PREPARE_GATHER;
-                        end else begin
-                            prepare_state <= PREPARE_CONTEXT;
-                        end
-                        prepare_live <= context_live[drr_offer_onu];
-                    end
-                end
-                PREPARE_CONTEXT: begin
-                    prepare_state <= PREPARE_GATHER;
-                end
-                default: begin
-                    if (prepare_ready) begin
-                        prepare_state <= PREPARE_IDLE;
-                    end
-                end
-            endcase
+            context_epoch <= 1'b0;
+        end else if (context_read) begin
+            context_epoch <= builder_epoch[STAGE];
         end
     end
 
-    // Preparation registers
-    logic prepare_clk;
-    logic prepare_enable;
+    assign context_return_epoch = context_epoch;
 
-    assign prepare_enable = prepare_start | (prepare_state == PREPARE_CONTEXT) | info_arrives | prepare_link_arrives;
+    // Successor of the pushed fragment
+    logic [7:0]  push_head;
+    logic [7:0]  push_cell;
+    logic [11:0] push_length;
+    logic [15:0] push_port_id;
+    logic        push_final;
+    logic [6:0]  push_index_after;
+    logic [10:0] push_sent_after;
+    logic [3:0]  push_held_after;
 
-    clock_gate u_prepare_gate (
-        .clk       (clk),
-        .enable    (prepare_enable),
-        .force_on  (reset),
-        .scan_en   (scan_en),
-        .gated_clk (prepare_clk)
-    );
-
-    always_ff @(posedge prepare_clk) begin
-        if (reset) begin
-            prepare_onu <= '0;
-            prepare_head <= '0;
-            prepare_cell <= '0;
-            prepare_index <= '0;
-            prepare_sent <= '0;
-            prepare_residual_held <= 1'b0;
-            prepare_parked <= 1'b0;
-            prepare_residual <= '0;
-            prepare_length <= '0;
-            prepare_port_id <= '0;
-            prepare_link <= '0;
+    always_comb begin
+        push_onu = builder_onu[push_builder];
+        push_head = builder_head[push_builder];
+        push_cell = fragment_last_cell[push_builder];
+        push_length = fragment_length[push_builder];
+        push_port_id = fragment_port_id[push_builder];
+        push_final = fragment_final[push_builder];
+        push_index_after = fragment_index_after[push_builder];
+        push_sent_after = fragment_sent_after[push_builder];
+        push_held_after = fragment_held_after[push_builder];
+        if (fragment_link_needed[push_builder]) begin
+            push_link = fragment_after[push_builder];
         end else begin
-            if (prepare_start) begin
-                prepare_onu <= drr_offer_onu;
-                prepare_head <= drr_offer_head;
-                prepare_residual <= '0;
-                if (prepare_forward && recent_position[31]) begin
-                    prepare_cell <= recent_position[30:23];
-                    prepare_index <= recent_position[22:16];
-                    prepare_sent <= recent_position[15:5];
-                    prepare_residual_held <= (recent_position[4:1] != 4'd0);
-                    prepare_parked <= 1'b1;
-                    prepare_length <= recent_length;
-                    prepare_port_id <= recent_port_id;
+            push_link = builder_next[push_builder];
+        end
+        push_position = {~push_final, push_cell, push_index_after, push_sent_after, push_held_after, 1'b0};
+    end
+
+    // Load the follow builder with the successor of each push
+    logic [1:0]  builder_load;
+    logic [7:0]  load_onu     [2];
+    logic [7:0]  load_head    [2];
+    logic [7:0]  load_cell    [2];
+    logic [7:0]  load_next    [2];
+    logic [6:0]  load_index   [2];
+    logic [10:0] load_sent    [2];
+    logic        load_held    [2];
+    logic [11:0] load_length  [2];
+    logic [15:0] load_port_id [2];
+
+    always_comb begin
+        builder_load[FOLLOW] = push | follow_gather;
+        load_length[FOLLOW] = push_length;
+        load_port_id[FOLLOW] = push_port_id;
+        if (follow_gather) begin
+            load_onu[FOLLOW] = stage_onu;
+            load_head[FOLLOW] = stage_head;
+            load_cell[FOLLOW] = stage_head;
+            load_next[FOLLOW] = stage_head;
+            load_index[FOLLOW] = '0;
+            load_sent[FOLLOW] = '0;
+            load_held[FOLLOW] = 1'b0;
+        end else begin
+            load_onu[FOLLOW] = push_onu;
+            load_head[FOLLOW] = push_head;
+            load_cell[FOLLOW] = push_cell;
+            load_next[FOLLOW] = push_link;
+            load_index[FOLLOW] = push_index_after;
+            load_sent[FOLLOW] = push_sent_after;
+            load_held[FOLLOW] = (push_held_after != 4'd0);
+        end
+
+        // Load the stage from the latest pending entry, or at the head frame until its context arrives
+        builder_load[STAGE] = stage_load;
+        load_onu[STAGE] = stage_onu;
+        load_head[STAGE] = stage_head;
+        load_length[STAGE] = '0;
+        load_port_id[STAGE] = '0;
+        if (stage_from_pending) begin
+            load_cell[STAGE] = stage_pending_position[30:23];
+            load_next[STAGE] = stage_pending_link;
+            load_index[STAGE] = stage_pending_position[22:16];
+            load_sent[STAGE] = stage_pending_position[15:5];
+            load_held[STAGE] = (stage_pending_position[4:1] != 4'd0);
+        end else begin
+            load_cell[STAGE] = stage_head;
+            load_next[STAGE] = stage_head;
+            load_index[STAGE] = '0;
+            load_sent[STAGE] = '0;
+            load_held[STAGE] = 1'b0;
+        end
+    end
+
+    genvar gb;
+    generate
+        for (gb = 0; gb < 2; gb++) begin : g_builder
+
+            // Work out the fragment from the position and the frame information
+            logic [11:0] remaining;
+            logic        final_fragment;
+            logic [6:0]  payload;
+            logic [6:0]  from_reads;
+            logic [3:0]  data_reads;
+            logic        reread;
+            logic [3:0]  reads;
+            logic [3:0]  words;
+            logic [6:0]  last_index;
+            logic [6:0]  start;
+            logic [3:0]  cell_order;
+            logic [7:0]  first_cell;
+            logic [6:0]  last_word;
+            logic        crossing;
+            logic [7:0]  last_cell;
+            logic        link_needed;
+            logic [6:0]  index_after;
+            logic [10:0] sent_after;
+            logic [3:0]  held_after;
+
+            always_comb begin
+                remaining = builder_length[gb] - {1'b0, builder_sent[gb]};
+                final_fragment = (remaining <= 12'd120);
+                payload = final_fragment ? remaining[6:0] : 7'd120;
+                if (builder_held[gb]) begin
+                    from_reads = (payload > 7'd8) ? (payload - 7'd8) : 7'd0;
                 end else begin
-                    prepare_cell <= drr_offer_head;
-                    prepare_index <= '0;
-                    prepare_sent <= '0;
-                    prepare_residual_held <= 1'b0;
-                    prepare_parked <= 1'b0;
+                    from_reads = payload;
+                end
+                data_reads = 4'((8'(from_reads) + 8'd15) >> 4);
+                reread = builder_held[gb] & ~builder_stored[gb] & ~builder_parked[gb];
+                reads = data_reads + 4'(reread);
+                words = 4'((8'(payload) + 8'd23) >> 4);
+                last_index = 7'(((13'(builder_length[gb]) + 13'd15) >> 4) - 13'd1);
+                start = builder_index[gb] - 7'(reread);
+
+                // Find the cells of the first and last reads
+                cell_order = (builder_index[gb] == 7'd0) ? 4'd0 : 4'((builder_index[gb] - 7'd1) >> 3);
+                first_cell = (start[6:3] == cell_order) ? builder_cell[gb] : builder_next[gb];
+                last_word = start + 7'(reads) - 7'd1;
+                crossing = (reads != 4'd0) & (last_word[6:3] != cell_order);
+                last_cell = crossing ? builder_next[gb] : builder_cell[gb];
+
+                // Fetch the link after the last cell for the next fragment, unless the position holds it
+                link_needed = ~final_fragment & ((builder_index[gb] == 7'd0) | crossing);
+                index_after = builder_index[gb] + 7'(data_reads);
+                sent_after = builder_sent[gb] + 11'(payload);
+                held_after = 4'((builder_held[gb] ? 8'd8 : 8'd0) + {data_reads, 4'd0} - 8'(payload));
+            end
+
+            // Register the fragment once the position and the frame information are in
+            logic fragment_load;
+            logic fragment_clk;
+
+            assign fragment_load = builder_position_valid[gb] & builder_info_valid[gb] & ~fragment_valid[gb];
+
+            clock_gate u_fragment_gate (
+                .clk       (clk),
+                .enable    (fragment_load),
+                .force_on  (reset),
+                .scan_en   (scan_en),
+                .gated_clk (fragment_clk)
+            );
+
+            logic [7:0]  first_cell_q;
+            logic [6:0]  start_q;
+            logic [3:0]  reads_q;
+            logic [3:0]  words_q;
+            logic [6:0]  payload_q;
+            logic        reread_q;
+            logic        final_q;
+            logic [6:0]  last_index_q;
+            logic [7:0]  last_cell_q;
+            logic        link_needed_q;
+            logic [6:0]  index_after_q;
+            logic [10:0] sent_after_q;
+            logic [3:0]  held_after_q;
+
+            always_ff @(posedge fragment_clk) begin
+                if (reset) begin
+                    first_cell_q <= '0;
+                    start_q <= '0;
+                    reads_q <= '0;
+                    words_q <= '0;
+                    payload_q <= '0;
+                    reread_q <= 1'b0;
+                    final_q <= 1'b0;
+                    last_index_q <= '0;
+                    last_cell_q <= '0;
+                    link_needed_q <= 1'b0;
+                    index_after_q <= '0;
+                    sent_after_q <= '0;
+                    held_after_q <= '0;
+                end else begin
+                    first_cell_q <= first_cell;
+                    start_q <= start;
+                    reads_q <= reads;
+                    words_q <= words;
+                    payload_q <= payload;
+                    reread_q <= reread;
+                    final_q <= final_fragment;
+                    last_index_q <= last_index;
+                    last_cell_q <= last_cell;
+                    link_needed_q <= link_needed;
+                    index_after_q <= index_after;
+                    sent_after_q <= sent_after;
+                    held_after_q <= held_after;
                 end
             end
 
-            // Resume from the context memory
-            if ((prepare_state == PREPARE_CONTEXT) && prepare_live && context_read_data[31]) begin
-                prepare_cell <= context_read_data[30:23];
-                prepare_index <= context_read_data[22:16];
-                prepare_sent <= context_read_data[15:5];
-                prepare_residual_held <= (context_read_data[4:1] != 4'd0);
-                prepare_residual <= context_read_data[95:32];
+            // Work out a head frame's first fragment from its length in the cycle the length arrives
+            // The frame starts at word 0 of its first cell with nothing sent or held, so the
+            // fragment depends on the length alone and stays short of the full calculation.
+            logic [11:0] fresh_length;
+            logic        fresh_final;
+            logic [6:0]  fresh_payload;
+            logic [3:0]  fresh_reads;
+            logic [3:0]  fresh_words;
+            logic        fresh_arrives;
+            logic        fresh_after;
+
+            assign fresh_length = engine_info_data[15:4];
+            assign fresh_final = (fresh_length <= 12'd120);
+            assign fresh_payload = fresh_final ? fresh_length[6:0] : 7'd120;
+            assign fresh_reads = fresh_final ? 4'((8'(fresh_length[6:0]) + 8'd15) >> 4) : 4'd8;
+            assign fresh_words = fresh_final ? 4'((8'(fresh_length[6:0]) + 8'd23) >> 4) : 4'd8;
+            assign fresh_arrives = info_return_here[gb] & builder_fresh[gb] & ~fragment_valid[gb];
+            assign fresh_after = (builder_after_valid[gb] | link_return_builder[gb])
+                               & (builder_after_target[gb] == builder_cell[gb]);
+
+            always_comb begin
+                if (fragment_valid[gb]) begin
+                    fragment_first_cell[gb] = first_cell_q;
+                    fragment_start[gb] = start_q;
+                    fragment_reads[gb] = reads_q;
+                    fragment_words[gb] = words_q;
+                    fragment_payload[gb] = payload_q;
+                    fragment_reread[gb] = reread_q;
+                    fragment_final[gb] = final_q;
+                    fragment_last_index[gb] = last_index_q;
+                    fragment_last_cell[gb] = last_cell_q;
+                    fragment_link_needed[gb] = link_needed_q;
+                    fragment_index_after[gb] = index_after_q;
+                    fragment_sent_after[gb] = sent_after_q;
+                    fragment_held_after[gb] = held_after_q;
+                    fragment_length[gb] = builder_length[gb];
+                    fragment_port_id[gb] = builder_port_id[gb];
+                end else begin
+                    fragment_first_cell[gb] = builder_cell[gb];
+                    fragment_start[gb] = '0;
+                    fragment_reads[gb] = fresh_reads;
+                    fragment_words[gb] = fresh_words;
+                    fragment_payload[gb] = fresh_payload;
+                    fragment_reread[gb] = 1'b0;
+                    fragment_final[gb] = fresh_final;
+                    fragment_last_index[gb] = 7'(((13'(fresh_length) + 13'd15) >> 4) - 13'd1);
+                    fragment_last_cell[gb] = builder_cell[gb];
+                    fragment_link_needed[gb] = ~fresh_final;
+                    fragment_index_after[gb] = 7'(fresh_reads);
+                    fragment_sent_after[gb] = 11'(fresh_payload);
+                    fragment_held_after[gb] = 4'({fresh_reads, 4'd0} - 8'(fresh_payload));
+                    fragment_length[gb] = fresh_length;
+                    fragment_port_id[gb] = engine_info_data[31:16];
+                end
+                fragment_after[gb] = link_return_builder[gb] ? engine_link_next : builder_after[gb];
             end
 
-            if (info_arrives) begin
-                prepare_length <= engine_info_data[15:4];
-                prepare_port_id <= engine_info_data[31:16];
+            // Ask for the link after the position's cell before the fragment is known, and again
+            // only when the fragment turns out to end in the other cell
+            always_comb begin
+                if (fragment_valid[gb]) begin
+                    builder_link_target[gb] = last_cell_q;
+                    builder_link_wanted[gb] = builder_valid[gb] & link_needed_q & ~builder_link_busy[gb]
+                                            & ~(builder_after_valid[gb] & (builder_after_target[gb] == last_cell_q));
+                end else begin
+                    builder_link_target[gb] = (builder_index[gb] == 7'd0) ? builder_cell[gb] : builder_next[gb];
+                    builder_link_wanted[gb] = builder_valid[gb] & builder_position_valid[gb] & ~builder_link_busy[gb]
+                                            & ~builder_after_valid[gb];
+                end
+                builder_info_wanted[gb] = builder_valid[gb] & ~builder_info_valid[gb] & ~builder_info_busy[gb];
+
+                // Be ready from the registered fragment, or from a head frame's length as it arrives
+                builder_ready[gb] = builder_valid[gb]
+                                  & ((fragment_valid[gb]
+                                      & (~link_needed_q
+                                         | ((builder_after_valid[gb] | link_return_builder[gb])
+                                            & (builder_after_target[gb] == last_cell_q))))
+                                     | (fresh_arrives & (fresh_final | fresh_after)));
             end
-            if (prepare_link_arrives) begin
-                prepare_link <= engine_link_next;
+
+            // Builder contents
+            logic        contents_clk;
+            logic        contents_enable;
+            logic        context_here;
+            logic [7:0]  onu_q;
+            logic [7:0]  head_q;
+            logic [7:0]  cell_q;
+            logic [7:0]  next_q;
+            logic [6:0]  index_q;
+            logic [10:0] sent_q;
+            logic        held_q;
+            logic        stored_q;
+            logic [63:0] residual_q;
+            logic [11:0] length_q;
+            logic [15:0] port_id_q;
+            logic [7:0]  after_target_q;
+            logic [7:0]  after_q;
+
+            assign context_here = (gb == STAGE) & context_arrives;
+            assign contents_enable = builder_load[gb] | info_return_here[gb] | link_return_builder[gb] | link_ask[gb]
+                                   | context_here;
+
+            clock_gate u_contents_gate (
+                .clk       (clk),
+                .enable    (contents_enable),
+                .force_on  (reset),
+                .scan_en   (scan_en),
+                .gated_clk (contents_clk)
+            );
+
+            always_ff @(posedge contents_clk) begin
+                if (reset) begin
+                    onu_q <= '0;
+                    head_q <= '0;
+                    cell_q <= '0;
+                    next_q <= '0;
+                    index_q <= '0;
+                    sent_q <= '0;
+                    held_q <= 1'b0;
+                    stored_q <= 1'b0;
+                    residual_q <= '0;
+                    length_q <= '0;
+                    port_id_q <= '0;
+                    after_target_q <= '0;
+                    after_q <= '0;
+                end else begin
+                    if (builder_load[gb]) begin
+                        onu_q <= load_onu[gb];
+                        head_q <= load_head[gb];
+                        cell_q <= load_cell[gb];
+                        next_q <= load_next[gb];
+                        index_q <= load_index[gb];
+                        sent_q <= load_sent[gb];
+                        held_q <= load_held[gb];
+                        stored_q <= 1'b0;
+                        length_q <= load_length[gb];
+                        port_id_q <= load_port_id[gb];
+                    end
+                    if (context_here) begin
+                        cell_q <= context_read_data[30:23];
+                        next_q <= context_read_data[103:96];
+                        index_q <= context_read_data[22:16];
+                        sent_q <= context_read_data[15:5];
+                        held_q <= (context_read_data[4:1] != 4'd0);
+                        stored_q <= 1'b1;
+                        residual_q <= context_read_data[95:32];
+                    end
+                    if (info_return_here[gb]) begin
+                        length_q <= engine_info_data[15:4];
+                        port_id_q <= engine_info_data[31:16];
+                    end
+                    if (link_ask[gb]) begin
+                        after_target_q <= engine_link_read_cell;
+                    end
+                    if (link_return_builder[gb]) begin
+                        after_q <= engine_link_next;
+                    end
+                end
             end
+
+            assign builder_onu[gb] = onu_q;
+            assign builder_head[gb] = head_q;
+            assign builder_cell[gb] = cell_q;
+            assign builder_next[gb] = next_q;
+            assign builder_index[gb] = index_q;
+            assign builder_sent[gb] = sent_q;
+            assign builder_held[gb] = held_q;
+            assign builder_stored[gb] = stored_q;
+            assign builder_residual[gb] = residual_q;
+            assign builder_length[gb] = length_q;
+            assign builder_port_id[gb] = port_id_q;
+            assign builder_after_target[gb] = after_target_q;
+            assign builder_after[gb] = after_q;
+
+        end
+    endgenerate
+
+    // Link and information ports, express stream first
+    logic       fetch_link_wanted;
+    logic [7:0] fetch_link_cell;
+    logic [1:0] link_owner;
+
+    // Ask for links from the builders' registers only, to keep the stage's target choice off the link port
+    logic       stage_link_wanted;
+    logic [7:0] stage_link_target;
+
+    assign stage_link_wanted = builder_link_wanted[STAGE];
+    assign stage_link_target = builder_link_target[STAGE];
+
+    always_comb begin
+        link_owner = OWNER_NONE;
+        engine_link_read_cell = stage_link_target;
+        if (fetch_link_wanted) begin
+            link_owner = OWNER_STREAM;
+            engine_link_read_cell = fetch_link_cell;
+        end else if (builder_link_wanted[FOLLOW]) begin
+            link_owner = OWNER_FOLLOW;
+            engine_link_read_cell = builder_link_target[FOLLOW];
+        end else if (stage_link_wanted) begin
+            link_owner = OWNER_STAGE;
         end
     end
 
-    // Information and link requests of the preparation
-    logic info_waiting;
+    assign engine_link_read_valid = (link_owner != OWNER_NONE);
+
+    // Ask for frame information in the cycle a builder takes a new target, or later from its registers
+    logic info_owner;
+    logic info_loading;
+
+    assign info_loading = follow_gather | stage_load;
+    assign info_owner = info_loading ? stage_load : ~builder_info_wanted[FOLLOW];
+    assign engine_info_read_valid = info_loading | builder_info_wanted[FOLLOW] | builder_info_wanted[STAGE];
+    assign engine_info_read_cell = info_loading ? stage_head : builder_head[info_owner];
+
+    // Follow each read to its data, two cycles after the ack
+    logic [1:0] link_owner_first;
+    logic       link_epoch_first;
+    logic [1:0] link_owner_second;
+    logic       link_epoch_second;
+    logic [1:0] info_first;
+    logic       info_epoch_first;
+    logic [1:0] info_second;
+    logic       info_epoch_second;
+    logic       link_accept;
+    logic       info_accept;
+
+    assign link_accept = engine_link_read_valid & engine_link_read_ack;
+    assign info_accept = engine_info_read_valid & engine_info_read_ack;
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            prepare_info_valid <= 1'b0;
-            prepare_info_wanted <= 1'b0;
-            info_waiting <= 1'b0;
-            prepare_link_valid <= 1'b0;
-            prepare_link_wanted <= 1'b0;
+            link_owner_first <= OWNER_NONE;
+            link_epoch_first <= 1'b0;
+            link_owner_second <= OWNER_NONE;
+            link_epoch_second <= 1'b0;
+            info_first <= '0;
+            info_epoch_first <= 1'b0;
+            info_second <= '0;
+            info_epoch_second <= 1'b0;
         end else begin
-            if (prepare_start) begin
-                prepare_info_valid <= prepare_forward & recent_position[31];
-                prepare_info_wanted <= ~(prepare_forward & recent_position[31]) & ~engine_info_read_ack;
-                prepare_link_valid <= 1'b0;
-                prepare_link_wanted <= prepare_forward & recent_position[31] & (recent_position[22:16] != 7'd0);
-            end else begin
-                if (engine_info_read_valid && engine_info_read_ack) begin
-                    prepare_info_wanted <= 1'b0;
+            link_owner_first <= link_accept ? link_owner : OWNER_NONE;
+            link_epoch_first <= (link_owner == OWNER_FOLLOW) ? builder_epoch[FOLLOW] : builder_epoch[STAGE];
+            link_owner_second <= link_owner_first;
+            link_epoch_second <= link_epoch_first;
+            info_first <= {info_accept, info_owner};
+            info_epoch_first <= info_loading ? ~builder_epoch[info_owner] : builder_epoch[info_owner];
+            info_second <= info_first;
+            info_epoch_second <= info_epoch_first;
+        end
+    end
+
+    assign link_return_owner = engine_link_data_valid ? link_owner_second : OWNER_NONE;
+    assign link_return_epoch = link_epoch_second;
+    assign info_return_valid = info_second[1] & engine_info_data_valid;
+    assign info_return_builder = info_second[0];
+    assign info_return_epoch = info_epoch_second;
+
+    // Step the builders
+    always_comb begin
+        link_return_builder[FOLLOW] = (link_return_owner == OWNER_FOLLOW) & (link_return_epoch == builder_epoch[FOLLOW]);
+        link_return_builder[STAGE] = (link_return_owner == OWNER_STAGE) & (link_return_epoch == builder_epoch[STAGE]);
+        info_return_here[FOLLOW] = info_return_valid & ~info_return_builder & (info_return_epoch == builder_epoch[FOLLOW]);
+        info_return_here[STAGE] = info_return_valid & info_return_builder & (info_return_epoch == builder_epoch[STAGE]);
+        link_ask[FOLLOW] = link_accept & (link_owner == OWNER_FOLLOW);
+        link_ask[STAGE] = link_accept & (link_owner == OWNER_STAGE);
+    end
+
+    // Drop the stage when its ONU moves on, and take its context entry
+    assign stage_drop = push & ((push_builder == 1'(STAGE)) | (builder_onu[STAGE] == push_onu));
+    assign context_arrives = context_return_valid & (context_return_epoch == builder_epoch[STAGE]);
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            for (int b = 0; b < 2; b++) begin
+                builder_valid[b] <= 1'b0;
+                builder_epoch[b] <= 1'b0;
+                builder_position_valid[b] <= 1'b0;
+                builder_fresh[b] <= 1'b0;
+                builder_parked[b] <= 1'b0;
+                builder_info_valid[b] <= 1'b0;
+                builder_info_busy[b] <= 1'b0;
+                builder_link_busy[b] <= 1'b0;
+                builder_after_valid[b] <= 1'b0;
+                fragment_valid[b] <= 1'b0;
+            end
+        end else begin
+            for (int b = 0; b < 2; b++) begin
+
+                // Track the reads in flight, whichever epoch they belong to
+                if (info_accept && (info_owner == 1'(b))) begin
+                    builder_info_busy[b] <= 1'b1;
+                end else if (info_return_valid && (info_return_builder == 1'(b))) begin
+                    builder_info_busy[b] <= 1'b0;
                 end
-                if (info_arrives) begin
-                    prepare_info_valid <= 1'b1;
+                if (link_ask[b]) begin
+                    builder_link_busy[b] <= 1'b1;
+                end else if (link_return_owner == ((b == FOLLOW) ? OWNER_FOLLOW : OWNER_STAGE)) begin
+                    builder_link_busy[b] <= 1'b0;
                 end
-                if ((prepare_state == PREPARE_CONTEXT) && prepare_live && context_read_data[31]
-                    && (context_read_data[22:16] != 7'd0)) begin
-                    prepare_link_wanted <= 1'b1;
+
+                // Take the data of this epoch
+                if (info_return_here[b]) begin
+                    builder_info_valid[b] <= 1'b1;
                 end
-                if (prepare_link_request && engine_link_read_ack) begin
-                    prepare_link_wanted <= 1'b0;
+                if (link_return_builder[b]) begin
+                    builder_after_valid[b] <= 1'b1;
                 end
-                if (prepare_link_arrives) begin
-                    prepare_link_valid <= 1'b1;
+                if (builder_position_valid[b] && builder_info_valid[b] && !fragment_valid[b]) begin
+                    fragment_valid[b] <= 1'b1;
                 end
             end
-            if (engine_info_read_valid && engine_info_read_ack) begin
-                info_waiting <= 1'b1;
-            end else if (engine_info_data_valid) begin
-                info_waiting <= 1'b0;
+
+            // Load the stage from the context entry
+            if (context_arrives) begin
+                builder_position_valid[STAGE] <= 1'b1;
+            end
+
+            // Start the stage on its target
+            if (stage_load) begin
+                builder_valid[STAGE] <= 1'b1;
+                builder_epoch[STAGE] <= ~builder_epoch[STAGE];
+                builder_position_valid[STAGE] <= ~stage_from_context;
+                builder_fresh[STAGE] <= ~stage_from_pending & ~stage_from_context;
+                builder_parked[STAGE] <= 1'b0;
+                builder_info_valid[STAGE] <= 1'b0;
+                builder_after_valid[STAGE] <= 1'b0;
+                fragment_valid[STAGE] <= 1'b0;
+            end else if (stage_drop) begin
+                builder_valid[STAGE] <= 1'b0;
+                builder_epoch[STAGE] <= ~builder_epoch[STAGE];
+            end
+
+            // Follow the pushed fragment with its successor
+            // The frame after a finished one is left to the stage, because its information entry
+            // may be read only once the scheduler names its first cell.
+            if (follow_gather) begin
+                builder_valid[FOLLOW] <= 1'b1;
+                builder_epoch[FOLLOW] <= ~builder_epoch[FOLLOW];
+                builder_position_valid[FOLLOW] <= 1'b1;
+                builder_fresh[FOLLOW] <= 1'b1;
+                builder_parked[FOLLOW] <= 1'b0;
+                builder_info_valid[FOLLOW] <= 1'b0;
+                builder_after_valid[FOLLOW] <= 1'b0;
+                fragment_valid[FOLLOW] <= 1'b0;
+            end
+            if (push) begin
+                builder_valid[FOLLOW] <= ~push_final;
+                builder_epoch[FOLLOW] <= ~builder_epoch[FOLLOW];
+                builder_position_valid[FOLLOW] <= 1'b1;
+                builder_fresh[FOLLOW] <= 1'b0;
+                builder_parked[FOLLOW] <= 1'b1;
+                builder_info_valid[FOLLOW] <= 1'b1;
+                builder_after_valid[FOLLOW] <= 1'b0;
+                fragment_valid[FOLLOW] <= 1'b0;
             end
         end
     end
 
-    assign info_arrives = info_waiting & engine_info_data_valid;
-    // Ask for the frame information as the preparation starts
-    assign engine_info_read_valid = prepare_info_wanted | (prepare_start & ~(prepare_forward & recent_position[31]));
-    assign engine_info_read_cell = prepare_info_wanted ? prepare_head : drr_offer_head;
+    // Push a ready fragment of the offered ONU and commit it to the scheduler
+    logic [1:0] candidate_count;
+    logic       push_space;
 
-    // Commit each candidate to the scheduler
+    assign push_space = (candidate_count != 2'(CANDIDATES)) & (pending_count != 4'(PENDING)) & ~commit_valid;
+    assign push_builder = (builder_ready[FOLLOW] & builder_has_offer[FOLLOW]) ? 1'(FOLLOW) : 1'(STAGE);
+    assign push = drr_offer_valid & push_space & builder_ready[push_builder] & builder_has_offer[push_builder];
+
     always_ff @(posedge clk) begin
         if (reset) begin
             commit_valid <= 1'b0;
@@ -517,76 +1029,59 @@ module fragment_engine #(
             commit_final <= 1'b0;
             commit_last_cell <= '0;
         end else begin
-            commit_valid <= candidate_push;
-            if (candidate_push) begin
-                commit_bytes <= fragment_payload;
-                commit_final <= fragment_final;
-                commit_last_cell <= fragment_last_cell;
+            commit_valid <= push;
+            if (push) begin
+                commit_bytes <= fragment_payload[push_builder];
+                commit_final <= fragment_final[push_builder];
+                commit_last_cell <= fragment_last_cell[push_builder];
             end
         end
     end
 
-    assign pending_push = candidate_push;
-    assign pending_push_onu = prepare_onu;
+    // Candidate queue
+    localparam int CANDIDATE_BITS = 145;
 
-    // Remember the latest commit
-    logic recent_clk;
+    logic [CANDIDATE_BITS-1:0] candidate [CANDIDATES];
+    logic [CANDIDATE_BITS-1:0] candidate_new;
+    logic                      candidate_pop;
 
-    clock_gate u_recent_gate (
-        .clk       (clk),
-        .enable    (candidate_push),
-        .force_on  (reset),
-        .scan_en   (scan_en),
-        .gated_clk (recent_clk)
-    );
-
-    always_ff @(posedge recent_clk) begin
-        if (reset) begin
-            recent_valid <= 1'b0;
-            recent_onu <= '0;
-            recent_position <= '0;
-            recent_length <= '0;
-            recent_port_id <= '0;
-        end else begin
-            recent_valid <= 1'b1;
-            recent_onu <= prepare_onu;
-            recent_position <= fragment_position;
-            recent_length <= gathered_length;
-            recent_port_id <= gathered_port_id;
-        end
-    end
-
-    // Candidate slots
-    logic [1:0] candidate_enable;
-
-    always_comb begin
-        candidate_enable[0] = (candidate_push & ((candidate_count == 2'd0) | ((candidate_count == 2'd1) & candidate_pop)))
-                            | (candidate_pop & (candidate_count == 2'd2));
-        candidate_enable[1] = candidate_push & (((candidate_count == 2'd1) & ~candidate_pop)
-                            | (candidate_count == 2'd2));
-    end
+    assign candidate_new = {builder_head[push_builder], builder_cell[push_builder], fragment_first_cell[push_builder],
+                            builder_next[push_builder], fragment_start[push_builder], fragment_reads[push_builder],
+                            fragment_words[push_builder], fragment_payload[push_builder], builder_held[push_builder],
+                            fragment_reread[push_builder], builder_parked[push_builder], builder_residual[push_builder],
+                            fragment_final[push_builder],
+                            fragment_last_index[push_builder], fragment_port_id[push_builder]};
 
     genvar gc;
     generate
-        for (gc = 0; gc < 2; gc++) begin : g_candidate
+        for (gc = 0; gc < CANDIDATES; gc++) begin : g_candidate
             logic                      slot_clk;
+            logic                      slot_shift;
+            logic                      slot_fill;
             logic [CANDIDATE_BITS-1:0] slot_q;
+
+            // Shift towards the head on a pop, and fill the first free slot on a push
+            if (gc < CANDIDATES - 1) begin : g_shift
+                assign slot_shift = candidate_pop & (candidate_count > 2'(gc + 1));
+            end else begin : g_last
+                assign slot_shift = 1'b0;
+            end
+            assign slot_fill = push & (candidate_pop ? (candidate_count == 2'(gc + 1)) : (candidate_count == 2'(gc)));
 
             clock_gate u_slot_gate (
                 .clk       (clk),
-                .enable    (candidate_enable[gc]),
+                .enable    (slot_shift | slot_fill),
                 .force_on  (reset),
                 .scan_en   (scan_en),
                 .gated_clk (slot_clk)
             );
 
+            // Leave the slot without a reset, because the count qualifies it
             always_ff @(posedge slot_clk) begin
-                if (reset) begin
-                    slot_q <= '0;
-                end else if ((gc == 0) && candidate_pop && (candidate_count == 2'd2)) begin
-                    slot_q <= candidate[1];
-                end else begin
+                if (slot_fill) begin
                     slot_q <= candidate_new;
+                end else begin
+                    slot_q <= candidate[(gc + 1) % CANDIDATES];
                 end
             end
 
@@ -598,12 +1093,11 @@ module fragment_engine #(
         if (reset) begin
             candidate_count <= '0;
         end else begin
-            candidate_count <= candidate_count + 2'(candidate_push) - 2'(candidate_pop);
+            candidate_count <= candidate_count + 2'(push) - 2'(candidate_pop);
         end
     end
 
     // Fields of the head candidate
-    logic [7:0]  head_onu;
     logic [7:0]  head_frame_first;
     logic [7:0]  head_cell_previous;
     logic [7:0]  head_cell_first;
@@ -612,17 +1106,17 @@ module fragment_engine #(
     logic [3:0]  head_reads;
     logic [3:0]  head_words;
     logic [6:0]  head_payload;
-    logic        head_residual_held;
+    logic        head_held;
+    logic        head_reread;
     logic        head_parked;
     logic [63:0] head_residual;
     logic        head_final;
     logic [6:0]  head_last_index;
     logic [15:0] head_port_id;
-    logic [31:0] head_position;
 
-    assign {head_onu, head_frame_first, head_cell_previous, head_cell_first, head_cell_second, head_index, head_reads, head_words, head_payload,
-            head_residual_held, head_parked, head_residual, head_final, head_last_index, head_port_id,
-            head_position} = candidate[0];
+    assign {head_frame_first, head_cell_previous, head_cell_first, head_cell_second, head_index, head_reads, head_words,
+            head_payload, head_held, head_reread, head_parked, head_residual, head_final, head_last_index,
+            head_port_id} = candidate[0];
 
     // Read stream and the continue-or-preempt choice
 
@@ -632,8 +1126,7 @@ module fragment_engine #(
     logic [7:0] select_previous;
     logic [7:0] select_head;
     logic       select_final;
-    logic       release_later;
-    logic [7:0] release_later_cell;
+    logic       select_reread;
     logic [3:0] select_order;
     logic [7:0] select_next;
     logic       select_next_valid;
@@ -648,7 +1141,33 @@ module fragment_engine #(
     logic       select_complete;
     logic       select_owned;
     logic [7:0] select_owned_cell;
-    logic       select_fetch_waiting;
+    logic       release_later;
+    logic [7:0] release_later_cell;
+
+    // Registered buffer read select
+    logic       first_read;
+    logic       first_pad;
+    logic [7:0] first_cell;
+    logic [2:0] first_bank;
+    logic       second_read;
+    logic       second_pad;
+    logic [7:0] second_cell;
+    logic [2:0] second_bank;
+
+    // Last word of the previous fragment, read beside the first word of the next one
+    logic       tail_pending;
+    logic       tail_leave;
+    logic [7:0] tail_leave_cell;
+    logic       tail_release;
+    logic [7:0] tail_release_cell;
+    logic [7:0] tail_head;
+
+    assign read_valid = first_read;
+    assign read_cell = first_cell;
+    assign read_bank = first_bank;
+    assign read_second_valid = second_read;
+    assign read_second_cell = second_cell;
+    assign read_second_bank = second_bank;
 
     // Express limits from the tracker while the frame is still the one received
     logic       limit_ended;
@@ -663,7 +1182,7 @@ module fragment_engine #(
         limit_received = select_bound ? tracker_accepted : select_received;
         if (select_bound) begin
             limit_written = tracker_written;
-        end else if (select_complete) begin
+        end else if (select_complete || newer_written) begin
             limit_written = 8'hFF;
         end else begin
             limit_written = select_frozen;
@@ -671,86 +1190,159 @@ module fragment_engine #(
         select_words = 8'(select_last_index) + 8'd1;
     end
 
-    // Check the first and second word of the stream
-    logic [7:0] second_index;
-    logic       first_pad;
-    logic       second_pad;
-    logic       first_allowed;
-    logic       second_allowed;
-    logic       first_cell_known;
-    logic       second_cell_known;
-    logic [7:0] first_cell;
-    logic [7:0] second_cell;
-    logic [3:0] in_flight;
-    logic [2:0] queue_fill;
-    logic       room_one;
-    logic       room_two;
+    // Issue the words of this cycle's read select
+    logic       first_issue;
+    logic       second_issue;
+    logic [1:0] issued;
+    logic [1:0] issued_stream;
+    logic       select_ends;
+    logic       tail_holds;
 
-    assign second_index = select_index + 8'd1;
-    assign room_one = (4'(queue_fill) + in_flight) <= 4'd3;
-    assign room_two = (4'(queue_fill) + in_flight) <= 4'd2;
+    assign first_issue = first_pad | (first_read & read_grant);
+    assign second_issue = first_issue & (second_pad | (second_read & read_second_grant));
+    assign issued = 2'(first_issue) + 2'(second_issue);
+
+    // Count only the words of the selected fragment, which starts in the second slot behind a tail
+    assign issued_stream = tail_pending ? 2'(second_issue) : issued;
+    assign tail_holds = tail_pending & ~first_issue;
 
     always_comb begin
-        first_pad = select_express & limit_ended & (select_index >= limit_received);
-        second_pad = select_express & limit_ended & (second_index >= limit_received);
-        first_allowed = ~select_express | first_pad
-                      | ((limit_written > select_index) & ((select_left > 8'd2) | limit_ended));
-        second_allowed = ~select_express | second_pad
-                       | ((limit_written > second_index) & ((select_left > 8'd3) | limit_ended));
-        if (select_index[6:3] == select_order) begin
-            first_cell = select_cell;
-            first_cell_known = 1'b1;
+        if (tail_pending) begin
+            select_ends = select_active & (select_left == 8'd1) & second_issue;
         end else begin
-            first_cell = select_next;
-            first_cell_known = select_next_valid;
-        end
-        if (second_index[6:3] == select_order) begin
-            second_cell = select_cell;
-            second_cell_known = 1'b1;
-        end else begin
-            second_cell = select_next;
-            second_cell_known = select_next_valid & (second_index[6:3] == select_order + 4'd1);
+            select_ends = select_active & (((select_left == 8'd1) & first_issue) | ((select_left == 8'd2) & second_issue));
         end
     end
 
-    logic first_ready;
-    logic second_ready;
-    logic first_issue;
-    logic second_issue;
-    logic [1:0] issued;
-    logic select_ends;
+    // Count the words read or padded that the aligner has not taken yet
+    logic [3:0] reserved;
+    logic [3:0] reserved_next;
+    logic       aligner_take;
 
-    assign first_ready = select_active & (select_left != 8'd0) & first_allowed & room_one
-                       & (first_pad | first_cell_known);
-    assign second_ready = (select_left >= 8'd2) & second_allowed & room_two
-                        & (second_pad | second_cell_known);
+    assign reserved_next = reserved + 4'(issued) - 4'(aligner_take);
 
-    assign read_valid = first_ready & ~first_pad;
-    assign read_cell = first_cell;
-    assign read_bank = select_index[2:0];
-    assign read_second_valid = read_valid & second_ready & ~second_pad;
-    assign read_second_cell = second_cell;
-    assign read_second_bank = second_index[2:0];
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            reserved <= '0;
+        end else begin
+            reserved <= reserved_next;
+        end
+    end
 
-    assign first_issue = (first_ready & first_pad) | (read_valid & read_grant);
-    assign second_issue = first_issue & second_ready & (second_pad | (read_second_valid & read_second_grant));
-    assign issued = 2'(first_issue) + 2'(second_issue);
-    assign select_ends = select_active & (((select_left == 8'd1) & first_issue) | ((select_left == 8'd2) & second_issue));
+    // Check the four words that the next select can name
+    logic       next_available;
+    logic [7:0] next_value;
+    logic       fetch_from_table;
+    logic       fetch_arrives;
+    logic [3:0] word_ok;
+    logic [3:0] word_pad;
+    logic [7:0] word_cell [4];
+
+    assign fetch_arrives = (link_return_owner == OWNER_STREAM);
+    assign next_available = select_next_valid | fetch_from_table | fetch_arrives;
+
+    always_comb begin
+        if (select_next_valid) begin
+            next_value = select_next;
+        end else if (fetch_from_table) begin
+            next_value = tracker_cells[select_order + 4'd1];
+        end else begin
+            next_value = engine_link_next;
+        end
+    end
+
+    always_comb begin
+        for (int j = 0; j < 4; j++) begin
+            logic [7:0] word;
+            logic [7:0] left;
+            logic       known;
+            logic       allowed;
+            word = select_index + 8'(j);
+            left = select_left - 8'(j);
+            if (word[6:3] == select_order) begin
+                word_cell[j] = select_cell;
+                known = 1'b1;
+            end else begin
+                word_cell[j] = next_value;
+                known = next_available & (word[6:3] == select_order + 4'd1);
+            end
+            word_pad[j] = select_express & limit_ended & (word >= limit_received);
+            allowed = ~select_express | word_pad[j]
+                    | ((limit_written > word) & ((left > 8'd2) | limit_ended));
+            word_ok[j] = select_active & (select_left > 8'(j)) & allowed & (word_pad[j] | known);
+        end
+    end
+
+    // Continue the stream from the issued words
+    logic       continue_first;
+    logic       continue_first_pad;
+    logic [7:0] continue_first_cell;
+    logic       continue_second;
+    logic       continue_second_pad;
+    logic [7:0] continue_second_cell;
+    logic       room_one;
+    logic       room_two;
+
+    assign room_one = reserved_next <= 4'(PREFETCH - 1);
+    assign room_two = reserved_next <= 4'(PREFETCH - 2);
+
+    always_comb begin
+        case (issued_stream)
+            2'd0: begin
+                continue_first = word_ok[0] & room_one;
+                continue_first_pad = word_pad[0];
+                continue_first_cell = word_cell[0];
+                continue_second = word_ok[0] & word_ok[1] & room_two;
+                continue_second_pad = word_pad[1];
+                continue_second_cell = word_cell[1];
+            end
+            2'd1: begin
+                continue_first = word_ok[1] & room_one;
+                continue_first_pad = word_pad[1];
+                continue_first_cell = word_cell[1];
+                continue_second = word_ok[1] & word_ok[2] & room_two;
+                continue_second_pad = word_pad[2];
+                continue_second_cell = word_cell[2];
+            end
+            default: begin
+                continue_first = word_ok[2] & room_one;
+                continue_first_pad = word_pad[2];
+                continue_first_cell = word_cell[2];
+                continue_second = word_ok[2] & word_ok[3] & room_two;
+                continue_second_pad = word_pad[3];
+                continue_second_cell = word_cell[3];
+            end
+        endcase
+    end
 
     // Choose at the last read of a fragment
     logic       window_open;
     logic       choice_block;
-    logic       choose_express;
     logic       choice_ready;
-    logic       choice_go;
     logic [8:0] owed;
     logic [2:0] record_count;
     logic       chosen_valid;
 
+    logic       choice_normal;
+    logic       choice_early;
+    logic       early_last;
+
     assign window_open = (owed <= WINDOW_WORDS) & ((3'(chosen_valid) + record_count) <= 3'd3);
     assign choose_express = express_pending;
     assign choice_ready = express_pending ? express_offer_valid : (candidate_count != 2'd0);
-    assign choice_go = (~select_active | select_ends) & window_open & ~choice_block & choice_ready;
+    assign choice_normal = (~select_active | select_ends) & window_open & ~choice_block & choice_ready;
+
+    // Choose one read early when the window is already open, so that the next fragment's first word
+    // rides as a second read beside the last word of this one
+    // A stream that lost a read to a bank collision runs one bank behind the other engine, whose
+    // primary reads then block every second read. The bank sequence jumps between fragments, so a
+    // second read across the jump makes up the lost cycle. Only preemptible fragments pair, and
+    // never two frame ends, because the scheduler takes one last cell a cycle.
+    assign early_last = select_active & ~select_express & ~tail_pending & (select_left - 8'(issued) == 8'd1)
+                      & continue_first & ~continue_first_pad;
+    assign choice_early = early_last & window_open & ~choice_block & ~express_pending & (candidate_count != 2'd0)
+                        & (head_reads != 4'd0) & room_two & ~(select_final & head_final & (head_reads == 4'd1));
+    assign choice_go = choice_normal | choice_early;
     assign candidate_pop = choice_go & ~choose_express;
 
     // Express frame length in words and reads
@@ -769,16 +1361,182 @@ module fragment_engine #(
 
     assign newer_written = tracker_written != 8'd0;
 
+    // Limits that a chosen express frame starts with
+    logic       start_ended;
+    logic       start_bad;
+    logic [7:0] start_received;
+    logic [7:0] start_frozen;
+    logic       start_complete;
+    logic       start_limit_ended;
+    logic [7:0] start_limit_received;
+    logic [7:0] start_limit_written;
+
+    always_comb begin
+        start_complete = ~express_match & newer_written;
+        if (express_match && tracker_start) begin
+            start_ended = 1'b1;
+            start_bad = tracker_bad | ~tracker_ended;
+            start_received = tracker_accepted;
+            start_frozen = tracker_written;
+        end else begin
+            start_ended = express_offer_ended;
+            start_bad = express_offer_bad;
+            start_received = express_offer_words;
+            start_frozen = '0;
+
+            // Keep the written count of a frame that the tracker has just left
+            if (!express_match && tracker_previous_valid && (tracker_previous_first == express_offer_first)) begin
+                start_frozen = tracker_previous_written;
+            end
+        end
+        start_limit_ended = express_bound ? tracker_ended : start_ended;
+        start_limit_received = express_bound ? tracker_accepted : start_received;
+        if (express_bound) begin
+            start_limit_written = tracker_written;
+        end else if (start_complete) begin
+            start_limit_written = 8'hFF;
+        end else begin
+            start_limit_written = start_frozen;
+        end
+    end
+
+    // First select of a chosen fragment
+    logic       start_first;
+    logic       start_first_pad;
+    logic [7:0] start_first_cell;
+    logic       start_second;
+    logic       start_second_pad;
+    logic [7:0] start_second_cell;
+
+    always_comb begin
+        logic [6:0] second_word;
+        logic       express_first_pad;
+        logic       express_second_pad;
+        logic       express_first_ok;
+        logic       express_second_ok;
+        express_first_pad = start_limit_ended & (start_limit_received == 8'd0);
+        express_second_pad = start_limit_ended & (start_limit_received <= 8'd1);
+        express_first_ok = (express_reads != 8'd0) & (express_first_pad
+                         | ((start_limit_written != 8'd0) & ((express_reads > 8'd2) | start_limit_ended)));
+        express_second_ok = (express_reads >= 8'd2) & (express_second_pad
+                          | ((start_limit_written > 8'd1) & ((express_reads > 8'd3) | start_limit_ended)));
+        second_word = head_index + 7'd1;
+        if (choose_express) begin
+            start_first = express_first_ok & room_one;
+            start_first_pad = express_first_pad;
+            start_first_cell = express_offer_first;
+            start_second = express_first_ok & express_second_ok & room_two;
+            start_second_pad = express_second_pad;
+            start_second_cell = express_offer_first;
+        end else begin
+            start_first = (head_reads != 4'd0) & room_one;
+            start_first_pad = 1'b0;
+            start_first_cell = head_cell_first;
+            start_second = (head_reads >= 4'd2) & room_two;
+            start_second_pad = 1'b0;
+            start_second_cell = (second_word[6:3] == head_index[6:3]) ? head_cell_first : head_cell_second;
+        end
+    end
+
+    // Load the read select from the choice or from the stream
+    logic [7:0] last_word_index;
+
+    assign last_word_index = select_index + 8'(issued_stream);
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            first_read <= 1'b0;
+            first_pad <= 1'b0;
+            first_cell <= '0;
+            first_bank <= '0;
+            second_read <= 1'b0;
+            second_pad <= 1'b0;
+            second_cell <= '0;
+            second_bank <= '0;
+            tail_pending <= 1'b0;
+        end else if (choice_early) begin
+            first_read <= 1'b1;
+            first_pad <= 1'b0;
+            first_cell <= continue_first_cell;
+            first_bank <= last_word_index[2:0];
+            second_read <= 1'b1;
+            second_pad <= 1'b0;
+            second_cell <= head_cell_first;
+            second_bank <= head_index[2:0];
+            tail_pending <= 1'b1;
+        end else if (choice_normal) begin
+            first_read <= start_first & ~start_first_pad;
+            first_pad <= start_first & start_first_pad;
+            first_cell <= start_first_cell;
+            first_bank <= choose_express ? 3'd0 : head_index[2:0];
+            second_read <= start_second & ~start_second_pad;
+            second_pad <= start_second & start_second_pad;
+            second_cell <= start_second_cell;
+            second_bank <= choose_express ? 3'd1 : (head_index[2:0] + 3'd1);
+            tail_pending <= 1'b0;
+        end else if (tail_holds) begin
+            second_read <= word_ok[0] & room_two & ~word_pad[0];
+            second_pad <= 1'b0;
+            second_cell <= word_cell[0];
+            second_bank <= select_index[2:0];
+        end else begin
+            first_read <= continue_first & ~continue_first_pad;
+            first_pad <= continue_first & continue_first_pad;
+            first_cell <= continue_first_cell;
+            first_bank <= last_word_index[2:0];
+            second_read <= continue_second & ~continue_second_pad;
+            second_pad <= continue_second & continue_second_pad;
+            second_cell <= continue_second_cell;
+            second_bank <= last_word_index[2:0] + 3'd1;
+            tail_pending <= 1'b0;
+        end
+    end
+
+    // Note what the paired last word frees when it is read
+    logic [7:0] tail_previous;
+
+    assign tail_previous = (last_word_index[6:3] == select_order) ? select_previous : select_cell;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            tail_leave <= 1'b0;
+            tail_leave_cell <= '0;
+            tail_release <= 1'b0;
+            tail_release_cell <= '0;
+            tail_head <= '0;
+        end else if (choice_early) begin
+            tail_leave <= (last_word_index[2:0] == 3'd0) & (last_word_index != 8'd0)
+                        & ~(select_reread & (issued == 2'd0)) & (tail_previous != select_head);
+            tail_leave_cell <= tail_previous;
+            tail_release <= select_final & (last_word_index == 8'(select_last_index));
+            tail_release_cell <= continue_first_cell;
+            tail_head <= select_head;
+        end
+    end
+
     // Fetch the next cell of an express frame
-    logic       fetch_from_table;
-    logic       fetch_link_wanted;
-    logic       order_more;
+    logic order_more;
 
     assign order_more = ({select_order, 3'd0} + 8'd8) < select_words;
     assign fetch_from_table = select_active & select_express & ~select_next_valid & order_more & select_bound
                             & (tracker_cell_count > 5'(select_order) + 5'd1);
+
+    // Ask for one link at a time, so that a fetch never waits behind its own earlier read
+    logic fetch_waiting;
+
     assign fetch_link_wanted = select_active & select_express & ~select_next_valid & order_more & ~select_bound
-                             & ~select_fetch_waiting;
+                             & ~fetch_waiting;
+    assign fetch_link_cell = select_cell;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            fetch_waiting <= 1'b0;
+        end else if (link_accept && (link_owner == OWNER_STREAM)) begin
+            fetch_waiting <= 1'b1;
+        end else if (fetch_arrives) begin
+            fetch_waiting <= 1'b0;
+        end
+    end
 
     // Free cells as the stream leaves them
     logic       free_first;
@@ -786,6 +1544,7 @@ module fragment_engine #(
     logic       free_second;
     logic [7:0] free_second_cell;
     logic       free_third;
+    logic [7:0] free_third_cell;
     logic       release_now;
     logic [7:0] release_now_cell;
     logic [7:0] previous_first;
@@ -793,6 +1552,9 @@ module fragment_engine #(
     logic       leave_first;
     logic       leave_second;
     logic       leave_head;
+    logic [7:0] second_index;
+
+    assign second_index = select_index + 8'd1;
 
     always_comb begin
         free_first = 1'b0;
@@ -800,6 +1562,7 @@ module fragment_engine #(
         free_second = 1'b0;
         free_second_cell = second_cell;
         free_third = 1'b0;
+        free_third_cell = select_head;
         release_now = 1'b0;
         release_now_cell = first_cell;
         previous_first = select_previous;
@@ -824,6 +1587,41 @@ module fragment_engine #(
                 free_second_cell = first_cell;
             end
             free_third = select_ends;
+        end else if (tail_pending) begin
+            // Free what the paired last word leaves, then what the next fragment's first word leaves
+            if (first_issue && tail_release) begin
+                release_now = 1'b1;
+                release_now_cell = tail_release_cell;
+            end
+            leave_head = first_issue & tail_release & (tail_release_cell != tail_head);
+            if (first_issue && tail_leave) begin
+                free_first = 1'b1;
+                free_first_cell = tail_leave_cell;
+                free_third = leave_head;
+                free_third_cell = tail_head;
+            end else if (leave_head) begin
+                free_first = 1'b1;
+                free_first_cell = tail_head;
+            end
+            previous_second = (select_index[6:3] == select_order) ? select_previous : select_cell;
+            leave_second = second_issue & ~select_reread & (select_index[2:0] == 3'd0) & (select_index != 8'd0)
+                         & (previous_second != select_head);
+            if (second_issue && select_final && (select_index == 8'(select_last_index))) begin
+                release_now = 1'b1;
+                release_now_cell = second_cell;
+                if (second_cell != select_head) begin
+                    if (leave_second) begin
+                        free_third = 1'b1;
+                    end else begin
+                        free_second = 1'b1;
+                        free_second_cell = select_head;
+                    end
+                end
+            end
+            if (leave_second) begin
+                free_second = 1'b1;
+                free_second_cell = previous_second;
+            end
         end else begin
             // Free a cell only when the next one is read, since a suspended frame still needs its link
             if (first_issue && select_final && (select_index == 8'(select_last_index))) begin
@@ -842,7 +1640,9 @@ module fragment_engine #(
             end
             previous_first = (select_index[6:3] == select_order) ? select_previous : select_cell;
             previous_second = (second_index[6:3] == select_order) ? select_previous : select_cell;
-            leave_first = first_issue & (select_index[2:0] == 3'd0) & (select_index != 8'd0)
+
+            // A word read again for its held bytes frees nothing, because it was read before
+            leave_first = first_issue & ~select_reread & (select_index[2:0] == 3'd0) & (select_index != 8'd0)
                         & (previous_first != select_head);
             leave_second = second_issue & (second_index[2:0] == 3'd0) & (previous_second != select_head);
 
@@ -871,7 +1671,7 @@ module fragment_engine #(
     logic [7:0] owned_cell_after;
 
     always_comb begin
-        index_after = select_index + 8'(issued);
+        index_after = select_index + 8'(issued_stream);
         owned_after = select_owned;
         owned_cell_after = select_owned_cell;
         if (first_issue) begin
@@ -900,6 +1700,7 @@ module fragment_engine #(
             select_previous <= '0;
             select_head <= '0;
             select_final <= 1'b0;
+            select_reread <= 1'b0;
             select_order <= '0;
             select_next <= '0;
             select_next_valid <= 1'b0;
@@ -920,26 +1721,18 @@ module fragment_engine #(
                 select_express <= 1'b1;
                 select_cell <= express_offer_first;
                 select_head <= express_offer_first;
+                select_reread <= 1'b0;
                 select_order <= '0;
                 select_next_valid <= 1'b0;
                 select_index <= '0;
                 select_left <= express_reads;
                 select_last_index <= 7'(express_reads - 8'd1);
                 select_bound <= express_bound;
-                select_complete <= ~express_match & newer_written;
-
-                // Take what the tracker knew when a new express frame replaces it in this cycle
-                if (express_match && tracker_start) begin
-                    select_ended <= 1'b1;
-                    select_bad <= tracker_bad | ~tracker_ended;
-                    select_received <= tracker_accepted;
-                    select_frozen <= tracker_written;
-                end else begin
-                    select_ended <= express_offer_ended;
-                    select_bad <= express_offer_bad;
-                    select_received <= express_offer_words;
-                    select_frozen <= '0;
-                end
+                select_complete <= start_complete;
+                select_ended <= start_ended;
+                select_bad <= start_bad;
+                select_received <= start_received;
+                select_frozen <= start_frozen;
             end else begin
                 select_active <= (head_reads != 4'd0);
                 select_express <= 1'b0;
@@ -947,6 +1740,7 @@ module fragment_engine #(
                 select_previous <= head_cell_previous;
                 select_head <= head_frame_first;
                 select_final <= head_final;
+                select_reread <= head_reread;
                 select_order <= head_index[6:3];
                 select_next <= head_cell_second;
                 select_next_valid <= 1'b1;
@@ -961,9 +1755,12 @@ module fragment_engine #(
                 select_active <= 1'b0;
             end
             select_index <= index_after;
-            select_left <= select_left - 8'(issued);
+            select_left <= select_left - 8'(issued_stream);
             select_owned <= owned_after;
             select_owned_cell <= owned_cell_after;
+            if (tail_pending ? second_issue : first_issue) begin
+                select_reread <= 1'b0;
+            end
 
             // Move to the next cell once the stream has reached it
             if ((index_after[6:3] != select_order) && select_next_valid) begin
@@ -974,7 +1771,7 @@ module fragment_engine #(
             end else if (fetch_from_table) begin
                 select_next <= tracker_cells[select_order + 4'd1];
                 select_next_valid <= 1'b1;
-            end else if (select_fetch_arrives) begin
+            end else if (fetch_arrives) begin
                 select_next <= engine_link_next;
                 select_next_valid <= 1'b1;
             end
@@ -993,12 +1790,12 @@ module fragment_engine #(
         end
     end
 
-    // Hold off one cycle after a choice so that the offers and the owed count catch up
+    // Hold off one cycle after an express choice, until the scheduler has taken the frame off its queue
     always_ff @(posedge clk) begin
         if (reset) begin
             choice_block <= 1'b0;
         end else begin
-            choice_block <= choice_go;
+            choice_block <= choice_go & choose_express;
         end
     end
 
@@ -1009,7 +1806,7 @@ module fragment_engine #(
             release_later_cell <= '0;
         end else begin
             release_later <= choice_go & ~choose_express & head_final & (head_reads == 4'd0);
-            release_later_cell <= head_position[30:23];
+            release_later_cell <= head_cell_previous;
         end
     end
 
@@ -1064,34 +1861,9 @@ module fragment_engine #(
                 free_queue[free_slot_second] <= free_second_cell;
             end
             if (free_third) begin
-                free_queue[free_slot_third] <= select_head;
+                free_queue[free_slot_third] <= free_third_cell;
             end
             free_fill <= free_fill - 3'(free_issue) + 3'(free_first) + 3'(free_second) + 3'(free_third);
-        end
-    end
-
-    // Link port, express stream first
-    logic link_waiting;
-    logic link_waiting_stream;
-
-    assign engine_link_read_valid = ~link_waiting & (fetch_link_wanted | prepare_link_wanted);
-    assign engine_link_read_cell = fetch_link_wanted ? select_cell : prepare_cell;
-    assign prepare_link_request = engine_link_read_valid & ~fetch_link_wanted;
-    assign prepare_link_arrives = link_waiting & ~link_waiting_stream & engine_link_data_valid;
-    assign select_fetch_arrives = link_waiting & link_waiting_stream & engine_link_data_valid;
-    assign select_fetch_waiting = link_waiting & link_waiting_stream;
-
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            link_waiting <= 1'b0;
-            link_waiting_stream <= 1'b0;
-        end else begin
-            if (engine_link_read_valid && engine_link_read_ack) begin
-                link_waiting <= 1'b1;
-                link_waiting_stream <= fetch_link_wanted;
-            end else if (engine_link_data_valid) begin
-                link_waiting <= 1'b0;
-            end
         end
     end
 
@@ -1104,10 +1876,9 @@ module fragment_engine #(
     logic [7:0]  chosen_words;
     logic [7:0]  chosen_reads;
     logic        chosen_direct;
+    logic        chosen_reread;
     logic        chosen_parked;
     logic [63:0] chosen_residual;
-    logic [7:0]  chosen_onu;
-    logic [31:0] chosen_position;
     logic        chosen_clk;
 
     clock_gate u_chosen_gate (
@@ -1127,10 +1898,9 @@ module fragment_engine #(
             chosen_words <= '0;
             chosen_reads <= '0;
             chosen_direct <= 1'b0;
+            chosen_reread <= 1'b0;
             chosen_parked <= 1'b0;
             chosen_residual <= '0;
-            chosen_onu <= '0;
-            chosen_position <= '0;
         end else if (choose_express) begin
             chosen_express <= 1'b1;
             chosen_payload <= express_offer_length;
@@ -1139,10 +1909,9 @@ module fragment_engine #(
             chosen_words <= express_words;
             chosen_reads <= express_reads;
             chosen_direct <= 1'b0;
+            chosen_reread <= 1'b0;
             chosen_parked <= 1'b0;
             chosen_residual <= '0;
-            chosen_onu <= '0;
-            chosen_position <= '0;
         end else begin
             chosen_express <= 1'b0;
             chosen_payload <= 12'(head_payload);
@@ -1150,11 +1919,10 @@ module fragment_engine #(
             chosen_final <= head_final;
             chosen_words <= 8'(head_words);
             chosen_reads <= 8'(head_reads);
-            chosen_direct <= head_residual_held;
+            chosen_direct <= head_held;
+            chosen_reread <= head_reread;
             chosen_parked <= head_parked;
             chosen_residual <= head_residual;
-            chosen_onu <= head_onu;
-            chosen_position <= head_position;
         end
     end
 
@@ -1202,7 +1970,7 @@ module fragment_engine #(
     end
 
     // Record queue
-    localparam int RECORD_BITS = 225;
+    localparam int RECORD_BITS = 186;
 
     logic [RECORD_BITS-1:0] record_new;
     logic [RECORD_BITS-1:0] record_slot [4];
@@ -1210,9 +1978,8 @@ module fragment_engine #(
     logic [1:0]             record_write;
     logic                   record_done;
 
-    assign record_new = {chosen_express, header, chosen_words, chosen_reads, chosen_direct, chosen_parked,
-                         chosen_residual, last_bytes, invert_last, invert_previous, chosen_onu,
-                         chosen_position, chosen_final};
+    assign record_new = {chosen_express, header, chosen_words, chosen_reads, chosen_direct, chosen_reread,
+                         chosen_parked, chosen_residual, last_bytes, invert_last, invert_previous, chosen_final};
 
     genvar gr;
     generate
@@ -1228,12 +1995,9 @@ module fragment_engine #(
                 .gated_clk (slot_clk)
             );
 
+            // Leave the slot without a reset, because the record count qualifies it
             always_ff @(posedge slot_clk) begin
-                if (reset) begin
-                    slot_q <= '0;
-                end else begin
-                    slot_q <= record_new;
-                end
+                slot_q <= record_new;
             end
 
             assign record_slot[gr] = slot_q;
@@ -1257,19 +2021,17 @@ module fragment_engine #(
     logic [7:0]   head_record_words;
     logic [7:0]   head_record_reads;
     logic         head_record_direct;
+    logic         head_record_reread;
     logic         head_record_parked;
     logic [63:0]  head_record_residual;
     logic [4:0]   head_record_last_bytes;
     logic [15:0]  head_record_invert_last;
     logic [15:0]  head_record_invert_previous;
-    logic [7:0]   head_record_onu;
-    logic [31:0]  head_record_position;
     logic         head_record_final;
 
     assign {head_record_express, head_record_header, head_record_words, head_record_reads, head_record_direct,
-            head_record_parked, head_record_residual, head_record_last_bytes, head_record_invert_last,
-            head_record_invert_previous, head_record_onu, head_record_position,
-            head_record_final} = record_slot[record_read];
+            head_record_reread, head_record_parked, head_record_residual, head_record_last_bytes, head_record_invert_last,
+            head_record_invert_previous, head_record_final} = record_slot[record_read];
 
     // Returned words and prefetch queue
 
@@ -1296,8 +2058,6 @@ module fragment_engine #(
         end
     end
 
-    assign in_flight = 4'(token_first[2]) + 4'(token_second[2]) + 4'(token_first_late[2]) + 4'(token_second_late[2]);
-
     logic [127:0] arriving_first;
     logic [127:0] arriving_second;
     logic         arrive_first;
@@ -1310,10 +2070,13 @@ module fragment_engine #(
     assign arriving_first = token_first_late[1] ? 128'd0 : read_data;
     assign arriving_second = token_second_late[1] ? 128'd0 : read_second_data;
 
-    logic [128:0] queue_slot [4];
-    logic [1:0]   queue_read;
-    logic [1:0]   queue_write;
-    logic         aligner_take;
+    logic [128:0] queue_slot [PREFETCH];
+    logic [2:0]   queue_read;
+    logic [2:0]   queue_write;
+    logic [2:0]   read_plus_one;
+    logic [2:0]   write_plus_one;
+    logic [2:0]   write_plus_two;
+    logic [3:0]   queue_fill;
     logic         aligner_data_valid;
     logic [127:0] aligner_data;
     logic         aligner_data_bad;
@@ -1322,24 +2085,29 @@ module fragment_engine #(
     logic         push_first;
     logic         push_second;
 
-    assign aligner_data_valid = (queue_fill != 3'd0) | arrive_first;
-    assign aligner_data = (queue_fill != 3'd0) ? queue_slot[queue_read][127:0] : arriving_first;
-    assign aligner_data_bad = (queue_fill != 3'd0) ? queue_slot[queue_read][128] : token_first_late[0];
-    assign bypass = (queue_fill == 3'd0) & aligner_take;
+    // Step the queue pointers around the slots
+    assign read_plus_one = (queue_read == 3'(PREFETCH - 1)) ? 3'd0 : (queue_read + 3'd1);
+    assign write_plus_one = (queue_write == 3'(PREFETCH - 1)) ? 3'd0 : (queue_write + 3'd1);
+    assign write_plus_two = (write_plus_one == 3'(PREFETCH - 1)) ? 3'd0 : (write_plus_one + 3'd1);
+
+    assign aligner_data_valid = (queue_fill != 4'd0) | arrive_first;
+    assign aligner_data = (queue_fill != 4'd0) ? queue_slot[queue_read][127:0] : arriving_first;
+    assign aligner_data_bad = (queue_fill != 4'd0) ? queue_slot[queue_read][128] : token_first_late[0];
+    assign bypass = (queue_fill == 4'd0) & aligner_take;
     assign queue_pop = aligner_take & ~bypass;
     assign push_first = arrive_first & ~bypass;
     assign push_second = arrive_second;
 
     genvar gw;
     generate
-        for (gw = 0; gw < 4; gw++) begin : g_queue
+        for (gw = 0; gw < PREFETCH; gw++) begin : g_queue
             logic         slot_clk;
             logic         slot_first;
             logic         slot_second;
             logic [128:0] slot_q;
 
-            assign slot_first = push_first & (queue_write == 2'(gw));
-            assign slot_second = push_second & ((push_first ? queue_write + 2'd1 : queue_write) == 2'(gw));
+            assign slot_first = push_first & (queue_write == 3'(gw));
+            assign slot_second = push_second & ((push_first ? write_plus_one : queue_write) == 3'(gw));
 
             clock_gate u_slot_gate (
                 .clk       (clk),
@@ -1349,10 +2117,9 @@ module fragment_engine #(
                 .gated_clk (slot_clk)
             );
 
+            // Leave the slot without a reset, because the queue fill qualifies it
             always_ff @(posedge slot_clk) begin
-                if (reset) begin
-                    slot_q <= '0;
-                end else if (slot_first) begin
+                if (slot_first) begin
                     slot_q <= {token_first_late[0], arriving_first};
                 end else begin
                     slot_q <= {token_second_late[0], arriving_second};
@@ -1369,9 +2136,15 @@ module fragment_engine #(
             queue_write <= '0;
             queue_fill <= '0;
         end else begin
-            queue_write <= queue_write + 2'(push_first) + 2'(push_second);
-            queue_read <= queue_read + 2'(queue_pop);
-            queue_fill <= queue_fill + 3'(push_first) + 3'(push_second) - 3'(queue_pop);
+            if (push_first && push_second) begin
+                queue_write <= write_plus_two;
+            end else if (push_first || push_second) begin
+                queue_write <= write_plus_one;
+            end
+            if (queue_pop) begin
+                queue_read <= read_plus_one;
+            end
+            queue_fill <= queue_fill + 4'(push_first) + 4'(push_second) - 4'(queue_pop);
         end
     end
 
@@ -1395,13 +2168,12 @@ module fragment_engine #(
         .record_words           (head_record_words),
         .record_reads           (head_record_reads),
         .record_direct          (head_record_direct),
+        .record_reread          (head_record_reread),
         .record_parked          (head_record_parked),
         .record_residual        (head_record_residual),
         .record_last_bytes      (head_record_last_bytes),
         .record_invert_last     (head_record_invert_last),
         .record_invert_previous (head_record_invert_previous),
-        .record_onu             (head_record_onu),
-        .record_position        (head_record_position),
         .record_final           (head_record_final),
         .record_done            (record_done),
         .data_valid             (aligner_data_valid),
@@ -1415,9 +2187,8 @@ module fragment_engine #(
         .out_last               (aligned_last),
         .out_side               (aligned_side),
         .out_ready              (aligned_ready),
-        .writeback_valid        (writeback_valid),
-        .writeback_onu          (writeback_onu),
-        .writeback_data         (writeback_data)
+        .park_valid             (writeback_valid),
+        .park_residual          (park_residual)
     );
 
     logic [1:0] egress_side;

@@ -59,6 +59,9 @@ module port_scheduler #(
     output logic                      drr_offer_valid,
     output logic [7:0]                drr_offer_onu,
     output logic [7:0]                drr_offer_head,
+    output logic                      drr_next_valid,
+    output logic [7:0]                drr_next_onu,
+    output logic [7:0]                drr_next_head,
 
     // Takes and commits from the fragment engine
     input  logic                      express_take,
@@ -997,6 +1000,11 @@ module port_scheduler #(
 
     assign sched_link_read_valid = link_request_valid & ~link_write_pending;
     assign sched_link_read_cell = link_request_cell;
+
+    // Show the prefetched ONU, so that the engine can gather its next fragment early
+    assign drr_next_valid = next_valid;
+    assign drr_next_onu = next_onu;
+    assign drr_next_head = next_head;
 
     // Offer the current ONU
     always_ff @(posedge clk) begin

@@ -484,6 +484,9 @@ module tern_dss #(
         logic        drr_offer_valid;
         logic [7:0]  drr_offer_onu;
         logic [7:0]  drr_offer_head;
+        logic        drr_next_valid;
+        logic [7:0]  drr_next_onu;
+        logic [7:0]  drr_next_head;
         logic        express_take;
         logic [4:0]  express_take_queue;
         logic [7:0]  express_received_words;
@@ -541,6 +544,9 @@ module tern_dss #(
             .drr_offer_valid        (drr_offer_valid),
             .drr_offer_onu          (drr_offer_onu),
             .drr_offer_head         (drr_offer_head),
+            .drr_next_valid         (drr_next_valid),
+            .drr_next_onu           (drr_next_onu),
+            .drr_next_head          (drr_next_head),
             .express_take           (express_take),
             .express_take_queue     (express_take_queue),
             .express_received_words (express_received_words),
@@ -570,6 +576,9 @@ module tern_dss #(
             .drr_offer_valid        (drr_offer_valid),
             .drr_offer_onu          (drr_offer_onu),
             .drr_offer_head         (drr_offer_head),
+            .drr_next_valid         (drr_next_valid),
+            .drr_next_onu           (drr_next_onu),
+            .drr_next_head          (drr_next_head),
             .express_take           (express_take),
             .express_take_queue     (express_take_queue),
             .express_received_words (express_received_words),
