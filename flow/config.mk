@@ -70,4 +70,18 @@ export HOLD_SLACK_MARGIN = 15
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
+
+# Bound setup repair while the core clock misses by a quarter of a period: 300 moves on the
+# worst tenth of the failing endpoints after the tree. At global route the flow repairs
+# nothing. Its setup repair there ran 1,000 moves without progress, and its hold repair
+# placed about 90 buffers a minute against 7,205 failing endpoints.
+export SETUP_REPAIR_ITERATIONS = 300
+export TNS_END_PERCENT = 10
+export SKIP_LAST_GASP = 1
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/pre_global_route.tcl
+
+# Final report
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/layer_rc.tcl

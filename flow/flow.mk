@@ -1,4 +1,4 @@
-# Implementation flow through placement, with its checks
+# Implementation flow, its checks, reports and hand-off views
 
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK = build/tern_dss
@@ -11,7 +11,8 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk FLOW_HOME=$
 	WORK_HOME=$(FLOW_WORK) NUM_CORES=8 "DONT_USE_CELLS=$(FLOW_DONT_USE)"
 
 .PHONY: synth floorplan place cts route finish check-floorplan check-floorplan-fault
-.PHONY: timing-placed layout-picture bumps flow-early ci-flow
+.PHONY: timing-placed layout-picture routed-picture bumps bumps-check flow-early ci-flow
+.PHONY: reports clock-report gray-report cells-report report-faults handoff clean-flow
 
 synth floorplan place cts route finish:
 	$(ORFS) $@
@@ -38,13 +39,117 @@ layout-picture: place
 	PICTURE_DB=$(FLOW_RESULTS)/3_place.odb PICTURE_FILE=$(FLOW_WORK)/tern_dss_placed.png \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl
 
-# Bump feed points for the sign-off drop analysis, from the power grid as built
-BUMP_TOML ?= $(FLOW_WORK)/tern_dss_bumps.toml
+# Layout picture of the routed design, for the README
+routed-picture:
+	PICTURE_DB=$(FLOW_RESULTS)/6_final.odb PICTURE_FILE=doc/images/tern_dss_routed.png PICTURE_RESOLUTION=0.4 \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl
+
+# Bump feed points for the sign-off drop analysis, from the power grid as built. The
+# result is committed, because the sign-off configuration includes it.
+BUMP_TOML ?= signoff/tern_dss_bumps.toml
 bumps: floorplan
 	BUMP_DB=$(FLOW_RESULTS)/2_floorplan.odb BUMP_FILE=$(BUMP_TOML) openroad -no_init -exit flow/bump_sources.tcl
+
+# Stop when the committed feed points no longer match the power grid as built
+bumps-check:
+	BUMP_DB=$(FLOW_RESULTS)/2_floorplan.odb BUMP_FILE=$(FLOW_WORK)/tern_dss_bumps.toml \
+		openroad -no_init -exit flow/bump_sources.tcl
+	diff <(tail -n +2 signoff/tern_dss_bumps.toml) <(tail -n +2 $(FLOW_WORK)/tern_dss_bumps.toml)
+	@echo "The committed bump feed points match the grid"
 
 # Constraints and taps on the placed design
 flow-early: place
 	signoff run signoff/tern_dss.toml --early $(FLOW_RESULTS)/3_place.odb
 
 ci-flow: check-floorplan check-floorplan-fault flow-early
+
+# Project reports on the routed design, each at the slow and the fast corner
+REPORT_CORNERS = slow fast
+REPORT_DIR = $(FLOW_WORK)/reports
+ROUTED = CLOCK_DB=6_final.odb CLOCK_SDC=6_final.sdc CLOCK_SPEF=$(abspath $(FLOW_RESULTS))/6_final.spef
+GRAY_ROUTED = GRAY_DB=6_final.odb GRAY_SDC=6_final.sdc GRAY_SPEF=$(abspath $(FLOW_RESULTS))/6_final.spef
+CELLS_DBS = CELLS_FLOORPLAN_DB=$(FLOW_RESULTS)/2_floorplan.odb CELLS_DB=$(FLOW_RESULTS)/6_final.odb
+
+reports: clock-report gray-report cells-report report-faults
+
+# Skew and insertion delay of every clock domain
+clock-report:
+	mkdir -p $(REPORT_DIR)
+	for corner in $(REPORT_CORNERS); do \
+		$(ORFS) CORNERS=$$corner $(ROUTED) run RUN_SCRIPT=scripts/report_clock_tree.tcl \
+			RUN_LOG_NAME_STEM=clock_$$corner > $(REPORT_DIR)/clock_$$corner.txt 2>&1; \
+		status=$$?; grep -A40 "^clock " $(REPORT_DIR)/clock_$$corner.txt | grep -v "^\[" ; \
+		if [ $$status -ne 0 ]; then echo "clock-report failed at $$corner"; failed=1; fi; \
+	done; exit $${failed:-0}
+
+# Bit-to-bit skew and delay of the eight Gray pointer buses
+gray-report:
+	mkdir -p $(REPORT_DIR)
+	for corner in $(REPORT_CORNERS); do \
+		$(ORFS) CORNERS=$$corner $(GRAY_ROUTED) run RUN_SCRIPT=scripts/report_gray_pointers.tcl \
+			RUN_LOG_NAME_STEM=gray_$$corner > $(REPORT_DIR)/gray_$$corner.txt 2>&1; \
+		status=$$?; grep -A30 "^Limits" $(REPORT_DIR)/gray_$$corner.txt | grep -v "^\[" ; \
+		if [ $$status -ne 0 ]; then echo "gray-report failed at $$corner"; failed=1; fi; \
+	done; exit $${failed:-0}
+
+# SLVT share and the starting and final utilisation
+cells-report:
+	mkdir -p $(REPORT_DIR)
+	$(CELLS_DBS) openroad -no_init -no_splash -exit scripts/report_cells.tcl 2>&1 \
+		| grep -v "^\[INFO ODB" | tee $(REPORT_DIR)/cells.txt; exit $${PIPESTATUS[0]}
+
+# Show that each report fails on a spoiled copy in memory
+report-faults:
+	mkdir -p $(REPORT_DIR)
+	@echo "Clock report with one flop on the core_clk pin; it must fail"
+	@if $(ORFS) CORNERS=slow $(ROUTED) CLOCK_FAULT=root_sink run RUN_SCRIPT=scripts/report_clock_tree.tcl \
+		RUN_LOG_NAME_STEM=clock_fault > $(REPORT_DIR)/clock_fault.txt 2>&1; then \
+		echo "The clock report passed a flop off the tree"; exit 1; fi
+	grep -E "^Deliberate|^core_clk " $(REPORT_DIR)/clock_fault.txt
+	@echo "Gray pointer report with a first stage moved across the die; it must fail"
+	@if $(ORFS) CORNERS=slow GRAY_DB=6_final.odb GRAY_SDC=6_final.sdc GRAY_FAULT=detour \
+		run RUN_SCRIPT=scripts/report_gray_pointers.tcl RUN_LOG_NAME_STEM=gray_fault \
+		> $(REPORT_DIR)/gray_fault.txt 2>&1; then \
+		echo "The Gray pointer report passed a detour"; exit 1; fi
+	grep -E "^Deliberate|FAIL$$" $(REPORT_DIR)/gray_fault.txt
+	@echo "Cell report with every LVT cell swapped to SLVT; it must fail"
+	@if $(CELLS_DBS) CELLS_FAULT=slvt openroad -no_init -no_splash -exit scripts/report_cells.tcl \
+		> $(REPORT_DIR)/cells_fault.txt 2>&1; then \
+		echo "The cell report passed an all-SLVT design"; exit 1; fi
+	grep -E "^Deliberate|^FAIL" $(REPORT_DIR)/cells_fault.txt
+
+# Hand-off views: GDS, abstract LEF, a Liberty model for each corner, netlist, SPEF, SDC
+HANDOFF_DIR = $(FLOW_WORK)/handoff
+handoff:
+	mkdir -p $(HANDOFF_DIR)
+	for corner in slow fast; do \
+		$(ORFS) VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(HANDOFF_DIR)) VIEW_SDC=constraints/tern_dss_func.sdc \
+			run RUN_SCRIPT=flow/handoff_views.tcl RUN_LOG_NAME_STEM=handoff_$$corner || exit 1; \
+	done
+	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/tern_dss.gds
+	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF_DIR)/tern_dss.v
+	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF_DIR)/tern_dss.spef
+	cp $(FLOW_RESULTS)/6_final.sdc $(HANDOFF_DIR)/tern_dss.sdc
+	ls -l $(HANDOFF_DIR)
+
+# Remove every result of the flow
+clean-flow:
+	rm -rf $(FLOW_WORK)
+
+# Rebuild from a clean tree to GDS, then run the sign-off command, the project's own
+# reports and simulations and the hand-off. Every step runs, and the target fails if any
+# of them failed.
+signoff: clean-flow
+	$(MAKE) finish
+	failed=0; \
+	$(MAKE) bumps-check || failed=1; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(THREADS) || failed=1; \
+	$(MAKE) reports || failed=1; \
+	$(MAKE) scan-flush || failed=1; \
+	$(MAKE) reset-sim || failed=1; \
+	$(MAKE) handoff || failed=1; \
+	$(MAKE) routed-picture || failed=1; \
+	exit $$failed
+
+clean-signoff:
+	rm -rf build/signoff/full

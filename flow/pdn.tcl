@@ -32,11 +32,12 @@ set m9_offset [expr {fmod(fmod($mesh_pitch / 2 - $core_left, $mesh_pitch) + $mes
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $m9_offset
 
-# Vias; pdngen's default arrays above M6 break the deck's cut spacing
+# Vias; pdngen's default arrays above M6 break the deck's cut spacing. Its V6 cuts stand
+# 34 nm apart in one direction, and the deck wants 45 (V6.S.1-2-3).
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 

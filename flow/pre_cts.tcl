@@ -3,19 +3,50 @@
 # Estimate clock wires on M5, whose resistance is far below the platform's average
 set_wire_rc -clock -layer M5
 
-# Take the SRAM clock pins off their nets. The tree builder would otherwise put them on a
-# tree of their own, clocked well before the registers; they are hung on the register tree
-# once it stands.
+# Count the sinks of each clock pin and the clock gates between
 set block [ord::get_db_block]
-set ::sram_clocks {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-        set pin [[$iterm getMTerm] getName]
-        if {$pin in {clk wclk rclk} && [$iterm getNet] ne "NULL"} {
-            lappend ::sram_clocks [list [$inst getName] $pin [[$iterm getNet] getName]]
-            $iterm disconnect
+foreach port {core_clk hclk lane_clk[0] lane_clk[1] lane_clk[2] lane_clk[3]} {
+    set flops 0
+    set gates 0
+    set memories 0
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[string match ICG* [$master getName]]} {
+            incr gates
+        } elseif {[$master isBlock]} {
+            incr memories
+        } elseif {[$master isSequential]} {
+            incr flops
         }
     }
+    puts "$port drives $flops flops, $gates clock gates and $memories SRAM clock pins"
 }
-puts "Took [llength $::sram_clocks] SRAM clock pins off the tree"
+
+# The SRAM clock pins stay on their nets. The tree builder puts them on the tree that feeds
+# the clock gates and delays them to the registers' latency, which placed them within the
+# registers' range of arrivals on this floorplan. Hung on the register tree after it is
+# built, the banks' pins lie 100 to 120 um from the nearest free-running leaf, and their
+# inputs then miss hold by 268 ps.
+
+# Build every tree in SLVT BUFx12, with a BUFx16f at each root. The core clock's registers
+# spread over the whole 300 x 200 um core, and LVT buffers leave too little of its 350 ps
+# insertion budget once a clock gate stands in the path.
+set tree_buffer BUFx12_ASAP7_75t_SL
+set root_buffer BUFx16f_ASAP7_75t_SL
+
+# Cluster up to 40 flops within 60 um under each leaf buffer, and up to eight clock gates
+# or SRAMs within 100 um. Smaller clusters add a level to every gated branch, and the core
+# clock then needs about 75 ps more insertion delay.
+set cluster_size 40
+set cluster_diameter 60
+set gate_cluster_size 8
+set gate_cluster_diameter 100
+
+# Root nets keep the default width and spacing, because a rule on them breaks timing
+# repair after the tree (ODB-0445)
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+    -buf_list $tree_buffer -root_buf $root_buffer \
+    -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
+    -macro_clustering_size $gate_cluster_size -macro_clustering_max_diameter $gate_cluster_diameter \
+    -apply_ndr none]
+puts "Tree settings: $::env(CTS_ARGS)"

@@ -1,12 +1,16 @@
 # Tern-DSS sign-off configuration
-include = "signoff/tern_dss.limits.toml"
+include = ["signoff/tern_dss.limits.toml", "signoff/tern_dss_bumps.toml"]
 design = "design.json"
 patience = 4
 
+# Flow folder, which another run's folder can replace (-D work=build/NAME)
+[vars]
+work = "build/tern_dss"
+
 [files]
-synth = "build/tern_dss/results/asap7/tern_dss/base/1_2_yosys.v"
-odb = "build/tern_dss/results/asap7/tern_dss/base/6_final.odb"
-gds = "build/tern_dss/results/asap7/tern_dss/base/6_final.gds"
+synth = "$work/results/asap7/tern_dss/base/1_2_yosys.v"
+odb = "$work/results/asap7/tern_dss/base/6_final.odb"
+gds = "$work/results/asap7/tern_dss/base/6_final.gds"
 
 [[mode]]
 name = "func"
