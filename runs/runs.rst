@@ -56,3 +56,21 @@ area with taps and buffers, macros not included.
      - not routed
      - not routed
      - 16,162, 116,498 instances
+   * - ``place-4``
+     - ``b473114``, flow of ``0f0d711``
+     - detailed placement
+     - -21.2
+     - -283.3
+     - -14.3 (ideal clocks)
+     - not routed
+     - not routed
+     - 17,634, 126,778 instances
+   * - ``cts-1``
+     - ``7f3ab18``
+     - clock tree, stopped in hold repair
+     - about -155 after bounded repair
+     - 
+     - -267.8 on bank write data
+     - not routed
+     - not routed
+     - 3.7% added in hold repair

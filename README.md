@@ -13,35 +13,49 @@ The specification, interface, integration notes and design review table are in `
 
 ## Status
 
-The design is **not signed off**. The full RTL, its bench, the models, the constraints and
-the flow through placement are in place. Clock trees, routing, GDS and the full sign-off run
-have not been made yet. Figures below come from commit `bff1c42` (run `place-1`, see
-`runs/`), except the bench figures, which come from the bench run of the same commit.
+The design is **not signed off**. The full RTL, its bench, the models, the constraints, the
+flow through placement and the scripts for the clock tree, routing, reports and hand-off
+views are in place. No database has been routed to GDS and no full sign-off run has been
+made. Placed figures come from run `place-4` (RTL of commit `b473114`, flow of `0f0d711`),
+bench figures from the bench of commit `b473114`, and clock tree figures from run `cts-1`
+(commit `7f3ab18`). See `runs/`.
 
 | Target | Limit | Measured | State |
 | --- | --- | --- | --- |
-| Core clock setup at SS with OCV, placed | 1,071.67 ps period, within 5% at placement | worst slack -485 ps (place-1) | open |
-| Lane and AHB clocks, placed | 2,598.4 / 2,500 ps | see run record place-1 | open |
+| Core clock setup at SS with OCV, placed | within about 5% of 1,071.67 ps (-54 ps) | -21.2 ps (place-4) | met at placement |
+| Lane and AHB clocks, placed | 2,598.4 / 2,500 ps | +652.5 / +406.5 ps (place-4) | met at placement |
 | Express latency, bench | 16 cycles or fewer | 14 cycles | met |
-| Egress words per cycle, bench | 1.0 | 0.9973 (workload), 0.9907 (ready_toggle) | open |
+| Egress words per cycle, bench | 1.0 | 0.9998 (workload), 1.0000 (ready_toggle) | open |
 | Ingress bits per lane word clock, bench | 256 | 256.00 | met |
-| Workload length, bench | under 40,000 core cycles, zero errors | 33,226 cycles, one error (the egress figure) | open |
-| Starting utilisation, 3:2 | 54% | 53.9%, core 300.2 x 200.3 um | met |
-| Placed instances | about 48,000 (estimate) | 119,297 with `EXPRESS_QUEUES` = 8 | corrected plan about 120,000 |
-| Skew 80 ps, insertion 350 ps, Gray pointer skew and delay | | no clock tree yet | not run |
-| SLVT share | at most 28% of cells | not measured yet | not run |
+| Workload length, bench | under 40,000 core cycles, zero errors | about 33,300 cycles, one error (the egress figure) | open |
+| Starting utilisation, 3:2 | 54% | 54.0%, core 307.5 x 205.2 um (place-4) | met |
+| Synthesised cells | 96,000 (limit), about 48,000 planned | 122,248 with `EXPRESS_QUEUES` = 8, its minimum | open, corrected plan about 125,000 |
+| Skew within each domain | 80 ps | core_clk 162 to 188 ps, lane_clk0 34 to 53 ps (cts-1 trials) | open |
+| Insertion delay, core and lane clocks | 350 ps | core_clk 452 to 540 ps, lane_clk0 196 to 216 ps (cts-1 trials) | open |
+| Gray pointer skew and delay | 150 ps, 900 ps | report written, not run on a routed database | not run |
+| SLVT share | at most 28% of cells | report written, not run on a routed database | not run |
 | Static IR drop | 3% per rail | not run | not run |
 | Hold at FF, DRC, LVS, antennas | | not run | not run |
+| Coverage | 90% of lines and branches | 98.8% lines, 98.1% branches (measured without test=workload) | not in CI |
+| Mutants | 26 of 30, 14 of 20 in control logic | 22 of 30, 16 of 20 (measured without test=workload) | open |
 
-Bench runs that fail stand in `signoff/pending` with their figures. Other open items:
+`signoff/pending` lists the bench run that fails, with its figure and cause. Other open
+items:
 
-- Lane input hold against a launch at the `lane_clk` pin (second review, case 2): the
-  constraints reference the earliest lane arrival to the pin, but hold can only be judged
-  after the clock tree, which has not been built.
+- Egress throughput: about four gap cycles remain in test=workload, mainly while the
+  scheduler waits for a dequeue link read on one ONU with two very short frames back to
+  back, and after bank collisions that leave one stream a bank behind the other.
+- Clock trees: the tree builder balances gated and free branches coarsely, so core_clk
+  skew and insertion miss their targets in every trial of cts-1, and hold repair against
+  that tree needed about 13,600 buffers.
+- Lane input hold against a launch at the `lane_clk` pin (second review, case 2): hold can
+  only be judged on a routed database, which does not exist yet.
 - The Murphi models check the protocol as the architecture describes it, not the RTL's
-  scheme of held entries, waits and forwarding; a model of that scheme is still to be
+  scheme of builders, pending list and forwarding; a model of that scheme is still to be
   written (specification, Protocol model).
-- Coverage and mutants are not in CI yet, because the bench does not pass every run.
+- The packet buffer's guard that stops an arriving word from being written ahead of an
+  older queued word of its bank is not exercised by any bench run (place-3).
+- Coverage and mutants are not in CI yet, because test=workload fails.
 
 ## Building and testing
 
@@ -57,9 +71,16 @@ and `signoff run --early` on the placed database.
 | `make place` | Synthesis, floorplan, power grid, scan swap, placement and scan stitch |
 | `make model` | The Murphi models (outside CI) |
 | `make model-test` | The Python reference model's tests |
+| `make finish` | The flow through clock tree, routing, fill and GDS |
+| `make signoff` | A clean rebuild to GDS, then the sign-off command, the reports, the hand-off views and the routed picture (hours, outside CI) |
+| `make reports` | Skew and insertion per domain, the Gray pointer report, SLVT share and utilisation, each at both corners, and their fault copies |
+| `make handoff` | GDS, abstract LEF, Liberty for each corner, netlist, SPEF and SDC |
+| `make scan-flush` | Traces every scan chain of the routed netlist and shifts a pattern through it |
+| `make reset-sim` | The four-state reset simulation of the synthesised netlist in Icarus |
 
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off, and
 OpenROAD-flow-scripts with OpenROAD, Yosys (with `read_slang`), Verilator 5 and the ASAP7
-platform. `make model` needs the Debian package `rumur` and a C compiler.
+platform. `make model` needs the Debian package `rumur` and a C compiler, and
+`make reset-sim` needs Icarus Verilog.
