@@ -11,6 +11,21 @@ module interlaken_lane_source #(
 
     import tern_dss_bench_pkg::*;
 
+    // Framing test patterns, sent in place of the stream when a test asks for one.
+    // The search pattern has framing 01 at the true offset, equal bits at both neighbouring
+    // offsets in every word and at every other offset in at least every second word, so
+    // that a one-bit slip per bad header finds the true offset within a few words each.
+    localparam logic [66:0] SEARCH_FULL = {1'b0, 2'b01, 64'hFFFF_FFFF_FFFF_FFFF};
+    localparam logic [66:0] SEARCH_HALF = {1'b0, 2'b01, 64'hFFFF_FFFF_0000_0000};
+    localparam logic [66:0] SEARCH_BAD = {1'b0, 2'b00, 64'hFFFF_FFFF_FFFF_FFFF};
+
+    // The short-run pattern repeats every 64 words and gives the true offset 63 good headers
+    // and one bad one. Each neighbouring offset is good except in word 62, so the search
+    // always reaches the true offset at the same place, with 63 good headers ahead of it.
+    localparam logic [66:0] RUN_GOOD = {1'b1, 2'b01, 64'h0000_0000_0000_0000};
+    localparam logic [66:0] RUN_NEIGHBOURS_BAD = {1'b0, 2'b01, 64'hFFFF_FFFF_FFFF_FFFF};
+    localparam logic [66:0] RUN_TRUE_BAD = {1'b1, 2'b00, 64'hFFFF_FFFF_FFFF_FFFF};
+
     logic [57:0] scrambler;
     logic [66:0] previous;
     int position;
@@ -18,6 +33,8 @@ module interlaken_lane_source #(
     int offset;
     bit running;
     bit repeated;
+    int pattern_kind;
+    longint pattern_index;
 
     initial begin
         data = '0;
@@ -28,6 +45,8 @@ module interlaken_lane_source #(
         filler = 0;
         offset = 0;
         repeated = 0;
+        pattern_kind = 0;
+        pattern_index = 0;
     end
 
     // Words this lane has sent ahead of the slowest lane, its injected skew aside
@@ -78,6 +97,13 @@ module interlaken_lane_source #(
         end else if (position == 1) begin
             payload = {6'b001010, scrambler};
             scrambled = 0;
+
+            // Damage the state word when a test asks for it, with data framing and a wrong state
+            if (lane_damaged_state_words[LANE] > 0) begin
+                lane_damaged_state_words[LANE]--;
+                payload[57:0] = ~scrambler;
+                framing = 2'b01;
+            end
         end else if (position == 2) begin
             payload = 64'h1E00_0000_0000_0000;
             repeated = 0;
@@ -136,6 +162,31 @@ module interlaken_lane_source #(
                 lane_catch_up[LANE]--;
             end
             word = next_word();
+
+            // Send a framing test pattern, from its start whenever the kind changes
+            if (lane_lock_pattern[LANE] != pattern_kind) begin
+                pattern_kind = lane_lock_pattern[LANE];
+                pattern_index = 0;
+            end
+            if (pattern_kind == PATTERN_SEARCH) begin
+                if (pattern_index < 2) begin
+                    word = SEARCH_BAD;
+                end else begin
+                    word = pattern_index[0] ? SEARCH_HALF : SEARCH_FULL;
+                end
+            end else if (pattern_kind == PATTERN_SHORT_RUN) begin
+                if (pattern_index % 64 == 62) begin
+                    word = RUN_NEIGHBOURS_BAD;
+                end else if (pattern_index % 64 == 63) begin
+                    word = RUN_TRUE_BAD;
+                end else begin
+                    word = RUN_GOOD;
+                end
+            end
+            if (pattern_kind != PATTERN_NONE) begin
+                pattern_index++;
+                lane_pattern_sent[LANE]++;
+            end
             window = {previous, word};
             data <= window[133 - offset -: 67];
             previous = word;

@@ -42,11 +42,20 @@ package tern_dss_bench_pkg;
     longint lane_offered[LANES] = '{0, 0, 0, 0};
     int lane_catch_up[LANES] = '{0, 0, 0, 0};
     int lane_bad_headers[LANES] = '{0, 0, 0, 0};
+    int lane_damaged_state_words[LANES] = '{0, 0, 0, 0};
+    int lane_pause_periods[LANES] = '{0, 0, 0, 0};
+    int lane_lock_pattern[LANES] = '{0, 0, 0, 0};
+    longint lane_pattern_sent[LANES] = '{0, 0, 0, 0};
     bit lane_counting = 0;
     int ready_mode[PORTS] = '{0, 0};
     int ready_high_level[PORTS] = '{8, 8};
     int ready_low_level[PORTS] = '{1, 1};
     int ready_drop_per_mille[PORTS] = '{0, 0};
+
+    // Framing test patterns of the lane sources
+    localparam int PATTERN_NONE = 0;
+    localparam int PATTERN_SEARCH = 1;
+    localparam int PATTERN_SHORT_RUN = 2;
 
     // Ready modes
     localparam int READY_ALWAYS = 0;
@@ -737,25 +746,50 @@ package tern_dss_bench_pkg;
             preemptible_fragments = '{0, 0};
         endfunction
 
-        // Allow loss of every frame that a lane reset or loss at this cycle overlaps
-        function void lane_disturbed(longint disturbed_cycle);
+        // Allow loss of every frame that a lane reset or loss at this cycle overlaps, where a frame
+        // counts as clear of it once its end has left the pins a margin of cycles before it
+        function void lane_disturbed(longint disturbed_cycle, int margin = RESET_MARGIN_CYCLES);
             bench_frame frame;
             foreach (all_frames[index]) begin
                 frame = all_frames[index];
                 if (!frame.started || frame.delivered || frame.lost || frame.cancelled) begin
                     continue;
                 end
-                if (frame.end_sent_cycle >= 0 && frame.end_sent_cycle + longint'(RESET_MARGIN_CYCLES) <= disturbed_cycle) begin
+                if (frame.end_sent_cycle >= 0 && frame.end_sent_cycle + longint'(margin) <= disturbed_cycle) begin
                     continue;
                 end
                 if (frame.express && frame.data_sent_cycle >= 0
-                    && frame.data_sent_cycle + longint'(RESET_MARGIN_CYCLES) <= disturbed_cycle) begin
+                    && frame.data_sent_cycle + longint'(margin) <= disturbed_cycle) begin
                     frame.may_truncate = 1;
                     frame.reason = "express frame cut by a lane disturbance";
                 end else begin
                     frame.may_lose = 1;
                     frame.may_truncate = frame.express;
                     frame.reason = "frame overlapping a lane disturbance";
+                    uncount(frame);
+                end
+            end
+        endfunction
+
+        // Allow loss of every frame that ends at or after a stream group, for a lane whose elastic
+        // buffer overflowed after it had already taken every word before that group
+        function void lane_overflowed(longint first_group);
+            bench_frame frame;
+            foreach (all_frames[index]) begin
+                frame = all_frames[index];
+                if (!frame.started || frame.delivered || frame.lost || frame.cancelled) begin
+                    continue;
+                end
+                if (frame.closed && frame.end_group < first_group) begin
+                    continue;
+                end
+                if (frame.express && frame.data_group >= 0 && frame.data_group < first_group) begin
+                    frame.may_truncate = 1;
+                    frame.reason = "express frame cut by an elastic buffer overflow";
+                end else begin
+                    frame.may_lose = 1;
+                    frame.may_truncate = frame.express;
+                    frame.reason = "frame overlapping an elastic buffer overflow";
                     uncount(frame);
                 end
             end

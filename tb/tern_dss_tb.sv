@@ -39,6 +39,9 @@ module tern_dss_tb;
     localparam int RESERVE_CELLS = 32;
     localparam int METAFRAME_WORDS = 64;
 
+    // Pattern words within which a lane must find word lock, 67 offsets at up to four words each and 64 good headers
+    localparam int LOCK_SEARCH_WORDS = 400;
+
     // Clock periods in ns
     localparam real LANE_NOMINAL_NS = 1000.0 / 384.8;
     localparam real HCLK_NS = 2.5;
@@ -248,15 +251,22 @@ module tern_dss_tb;
         end
     endtask
 
-    // Hold a stopped lane clock low
+    // Hold a stopped lane clock low, and leave out rising edges while a pause lasts
     task automatic run_lane_clock(int lane, real phase);
         real edge_time;
+        bit rise_slot;
         edge_time = phase;
+        rise_slot = 1;
         forever begin
             #(edge_time - $realtime);
-            if (!lane_stopped[lane] || lane_clk[lane]) begin
-                lane_clk[lane] = ~lane_clk[lane];
+            if (!rise_slot) begin
+                lane_clk[lane] = 0;
+            end else if (lane_pause_periods[lane] > 0) begin
+                lane_pause_periods[lane]--;
+            end else if (!lane_stopped[lane]) begin
+                lane_clk[lane] = 1;
             end
+            rise_slot = !rise_slot;
             edge_time += lane_period[lane] / 2.0;
         end
     endtask
@@ -1032,6 +1042,41 @@ module tern_dss_tb;
             fail("seven express frames on one held queue were all taken");
         end
 
+        // Bad express frames that end while they wait in every slot of every queue behind a held framer.
+        // A second round in the reverse queue order leaves a different frame last, so that every slot
+        // also holds a frame that is not the newest one.
+        for (int round = 0; round < 2 * PORTS; round++) begin
+            int port;
+            port = round / 2;
+            note($sformatf("bad express frames queued on port %0d, round %0d", port, round % 2));
+            if (port == 0) begin
+                set_ready(READY_NEVER, READY_ALWAYS);
+            end else begin
+                set_ready(READY_ALWAYS, READY_NEVER);
+            end
+            first_frame = make_frame(port, 1, 0, 1500);
+            board.add(first_frame);
+            wait_sent(first_frame);
+            for (int step = 0; step < EXPRESS_QUEUES; step++) begin
+                int queue;
+                queue = (round % 2 == 0) ? step : EXPRESS_QUEUES - 1 - step;
+                for (int slot = 0; slot < 4; slot++) begin
+                    frame = make_frame(port, 1, queue, 40 + 8 * slot);
+                    if (slot % 2 == 0) begin
+                        frame.crc_error_burst = 999;
+                    end else begin
+                        frame.sent_bytes = 20;
+                    end
+                    frame.outcome = OUTCOME_BAD;
+                    board.add(frame);
+                end
+            end
+            wait_sent(frame);
+            wait_cycles(INGRESS_LATENCY_CYCLES);
+            set_ready(READY_ALWAYS, READY_ALWAYS);
+            drain(3000);
+        end
+
         // Register access errors
         note("AHB error responses");
         u_ahb.transfer(0, 16'h0200, '0, 3'd2, value, error);
@@ -1116,6 +1161,184 @@ module tern_dss_tb;
         check_counters();
     endtask
 
+    // Wait until every lane pause has ended
+    task automatic wait_pauses();
+        bit pausing;
+        do begin
+            @(posedge core_clk);
+            pausing = 0;
+            foreach (lane_pause_periods[lane]) begin
+                pausing |= lane_pause_periods[lane] > 0;
+            end
+        end while (pausing);
+    endtask
+
+    // Pause lanes until every lane's stream position plus its skew agrees, a few words a step
+    task automatic shift_lanes();
+        longint latest;
+        longint excess;
+        bit moved;
+        do begin
+            moved = 0;
+            latest = lane_sent[0] + longint'(lane_skew[0]);
+            for (int lane = 1; lane < LANES; lane++) begin
+                if (lane_sent[lane] + longint'(lane_skew[lane]) < latest) begin
+                    latest = lane_sent[lane] + longint'(lane_skew[lane]);
+                end
+            end
+            for (int lane = 0; lane < LANES; lane++) begin
+                excess = lane_sent[lane] + longint'(lane_skew[lane]) - latest;
+                if (excess > 0) begin
+                    lane_pause_periods[lane] = (excess > 8) ? 8 : int'(excess);
+                    moved = 1;
+                end
+            end
+
+            // Let every lane deliver again before the next step
+            wait_pauses();
+            wait_cycles(40);
+        end while (moved);
+    endtask
+
+    // Word lock on framing test patterns on all four lanes at once
+    task automatic lock_patterns();
+        logic [31:0] status;
+        longint start[LANES];
+        longint words;
+        bit locked[LANES];
+        bit searching;
+
+        // Lose word lock with bad framing headers, then send the short-run pattern
+        note("word lock on framing test patterns");
+        stream.paused = 1;
+        board.lane_disturbed(cycle);
+        lane_bad_headers = '{24, 24, 24, 24};
+        while (lane_bad_headers[0] + lane_bad_headers[1] + lane_bad_headers[2] + lane_bad_headers[3] > 0) begin
+            @(posedge core_clk);
+        end
+        lane_lock_pattern = '{PATTERN_SHORT_RUN, PATTERN_SHORT_RUN, PATTERN_SHORT_RUN, PATTERN_SHORT_RUN};
+        start = lane_pattern_sent;
+
+        // No offset ever has 64 good headers in a row, so no lane may lock
+        locked = '{0, 0, 0, 0};
+        do begin
+            u_ahb.read(REG_LANE_STATUS, status);
+            for (int lane = 0; lane < LANES; lane++) begin
+                if (status[4 * lane] && !locked[lane]) begin
+                    fail($sformatf("lane %0d reported word lock on a pattern with at most 63 good headers in a row, status %h",
+                                   lane, status));
+                    locked[lane] = 1;
+                end
+            end
+            words = lane_pattern_sent[0] - start[0];
+        end while (words < 10 * 64);
+
+        // Each bad header slips one bit, so every offset is tried within a few words
+        for (int lane = 0; lane < LANES; lane++) begin
+            lane_lock_pattern[lane] = locked[lane] ? PATTERN_NONE : PATTERN_SEARCH;
+        end
+        start = lane_pattern_sent;
+        do begin
+            u_ahb.read(REG_LANE_STATUS, status);
+            searching = 0;
+            for (int lane = 0; lane < LANES; lane++) begin
+                words = lane_pattern_sent[lane] - start[lane];
+                if (status[4 * lane] && lane_lock_pattern[lane] != PATTERN_NONE) begin
+                    if (words < 64) begin
+                        fail($sformatf("lane %0d reported word lock after %0d words, fewer than 64 good headers", lane, words));
+                    end
+                    note($sformatf("lane %0d word lock seen after %0d words of the search pattern", lane, words));
+                    lane_lock_pattern[lane] = PATTERN_NONE;
+                end else if (!status[4 * lane] && words >= LOCK_SEARCH_WORDS) begin
+                    fail($sformatf("lane %0d found no word lock within %0d words of the search pattern", lane, words));
+                    lane_lock_pattern[lane] = PATTERN_NONE;
+                end
+                searching |= lane_lock_pattern[lane] != PATTERN_NONE;
+            end
+        end while (searching);
+        resume();
+    endtask
+
+    // Overflow of one lane's elastic buffer while the other lanes pause, swept across the full point
+    task automatic overflow_sweep(int lane, int low_pause, int high_pause, int rounds);
+        int saved_skew[LANES];
+        logic [31:0] count_before;
+        logic [31:0] count_after;
+        longint pause_group;
+        int overflowed;
+        int kept;
+
+        // Put the lane fourteen words ahead of the others
+        note($sformatf("elastic buffer overflow sweep on lane %0d", lane));
+        saved_skew = lane_skew;
+        lane_skew = '{14, 14, 14, 14};
+        lane_skew[lane] = 0;
+        shift_lanes();
+        overflowed = 0;
+        kept = 0;
+        default_mix();
+        mix_short_per_mille = 1000;
+        stream.gap_max = 0;
+        for (int round = 0; round < rounds; round++) begin
+            for (int pause = low_pause; pause <= high_pause; pause++) begin
+
+                // Keep the stream busy
+                set_ready(READY_ALWAYS, READY_ALWAYS);
+                stream.paused = 0;
+                feeding = 1;
+                fork
+                    feed();
+                join_none
+                wait_cycles(60);
+                u_ahb.read(REG_LANE_OVERFLOW0 + 16'(4 * lane), count_before);
+
+                // Pause every other lane, which holds the deskew while this lane fills
+                set_ready(READY_NEVER, READY_NEVER);
+                feeding = 0;
+                stream.paused = 1;
+                pause_group = lane_sent[lane];
+                for (int other = 0; other < LANES; other++) begin
+                    if (other != lane) begin
+                        lane_pause_periods[other] = pause;
+                    end
+                end
+                wait_pauses();
+                wait_cycles(30);
+                u_ahb.read(REG_LANE_OVERFLOW0 + 16'(4 * lane), count_after);
+
+                // Only a counted overflow may lose words, and only words that the lane sends after the pause starts,
+                // because the buffer held far fewer than 32 words before it
+                if (count_after != count_before) begin
+                    overflowed++;
+                    board.lane_overflowed(pause_group);
+                end else begin
+                    kept++;
+                end
+                note($sformatf("lane %0d with the others paused for %0d words: LANE_OVERFLOW%0d %0d to %0d",
+                               lane, pause, lane, count_before, count_after));
+
+                // Realign with the run's own skew, which lies inside the deskew window
+                if (count_after != count_before) begin
+                    lane_skew = saved_skew;
+                    shift_lanes();
+                    wait_cycles(60);
+                    wait_aligned(6000);
+                    lane_skew = '{14, 14, 14, 14};
+                    lane_skew[lane] = 0;
+                end
+                shift_lanes();
+            end
+        end
+        set_ready(READY_ALWAYS, READY_ALWAYS);
+        stream.paused = 0;
+        drain(3000);
+        lane_skew = saved_skew;
+        shift_lanes();
+        if (overflowed == 0 || kept == 0) begin
+            fail($sformatf("lane %0d overflow sweep saw %0d overflows and %0d pauses without one", lane, overflowed, kept));
+        end
+    endtask
+
     // A lane whose clock stops during an express frame
     task automatic test_lane_lost();
         bench_frame frame;
@@ -1195,6 +1418,27 @@ module tern_dss_tb;
         end
         feeding = 0;
         resume();
+
+        // A state word with data framing is not a state word, so the descrambler keeps its own state
+        note("damaged scrambler state words in traffic");
+        feeding = 1;
+        fork
+            feed();
+        join_none
+        for (int lane = 0; lane < LANES; lane++) begin
+            wait_cycles(200);
+            lane_damaged_state_words[lane] = 2;
+        end
+        wait_cycles(400);
+        feeding = 0;
+        drain(3000);
+
+        // Word lock on framing test patterns, then each lane's elastic buffer filled across its full point
+        lock_patterns();
+        for (int lane = 0; lane < LANES; lane++) begin
+            overflow_sweep(lane, 15, 21, 2);
+        end
+        default_mix();
         traffic(800);
         drain(3000);
         check_counters();
@@ -1281,6 +1525,51 @@ module tern_dss_tb;
             drain(2000);
         end
         check_counters();
+    endtask
+
+    // Minimum-length lane resets swept across bursts of the smallest frames. The frame that a
+    // reset cuts must be closed at the link loss: a preemptible one is never counted as
+    // interleaved, and an express one ends before the next frame is sent, or it arrives after
+    // the drain has written it off.
+    task automatic resets_in_small_frames();
+        bench_frame frame;
+        bench_frame first_frame;
+        logic [31:0] interleave_before;
+        logic [31:0] value;
+
+        note("minimum lane resets across bursts of the smallest frames");
+        u_ahb.read(REG_DROP_INTERLEAVE, interleave_before);
+        set_ready(READY_ALWAYS, READY_ALWAYS);
+        stream.gap_max = 0;
+        for (int step = 0; step < 24; step++) begin
+
+            // Two express frames to every preemptible one, 1 to 8 bytes each
+            for (int count = 0; count < 24; count++) begin
+                if (count % 3 != 2) begin
+                    frame = make_frame(count % 2, 1, count % EXPRESS_QUEUES, 1 + count % 8);
+                end else begin
+                    frame = make_frame(count % 2, 0, 100 + count, 1 + count % 8);
+                end
+                board.add(frame);
+                if (count == 0) begin
+                    first_frame = frame;
+                end
+            end
+
+            // Cut the burst a little later each time
+            while (first_frame.data_sent_cycle < 0) begin
+                @(posedge core_clk);
+            end
+            wait_cycles(36 + 2 * step);
+            lane_reset(3, lane_reset_min);
+            resume();
+            drain(2000);
+        end
+        u_ahb.read(REG_DROP_INTERLEAVE, value);
+        if (value != interleave_before) begin
+            fail($sformatf("DROP_INTERLEAVE went from %0d to %0d with lane resets and no interleaved burst",
+                           interleave_before, value));
+        end
     endtask
 
     // Lane resets in traffic, during an express frame, and at minimum length across a pointer transfer
@@ -1388,6 +1677,7 @@ module tern_dss_tb;
                 fail("the express frame cut by a lane reset did not leave bad");
             end
         end
+        resets_in_small_frames();
         check_counters();
     endtask
 
@@ -1727,7 +2017,9 @@ module tern_dss_tb;
         // Watchdog
         case (test_name)
             "workload": watchdog_ns = 45000.0;
-            "reset_core", "reset_lane", "reset_all": watchdog_ns = 45000.0;
+            "reset_core", "reset_all": watchdog_ns = 45000.0;
+            "reset_lane": watchdog_ns = 90000.0;
+            "lane_lost": watchdog_ns = 150000.0;
             default: watchdog_ns = 30000.0;
         endcase
         fork

@@ -37,7 +37,7 @@ bench figures from the bench of commit `b473114`, and clock tree figures from ru
 | Static IR drop | 3% per rail | not run | not run |
 | Hold at FF, DRC, LVS, antennas | | not run | not run |
 | Coverage | 90% of lines and branches | 98.8% lines, 98.1% branches (measured without test=workload) | not in CI |
-| Mutants | 26 of 30, 14 of 20 in control logic | 22 of 30, 16 of 20 (measured without test=workload) | open |
+| Mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 15 of 20 (measured without test=workload) | open |
 
 `signoff/pending` lists the bench run that fails, with its figure and cause. Other open
 items:
@@ -55,7 +55,14 @@ items:
   written (specification, Protocol model).
 - The packet buffer's guard that stops an arriving word from being written ahead of an
   older queued word of its bank is not exercised by any bench run (place-3).
-- Coverage and mutants are not in CI yet, because test=workload fails.
+- Back-to-back frames of 1 to 16 bytes overflow the lane elastic buffers: over 3,000
+  cycles of such traffic, outside the bench runs, `LANE_OVERFLOWn` reached 9 to 17 per lane
+  and frames were lost, while 16 to 32 bytes ran clean. The burst unit waits on enqueues
+  there, which contradicts the specification's claim that it never limits ingress for the
+  lengths it allows.
+- Coverage and mutants are not in CI yet, because test=workload fails. With that run left
+  out, the bench catches 26 of 30 mutants and 15 of 20 in control logic on commit
+  `b473114`, which meets both bars with no margin.
 
 ## Building and testing
 
