@@ -56,6 +56,11 @@ worst paths run 21 levels from the scheduler's prefetched next ONU (``drr_next_o
 the stage builder's index, length and bytes-sent registers. The builders, pending list and
 larger prefetch queue cost 10,851 cells (9.7%).
 
+A run of ``.ci/run`` on a clean clone of ``0f0d711``, which places the same RTL at eight
+threads, gave the same slacks, TNS, 122,248 cells and 126,778 instances, and passed the
+floorplan and scan check, its fault copy and ``signoff run --early`` in 39 minutes. The
+layout picture in ``doc/images/tern_dss_placed.png`` comes from that database.
+
 Not run
 =======
 

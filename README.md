@@ -7,7 +7,7 @@ preemptible frames into XGEM fragments of at most 128 bytes, and drives two 128-
 streams. It is one flat hard macro, `tern_dss`, in ASAP7 at a 933.12 MHz core clock, with
 22 SRAMs, built with OpenROAD-flow-scripts and the project's own hook scripts.
 
-![Placed layout, run place-1](doc/images/tern_dss_placed.png)
+![Placed layout, run place-4](doc/images/tern_dss_placed.png)
 
 The specification, interface, integration notes and design review table are in `doc/`.
 
