@@ -16,7 +16,7 @@ read_spef $::env(RESULTS_DIR)/6_final.spef
 # the clock port into every arc, and the chip top adds its own drivers.
 rename set_driving_cell ::handoff_set_driving_cell
 proc set_driving_cell {args} {
-    puts "Left out of the timing model: set_driving_cell $args"
+    puts "Left out of the timing model: set_driving_cell [lrange $args 0 3]"
 }
 
 # Read the functional constraints with the tree built

@@ -74,3 +74,12 @@ area with taps and buffers, macros not included.
      - not routed
      - not routed
      - 3.7% added in hold repair
+   * - ``route-1``
+     - ``7f3ab18`` layout
+     - GDS and full sign-off
+     - -442.1
+     - -584,080
+     - -112.7
+     - 0
+     - 0
+     - 18,633, 143,349 instances

@@ -13,7 +13,7 @@ set insertion_limits [dict create core_clk 350.0 lane_clk0 350.0 lane_clk1 350.0
 
 # Hang one flop on its clock pin straight when asked, to show that the report catches it
 if {[info exists ::env(CLOCK_FAULT)] && $::env(CLOCK_FAULT) eq "root_sink"} {
-    set victim [$block findInst [get_full_name [lindex [get_cells -filter "ref_name =~ SDF*" [all_registers -clock core_clk -cells]] 0]]]
+    set victim [sta::sta_to_db_inst [lindex [get_cells -filter "ref_name =~ SDF*" [all_registers -clock core_clk -cells]] 0]]
     set clock_pin [$victim findITerm CLK]
     $clock_pin disconnect
     $clock_pin connect [[$block findBTerm core_clk] getNet]

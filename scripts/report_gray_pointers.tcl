@@ -21,7 +21,7 @@ puts "Limits from the constraints: skew $gray_skew_limit_ps ps, delay $gray_dela
 
 # Move one first synchroniser stage across the die when asked, to show that the report catches it
 if {[info exists ::env(GRAY_FAULT)] && $::env(GRAY_FAULT) eq "detour"} {
-    set victim [$block findInst [get_full_name [get_cells -of_objects [lindex [get_pins {*u_write_pointer_sync.stage_q?0?*/D}] 0]]]]
+    set victim [sta::sta_to_db_inst [get_cells -of_objects [lindex [get_pins {*u_write_pointer_sync.stage_q?0?*/D}] 0]]]
     set die [$block getDieArea]
     $victim setLocation [expr {[$die xMax] - 20000}] [expr {[$die yMax] - 20000}]
     puts "Deliberate fault: [$victim getName] moved to the north-east corner"

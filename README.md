@@ -15,10 +15,11 @@ The specification, interface, integration notes and design review table are in `
 
 The design is **not signed off**. The full RTL, its bench, the models, the constraints, the
 flow through placement and the scripts for the clock tree, routing, reports and hand-off
-views are in place. No database has been routed to GDS and no full sign-off run has been
-made. Placed figures come from run `place-4` (RTL of commit `b473114`, flow of `0f0d711`),
-bench figures from the bench of commit `b473114`, and clock tree figures from run `cts-1`
-(commit `7f3ab18`). See `runs/`.
+views are in place. The first full pass, run `route-1`, took the placed database of commit
+`7f3ab18` to GDS and through one full sign-off run in both modes, which gave SIGNOFF FAIL;
+every miss stands in `signoff/pending`. Placed figures come from run `place-4` (RTL of
+commit `b473114`, flow of `0f0d711`), bench figures from the bench of commit `b473114`, and
+routed figures from run `route-1`, whose RTL predates the current one. See `runs/`.
 
 | Target | Limit | Measured | State |
 | --- | --- | --- | --- |
@@ -30,12 +31,14 @@ bench figures from the bench of commit `b473114`, and clock tree figures from ru
 | Workload length, bench | under 40,000 core cycles, zero errors | about 33,300 cycles, one error (the egress figure) | open |
 | Starting utilisation, 3:2 | 54% | 54.0%, core 307.5 x 205.2 um (place-4) | met |
 | Synthesised cells | 96,000 (limit), about 48,000 planned | 122,248 with `EXPRESS_QUEUES` = 8, its minimum | open, corrected plan about 125,000 |
-| Skew within each domain | 80 ps | core_clk 162 to 188 ps, lane_clk0 34 to 53 ps (cts-1 trials) | open |
-| Insertion delay, core and lane clocks | 350 ps | core_clk 452 to 540 ps, lane_clk0 196 to 216 ps (cts-1 trials) | open |
-| Gray pointer skew and delay | 150 ps, 900 ps | report written, not run on a routed database | not run |
-| SLVT share | at most 28% of cells | report written, not run on a routed database | not run |
-| Static IR drop | 3% per rail | not run | not run |
-| Hold at FF, DRC, LVS, antennas | | not run | not run |
+| Routed setup and hold, extracted | 0 ps | setup -442 ps at SS, hold -113 ps (route-1, RTL of `7f3ab18`) | open |
+| Skew within each domain | 80 ps | core_clk 258 ps at SS, 183 ps at FF; lanes 15 to 26 ps; hclk 24 ps (route-1) | open for core_clk |
+| Insertion delay, core and lane clocks | 350 ps | core_clk 529 ps at SS; lanes 146 to 150 ps (route-1) | open for core_clk |
+| Gray pointer skew and delay | 150 ps, 900 ps | worst 61 ps and 144 ps at SS (route-1) | met |
+| SLVT share | at most 28% of cells | 9.6% (route-1) | met |
+| Final utilisation | | 58.0% (route-1) | |
+| Static IR drop | 3% per rail | not measured: the gate-level workload fails at cycle 1 on `scan_out` | open |
+| DRC, LVS | no class beyond a stock block's | pass (DRC read on 131 of 651 windows) (route-1) | met in route-1 |
 | Coverage | 90% of lines and branches | 98.8% lines, 98.1% branches (measured without test=workload) | not in CI |
 | Mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 15 of 20 (measured without test=workload) | open |
 
@@ -46,10 +49,15 @@ items:
   scheduler waits for a dequeue link read on one ONU with two very short frames back to
   back, and after bank collisions that leave one stream a bank behind the other.
 - Clock trees: the tree builder balances gated and free branches coarsely, so core_clk
-  skew and insertion miss their targets in every trial of cts-1, and hold repair against
-  that tree needed about 13,600 buffers.
-- Lane input hold against a launch at the `lane_clk` pin (second review, case 2): hold can
-  only be judged on a routed database, which does not exist yet.
+  skew and insertion miss their targets (cts-1, route-1), and hold repair against that
+  tree added 22,843 buffers.
+- Lane input hold against a launch at the `lane_clk` pin (second review, case 2): the lane
+  word inputs miss hold by 168 ps after the tree in route-1.
+- The stitched chains drive `scan_out` outside test mode, where the RTL ties it low, so
+  every gate-level run of the final netlist fails at cycle 1, and power and IR drop are not
+  measured.
+- The first stage of the AHB reset synchroniser feeds `hreadyout`, `hresp` and 28 other
+  registers besides its second stage (crossings, route-1).
 - The Murphi models check the protocol as the architecture describes it, not the RTL's
   scheme of builders, pending list and forwarding; a model of that scheme is still to be
   written (specification, Protocol model).
