@@ -397,9 +397,10 @@ Packet buffer banks
    * - Requests
      - Outcome
    * - Primary reads of both engines in one bank
-     - An engine that continues a run wins over one that starts a run. Two starters
-       alternate, the loser of one cycle winning the next such contest. The loser is
-       not granted and asks again.
+     - An engine that continues a run wins over one that starts a run. A run continues
+       only at the bank after the engine's last granted read, so a jump to a new fragment
+       starts a run. Two starters alternate, and the loser of the last contest of either
+       kind wins. The loser is not granted and asks again.
    * - An engine's read and the writer in one bank
      - The read wins, and a write chosen for that bank in the previous cycle is
        cancelled. The word stays queued and is written later.
@@ -531,13 +532,22 @@ Register accesses
        core and lane configuration also return to reset values within the bound above.
        Counters are not cleared. A handshake already in flight completes.
    * - ``hresetn`` low during a transfer
-     - A transfer that is stalled when ``hresetn`` falls is discarded and never executed.
+     - The slave enters reset at the second ``hclk`` edge after ``hresetn`` falls and
+       runs normally until then. A transfer that is still stalled after that edge is
+       discarded and never executed. From that edge on, ``hreadyout`` is high and
+       ``hresp`` is low.
    * - A transfer in the first cycle after ``hresetn`` rises
-     - While the first stage of the reset synchroniser is set, ``hreadyout`` is high,
-       ``hresp`` is low, and the address phase is sampled anew every cycle whatever
-       ``hready`` is. A transfer sampled in the last such cycle is held with ``hreadyout``
-       low until the second stage releases, then completes normally. It is neither lost
-       nor executed early, and no register is written while either stage is set.
+     - The slave leaves reset at the second ``hclk`` edge after ``hresetn`` rises. While
+       it is in reset, it samples the address phase at every edge whatever ``hready`` is
+       and writes no register. A transfer sampled in reset after an idle address phase is
+       held for one cycle with ``hreadyout`` low, and the edge that ends that cycle
+       samples nothing. A master that was in reset drives IDLE
+       until ``hresetn`` rises, so its first transfer, sampled at the first edge after
+       ``hresetn`` rises, is held in this way and then completes normally. It is neither
+       lost nor executed early. ``hresetn`` must therefore rise a setup time before that
+       edge. A transfer sampled in reset after another transfer, such as one that a master
+       keeps on the bus through the reset, gets OKAY and has no effect, and so does a held
+       transfer when the slave is still in reset after its held cycle.
    * - Configuration change in traffic
      - ``CONTROL`` applies to frames whose SOP arrives after it reaches the core.
        ``EXPRESS_RESERVE`` applies from its next comparison, and cells already taken stay

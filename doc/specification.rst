@@ -78,10 +78,21 @@ the buffer and sends them to its framer.
 
 The throughput targets are 256 ingress bits per lane word clock over the four lanes, and
 one egress word per core cycle on each port while its framer is ready. The burst unit takes
-one group every two core cycles (two 128-bit halves), 1.2 groups for every lane word, so
-it never limits ingress. SRAMs, clock gates and
-synchronisers are reached only through the wrappers ``sram_256x128``, ``sram_256x32``,
-``sram_32x46``, ``clock_gate``, ``sync_bit`` and ``reset_sync``.
+one group every two core cycles (two 128-bit halves), 1.2 groups for every lane word. Each
+port's scheduler takes one enqueue at a time, and the burst unit waits when a preemptible
+frame ends while the previous enqueue to the same port is still pending. Back-to-back
+frames therefore keep the full lane rate when they are 41 bytes or longer, on any mix of
+ports and ONUs, which covers every Ethernet frame. Frames that alternate between the two
+ports keep it from 9 bytes. Shorter back-to-back frames make the burst unit fall behind
+until the lane elastic buffers overflow. Each overflow is counted once in
+``LANE_OVERFLOWn``, the lane drops its words up to the next sync word, and every frame that
+loses a word is lost. A frame cut part way is dropped and counted in ``DROP_LENGTH``,
+``DROP_CRC`` or ``DROP_DESCRIPTOR``, and a frame that lies wholly in the dropped words is
+not counted at all. Back-to-back frames of one ONU on one port below 41 bytes can also fill
+the packet buffer, and the frames that then find it full are dropped in ``DROP_FULL``.
+SRAMs, clock gates and synchronisers are reached only through the wrappers
+``sram_256x128``, ``sram_256x32``, ``sram_32x46``, ``clock_gate``, ``sync_bit`` and
+``reset_sync``.
 
 Interlaken lanes
 ================
@@ -302,9 +313,11 @@ Each bank serves one access per cycle. An engine reads its stream in order and s
 the banks in sequence. Every cycle each bank is granted in this order:
 
 #. an engine that continues a run, meaning that its primary read was granted in the
-   previous cycle,
+   previous cycle and now asks for the bank after that read, or the bank after its second
+   read when one was granted too,
 #. an engine that starts a run, which includes an engine that resumes after a stall or
-   after any lost cycle, two starters alternating round robin,
+   after any lost cycle and an engine that jumps to another bank at a new fragment. Two
+   starters alternate, and the engine that lost the last contest of either kind wins,
 #. the writer,
 #. a second read by an engine, two of them alternating round robin.
 
@@ -582,9 +595,13 @@ link write touches the same ONU, and ``enqueue_ready`` stays low meanwhile. Each
 takes one enqueue at a time. The queue table port serves, in order, a write-back, an
 enqueue write, an enqueue read and a prefetch read.
 
-The scheduler reads the head frame's link ahead, so that the next head is known when the
-frame's last fragment is committed. When no other ONU is active, it starts a new visit to
-the same ONU at once.
+The scheduler reads the link of the head frame's first cell ahead, so that the next head
+is known at once when a single-cell frame's last fragment is committed. For a longer frame
+it starts the link read of the committed last cell in the commit cycle itself. The offer
+is withdrawn until the link returns, for three cycles when the link RAM is free, and the
+engine sends the fragments that it has already prepared meanwhile. The visit does not move
+on to another ONU while it waits, so the DRR order stays as stated above. When no other
+ONU is active, the scheduler starts a new visit to the same ONU at once.
 
 Protocol model
 ==============
@@ -777,7 +794,8 @@ Resets
 
 The reset pins are active low and asynchronous. Every flop has a synchronous reset or
 none, because no ASAP7 scan flop has an asynchronous one. Each pin enters a two-flop
-``reset_sync`` in every domain that it clears. Both sides of an elastic buffer must be
+``reset_sync`` in every domain that it clears. The first flop feeds only the second, and
+every domain acts on the second flop alone. Both sides of an elastic buffer must be
 reset together or the Gray pointers disagree (review R7). A lane reset is therefore also
 synchronised into ``core_clk``, where it holds that lane's read side, and ``core_rst_n``
 into each lane clock, where it holds every write side. The ``clock_gate`` wrapper opens
@@ -805,8 +823,9 @@ Each synchroniser asserts its domain reset within four edges of its clock after 
 falls. With 8 lane cycles the two sides of a lane's buffer are in reset together for at
 least 12.5 ns, and both pointer synchronisers sample a constant zero when they are
 released. The core reset needs 20 core cycles for the core's own pipelines and
-handshakes. A lane reset with its clock stopped would leave the write side unreset, and
-the read side would replay old entries.
+handshakes. The AHB slave needs four of its 8 cycles. Two edges assert its reset, and up
+to two more reload its capture flops from any start state. A lane reset with its clock
+stopped would leave the write side unreset, and the read side would replay old entries.
 
 .. list-table:: A reset alone
    :header-rows: 1
@@ -833,9 +852,12 @@ the read side would replay old entries.
 
 No port accepts a transfer while the logic behind it is in reset. Lane words are ignored
 while the lane's domain reset is active, ``egN_valid`` is low while the core is in reset,
-and the AHB slave executes no transfer while it is in reset. The interface document gives
-the cycle-exact rules, including an AHB access in the first cycle after ``hresetn`` rises
-(review R9 and second review, case 4).
+and the AHB slave executes no transfer while it is in reset. The slave leaves reset one
+``hclk`` edge after it first samples ``hresetn`` high, so the first transfer of a master
+is sampled while the slave is still in reset. The slave captures the address phase in
+flops that its reset does not clear and holds that transfer for one cycle with
+``hreadyout`` low, so that it completes after the reset instead of being lost. The
+interface document gives the cycle-exact rules (review R9 and second review, case 4).
 
 Test
 ====

@@ -3,7 +3,6 @@
 module ahb_regs (
     input  logic        hclk,
     input  logic        ahb_reset,
-    input  logic        ahb_reset_first,
     input  logic        core_clk,
     input  logic        core_reset,
     input  logic [3:0]  lane_clk,
@@ -135,16 +134,18 @@ module ahb_regs (
     assign bus_crossing = (bus_index >= INDEX_FREE_CELLS);
 
     // Capture the address phase
-    // While the first synchroniser stage is asserted the capture flops reload
-    // every cycle, so a transfer stalled when hresetn fell never survives.
+    // The capture flops have no reset. While the slave is in reset they reload
+    // in every cycle but a held one, so a transfer stalled when hresetn fell
+    // never survives.
     logic       capture;
+    logic       held_q;
     logic       transfer_q;
     logic       write_q;
     logic       error_q;
     logic       crossing_q;
     logic [5:0] index_q;
 
-    assign capture = hready | ahb_reset_first;
+    assign capture = hready | (ahb_reset & ~held_q);
 
     always_ff @(posedge hclk) begin
         if (capture) begin
@@ -154,6 +155,15 @@ module ahb_regs (
             crossing_q <= bus_transfer & ~bus_error & ~hwrite & bus_crossing;
             index_q <= bus_index;
         end
+    end
+
+    // Hold a transfer that follows an idle phase in reset
+    // The slave leaves reset one edge after it first samples hresetn high, so a
+    // master's first transfer is taken in reset and waits one cycle with
+    // hreadyout low. Only a transfer after an idle phase is held, because a
+    // master in reset drives IDLE.
+    always_ff @(posedge hclk) begin
+        held_q <= capture & ahb_reset & bus_transfer & ~transfer_q;
     end
 
     // Decode the data phase
@@ -179,8 +189,6 @@ module ahb_regs (
     end
 
     // Drive the response
-    // A transfer taken while the second synchroniser stage still holds the
-    // registers in reset waits with hreadyout low, then completes normally.
     phase_t phase_q;
     logic   slave_ready;
     logic   slave_error;
@@ -190,9 +198,7 @@ module ahb_regs (
         slave_error = 1'b0;
         case (phase_q)
             PHASE_ACCESS: begin
-                if (ahb_reset & transfer_q) begin
-                    slave_ready = 1'b0;
-                end else if (error_q) begin
+                if (error_q) begin
                     slave_ready = 1'b0;
                     slave_error = 1'b1;
                 end else if (crossing_q) begin
@@ -212,8 +218,9 @@ module ahb_regs (
         endcase
     end
 
-    assign hreadyout = slave_ready | ahb_reset_first;
-    assign hresp = slave_error & ~ahb_reset_first;
+    // Answer OKAY in reset, apart from a held transfer
+    assign hreadyout = ahb_reset ? ~held_q : slave_ready;
+    assign hresp = slave_error & ~ahb_reset;
 
     // Start a crossing read once the previous request has returned
     logic       start;
@@ -231,15 +238,16 @@ module ahb_regs (
     end
 
     // Step through the data phase
+    // A held transfer stays in its access phase until the reset has fallen.
     always_ff @(posedge hclk) begin
-        if (capture) begin
+        if (capture | ahb_reset) begin
             phase_q <= PHASE_ACCESS;
         end else begin
             case (phase_q)
                 PHASE_ACCESS: begin
-                    if (~ahb_reset & error_q) begin
+                    if (error_q) begin
                         phase_q <= PHASE_ERROR;
-                    end else if (~ahb_reset & crossing_q) begin
+                    end else if (crossing_q) begin
                         phase_q <= PHASE_LAUNCH;
                     end
                 end
@@ -279,7 +287,7 @@ module ahb_regs (
     logic        drr_quantum0_clk;
     logic        drr_quantum1_clk;
 
-    assign write_access = (phase_q == PHASE_ACCESS) & transfer_q & write_q & ~error_q & ~ahb_reset & ~ahb_reset_first;
+    assign write_access = (phase_q == PHASE_ACCESS) & transfer_q & write_q & ~error_q & ~ahb_reset;
     assign control_write = write_access & (index_q == INDEX_CONTROL);
     assign metaframe_length_write = write_access & (index_q == INDEX_METAFRAME_LENGTH);
     assign express_reserve_write = write_access & (index_q == INDEX_EXPRESS_RESERVE);

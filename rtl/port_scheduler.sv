@@ -515,6 +515,12 @@ module port_scheduler #(
     assign spec_now_valid = spec_valid | spec_arrives;
     assign spec_now_cell = spec_arrives ? sched_link_next : spec_cell;
 
+    // Start the dequeue read in the commit cycle when no held or arriving link gives the next head
+    logic dequeue_now;
+
+    assign dequeue_now = commit_valid & commit_final & (commit_last_cell != current_tail)
+                       & ~((commit_last_cell == current_head) & spec_now_valid);
+
     // Resolve a waiting dequeue by the speculative link or by its own read
 
     assign dequeue_by_spec = current_waiting & (dequeue_cell == current_head) & spec_now_valid;
@@ -731,7 +737,11 @@ module port_scheduler #(
         link_read_start = 1'b0;
         link_read_dequeue = 1'b0;
         link_read_target = current_head;
-        if (dequeue_wanted && link_port_free && !(link_request_valid && link_request_dequeue)) begin
+        if (dequeue_now && link_port_free) begin
+            link_read_start = 1'b1;
+            link_read_dequeue = 1'b1;
+            link_read_target = commit_last_cell;
+        end else if (dequeue_wanted && link_port_free && !(link_request_valid && link_request_dequeue)) begin
             link_read_start = 1'b1;
             link_read_dequeue = 1'b1;
             link_read_target = dequeue_cell;

@@ -4,8 +4,7 @@ module reset_sync (
     input  logic clk,
     input  logic reset_n_in,
     input  logic test_mode,
-    output logic reset_out,
-    output logic reset_first
+    output logic reset_out
 );
 
     logic first_q;
@@ -19,6 +18,5 @@ module reset_sync (
 
     // Hold every domain reset inactive in test mode
     assign reset_out = second_q & ~test_mode;
-    assign reset_first = first_q & ~test_mode;
 
 endmodule

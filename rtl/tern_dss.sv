@@ -63,35 +63,28 @@ module tern_dss #(
 
     // Core reset
     logic core_reset;
-    logic core_reset_first;
 
     reset_sync u_core_reset_sync (
         .clk         (core_clk),
         .reset_n_in  (core_rst_n),
         .test_mode   (test_mode),
-        .reset_out   (core_reset),
-        .reset_first (core_reset_first)
+        .reset_out   (core_reset)
     );
 
     // AHB reset
     logic ahb_reset;
-    logic ahb_reset_first;
 
     reset_sync u_ahb_reset_sync (
         .clk         (hclk),
         .reset_n_in  (hresetn),
         .test_mode   (test_mode),
-        .reset_out   (ahb_reset),
-        .reset_first (ahb_reset_first)
+        .reset_out   (ahb_reset)
     );
 
     // Lane resets in both domains
     logic [3:0] lane_own_reset;
-    logic [3:0] lane_own_reset_first;
     logic [3:0] lane_core_reset;
-    logic [3:0] lane_core_reset_first;
     logic [3:0] lane_reset_in_core;
-    logic [3:0] lane_reset_in_core_first;
     logic [3:0] lane_reset_lane;
     logic [3:0] lane_reset_core;
 
@@ -101,8 +94,7 @@ module tern_dss #(
             .clk         (lane_clk[lane]),
             .reset_n_in  (lane_rst_n[lane]),
             .test_mode   (test_mode),
-            .reset_out   (lane_own_reset[lane]),
-            .reset_first (lane_own_reset_first[lane])
+            .reset_out   (lane_own_reset[lane])
         );
 
         // Hold the write side while the core is in reset
@@ -110,8 +102,7 @@ module tern_dss #(
             .clk         (lane_clk[lane]),
             .reset_n_in  (core_rst_n),
             .test_mode   (test_mode),
-            .reset_out   (lane_core_reset[lane]),
-            .reset_first (lane_core_reset_first[lane])
+            .reset_out   (lane_core_reset[lane])
         );
 
         // Hold the read side while the lane is in reset
@@ -119,8 +110,7 @@ module tern_dss #(
             .clk         (core_clk),
             .reset_n_in  (lane_rst_n[lane]),
             .test_mode   (test_mode),
-            .reset_out   (lane_reset_in_core[lane]),
-            .reset_first (lane_reset_in_core_first[lane])
+            .reset_out   (lane_reset_in_core[lane])
         );
 
         assign lane_reset_lane[lane] = lane_own_reset[lane] | lane_core_reset[lane];
@@ -648,7 +638,6 @@ module tern_dss #(
     ahb_regs u_ahb_regs (
         .hclk                    (hclk),
         .ahb_reset               (ahb_reset),
-        .ahb_reset_first         (ahb_reset_first),
         .core_clk                (core_clk),
         .core_reset              (core_reset),
         .lane_clk                (lane_clk),

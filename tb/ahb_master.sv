@@ -24,6 +24,7 @@ module ahb_master (
     localparam int TIMEOUT_CYCLES = 400;
 
     int transfers;
+    int wait_states;
 
     initial begin
         hsel = 0;
@@ -35,6 +36,7 @@ module ahb_master (
         hprot = 4'h3;
         hwdata = '0;
         transfers = 0;
+        wait_states = 0;
     end
 
     // Step off the clock edge before driving the bus. Verilator commits the
@@ -70,8 +72,7 @@ module ahb_master (
     endtask
 
     // Wait for an edge with hready high
-    task automatic wait_ready(output bit timed_out);
-        int waited;
+    task automatic wait_ready(output bit timed_out, output int waited);
         waited = 0;
         timed_out = 0;
         do begin
@@ -87,12 +88,14 @@ module ahb_master (
     task automatic transfer(input bit write, input logic [15:0] address, input logic [31:0] write_data,
                             input logic [2:0] size, output logic [31:0] read_data, output bit error);
         bit timed_out;
+        int waited;
         drive_address(write, address, size);
-        wait_ready(timed_out);
+        wait_ready(timed_out, waited);
         drive_idle();
         drive_data(write_data);
         if (!timed_out) begin
-            wait_ready(timed_out);
+            wait_ready(timed_out, waited);
+            wait_states = waited - 1;
         end
         if (timed_out) begin
             fail($sformatf("AHB transfer to %h never completed", address));

@@ -39,6 +39,11 @@ module tern_dss_tb;
     localparam int RESERVE_CELLS = 32;
     localparam int METAFRAME_WORDS = 64;
 
+    // Fewest wait states of a lane counter read. Its request needs two lane cycles to cross and be
+    // acknowledged, and the acknowledge two hclk cycles to return, so a faster read cannot hold a
+    // snapshot taken during its wait.
+    localparam int LANE_READ_MIN_WAIT = 4;
+
     // Pattern words within which a lane must find word lock, 67 offsets at up to four words each and 64 good headers
     localparam int LOCK_SEARCH_WORDS = 400;
 
@@ -109,6 +114,7 @@ module tern_dss_tb;
     int expect_drop_express_full;
     bit expect_no_overflow;
     bit check_drop_counters;
+    int lane_read_fastest;
     bit upbus_checking;
     logic [287:0] upbus_history[3];
     longint core_reset_edges;
@@ -508,6 +514,18 @@ module tern_dss_tb;
         lane_counting = 1;
     endtask
 
+    // Read a lane's overflow counter, whose snapshot must be taken after the address phase
+    task automatic read_lane_overflow(int lane, output logic [31:0] value);
+        u_ahb.read(REG_LANE_OVERFLOW0 + 16'(4 * lane), value);
+        if (u_ahb.wait_states < lane_read_fastest) begin
+            lane_read_fastest = u_ahb.wait_states;
+        end
+        if (u_ahb.wait_states < LANE_READ_MIN_WAIT) begin
+            fail($sformatf("LANE_OVERFLOW%0d read took %0d wait states, too few for a snapshot in the lane clock",
+                           lane, u_ahb.wait_states));
+        end
+    endtask
+
     // Read a counter and compare it when an expectation is given
     task automatic expect_counter(logic [15:0] address, int wanted, string name);
         logic [31:0] value;
@@ -606,13 +624,15 @@ module tern_dss_tb;
     endtask
 
     // Check hreadyout at every hclk edge while the AHB reset is held
+    // The slave enters reset at the second edge after hresetn falls, so the value sampled
+    // at an edge shows that only from the third edge on.
     task automatic watch_hreadyout();
         int edges;
         edges = 0;
         while (!hresetn) begin
             @(posedge hclk);
             edges++;
-            if (edges >= 2 && !hresetn && !hreadyout) begin
+            if (edges >= 3 && !hresetn && !hreadyout) begin
                 fail("hreadyout low during hresetn");
             end
         end
@@ -707,7 +727,7 @@ module tern_dss_tb;
         end
         ingress = 256.0;
         for (int lane = 0; lane < LANES; lane++) begin
-            u_ahb.read(REG_LANE_OVERFLOW0 + 16'(4 * lane), overflow);
+            read_lane_overflow(lane, overflow);
             lost_words[lane] += longint'(overflow);
             lane_ratio = 256.0 * real'(lane_offered[lane] - lost_words[lane]) / real'(lane_offered[lane]);
             note($sformatf("lane %0d offered %0d words, lost %0d", lane, lane_offered[lane], lost_words[lane]));
@@ -741,7 +761,7 @@ module tern_dss_tb;
         end
     endtask
 
-    // Both ports draining short frames under full ingress, and one ONU emptied and refilled
+    // Short frames drained under full ingress, one ONU refilled, and the shortest back-to-back frames
     task automatic test_drain();
         bench_frame frame;
         real ratio;
@@ -799,7 +819,66 @@ module tern_dss_tb;
             wait_cycles(round * 3);
         end
         drain(2000);
+
+        // Shortest frames that ingress takes back to back, on one port and alternating between both
+        full_rate_frames(64, 0, 1500);
+        full_rate_frames(41, 0, 1500);
+        full_rate_frames(9, 1, 1500);
+
+        // Frames of one cell and one word put two words for bank 0 close together. The second often
+        // finds the first still queued behind a read, so the writer must store it instead of writing it.
+        full_rate_frames(129, 1, 2500);
         check_counters();
+    endtask
+
+    // Send back-to-back frames of one length at the full lane rate, then check that none was lost
+    task automatic full_rate_frames(int length, bit both_ports, int cycles);
+        logic [31:0] overflow_before[LANES];
+        logic [31:0] overflow_after[LANES];
+        logic [31:0] full_before;
+        logic [31:0] full_after;
+        longint start;
+        int count;
+        int port;
+
+        // Read the counters that must not move
+        note($sformatf("back-to-back frames of %0d bytes on %s at the full lane rate", length,
+                       both_ports ? string'("both ports") : string'("port 0")));
+        for (int lane = 0; lane < LANES; lane++) begin
+            read_lane_overflow(lane, overflow_before[lane]);
+        end
+        u_ahb.read(REG_DROP_FULL, full_before);
+
+        // Keep frames waiting so that the lanes never send an idle word. The lanes have no
+        // backpressure, so the block must take every word or count an overflow.
+        set_ready(READY_ALWAYS, READY_ALWAYS);
+        stream.gap_max = 0;
+        start = cycle;
+        count = 0;
+        while (cycle - start < longint'(cycles)) begin
+            while (stream.pending.size() < 4) begin
+                port = both_ports ? count % 2 : 0;
+                board.add(make_frame(port, 0, random.range(0, 255), length));
+                count++;
+            end
+            @(posedge core_clk);
+        end
+        drain(2000);
+
+        // Check the counters, while drain and the scoreboard check that every frame arrived
+        for (int lane = 0; lane < LANES; lane++) begin
+            read_lane_overflow(lane, overflow_after[lane]);
+            if (overflow_after[lane] != overflow_before[lane]) begin
+                fail($sformatf("LANE_OVERFLOW%0d rose by %0d with back-to-back frames of %0d bytes", lane,
+                               overflow_after[lane] - overflow_before[lane], length));
+            end
+        end
+        u_ahb.read(REG_DROP_FULL, full_after);
+        if (full_after != full_before) begin
+            fail($sformatf("DROP_FULL rose by %0d with back-to-back frames of %0d bytes", full_after - full_before,
+                           length));
+        end
+        note($sformatf("%0d frames of %0d bytes in %0d cycles", count, length, cycles));
     endtask
 
     // One framer toggling ready while the other stays ready
@@ -1290,7 +1369,7 @@ module tern_dss_tb;
                     feed();
                 join_none
                 wait_cycles(60);
-                u_ahb.read(REG_LANE_OVERFLOW0 + 16'(4 * lane), count_before);
+                read_lane_overflow(lane, count_before);
 
                 // Pause every other lane, which holds the deskew while this lane fills
                 set_ready(READY_NEVER, READY_NEVER);
@@ -1304,7 +1383,7 @@ module tern_dss_tb;
                 end
                 wait_pauses();
                 wait_cycles(30);
-                u_ahb.read(REG_LANE_OVERFLOW0 + 16'(4 * lane), count_after);
+                read_lane_overflow(lane, count_after);
 
                 // Only a counted overflow may lose words, and only words that the lane sends after the pause starts,
                 // because the buffer held far fewer than 32 words before it
@@ -1438,6 +1517,7 @@ module tern_dss_tb;
         for (int lane = 0; lane < LANES; lane++) begin
             overflow_sweep(lane, 15, 21, 2);
         end
+        note($sformatf("fastest lane counter read took %0d wait states", lane_read_fastest));
         default_mix();
         traffic(800);
         drain(3000);
@@ -2002,6 +2082,7 @@ module tern_dss_tb;
         clear_expected_counters();
         check_drop_counters = 1;
         expect_no_overflow = 1;
+        lane_read_fastest = 1 << 30;
         $display("INFO run %s, seed %0d, core period %.5f ns", test_name, seed, core_period);
 
         // Start every clock at a random phase

@@ -1,10 +1,10 @@
-# Scan flush and reset simulation
+# Scan flush, reset simulation, coverage and mutants
 
 PYTHON ?= python3
 SCAN_FLUSH_DATABASE ?= build/tern_dss/results/asap7/tern_dss/base/6_final.odb
 RESET_SIM_NETLIST ?= build/tern_dss/results/asap7/tern_dss/base/1_2_yosys.v
 
-.PHONY: scan-flush reset-sim
+.PHONY: scan-flush reset-sim ci-coverage
 
 # Shift a pattern through every scan chain of the database
 scan-flush:
@@ -13,3 +13,8 @@ scan-flush:
 # Simulate the resets in four states on the synthesised netlist
 reset-sim:
 	$(PYTHON) scripts/reset_sim.py --netlist $(RESET_SIM_NETLIST) --out build/reset_sim
+
+# Measure bench coverage and catch mutants with the sign-off command
+ci-coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/coverage -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants -j $(THREADS)
