@@ -25,5 +25,5 @@ include flow/flow.mk
 include tb/verify.mk
 
 # Checks that CI runs on every landing
-ci: model-test bench ci-flow
-	@echo "ci: 5 passed, 0 failed"
+ci: model-test bench ci-coverage ci-flow
+	@echo "ci: every step above passed"

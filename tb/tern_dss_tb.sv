@@ -1123,7 +1123,8 @@ module tern_dss_tb;
 
         // Bad express frames that end while they wait in every slot of every queue behind a held framer.
         // A second round in the reverse queue order leaves a different frame last, so that every slot
-        // also holds a frame that is not the newest one.
+        // also holds a frame that is not the newest one. That round ends with good frames in queue 0,
+        // so that an end status stored in the wrong queue would turn a waiting bad frame good.
         for (int round = 0; round < 2 * PORTS; round++) begin
             int port;
             port = round / 2;
@@ -1141,12 +1142,16 @@ module tern_dss_tb;
                 queue = (round % 2 == 0) ? step : EXPRESS_QUEUES - 1 - step;
                 for (int slot = 0; slot < 4; slot++) begin
                     frame = make_frame(port, 1, queue, 40 + 8 * slot);
-                    if (slot % 2 == 0) begin
-                        frame.crc_error_burst = 999;
+                    if (round % 2 == 1 && queue == 0) begin
+                        frame.outcome = OUTCOME_GOOD;
                     end else begin
-                        frame.sent_bytes = 20;
+                        if (slot % 2 == 0) begin
+                            frame.crc_error_burst = 999;
+                        end else begin
+                            frame.sent_bytes = 20;
+                        end
+                        frame.outcome = OUTCOME_BAD;
                     end
-                    frame.outcome = OUTCOME_BAD;
                     board.add(frame);
                 end
             end
