@@ -397,10 +397,9 @@ Packet buffer banks
    * - Requests
      - Outcome
    * - Primary reads of both engines in one bank
-     - An engine that continues a run wins over one that starts a run. A run continues
-       only at the bank after the engine's last granted read, so a jump to a new fragment
-       starts a run. Two starters alternate, and the loser of the last contest of either
-       kind wins. The loser is not granted and asks again.
+     - An engine that continues a run wins over one that starts a run. Two starters
+       alternate, the loser of one cycle winning the next such contest. The loser is
+       not granted and asks again.
    * - An engine's read and the writer in one bank
      - The read wins, and a write chosen for that bank in the previous cycle is
        cancelled. The word stays queued and is written later.

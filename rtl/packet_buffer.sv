@@ -50,10 +50,9 @@ module packet_buffer (
     logic [Pairs-1:0]        slot_age;
 
     // Arbitration state
-    logic [1:0]       continuing;
-    logic [1:0][2:0]  stream_bank;
-    logic             start_turn;
-    logic             second_turn;
+    logic [1:0] continuing;
+    logic       start_turn;
+    logic       second_turn;
 
     // Express progress
     logic [7:0] express_entered;
@@ -78,25 +77,14 @@ module packet_buffer (
     // Take bank use from the requests, because every primary request wins its bank for one engine or the other
     assign bank_primary = primary_request[0] | primary_request[1];
 
-    // Rank the two primaries for each bank
-    // A port continues its run only at the bank after its last read, so a jump to a new fragment counts
-    // as a start. The rank comes from registers for every bank, so that the grant waits only on the bank
-    // select.
-    logic             primary_conflict;
-    logic [Banks-1:0] winner_at;
-    logic             primary_winner;
-
-    always_comb begin
-        for (int b = 0; b < Banks; b++) begin
-            logic [1:0] run_on;
-            run_on[0] = continuing[0] & (stream_bank[0] == 3'(b));
-            run_on[1] = continuing[1] & (stream_bank[1] == 3'(b));
-            winner_at[b] = (run_on[0] == run_on[1]) ? start_turn : run_on[1];
-        end
-    end
+    // Rank the two primaries
+    logic primary_conflict;
+    logic equal_rank;
+    logic primary_winner;
 
     assign primary_conflict = read_valid[0] & read_valid[1] & (read_bank[0] == read_bank[1]);
-    assign primary_winner = winner_at[read_bank[0]];
+    assign equal_rank = continuing[0] == continuing[1];
+    assign primary_winner = equal_rank ? start_turn : continuing[1];
 
     // Grant primaries
     assign read_grant[0] = read_valid[0] & ~reset & ~(primary_conflict & primary_winner);
@@ -184,6 +172,7 @@ module packet_buffer (
     // write.
     logic [1:0]       last_request;
     logic [1:0]       earlier_request;
+    logic [1:0][2:0]  stream_bank;
     logic [Banks-1:0] bank_predicted;
 
     always_comb begin
@@ -360,7 +349,7 @@ module packet_buffer (
             second_turn <= 1'b0;
         end else begin
             continuing <= read_grant;
-            if (primary_conflict) begin
+            if (primary_conflict & equal_rank) begin
                 start_turn <= ~primary_winner;
             end
             if (second_conflict) begin
