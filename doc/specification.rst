@@ -313,11 +313,9 @@ Each bank serves one access per cycle. An engine reads its stream in order and s
 the banks in sequence. Every cycle each bank is granted in this order:
 
 #. an engine that continues a run, meaning that its primary read was granted in the
-   previous cycle and now asks for the bank after that read, or the bank after its second
-   read when one was granted too,
+   previous cycle,
 #. an engine that starts a run, which includes an engine that resumes after a stall or
-   after any lost cycle and an engine that jumps to another bank at a new fragment. Two
-   starters alternate, and the engine that lost the last contest of either kind wins,
+   after any lost cycle, two starters alternating round robin,
 #. the writer,
 #. a second read by an engine, two of them alternating round robin.
 
@@ -606,71 +604,204 @@ ONU is active, the scheduler starts a new visit to the same ONU at once.
 Protocol model
 ==============
 
-The queue table and the context pipeline are model-checked in Murphi (rumur). ``make
-model`` runs two models outside CI. The
-message model covers the engine's requests and the scheduler's grants. The pipeline model
-follows the queue table and context memory cycle by cycle. Both check ownership, data,
-order and deadlock at two ONUs, two frames per ONU, three fragments per frame, two
-express frames in one express queue and a quantum of two fragments.
+The queue table and the engine's parked state are model-checked in Murphi (rumur). ``make
+model`` runs three models outside CI in about a quarter of an hour. In its base
+configuration every model checks ownership, data, order and deadlock at two ONUs, one
+express queue and frames of three fragments, and every model run must finish within five
+minutes.
+
+* The message model covers the requests and grants between the burst unit, the scheduler
+  and the engine as messages on ordered channels. A message that a state does not expect
+  is an error.
+* The planned pipeline model follows the context pipeline and the queue table as the
+  architecture first planned them, with one read-modify-write sequence per queue table
+  operation and one context read per DRR pick. The RTL no longer uses this pipeline. Its
+  counterexamples are the bench cases of ``test=cases``.
+* The builder pipeline model follows the RTL cycle by cycle. On the scheduler side it holds
+  the queue table, the current and next entries in registers with enqueue forwarding into
+  them, the enqueue update sequence, the write-back, the prefetch, the three-stage active
+  ONU search, the head's link read ahead and the dequeue link read, which starts in the
+  commit cycle. On the engine side it holds the follow and stage builders with their
+  epochs, the information and link reads, the pending list of eight entries, the context
+  memory with its map of suspended entries, the candidate queue, the express choice with
+  its window, the fragment records and the parking of held bytes. It has only the stalls
+  and bypasses of the RTL.
+
+The builder pipeline model names a frame's fragments instead of counting bytes. A frame of
+three fragments is 241 bytes in two cells, sent as 120, 120 and 1 bytes (8, 8 and 1
+words). A frame of one fragment is 64 bytes in one cell. The DRR quantum is 240 bytes, and
+an express frame takes 5 words. The context memory starts with a stale entry, so that a
+read which the map of suspended entries does not allow shows as an error.
+
+.. list-table:: Checks of the builder pipeline model
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Check
+     - What fails it
+   * - Ownership
+     - Two builders hold the same frame of one ONU, or two pending entries hold the same
+       position.
+   * - Data
+     - A committed fragment starts from a cell, a link or held bytes that differ from the
+       frame's true position. The held bytes sent with a fragment belong to another
+       fragment. The parked state is written for another fragment. A queue table entry is
+       read back with the wrong head or tail. A link is written behind the wrong cell, or
+       the next head comes from a link that was never written.
+   * - Order
+     - A fragment is committed or sent twice, skipped, or out of order, or the frames of an
+       ONU leave out of order.
+   * - Deadlock
+     - More than 20 cycles pass without an egress word while work is left and the framer
+       is ready, the read stream is free and the link and information RAMs are free. The
+       longest such wait
+       in the model is 20 cycles, from the first enqueue into an idle port to its first
+       word while further enqueues keep the queue table busy.
+
+Each configuration also states what it must reach: a stage that resumes from a pending
+entry, a follow builder that gathers a head frame, five pending entries, an express frame
+chosen ahead of waiting fragments, an enqueue that waits for the queue table, a dequeue
+that waits for its link, and a prefetched next ONU. The four-ONU and busy-port
+configurations must also read a parked state back from the context memory, and the
+one-cell configuration must forward an enqueue into the link of a one-cell head. A run that
+misses any of these fails.
 
 .. list-table:: Model runs
    :header-rows: 1
-   :widths: 46 30 24
+   :widths: 40 26 16 18
 
    * - Configuration
      - Result
      - States
+     - Time (s)
    * - Messages
      - pass
      - 207,362
-   * - Pipeline
+     - 1
+   * - Planned pipeline
      - pass
      - 233,007
-   * - Pipeline without engine bypass
-     - start of a frame not queued
+     - 1
+   * - Planned pipeline without the engine bypass
+     - start of a frame that is not queued
      - 47,452
-   * - Pipeline without enqueue forwarding
+     - under 1
+   * - Planned pipeline without enqueue forwarding
      - held frame and queue head disagree
      - 61,888
-   * - Pipeline without forwarding from a dequeue to an enqueue (R5)
-     - start of a frame not queued
+     - under 1
+   * - Planned pipeline without forwarding from a dequeue to an enqueue (R5)
+     - start of a frame that is not queued
      - 118,579
-   * - Pipeline without dequeue forwarding
-     - start of a frame not queued
+     - 1
+   * - Planned pipeline without dequeue forwarding
+     - start of a frame that is not queued
      - 67,684
+     - 1
+   * - Builder pipeline
+     - pass
+     - 3,142,394
+     - 165
+   * - Builder pipeline, one-cell frames
+     - pass
+     - 4,251,903
+     - 132
+   * - Builder pipeline, four ONUs
+     - pass
+     - 2,419,074
+     - 94
+   * - Builder pipeline, busy ports
+     - pass
+     - 1,800,824
+     - 143
 
-Larger single runs with three ONUs or three frames per ONU also pass, the largest with
-4.0 million states in 30 seconds.
+The builder pipeline configurations differ as follows.
 
-The models found these rules, and their writer had to decide the following.
+.. list-table:: Builder pipeline configurations
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Configuration
+     - Size and stalls
+   * - Builder pipeline
+     - Two ONUs with two frames each, one express frame, and a framer that may drop ready
+       in any cycle.
+   * - One-cell frames
+     - Each frame is of one or three fragments, with the framer always ready. Only this
+       configuration uses the head's link read ahead and its forwarding.
+   * - Four ONUs
+     - Four ONUs with one frame each, with the framer always ready.
+   * - Busy ports
+     - Two ONUs with one frame each. The read stream may hold the choice back in any cycle,
+       and the burst unit or the other port may take the link and information RAMs in any
+       cycle.
+
+Each fault run removes one mechanism of the RTL from the builder pipeline model and must
+report a violation of the named check. Every fault run reported its violation in the last
+``make model`` run.
+
+.. list-table:: Fault runs of the builder pipeline model
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mechanism removed
+     - Reported violation
+   * - The stage takes an ONU's state from its latest pending entry (``PENDING_FORWARDING``)
+     - Order, a fragment repeated at commit
+   * - A commit of the stage's ONU drops the stage (``STAGE_DROP``)
+     - Ownership, two builders hold one frame
+   * - An enqueue to the current or next ONU goes to its registers (``ENQUEUE_FORWARDING``)
+     - Data, a queue table entry read back with the wrong tail
+   * - The map of suspended entries gates the context read (``CONTEXT_LIVE_MAP``)
+     - Order, a fragment repeated at commit
+   * - A stale information or link return clears its builder's busy bit (``STALE_RETURN_CLEARS_BUSY``)
+     - Deadlock, no word for more than 20 cycles
+
+The planned pipeline model found these rules for the planned pipeline.
 
 * Queue table forwarding must cover every read-modify-write of one entry that is in
   flight, not only an enqueue during a dequeue. An enqueue right behind an enqueue loses
   the first frame, an enqueue during the dequeue of the last frame sends it twice, and a
-  DRR pick read just before a dequeue restarts the old head. A computed entry is
-  forwarded into every younger operation on the same ONU, and a pick whose entry empties
-  is withdrawn.
+  DRR pick read just before a dequeue restarts the old head.
 * The engine takes no pick of an ONU whose dequeue is requested or in flight.
 * When the pick names the ONU whose frame the engine still holds, the engine continues
-  that frame from its registers with a new quantum and ignores the stale context word.
-* At every fragment end where the engine leaves a frame it writes that ONU's context
-  entry, with the parked state on a suspend and marked empty at frame end. Otherwise a
-  stale entry would resume a finished frame.
-* Express preemption parks nothing.
-* The express reception signals must reach the engine no later than the push reaches the
-  scheduler, and the information entry of an express frame is written no later than its
-  end.
-* When the next frame comes from the same ONU that just finished, the modelled pipeline
-  leaves up to 13 idle cycles. The RTL shortens this gap with the link read ahead
-  described under `Queue table`_, and a bench case holds it to one word a cycle.
+  that frame from its registers and ignores the stale context word.
+* A context entry is written at every fragment end where the engine leaves a frame, and
+  marked empty at frame end, or a stale entry resumes a finished frame.
+* When the next frame comes from the ONU that just finished, the planned pipeline leaves
+  up to 13 idle cycles. The RTL reads the head's link ahead instead (see `Queue table`_).
 
-The models leave out the second port, framer stalls, resets, drops and CRC errors on
-preemptible frames. Fragment lengths are fixed, the deficit is counted in fragments, and
-the link and information RAMs have no arbitration. The RTL protects the same hazards with
-the held entries, waits and forwarding described above rather than with the modelled
-pipeline, so the model result does not carry over to the RTL by itself. Each
-counterexample runs as a bench case (``test=cases``). A model of the RTL's own scheme has
-not been written yet.
+No run of the builder pipeline model found a counterexample against the RTL's scheme, so
+it adds no bench case.
+
+The builder pipeline model showed the following, and its writer had to decide these
+points.
+
+* At two ONUs with three-fragment frames and a 240-byte quantum, a stage never reads a
+  parked state from the context memory, because the ONU's latest pending entry is still
+  in the list when the DRR returns to it. The context path is reached with four ONUs, or
+  when the read stream holds the choice back. Both are therefore separate configurations.
+* The read stream, the bank arbiter, the prefetch queue and the aligner are reduced to a
+  queue of fragment records from which one word leaves in each cycle that the framer is
+  ready. A choice may be made in any cycle in which the window is open, with at most four
+  words owed and at most three fragments chosen ahead, which includes the early choice
+  beside the last read. The builder pipeline configuration always chooses in the first
+  such cycle, and the busy-port configuration may choose in any later one.
+* A stale information or link return still clears its builder's busy bit, or the builder
+  never asks again. The fault run with this removed shows the stall.
+* In the RTL a stage load and a context return of the old epoch can fall in one cycle.
+  The load's flags win and the returned contents are written last, so a stage loaded from
+  a pending entry or at a head frame would take the old ONU's position. The model keeps
+  this order, and no configuration reaches such a cycle.
+
+The builder pipeline model leaves out the second port except as a busy link and
+information port, bank collisions, the prefetch queue depth, express reception (an
+express frame is written whole before it is pushed), bad frames, drops, resets, the
+release and freeing of cells (no cell is used twice), more than one express queue and
+other quantum values. Where the RTL and the model may differ, the model is the weaker
+check: its choice and word timing in the builder pipeline configuration follows a free
+read stream, and an RTL change to the scheduler or engine must be followed in the model
+by hand.
 
 Drop rules
 ==========

@@ -12,14 +12,33 @@ failures=0
 mkdir -p "$build_dir" || exit 1
 
 # Check the tools before any run
-for tool in rumur cc timeout; do
+for tool in rumur cc timeout sed; do
     if ! command -v "$tool" >/dev/null 2>&1; then
         echo "FAIL: $tool not found"
         exit 1
     fi
 done
 
+# Copy a model with some constants changed, and fail when a constant is not found
+derive() {
+    name=$1
+    source=$2
+    shift 2
+    cp "$source" "$build_dir/$name.m"
+    for setting in "$@"; do
+        constant=${setting%%=*}
+        value=${setting#*=}
+        if ! grep -q "^  $constant: " "$build_dir/$name.m"; then
+            echo "FAIL: $name: constant $constant not found"
+            failures=$((failures + 1))
+            return 1
+        fi
+        sed -i "s/^  $constant: .*;/  $constant: $value;/" "$build_dir/$name.m"
+    done
+}
+
 # Generate, compile and run one configuration
+# The expected result is pass, or the start of the message that the run must report.
 run_model() {
     name=$1
     source=$2
@@ -28,7 +47,7 @@ run_model() {
     run_threads=$5
 
     echo "== $name: generating verifier"
-    if ! rumur --deadlock-detection "$deadlock" --threads "$run_threads" \
+    if ! rumur --deadlock-detection "$deadlock" --threads "$run_threads" --counterexample-trace diff \
         --output "$build_dir/$name.c" "$source" >"$build_dir/$name.rumur.log" 2>&1; then
         cat "$build_dir/$name.rumur.log"
         echo "FAIL: $name: rumur could not translate the model"
@@ -46,32 +65,33 @@ run_model() {
 
     echo "== $name: checking (limit $time_limit s, $run_threads threads)"
     start=$(date +%s)
-    timeout "$time_limit" "$build_dir/$name" --counterexample-trace full >"$build_dir/$name.log" 2>&1
+    timeout "$time_limit" "$build_dir/$name" >"$build_dir/$name.log" 2>&1
     status=$?
     elapsed=$(( $(date +%s) - start ))
-    grep -E "states explored" "$build_dir/$name.log" | tail -n 3 | sed "s/^/   /"
     summary=$(grep -E "^[[:space:]]*[0-9]+ states, [0-9]+ rules fired" "$build_dir/$name.log" | sed 's/^[[:space:]]*//')
     echo "   ${summary:-no state count} (wall ${elapsed} s)"
+    grep -E "cover .* (hit|not hit)" "$build_dir/$name.log" | sed "s/^[[:space:]]*/   /"
 
-    # Sort the result into pass, counterexample or undecided
+    # Sort the result into pass, a reported violation or undecided
     if [ "$status" -eq 124 ]; then
         echo "FAIL: $name: ran past $time_limit s"
         failures=$((failures + 1))
         return
     fi
+    message=$(grep -E "Assertion failed|invariant .* failed|read of undefined|deadlock" "$build_dir/$name.log" | head -n 1)
     if [ "$status" -eq 0 ] && grep -q "No error found" "$build_dir/$name.log"; then
         result=pass
-    elif grep -qE "Assertion failed|invariant .* failed" "$build_dir/$name.log"; then
-        result=counterexample
-        grep -E "Assertion failed|invariant .* failed" "$build_dir/$name.log" | head -n 1 | sed "s/^[[:space:]]*/   /"
-    elif grep -q "deadlock" "$build_dir/$name.log"; then
-        result=deadlock
+    elif [ -n "$message" ] && grep -qE "^[[:space:]]*1 error\(s\) found" "$build_dir/$name.log"; then
+        result=violation
+        echo "   $(echo "$message" | sed 's/^[[:space:]]*//')"
     else
         result=undecided
     fi
 
-    if [ "$result" = "$expect" ]; then
-        echo "PASS: $name: $result as expected"
+    if [ "$expect" = pass ] && [ "$result" = pass ]; then
+        echo "PASS: $name: no violation"
+    elif [ "$expect" != pass ] && [ "$result" = violation ] && echo "$message" | grep -q "$expect"; then
+        echo "PASS: $name: reports \"$expect\" as expected"
     else
         tail -n 20 "$build_dir/$name.log"
         echo "FAIL: $name: $result, expected $expect (log in $build_dir/$name.log)"
@@ -79,28 +99,47 @@ run_model() {
     fi
 }
 
-# Derive the configurations without forwarding
-for switch in ENGINE ENQUEUE DEQUEUE_ENQUEUE DEQUEUE; do
-    sed "s/^  ${switch}_FORWARDING: true;/  ${switch}_FORWARDING: false;/" \
-        "$model_dir/context_pipeline.m" >"$build_dir/context_pipeline_no_$(echo $switch | tr A-Z a-z)_forwarding.m"
-    if cmp -s "$model_dir/context_pipeline.m" "$build_dir/context_pipeline_no_$(echo $switch | tr A-Z a-z)_forwarding.m"; then
-        echo "FAIL: could not switch off ${switch}_FORWARDING"
-        failures=$((failures + 1))
-    fi
-done
-
+# Message model and the planned context pipeline
 run_model messages "$model_dir/messages.m" pass stuck "$threads"
 run_model context_pipeline "$model_dir/context_pipeline.m" pass off "$threads"
 
-# Run the failing configurations on one thread, so that the trace is the shortest
-run_model context_pipeline_no_engine_forwarding \
-    "$build_dir/context_pipeline_no_engine_forwarding.m" counterexample off 1
-run_model context_pipeline_no_enqueue_forwarding \
-    "$build_dir/context_pipeline_no_enqueue_forwarding.m" counterexample off 1
-run_model context_pipeline_no_dequeue_forwarding \
-    "$build_dir/context_pipeline_no_dequeue_forwarding.m" counterexample off 1
-run_model context_pipeline_no_dequeue_enqueue_forwarding \
-    "$build_dir/context_pipeline_no_dequeue_enqueue_forwarding.m" counterexample off 1
+# Planned pipeline without each forwarding path, on one thread for the shortest trace
+for switch in ENGINE ENQUEUE DEQUEUE_ENQUEUE DEQUEUE; do
+    name=context_pipeline_no_$(echo "$switch" | tr A-Z a-z)_forwarding
+    if derive "$name" "$model_dir/context_pipeline.m" "${switch}_FORWARDING=false"; then
+        run_model "$name" "$build_dir/$name.m" "Assertion failed" off 1
+    fi
+done
+
+# Builder pipeline of the RTL in its configurations
+builder=$model_dir/builder_pipeline.m
+run_model builder_pipeline "$builder" pass off "$threads"
+if derive builder_pipeline_one_cell_frames "$builder" SHORT_FRAMES=true READY_STALLS=false; then
+    run_model builder_pipeline_one_cell_frames "$build_dir/builder_pipeline_one_cell_frames.m" pass off "$threads"
+fi
+if derive builder_pipeline_four_onus "$builder" ONU_COUNT=4 FRAME_COUNT=1 READY_STALLS=false COVER_CONTEXT_READ=true; then
+    run_model builder_pipeline_four_onus "$build_dir/builder_pipeline_four_onus.m" pass off "$threads"
+fi
+if derive builder_pipeline_busy_ports "$builder" FRAME_COUNT=1 READY_STALLS=false SELECT_STALLS=true LINK_CONTENTION=true COVER_CONTEXT_READ=true; then
+    run_model builder_pipeline_busy_ports "$build_dir/builder_pipeline_busy_ports.m" pass off "$threads"
+fi
+
+# Builder pipeline with one mechanism removed, each caught by its own check
+if derive builder_pipeline_no_pending_forwarding "$builder" PENDING_FORWARDING=false; then
+    run_model builder_pipeline_no_pending_forwarding "$build_dir/builder_pipeline_no_pending_forwarding.m" "order:" off 1
+fi
+if derive builder_pipeline_no_stage_drop "$builder" STAGE_DROP=false; then
+    run_model builder_pipeline_no_stage_drop "$build_dir/builder_pipeline_no_stage_drop.m" "ownership:" off 1
+fi
+if derive builder_pipeline_no_enqueue_forwarding "$builder" ENQUEUE_FORWARDING=false; then
+    run_model builder_pipeline_no_enqueue_forwarding "$build_dir/builder_pipeline_no_enqueue_forwarding.m" "data:" off 1
+fi
+if derive builder_pipeline_no_suspended_map "$builder" CONTEXT_LIVE_MAP=false; then
+    run_model builder_pipeline_no_suspended_map "$build_dir/builder_pipeline_no_suspended_map.m" "order:" off 1
+fi
+if derive builder_pipeline_stale_return_keeps_busy "$builder" STALE_RETURN_CLEARS_BUSY=false; then
+    run_model builder_pipeline_stale_return_keeps_busy "$build_dir/builder_pipeline_stale_return_keeps_busy.m" "deadlock:" off "$threads"
+fi
 
 if [ "$failures" -ne 0 ]; then
     echo "MODEL FAIL: $failures check(s) failed"
