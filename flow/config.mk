@@ -71,10 +71,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
 
-# Bound setup repair while the core clock misses by a quarter of a period: 300 moves on the
-# worst tenth of the failing endpoints after the tree. At global route the flow repairs
-# nothing. Its setup repair there ran 1,000 moves without progress, and its hold repair
-# placed about 90 buffers a minute against 7,205 failing endpoints.
+# Repair setup after the tree on the worst tenth of the failing endpoints, with a bound of
+# 300 moves. With a bound of 600, a repair of 357 moves took the core clock from -187 to
+# -7 ps in 15 minutes. At global route the bound was not kept, so the project's hook
+# repairs only slew, capacitance and hold there, with a bound of its own.
 export SETUP_REPAIR_ITERATIONS = 300
 export TNS_END_PERCENT = 10
 export SKIP_LAST_GASP = 1
@@ -82,6 +82,7 @@ export SKIP_INCREMENTAL_REPAIR = 1
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/post_global_route.tcl
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/layer_rc.tcl

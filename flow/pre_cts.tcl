@@ -22,6 +22,30 @@ foreach port {core_clk hclk lane_clk[0] lane_clk[1] lane_clk[2] lane_clk[3]} {
     puts "$port drives $flops flops, $gates clock gates and $memories SRAM clock pins"
 }
 
+# Move each clock gate to the centre of the registers it clocks, so that its own tree is
+# short. The placer puts a gate near its enable logic, up to 100 um from its registers.
+set moved 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+    }
+    if {!$count} continue
+    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    incr moved
+}
+puts "Moved $moved clock gates to the centre of their registers"
+detailed_placement
+
 # The SRAM clock pins stay on their nets. The tree builder puts them on the tree that feeds
 # the clock gates and delays them to the registers' latency, which placed them within the
 # registers' range of arrivals on this floorplan. Hung on the register tree after it is
@@ -34,13 +58,15 @@ foreach port {core_clk hclk lane_clk[0] lane_clk[1] lane_clk[2] lane_clk[3]} {
 set tree_buffer BUFx12_ASAP7_75t_SL
 set root_buffer BUFx16f_ASAP7_75t_SL
 
-# Cluster up to 40 flops within 60 um under each leaf buffer, and up to eight clock gates
-# or SRAMs within 100 um. Smaller clusters add a level to every gated branch, and the core
-# clock then needs about 75 ps more insertion delay.
-set cluster_size 40
-set cluster_diameter 60
-set gate_cluster_size 8
-set gate_cluster_diameter 100
+# Cluster up to 20 flops within 30 um under each leaf buffer, up to four clock gates or
+# SRAMs within 50 um, and buffer tree wires every 30 um. Larger clusters and unbuffered
+# wires left leaf buffer inputs with up to 250 ps of slew and 120 ps of skew on the core
+# clock.
+set cluster_size 20
+set cluster_diameter 30
+set gate_cluster_size 4
+set gate_cluster_diameter 50
+set buffer_distance 30
 
 # Root nets keep the default width and spacing, because a rule on them breaks timing
 # repair after the tree (ODB-0445)
@@ -48,5 +74,5 @@ set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
     -buf_list $tree_buffer -root_buf $root_buffer \
     -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
     -macro_clustering_size $gate_cluster_size -macro_clustering_max_diameter $gate_cluster_diameter \
-    -apply_ndr none]
+    -distance_between_buffers $buffer_distance -apply_ndr none]
 puts "Tree settings: $::env(CTS_ARGS)"

@@ -102,18 +102,24 @@ proc port_net {name} {
     return $net
 }
 
-# Buffer between two nets, placed inside the core next to a port
-proc port_buffer {name input output port} {
+# Place a new cell inside the core next to a port
+proc place_at_port {inst port} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
-    [$buffer findITerm A] connect $input
-    [$buffer findITerm Y] connect $output
     set box [[$block findBTerm $port] getBBox]
     set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 1000)}]
     set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 1000)}]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+# Buffer between two nets, placed next to a port
+proc port_buffer {name input output port} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    place_at_port $buffer $port
     return $buffer
 }
 
@@ -149,9 +155,10 @@ foreach chain $chains clock $chain_clocks index {0 1 2 3 4 5 6 7 8} {
     set first [lindex $chain 0]
     set last [lindex $chain end]
 
-    # Buffer scan_in and feed the first flop
-    set entry [odb::dbNet_create $block "scan_in_buffered\[$index\]"]
-    port_buffer "scan_in_buffer\[$index\]" [port_net "scan_in\[$index\]"] $entry "scan_in\[$index\]"
+    # Buffer scan_in and feed the first flop. New names take no brackets, which the
+    # parasitics files would read as a bus bit.
+    set entry [odb::dbNet_create $block "scan_in_buffered_$index"]
+    port_buffer "scan_in_buffer_$index" [port_net "scan_in\[$index\]"] $entry "scan_in\[$index\]"
     set previous $entry
 
     # Link each flop's output to the next flop's scan input
@@ -162,13 +169,18 @@ foreach chain $chains clock $chain_clocks index {0 1 2 3 4 5 6 7 8} {
         set previous [[$inst findITerm QN] getNet]
     }
 
-    # Move scan_out from its tie to a buffer on the last flop
+    # Move scan_out from its tie to an AND of the last flop and test_mode. The RTL ties
+    # scan_out low, so the output stays low in the functional mode as the RTL has it.
     set port [$block findBTerm "scan_out\[$index\]"]
     set old [$port getNet]
-    set exit [odb::dbNet_create $block "scan_out_buffered\[$index\]"]
+    set exit [odb::dbNet_create $block "scan_out_gated_$index"]
     $port disconnect
     $port connect $exit
-    port_buffer "scan_out_buffer\[$index\]" $previous $exit "scan_out\[$index\]"
+    set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_L] "scan_out_gate_$index"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect [port_net test_mode]
+    [$gate findITerm Y] connect $exit
+    place_at_port $gate "scan_out\[$index\]"
     remove_dead_drivers $old
 
     puts [format "Chain %d on %s: %d flops, %s to %s" $index $clock [llength $chain] [$first getName] [$last getName]]

@@ -23,7 +23,7 @@ MODELS = [
 CHAIN_CLOCKS = ["core_clk"] * 4 + ["hclk"] + [f"lane_clk[{lane}]" for lane in range(4)]
 
 # Cells that only pass a signal, and whether they invert it
-PASS_CELLS = (("BUF", False), ("HB", False), ("INV", True))
+PASS_CELLS = (("BUF", False), ("HB", False), ("INV", True), ("AND2", False))
 
 
 def step(message):

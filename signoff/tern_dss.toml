@@ -33,10 +33,11 @@ model = ["tb/models/fakeram7_256x32.v"]
 name = "fakeregfile_32x46"
 model = ["tb/models/fakeregfile_32x46.v"]
 
-# Scan is stitched after placement
+# Scan is stitched after placement. Each scan_out passes through an AND with test_mode, so
+# it stays low in the functional mode as in the RTL and is compared.
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*"]
 stage = "layout"
 reason = "flops are swapped to scan flops after floorplan and stitched after global placement"
 
