@@ -468,7 +468,12 @@ The continue-or-preempt choice is made at the last read of every fragment. In on
 the engine chooses from the registered express pending flag, the prepared fragments and
 the count of words still owed to the egress, and loads the registered buffer read select. When the window is already open one read
 before a fragment ends, the next preemptible fragment is chosen then, and its first word
-is read beside the last word of the one before.
+is read beside the last word of the one before. The bank grants arrive last in the cycle,
+because each depends on the other engine's request. The engine therefore works the choice
+out ahead for no, one and two words issued, with and without a word taken by the aligner,
+and the grants and the take only pick the result. The prepared fragments wait in a ring of
+three slots. A commit fills the slot at the write pointer and a choice moves only the read
+pointer, so no slot load and no slot clock enable waits for a grant.
 The loop through the fragment counters cannot be pipelined, so the choice logic and its
 register sit above the middle of the bank row. From the read select register to the pins
 there are four stages: bank arbitration and SRAM address, SRAM read and bank multiplexer
@@ -1055,6 +1060,16 @@ core) in a 3:2 aspect.
 At 54% the core is 44,940 um2, which in 3:2 is 259.6 x 173.1 um. Taps add about 0.5%,
 and the floorplan script includes them when it sizes the core. The die adds a margin of
 2.16 um on each side.
+
+The RTL is frozen. A change to it after the freeze needs a reason from a report, the
+design review or a failing test, stated with the change. The frozen RTL synthesised to
+122,059 cells (run place-5). One change came after the freeze, because the placed timing
+of place-5 missed the core clock by 148 ps on the engines' grant paths: the engine works
+its choice out ahead and keeps its candidates in a ring. The RTL now synthesises to 121,754
+cells with ``EXPRESS_QUEUES`` at 8, its minimum, and 15,479 um2 of standard cells beside
+16,266 um2 of SRAMs (run place-6), about twice the cell estimate above. At 54% the
+floorplan step makes the core 307.5 x 205.2 um (63,094 um2), and the die is 311.8 x 209.5
+um, 0.0653 mm2.
 
 The eight banks and the two context SRAMs stand in one row along the south edge, 84 um
 tall, as five facing pairs around pin channels of 10 um. The row is 10 x 16.72 + 5 x 10 =

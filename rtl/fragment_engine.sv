@@ -1038,11 +1038,15 @@ module fragment_engine #(
         end
     end
 
-    // Candidate queue
+    // Candidate ring
     localparam int CANDIDATE_BITS = 145;
 
     logic [CANDIDATE_BITS-1:0] candidate [CANDIDATES];
     logic [CANDIDATE_BITS-1:0] candidate_new;
+    logic [CANDIDATE_BITS-1:0] candidate_head;
+    logic [CANDIDATES-1:0]     candidate_read;
+    logic [CANDIDATES-1:0]     candidate_write;
+    logic                      candidate_full;
     logic                      candidate_pop;
 
     assign candidate_new = {builder_head[push_builder], builder_cell[push_builder], fragment_first_cell[push_builder],
@@ -1052,25 +1056,21 @@ module fragment_engine #(
                             fragment_final[push_builder],
                             fragment_last_index[push_builder], fragment_port_id[push_builder]};
 
+    assign candidate_full = (candidate_count == 2'(CANDIDATES));
+
+    // Clock only the free slot that the next push fills
+    // The slot enables come from registers alone, because a pop follows the buffer's read grant,
+    // which arrives late in the cycle. A free slot takes every offered fragment and keeps the one
+    // pushed, since the push moves the write pointer on.
     genvar gc;
     generate
         for (gc = 0; gc < CANDIDATES; gc++) begin : g_candidate
             logic                      slot_clk;
-            logic                      slot_shift;
-            logic                      slot_fill;
             logic [CANDIDATE_BITS-1:0] slot_q;
-
-            // Shift towards the head on a pop, and fill the first free slot on a push
-            if (gc < CANDIDATES - 1) begin : g_shift
-                assign slot_shift = candidate_pop & (candidate_count > 2'(gc + 1));
-            end else begin : g_last
-                assign slot_shift = 1'b0;
-            end
-            assign slot_fill = push & (candidate_pop ? (candidate_count == 2'(gc + 1)) : (candidate_count == 2'(gc)));
 
             clock_gate u_slot_gate (
                 .clk       (clk),
-                .enable    (slot_shift | slot_fill),
+                .enable    (candidate_write[gc] & ~candidate_full),
                 .force_on  (reset),
                 .scan_en   (scan_en),
                 .gated_clk (slot_clk)
@@ -1078,22 +1078,35 @@ module fragment_engine #(
 
             // Leave the slot without a reset, because the count qualifies it
             always_ff @(posedge slot_clk) begin
-                if (slot_fill) begin
-                    slot_q <= candidate_new;
-                end else begin
-                    slot_q <= candidate[(gc + 1) % CANDIDATES];
-                end
+                slot_q <= candidate_new;
             end
 
             assign candidate[gc] = slot_q;
         end
     endgenerate
 
+    // Select the head slot
+    always_comb begin
+        candidate_head = '0;
+        for (int c = 0; c < CANDIDATES; c++) begin
+            candidate_head = candidate_head | (candidate[c] & {CANDIDATE_BITS{candidate_read[c]}});
+        end
+    end
+
+    // Step the ring pointers
     always_ff @(posedge clk) begin
         if (reset) begin
             candidate_count <= '0;
+            candidate_read <= CANDIDATES'(1);
+            candidate_write <= CANDIDATES'(1);
         end else begin
             candidate_count <= candidate_count + 2'(push) - 2'(candidate_pop);
+            if (push) begin
+                candidate_write <= {candidate_write[CANDIDATES-2:0], candidate_write[CANDIDATES-1]};
+            end
+            if (candidate_pop) begin
+                candidate_read <= {candidate_read[CANDIDATES-2:0], candidate_read[CANDIDATES-1]};
+            end
         end
     end
 
@@ -1116,7 +1129,7 @@ module fragment_engine #(
 
     assign {head_frame_first, head_cell_previous, head_cell_first, head_cell_second, head_index, head_reads, head_words,
             head_payload, head_held, head_reread, head_parked, head_residual, head_final, head_last_index,
-            head_port_id} = candidate[0];
+            head_port_id} = candidate_head;
 
     // Read stream and the continue-or-preempt choice
 
@@ -1189,6 +1202,11 @@ module fragment_engine #(
         end
         select_words = 8'(select_last_index) + 8'd1;
     end
+
+    // Pick the value that belongs to the count of words issued
+    function automatic logic pick_issued(input logic [2:0] value, input logic first, input logic second);
+        return second ? value[2] : (first ? value[1] : value[0]);
+    endfunction
 
     // Issue the words of this cycle's read select
     logic       first_issue;
@@ -1283,8 +1301,26 @@ module fragment_engine #(
     logic       room_one;
     logic       room_two;
 
-    assign room_one = reserved_next <= 4'(PREFETCH - 1);
-    assign room_two = reserved_next <= 4'(PREFETCH - 2);
+    // Work out the room for each count issued, with and without a word taken by the aligner
+    // The grants and the aligner's take both arrive late in the cycle, so they only pick the result.
+    logic [2:0] room_one_kept;
+    logic [2:0] room_one_taken;
+    logic [2:0] room_two_kept;
+    logic [2:0] room_two_taken;
+
+    always_comb begin
+        for (int k = 0; k < 3; k++) begin
+            room_one_kept[k] = (reserved + 4'(k)) <= 4'(PREFETCH - 1);
+            room_one_taken[k] = (reserved + 4'(k) - 4'd1) <= 4'(PREFETCH - 1);
+            room_two_kept[k] = (reserved + 4'(k)) <= 4'(PREFETCH - 2);
+            room_two_taken[k] = (reserved + 4'(k) - 4'd1) <= 4'(PREFETCH - 2);
+        end
+    end
+
+    assign room_one = aligner_take ? pick_issued(room_one_taken, first_issue, second_issue)
+                                   : pick_issued(room_one_kept, first_issue, second_issue);
+    assign room_two = aligner_take ? pick_issued(room_two_taken, first_issue, second_issue)
+                                   : pick_issued(room_two_kept, first_issue, second_issue);
 
     always_comb begin
         case (issued_stream)
@@ -1325,23 +1361,58 @@ module fragment_engine #(
 
     logic       choice_normal;
     logic       choice_early;
-    logic       early_last;
+    logic       choice_open;
+    logic [2:0] normal_by_count;
+    logic [2:0] early_kept;
+    logic [2:0] early_taken;
 
     assign window_open = (owed <= WINDOW_WORDS) & ((3'(chosen_valid) + record_count) <= 3'd3);
     assign choose_express = express_pending;
     assign choice_ready = express_pending ? express_offer_valid : (candidate_count != 2'd0);
-    assign choice_normal = (~select_active | select_ends) & window_open & ~choice_block & choice_ready;
+    assign choice_open = window_open & ~choice_block & choice_ready;
 
-    // Choose one read early when the window is already open, so that the next fragment's first word
-    // rides as a second read beside the last word of this one
-    // A stream that lost a read to a bank collision runs one bank behind the other engine, whose
-    // primary reads then block every second read. The bank sequence jumps between fragments, so a
-    // second read across the jump makes up the lost cycle. Only preemptible fragments pair, and
-    // never two frame ends, because the scheduler takes one last cell a cycle.
-    assign early_last = select_active & ~select_express & ~tail_pending & (select_left - 8'(issued) == 8'd1)
-                      & continue_first & ~continue_first_pad;
-    assign choice_early = early_last & window_open & ~choice_block & ~express_pending & (candidate_count != 2'd0)
-                        & (head_reads != 4'd0) & room_two & ~(select_final & head_final & (head_reads == 4'd1));
+    // Work out the choice for no, one and two words issued, and let the issued count pick
+    // The grants and the aligner's take arrive late in the cycle, the grants because they depend on
+    // the other engine's request. The rest of the choice comes from registers, so it is worked out
+    // ahead for each case and the late signals only select the result.
+    always_comb begin
+        for (int k = 0; k < 3; k++) begin
+            logic       first_issued;
+            logic       second_issued;
+            logic [1:0] stream_issued;
+            logic       stream_ends;
+            logic       early_open;
+
+            first_issued = (k >= 1);
+            second_issued = (k == 2);
+            stream_issued = tail_pending ? 2'(second_issued) : 2'(k);
+            if (tail_pending) begin
+                stream_ends = select_active & (select_left == 8'd1) & second_issued;
+            end else begin
+                stream_ends = select_active
+                            & (((select_left == 8'd1) & first_issued) | ((select_left == 8'd2) & second_issued));
+            end
+            normal_by_count[k] = (~select_active | stream_ends) & choice_open;
+
+            // Choose one read early when the window is already open, so that the next fragment's
+            // first word rides as a second read beside the last word of this one
+            // A stream that lost a read to a bank collision runs one bank behind the other engine,
+            // whose primary reads then block every second read. The bank sequence jumps between
+            // fragments, so a second read across the jump makes up the lost cycle. Only preemptible
+            // fragments pair, and never two frame ends, because the scheduler takes one last cell a
+            // cycle.
+            early_open = select_active & ~select_express & ~tail_pending & (select_left - 8'(k) == 8'd1)
+                       & word_ok[stream_issued] & ~word_pad[stream_issued]
+                       & choice_open & ~express_pending & (head_reads != 4'd0)
+                       & ~(select_final & head_final & (head_reads == 4'd1));
+            early_kept[k] = early_open & room_one_kept[k] & room_two_kept[k];
+            early_taken[k] = early_open & room_one_taken[k] & room_two_taken[k];
+        end
+    end
+
+    assign choice_normal = pick_issued(normal_by_count, first_issue, second_issue);
+    assign choice_early = aligner_take ? pick_issued(early_taken, first_issue, second_issue)
+                                       : pick_issued(early_kept, first_issue, second_issue);
     assign choice_go = choice_normal | choice_early;
     assign candidate_pop = choice_go & ~choose_express;
 
@@ -1881,9 +1952,11 @@ module fragment_engine #(
     logic [63:0] chosen_residual;
     logic        chosen_clk;
 
+    // Load the record fields in every cycle that a choice can be made, because they are read only in
+    // the cycle after a choice and the choice itself follows the late grants
     clock_gate u_chosen_gate (
         .clk       (clk),
-        .enable    (choice_go),
+        .enable    (choice_open),
         .force_on  (reset),
         .scan_en   (scan_en),
         .gated_clk (chosen_clk)
@@ -2029,9 +2102,47 @@ module fragment_engine #(
     logic [15:0]  head_record_invert_previous;
     logic         head_record_final;
 
-    assign {head_record_express, head_record_header, head_record_words, head_record_reads, head_record_direct,
-            head_record_reread, head_record_parked, head_record_residual, head_record_last_bytes, head_record_invert_last,
-            head_record_invert_previous, head_record_final} = record_slot[record_read];
+    // Read the data fields through the slot multiplexer
+    // The control fields come from their own registers below, so their copies here go unread.
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [25:0]  slot_control;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign {slot_control[25], head_record_header, slot_control[24:6], head_record_residual, slot_control[5:1],
+            head_record_invert_last, head_record_invert_previous, slot_control[0]} = record_slot[record_read];
+
+    // Keep the head record's control fields in registers of their own, equal to the head slot's
+    // The aligner's take and done come from these fields and feed the choice late in the cycle, so
+    // they skip the slot multiplexer.
+    logic [1:0]   record_read_next;
+    logic [25:0]  control_next;
+    logic [25:0]  control_q;
+
+    assign record_read_next = record_read + 2'(record_done);
+
+    always_comb begin
+        logic [RECORD_BITS-1:0] next_slot;
+        /* verilator lint_off UNUSEDSIGNAL */
+        logic [63:0]            next_header;
+        logic [63:0]            next_residual;
+        logic [31:0]            next_invert;
+        /* verilator lint_on UNUSEDSIGNAL */
+
+        if (chosen_valid && (record_write == record_read_next)) begin
+            next_slot = record_new;
+        end else begin
+            next_slot = record_slot[record_read_next];
+        end
+        {control_next[25], next_header, control_next[24:6], next_residual, control_next[5:1], next_invert,
+         control_next[0]} = next_slot;
+    end
+
+    always_ff @(posedge clk) begin
+        control_q <= control_next;
+    end
+
+    assign {head_record_express, head_record_words, head_record_reads, head_record_direct, head_record_reread,
+            head_record_parked, head_record_last_bytes, head_record_final} = control_q;
 
     // Returned words and prefetch queue
 

@@ -305,30 +305,42 @@ module packet_buffer (
     end
 
     // Grant second reads in the banks left over, and only with their primary, so that data returns in stream order
-    logic [1:0][Banks-1:0] second_request;
-    logic [1:0]            second_open;
+    // The primary grants are the latest inputs here and go in last, because the engines' choices wait for both grants.
+    logic [1:0][Banks-1:0] second_wanted;
+    logic [1:0]            second_free;
+    logic                  second_same;
     logic                  second_conflict;
 
     always_comb begin
         for (int e = 0; e < 2; e++) begin
-            second_request[e] = '0;
-            second_request[e][read_second_bank[e]] = read_second_valid[e] & read_grant[e];
-            second_open[e] = |(second_request[e] & ~bank_primary & ~write_bank_now);
+            second_wanted[e] = '0;
+            second_wanted[e][read_second_bank[e]] = read_second_valid[e];
+            second_free[e] = |(second_wanted[e] & ~bank_primary & ~write_bank_now);
         end
     end
 
-    assign second_conflict = second_open[0] & second_open[1] & (read_second_bank[0] == read_second_bank[1]);
-    assign read_second_grant[0] = second_open[0] & ~(second_conflict & second_turn);
-    assign read_second_grant[1] = second_open[1] & ~(second_conflict & ~second_turn);
+    assign second_same = second_free[0] & second_free[1] & (read_second_bank[0] == read_second_bank[1]);
+    assign second_conflict = second_same & read_grant[0] & read_grant[1];
+    assign read_second_grant[0] = read_grant[0] & second_free[0] & ~(second_same & read_grant[1] & second_turn);
+    assign read_second_grant[1] = read_grant[1] & second_free[1] & ~(second_same & read_grant[0] & ~second_turn);
 
     // Drive the bank ports
     logic [1:0][Banks-1:0] primary_at;
     logic [1:0][Banks-1:0] second_at;
 
+    // Settle each bank's conflict from the decoded requests, so that the bank pins wait for no engine's grant
+    // A second read still needs its own primary granted, and that grant goes in last.
+    logic [Banks-1:0] bank_open;
+
     always_comb begin
-        for (int e = 0; e < 2; e++) begin
-            primary_at[e] = primary_request[e] & {Banks{read_grant[e]}};
-            second_at[e] = second_request[e] & {Banks{read_second_grant[e]}};
+        for (int w = 0; w < Banks; w++) begin
+            primary_at[0][w] = primary_request[0][w] & ~reset & ~(primary_request[1][w] & primary_winner);
+            primary_at[1][w] = primary_request[1][w] & ~reset & ~(primary_request[0][w] & ~primary_winner);
+            bank_open[w] = ~bank_primary[w] & ~write_bank_now[w];
+            second_at[0][w] = second_wanted[0][w] & bank_open[w] & ~(second_wanted[1][w] & read_grant[1] & second_turn)
+                            & read_grant[0];
+            second_at[1][w] = second_wanted[1][w] & bank_open[w] & ~(second_wanted[0][w] & read_grant[0] & ~second_turn)
+                            & read_grant[1];
         end
         for (int w = 0; w < Banks; w++) begin
             bank_enable[w] = primary_at[0][w] | primary_at[1][w] | second_at[0][w] | second_at[1][w] | bank_written[w];

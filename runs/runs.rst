@@ -83,3 +83,12 @@ area with taps and buffers, macros not included.
      - 0
      - 0
      - 18,633, 143,349 instances
+   * - ``place-5``
+     - ``b2b0643``, frozen RTL
+     - detailed placement
+     - -147.9
+     - -100,958
+     - -14.7 (ideal clocks)
+     - not routed
+     - not routed
+     - 17,626, 127,072 instances

@@ -4,7 +4,7 @@ PYTHON ?= python3
 SCAN_FLUSH_DATABASE ?= build/tern_dss/results/asap7/tern_dss/base/6_final.odb
 RESET_SIM_NETLIST ?= build/tern_dss/results/asap7/tern_dss/base/1_2_yosys.v
 
-.PHONY: scan-flush reset-sim ci-coverage
+.PHONY: scan-flush reset-sim ci-coverage bench-seeds
 
 # Shift a pattern through every scan chain of the database
 scan-flush:
@@ -18,3 +18,7 @@ reset-sim:
 ci-coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/coverage -j $(THREADS)
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants -j $(THREADS)
+
+# Run test=workload over 48 seeds, outside CI
+bench-seeds:
+	scripts/bench_seeds.sh 1 48 build/bench_seeds
