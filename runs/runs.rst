@@ -92,3 +92,12 @@ area with taps and buffers, macros not included.
      - not routed
      - not routed
      - 17,626, 127,072 instances
+   * - ``place-6``
+     - ``db4b58b``
+     - detailed placement
+     - -60.0
+     - -2,972
+     - -14.7 (ideal clocks)
+     - not routed
+     - not routed
+     - 17,532, 126,271 instances

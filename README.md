@@ -7,70 +7,79 @@ preemptible frames into XGEM fragments of at most 128 bytes, and drives two 128-
 streams. It is one flat hard macro, `tern_dss`, in ASAP7 at a 933.12 MHz core clock, with
 22 SRAMs, built with OpenROAD-flow-scripts and the project's own hook scripts.
 
-![Placed layout, run place-4](doc/images/tern_dss_placed.png)
-
 The specification, interface, integration notes and design review table are in `doc/`.
 
 ## Status
 
-The design is **not signed off**. The full RTL, its bench, the models, the constraints, the
-flow through placement and the scripts for the clock tree, routing, reports and hand-off
-views are in place. The first full pass, run `route-1`, took the placed database of commit
-`7f3ab18` to GDS and through one full sign-off run in both modes, which gave SIGNOFF FAIL;
-every miss stands in `signoff/pending`. Placed figures come from run `place-4` (RTL of
-commit `b473114`, flow of `0f0d711`), bench figures from the bench of commit `b473114`, and
-routed figures from run `route-1`, whose RTL predates the current one. See `runs/`.
+The design is **not signed off**. The RTL was frozen at commit `b2b0643`, and one change
+with a reason from a report followed at `db4b58b` (the engine works its choice out ahead of
+the bank grants, run `place-6`). The bench passes all twelve runs, and coverage and
+mutants run in CI. Run `route-2` took the frozen RTL of `b2b0643` through placement (run
+`place-5`), the balanced clock trees, routing, GDS, the project's reports and one full
+sign-off run in both modes, which gave SIGNOFF FAIL (19 checks passed); every miss stands in `signoff/pending`.
+The current RTL (`db4b58b`) is placed (`place-6`) but not routed, so the sign-off `rtl`
+check of `route-2` reads an older RTL. Figures name their run; bench, coverage and mutant
+figures come from the RTL of `db4b58b`. See `runs/`.
+
+![Routed layout, run route-2](doc/images/tern_dss_routed.png)
 
 | Target | Limit | Measured | State |
 | --- | --- | --- | --- |
-| Core clock setup at SS with OCV, placed | within about 5% of 1,071.67 ps (-54 ps) | -21.2 ps (place-4) | met at placement |
-| Lane and AHB clocks, placed | 2,598.4 / 2,500 ps | +652.5 / +406.5 ps (place-4) | met at placement |
-| Express latency, bench | 16 cycles or fewer | 14 cycles | met |
-| Egress words per cycle, bench | 1.0 | 0.9998 (workload), 1.0000 (ready_toggle) | open |
+| Core clock setup at SS with OCV, placed | within about 5% of 1,071.67 ps (-54 ps) | -60.0 ps (place-6, RTL of `db4b58b`); -147.9 ps (place-5, frozen RTL) | open by 6 ps |
+| Lane and AHB clocks, placed | 2,598.4 / 2,500 ps | +655.9 / +314.1 ps (place-6) | met at placement |
+| Express latency, bench | 16 cycles or fewer | 14 cycles | met at the bench seed; 17 at seed 46 |
+| Egress words per cycle, bench | 1.0 | 1.0000 (workload, ready_toggle) | met at the bench seed; 24 of 48 seeds read 0.9991 to 0.9999 |
 | Ingress bits per lane word clock, bench | 256 | 256.00 | met |
-| Workload length, bench | under 40,000 core cycles, zero errors | about 33,300 cycles, one error (the egress figure) | open |
-| Starting utilisation, 3:2 | 54% | 54.0%, core 307.5 x 205.2 um (place-4) | met |
-| Synthesised cells | 96,000 (limit), about 48,000 planned | 122,248 with `EXPRESS_QUEUES` = 8, its minimum | open, corrected plan about 125,000 |
-| Routed setup and hold, extracted | 0 ps | setup -442 ps at SS, hold -113 ps (route-1, RTL of `7f3ab18`) | open |
-| Skew within each domain | 80 ps | core_clk 258 ps at SS, 183 ps at FF; lanes 15 to 26 ps; hclk 24 ps (route-1) | open for core_clk |
-| Insertion delay, core and lane clocks | 350 ps | core_clk 529 ps at SS; lanes 146 to 150 ps (route-1) | open for core_clk |
-| Gray pointer skew and delay | 150 ps, 900 ps | worst 61 ps and 144 ps at SS (route-1) | met |
-| SLVT share | at most 28% of cells | 9.6% (route-1) | met |
-| Final utilisation | | 58.0% (route-1) | |
-| Static IR drop | 3% per rail | not measured: the gate-level workload fails at cycle 1 on `scan_out` | open |
-| DRC, LVS | no class beyond a stock block's | pass (DRC read on 131 of 651 windows) (route-1) | met in route-1 |
-| Coverage | 90% of lines and branches | 98.8% lines, 98.1% branches (measured without test=workload) | not in CI |
-| Mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 15 of 20 (measured without test=workload) | open |
+| Workload length, bench | under 40,000 core cycles, zero errors | 33,226 cycles, zero errors | met |
+| Starting utilisation, 3:2 | 54% | 53.6%, core 307.5 x 205.2 um, die 311.8 x 209.5 um (place-6) | met |
+| Synthesised cells | 96,000 (limit), about 48,000 planned | 121,754 with `EXPRESS_QUEUES` = 8, its minimum (place-6) | open, corrected plan about 125,000 |
+| Routed setup, extracted | 0 ps | -240 ps at SS, 2,965 endpoints (route-2) | open |
+| Routed hold, extracted | 0 ps | -112 ps at SS, -100 ps at FF, on the lane word inputs (route-2) | open |
+| Skew within each domain | 80 ps | core_clk 172 ps at SS, 128 ps at FF; lanes 22 to 57 ps; hclk 16 to 21 ps (route-2) | open for core_clk |
+| Insertion delay, core and lane clocks | 350 ps | core_clk 566 ps at SS, 397 ps at FF; lanes 120 to 228 ps (route-2) | open for core_clk |
+| Gray pointer skew and delay | 150 ps, 900 ps | worst 49 ps and 135 ps at SS (route-2) | met |
+| SLVT share | at most 28% of cells | 11.5% (route-2) | met |
+| Utilisation, start and final | 54% | 53.9% and 57.9% (route-2) | met |
+| Power and static IR drop | 3% per rail | 154.7 mW; static drop 3.88% on VDD and 5.28% on VSS, worst at the lane SRAMs of the west edge (route-2) | open |
+| DRC, LVS | no class beyond a stock block's | pass (DRC read on 135 of 672 windows) (route-2) | met in route-2 |
+| Coverage | 90% of lines and branches | 98.2% lines, 97.3% branches | met, in CI |
+| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 16 of 20 | met, in CI |
 
-`signoff/pending` lists the bench run that fails, with its figure and cause. Other open
-items:
+`signoff/pending` lists every miss of `route-2` with its figure and cause. Other open
+items and known weaknesses:
 
-- Egress throughput: about four gap cycles remain in test=workload, mainly while the
-  scheduler waits for a dequeue link read on one ONU with two very short frames back to
-  back, and after bank collisions that leave one stream a bank behind the other.
-- Clock trees: the tree builder balances gated and free branches coarsely, so core_clk
-  skew and insertion miss their targets (cts-1, route-1), and hold repair against that
-  tree added 22,843 buffers.
-- Lane input hold against a launch at the `lane_clk` pin (second review, case 2): the lane
-  word inputs miss hold by 168 ps after the tree in route-1.
-- The stitched chains drive `scan_out` outside test mode, where the RTL ties it low, so
-  every gate-level run of the final netlist fails at cycle 1, and power and IR drop are not
-  measured.
-- The first stage of the AHB reset synchroniser feeds `hreadyout`, `hresp` and 28 other
-  registers besides its second stage (crossings, route-1).
-- The Murphi models check the protocol as the architecture describes it, not the RTL's
-  scheme of builders, pending list and forwarding; a model of that scheme is still to be
-  written (specification, Protocol model).
-- The packet buffer's guard that stops an arriving word from being written ahead of an
-  older queued word of its bank is not exercised by any bench run (place-3).
-- Back-to-back frames of 1 to 16 bytes overflow the lane elastic buffers: over 3,000
-  cycles of such traffic, outside the bench runs, `LANE_OVERFLOWn` reached 9 to 17 per lane
-  and frames were lost, while 16 to 32 bytes ran clean. The burst unit waits on enqueues
-  there, which contradicts the specification's claim that it never limits ingress for the
-  lengths it allows.
-- Coverage and mutants are not in CI yet, because test=workload fails. With that run left
-  out, the bench catches 26 of 30 mutants and 15 of 20 in control logic on commit
-  `b473114`, which meets both bars with no margin.
+- Placed timing of the current RTL is 6 ps short of the target: the choice loop of port 1
+  (two undersized cells) and port 0's free queue on port 1's grant (place-6).
+- After the tree, the engines' candidate slot clock gate enables limit setup in `route-2`,
+  because a clock gate's clock arrives earlier than its registers'. The RTL of `db4b58b`
+  drives those enables from registers, but it has not been through a tree yet.
+- The core clock tree: the leaf padding balanced it to 51 ps on a wire estimate before
+  routing, and extraction gave 172 ps; insertion stays at 566 ps, because the latest
+  sinks lie about 330 um of clock path from the pin in the middle of the north edge.
+- Lane input hold: the PHY launches each lane word at the lane clock pin, and the block
+  captures it after 170 to 230 ps of tree, so the inputs need that much data delay; the
+  flow's hold repair stalls on them (route-2). Clocking the capture flops near the pin
+  fixed most of it in a trial, but broke the lane skew target.
+- Each `scan_out` is driven straight by its `test_mode` AND gate, with no port buffer
+  (sign-off electrical check, route-2).
+- The bench seed sweep (`make bench-seeds`) misses 24 of 48 seeds, each by one to nine
+  gap cycles in about 33,000 (egress 0.9991 to 0.9999), and seed 46 reads an express
+  latency of 17 cycles. The gaps lie on the read stream side, with the engine's queue of
+  prepared fragments full; their cause is not found. A bank arbitration in which a run
+  continues only at the expected next bank halves them but cost 100 ps of placed slack.
+- A latent hazard found by the builder model: a stage builder load and a context memory
+  return of the previous load can fall in one cycle, and the returned contents would win.
+  No model configuration or bench run reaches that cycle.
+- Back-to-back frames shorter than 41 bytes on one port (9 bytes alternating between the
+  ports) overflow the lane elastic buffers; the specification states this range, and
+  test=drain checks 64, 41 and 9 bytes at the full lane rate.
+- The packet buffer's guard against writing a word ahead of an older queued word of its
+  bank is exercised (26 times in test=drain), but a copy without it still passes every
+  run, so its protection is argued, not shown.
+- Mutant survivors without a killing test: `fragment_engine.sv` lines 868 and 1407,
+  `toggle_handshake.sv` line 53 (two writes to one configuration register within a lane
+  cycle); those in `burst_unit.sv` 457, `word_lock.sv` 39, `config_crossing.sv` 26 and
+  an express entry `force_on` are argued unobservable at the ports.
 
 ## Building and testing
 
