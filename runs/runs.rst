@@ -101,3 +101,12 @@ area with taps and buffers, macros not included.
      - not routed
      - not routed
      - 17,532, 126,271 instances
+   * - ``route-2``
+     - ``b2b0643`` layout, flow of ``1b68503``
+     - GDS and full sign-off
+     - -239.7
+     - -159,460
+     - -197.8
+     - 0
+     - 0
+     - 20,261, 151,839 instances

@@ -84,7 +84,8 @@ items and known weaknesses:
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the reference model's unit
-tests, `signoff run signoff/tern_dss.toml --only lock,design,bench`, the flow through
+tests, `signoff run signoff/tern_dss.toml --only lock,design,bench`, the sign-off coverage
+and mutant groups, the flow through
 placement, the floorplan and scan check (and a copy with a turned bank, which must fail),
 and `signoff run --early` on the placed database.
 
@@ -101,6 +102,7 @@ and `signoff run --early` on the placed database.
 | `make handoff` | GDS, abstract LEF, Liberty for each corner, netlist, SPEF and SDC |
 | `make scan-flush` | Traces every scan chain of the routed netlist and shifts a pattern through it |
 | `make reset-sim` | The four-state reset simulation of the synthesised netlist in Icarus |
+| `make bench-seeds` | test=workload over 48 seeds, failing on any missed figure (outside CI) |
 
 ## Tools
 
