@@ -264,7 +264,30 @@ foreach inst [$block getInsts] {
 }
 judge [expr {![llength $plain]}] "[llength $plain] registers without scan and no lockup latches"
 
-# Scan inputs reached from a net through buffers
+# Whether a net comes from the test_mode port through buffers
+proc from_test_mode {net} {
+    while {$net ne "NULL"} {
+        foreach port [$net getBTerms] {
+            if {[$port getName] eq "test_mode"} {
+                return 1
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
+# Scan inputs reached from a net through buffers, and through the AND with test_mode
+# that gates each scan_out
 proc scan_loads {net} {
     set found {}
     set nets [list $net]
@@ -277,6 +300,8 @@ proc scan_loads {net} {
             if {[[$iterm getMTerm] getName] eq "SI"} {
                 lappend found $inst
             } elseif {[regexp {^(BUF|HB)} $master]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            } elseif {[regexp {^AND2} $master] && [[$iterm getMTerm] getName] eq "A" && [from_test_mode [[$inst findITerm B] getNet]]} {
                 lappend nets [[$inst findITerm Y] getNet]
             }
         }
