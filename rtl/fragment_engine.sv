@@ -53,9 +53,11 @@ module fragment_engine #(
     output logic         read_valid,
     output logic [7:0]   read_cell,
     output logic [2:0]   read_bank,
+    output logic [7:0]   read_bank_hot,
     output logic         read_second_valid,
     output logic [7:0]   read_second_cell,
     output logic [2:0]   read_second_bank,
+    output logic [7:0]   read_second_bank_hot,
     input  logic         read_grant,
     input  logic         read_second_grant,
     input  logic         read_data_valid,
@@ -1162,10 +1164,12 @@ module fragment_engine #(
     logic       first_pad;
     logic [7:0] first_cell;
     logic [2:0] first_bank;
+    logic [7:0] first_bank_hot;
     logic       second_read;
     logic       second_pad;
     logic [7:0] second_cell;
     logic [2:0] second_bank;
+    logic [7:0] second_bank_hot;
 
     // Last word of the previous fragment, read beside the first word of the next one
     logic       tail_pending;
@@ -1178,9 +1182,11 @@ module fragment_engine #(
     assign read_valid = first_read;
     assign read_cell = first_cell;
     assign read_bank = first_bank;
+    assign read_bank_hot = first_bank_hot;
     assign read_second_valid = second_read;
     assign read_second_cell = second_cell;
     assign read_second_bank = second_bank;
+    assign read_second_bank_hot = second_bank_hot;
 
     // Express limits from the tracker while the frame is still the one received
     logic       limit_ended;
@@ -1509,10 +1515,47 @@ module fragment_engine #(
         end
     end
 
+    // Decode a bank to one hot
+    function automatic logic [7:0] bank_hot(input logic [2:0] bank);
+        return 8'b1 << bank;
+    endfunction
+
     // Load the read select from the choice or from the stream
+    // The bank after the words issued is chosen from three sums made ahead, because the issue count
+    // comes from this cycle's grants. The banks also go out one hot, so that the packet buffer
+    // settles its grants without a decoder.
     logic [7:0] last_word_index;
+    logic [2:0] last_bank;
+    logic [2:0] last_bank_next;
+    logic [7:0] last_bank_hot;
+    logic [7:0] last_bank_next_hot;
+    logic [2:0] select_bank_one;
+    logic [2:0] select_bank_two;
 
     assign last_word_index = select_index + 8'(issued_stream);
+    assign select_bank_one = select_index[2:0] + 3'd1;
+    assign select_bank_two = select_index[2:0] + 3'd2;
+
+    always_comb begin
+        case (issued_stream)
+            2'd0: begin
+                last_bank = select_index[2:0];
+                last_bank_next = select_bank_one;
+                last_bank_hot = bank_hot(select_index[2:0]);
+            end
+            2'd1: begin
+                last_bank = select_bank_one;
+                last_bank_next = select_bank_two;
+                last_bank_hot = bank_hot(select_bank_one);
+            end
+            default: begin
+                last_bank = select_bank_two;
+                last_bank_next = select_index[2:0] + 3'd3;
+                last_bank_hot = bank_hot(select_bank_two);
+            end
+        endcase
+        last_bank_next_hot = {last_bank_hot[6:0], last_bank_hot[7]};
+    end
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -1520,45 +1563,54 @@ module fragment_engine #(
             first_pad <= 1'b0;
             first_cell <= '0;
             first_bank <= '0;
+            first_bank_hot <= 8'd1;
             second_read <= 1'b0;
             second_pad <= 1'b0;
             second_cell <= '0;
             second_bank <= '0;
+            second_bank_hot <= 8'd1;
             tail_pending <= 1'b0;
         end else if (choice_early) begin
             first_read <= 1'b1;
             first_pad <= 1'b0;
             first_cell <= continue_first_cell;
-            first_bank <= last_word_index[2:0];
+            first_bank <= last_bank;
+            first_bank_hot <= last_bank_hot;
             second_read <= 1'b1;
             second_pad <= 1'b0;
             second_cell <= head_cell_first;
             second_bank <= head_index[2:0];
+            second_bank_hot <= bank_hot(head_index[2:0]);
             tail_pending <= 1'b1;
         end else if (choice_normal) begin
             first_read <= start_first & ~start_first_pad;
             first_pad <= start_first & start_first_pad;
             first_cell <= start_first_cell;
             first_bank <= choose_express ? 3'd0 : head_index[2:0];
+            first_bank_hot <= choose_express ? 8'd1 : bank_hot(head_index[2:0]);
             second_read <= start_second & ~start_second_pad;
             second_pad <= start_second & start_second_pad;
             second_cell <= start_second_cell;
             second_bank <= choose_express ? 3'd1 : (head_index[2:0] + 3'd1);
+            second_bank_hot <= choose_express ? 8'd2 : bank_hot(head_index[2:0] + 3'd1);
             tail_pending <= 1'b0;
         end else if (tail_holds) begin
             second_read <= word_ok[0] & room_two & ~word_pad[0];
             second_pad <= 1'b0;
             second_cell <= word_cell[0];
             second_bank <= select_index[2:0];
+            second_bank_hot <= bank_hot(select_index[2:0]);
         end else begin
             first_read <= continue_first & ~continue_first_pad;
             first_pad <= continue_first & continue_first_pad;
             first_cell <= continue_first_cell;
-            first_bank <= last_word_index[2:0];
+            first_bank <= last_bank;
+            first_bank_hot <= last_bank_hot;
             second_read <= continue_second & ~continue_second_pad;
             second_pad <= continue_second & continue_second_pad;
             second_cell <= continue_second_cell;
-            second_bank <= last_word_index[2:0] + 3'd1;
+            second_bank <= last_bank_next;
+            second_bank_hot <= last_bank_next_hot;
             tail_pending <= 1'b0;
         end
     end

@@ -19,9 +19,11 @@ module packet_buffer (
     input  logic [1:0]            read_valid,
     input  logic [1:0][7:0]       read_cell,
     input  logic [1:0][2:0]       read_bank,
+    input  logic [1:0][7:0]       read_bank_hot,
     input  logic [1:0]            read_second_valid,
     input  logic [1:0][7:0]       read_second_cell,
     input  logic [1:0][2:0]       read_second_bank,
+    input  logic [1:0][7:0]       read_second_bank_hot,
     output logic [1:0]            read_grant,
     output logic [1:0]            read_second_grant,
     output logic [1:0]            read_data_valid,
@@ -63,14 +65,13 @@ module packet_buffer (
     logic [Banks-1:0][7:0]       bank_address;
     logic [Banks-1:0][127:0]     bank_read_data;
 
-    // Decode primary requests
+    // Take primary requests from the one-hot banks
     logic [1:0][Banks-1:0] primary_request;
     logic [Banks-1:0]      bank_primary;
 
     always_comb begin
         for (int e = 0; e < 2; e++) begin
-            primary_request[e] = '0;
-            primary_request[e][read_bank[e]] = read_valid[e];
+            primary_request[e] = read_bank_hot[e] & {Banks{read_valid[e]}};
         end
     end
 
@@ -82,7 +83,7 @@ module packet_buffer (
     logic equal_rank;
     logic primary_winner;
 
-    assign primary_conflict = read_valid[0] & read_valid[1] & (read_bank[0] == read_bank[1]);
+    assign primary_conflict = |(primary_request[0] & primary_request[1]);
     assign equal_rank = continuing[0] == continuing[1];
     assign primary_winner = equal_rank ? start_turn : continuing[1];
 
@@ -313,13 +314,12 @@ module packet_buffer (
 
     always_comb begin
         for (int e = 0; e < 2; e++) begin
-            second_wanted[e] = '0;
-            second_wanted[e][read_second_bank[e]] = read_second_valid[e];
+            second_wanted[e] = read_second_bank_hot[e] & {Banks{read_second_valid[e]}};
             second_free[e] = |(second_wanted[e] & ~bank_primary & ~write_bank_now);
         end
     end
 
-    assign second_same = second_free[0] & second_free[1] & (read_second_bank[0] == read_second_bank[1]);
+    assign second_same = second_free[0] & second_free[1] & |(read_second_bank_hot[0] & read_second_bank_hot[1]);
     assign second_conflict = second_same & read_grant[0] & read_grant[1];
     assign read_second_grant[0] = read_grant[0] & second_free[0] & ~(second_same & read_grant[1] & second_turn);
     assign read_second_grant[1] = read_grant[1] & second_free[1] & ~(second_same & read_grant[0] & ~second_turn);
@@ -350,6 +350,29 @@ module packet_buffer (
                             | (read_second_cell[0] & {8{second_at[0][w]}})
                             | (read_second_cell[1] & {8{second_at[1][w]}})
                             | (write_bus_cell & {8{bank_written[w]}});
+        end
+    end
+
+    // Note the first reset
+    // Starts at zero so that the check waits for the domain reset when a simulation starts from
+    // random state. Only the check reads it; synthesis removes both.
+    /* verilator lint_off PROCASSINIT */
+    logic reset_seen_q = 1'b0;
+    /* verilator lint_on PROCASSINIT */
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            reset_seen_q <= 1'b1;
+        end
+    end
+
+    // Check the one-hot banks against the bank numbers
+    always_ff @(posedge clk) begin
+        if (!reset && reset_seen_q) begin
+            for (int e = 0; e < 2; e++) begin
+                assert (read_bank_hot[e] == (8'b1 << read_bank[e]));
+                assert (read_second_bank_hot[e] == (8'b1 << read_second_bank[e]));
+            end
         end
     end
 

@@ -335,9 +335,11 @@ module tern_dss #(
     logic [1:0]          read_valid;
     logic [1:0][7:0]     read_cell;
     logic [1:0][2:0]     read_bank;
+    logic [1:0][7:0]     read_bank_hot;
     logic [1:0]          read_second_valid;
     logic [1:0][7:0]     read_second_cell;
     logic [1:0][2:0]     read_second_bank;
+    logic [1:0][7:0]     read_second_bank_hot;
     logic [1:0]          read_grant;
     logic [1:0]          read_second_grant;
     logic [1:0]          read_data_valid;
@@ -360,9 +362,11 @@ module tern_dss #(
         .read_valid             (read_valid),
         .read_cell              (read_cell),
         .read_bank              (read_bank),
+        .read_bank_hot          (read_bank_hot),
         .read_second_valid      (read_second_valid),
         .read_second_cell       (read_second_cell),
         .read_second_bank       (read_second_bank),
+        .read_second_bank_hot   (read_second_bank_hot),
         .read_grant             (read_grant),
         .read_second_grant      (read_second_grant),
         .read_data_valid        (read_data_valid),
@@ -593,9 +597,11 @@ module tern_dss #(
             .read_valid             (read_valid[port]),
             .read_cell              (read_cell[port]),
             .read_bank              (read_bank[port]),
+            .read_bank_hot          (read_bank_hot[port]),
             .read_second_valid      (read_second_valid[port]),
             .read_second_cell       (read_second_cell[port]),
             .read_second_bank       (read_second_bank[port]),
+            .read_second_bank_hot   (read_second_bank_hot[port]),
             .read_grant             (read_grant[port]),
             .read_second_grant      (read_second_grant[port]),
             .read_data_valid        (read_data_valid[port]),
