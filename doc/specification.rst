@@ -323,6 +323,9 @@ Each engine may make a second read in a cycle, of the word after its primary, in
 prefetch queue of six words. It uses the second read to make up a cycle lost to a
 collision. Two engines that both run are one bank apart and never collide, and a stalled
 engine can never hold back the other. Read data is registered two cycles after the grant.
+Each engine registers the bank of each read both as a number and one hot, and the buffer
+takes its requests, conflicts and free banks from the one-hot bits, so that no decoder
+stands between the engines' registers and the grants.
 
 The writer keeps a queue of eight words and chooses each write one cycle ahead, because
 the engines' requests arrive late in the cycle. At the end of a cycle it registers the
@@ -471,7 +474,8 @@ before a fragment ends, the next preemptible fragment is chosen then, and its fi
 is read beside the last word of the one before. The bank grants arrive last in the cycle,
 because each depends on the other engine's request. The engine therefore works the choice
 out ahead for no, one and two words issued, with and without a word taken by the aligner,
-and the grants and the take only pick the result. The prepared fragments wait in a ring of
+and the grants and the take only pick the result. The next read bank, too, is picked from
+the select index plus zero, one and two, made ahead. The prepared fragments wait in a ring of
 three slots. A commit fills the slot at the write pointer and a choice moves only the read
 pointer, so no slot load and no slot clock enable waits for a grant.
 The loop through the fragment counters cannot be pipelined, so the choice logic and its
@@ -1063,13 +1067,13 @@ and the floorplan script includes them when it sizes the core. The die adds a ma
 
 The RTL is frozen. A change to it after the freeze needs a reason from a report, the
 design review or a failing test, stated with the change. The frozen RTL synthesised to
-122,059 cells (run place-5). One change came after the freeze, because the placed timing
-of place-5 missed the core clock by 148 ps on the engines' grant paths: the engine works
-its choice out ahead and keeps its candidates in a ring. The RTL now synthesises to 121,754
-cells with ``EXPRESS_QUEUES`` at 8, its minimum, and 15,479 um2 of standard cells beside
-16,266 um2 of SRAMs (run place-6), about twice the cell estimate above. At 54% the
-floorplan step makes the core 307.5 x 205.2 um (63,094 um2), and the die is 311.8 x 209.5
-um, 0.0653 mm2.
+122,059 cells (run place-5). Two changes came after the freeze, each because the placed
+timing missed the core clock on the engines' grant paths: in the first (place-5, 148 ps)
+the engine works its choice out ahead and keeps its candidates in a ring, and in the second
+(place-6, 60 ps) the engines send their read banks one hot and make the next bank ahead. The
+RTL now synthesises to 121,015 cells with ``EXPRESS_QUEUES`` at 8, its minimum, about twice
+the cell estimate above (run place-7). At 54% the floorplan step makes the core 307.2 x 204.9
+um (62,945 um2), and the die is 311.5 x 209.3 um, 0.0652 mm2.
 
 The eight banks and the two context SRAMs stand in one row along the south edge, 84 um
 tall, as five facing pairs around pin channels of 10 um. The row is 10 x 16.72 + 5 x 10 =

@@ -21,13 +21,19 @@ synth floorplan place cts route finish:
 check-floorplan: place
 	$(ORFS) CHECK_DB=3_place.odb run RUN_SCRIPT=scripts/check_floorplan.tcl
 
-# Show that the check fails on a copy with one bank turned the wrong way
+# Show that the check fails on a copy with one bank turned the wrong way, and on a copy
+# whose scan_out AND of chain 2 takes scan_en in place of test_mode
 check-floorplan-fault: place
 	@echo "Checking a copy with bank 3 turned to R0; the check must fail"
 	@if $(ORFS) CHECK_DB=3_place.odb CHECK_FAULT=orientation run RUN_SCRIPT=scripts/check_floorplan.tcl \
 		> $(FLOW_WORK)/check_fault.log 2>&1; then \
 		echo "The floorplan check passed a turned bank"; exit 1; fi
 	grep "u_bank3.* is R0, wants MX" $(FLOW_WORK)/check_fault.log
+	@echo "Checking a copy with the scan_out AND of chain 2 on scan_en, which must fail"
+	@if $(ORFS) CHECK_DB=3_place.odb CHECK_FAULT=scan_and run RUN_SCRIPT=scripts/check_floorplan.tcl \
+		> $(FLOW_WORK)/check_fault_scan.log 2>&1; then \
+		echo "The floorplan check passed a scan_out AND off test_mode"; exit 1; fi
+	grep "FAIL  chain 2 runs from scan_in to an AND not gated by test_mode" $(FLOW_WORK)/check_fault_scan.log
 
 # Placed timing at the slow corner, worst paths by unit
 timing-placed: place

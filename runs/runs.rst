@@ -101,6 +101,15 @@ area with taps and buffers, macros not included.
      - not routed
      - not routed
      - 17,532, 126,271 instances
+   * - ``place-7``
+     - ``43f101a``
+     - detailed placement
+     - -31.6
+     - -745
+     - -14.7 (ideal clocks)
+     - not routed
+     - not routed
+     - 17,499, 125,528 instances
    * - ``route-2``
      - ``b2b0643`` layout, flow of ``1b68503``
      - GDS and full sign-off

@@ -49,6 +49,25 @@ if {[info exists ::env(CHECK_FAULT)] && $::env(CHECK_FAULT) eq "orientation"} {
     $victim setOrient R0
 }
 
+# Move one chain's scan_out AND off test_mode in memory when asked, so that the walk must stop
+if {[info exists ::env(CHECK_FAULT)] && $::env(CHECK_FAULT) eq "scan_and"} {
+    set gate ""
+    foreach iterm [[[$block findBTerm "scan_out\[2\]"] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set gate [$iterm getInst]
+        }
+    }
+    if {$gate eq "" || ![regexp {^AND2} [[$gate getMaster] getName]]} {
+        puts "FLOORPLAN CHECK FAILED: no AND drives scan_out\[2\] to spoil"
+        exit 1
+    }
+    set enable [[$block findBTerm scan_en] getNet]
+    set input [$gate findITerm B]
+    puts "Deliberate fault: [$gate getName] at scan_out\[2\] takes [$enable getName] on B in memory, not [[$input getNet] getName]"
+    $input disconnect
+    $input connect $enable
+}
+
 puts "Checking the outline and utilisation"
 
 # Outline 3:2
@@ -287,8 +306,11 @@ proc from_test_mode {net} {
 }
 
 # Scan inputs reached from a net through buffers, and through the AND with test_mode
-# that gates each scan_out
+# that gates each scan_out. A scan_out AND with anything else on B stops the walk, and is
+# noted in stopped_at.
 proc scan_loads {net} {
+    global stopped_at
+    set stopped_at {}
     set found {}
     set nets [list $net]
     while {[llength $nets]} {
@@ -301,8 +323,18 @@ proc scan_loads {net} {
                 lappend found $inst
             } elseif {[regexp {^(BUF|HB)} $master]} {
                 lappend nets [[$inst findITerm Y] getNet]
-            } elseif {[regexp {^AND2} $master] && [[$iterm getMTerm] getName] eq "A" && [from_test_mode [[$inst findITerm B] getNet]]} {
-                lappend nets [[$inst findITerm Y] getNet]
+            } elseif {[regexp {^AND2} $master] && [[$iterm getMTerm] getName] eq "A"} {
+                set other [[$inst findITerm B] getNet]
+                set output [[$inst findITerm Y] getNet]
+                if {[from_test_mode $other]} {
+                    lappend nets $output
+                } elseif {$output ne "NULL"} {
+                    foreach port [$output getBTerms] {
+                        if {[string match scan_out* [$port getName]]} {
+                            lappend stopped_at "[$inst getName] with [expr {$other eq "NULL" ? "nothing" : [$other getName]}] on B"
+                        }
+                    }
+                }
             }
         }
         foreach port [$net getBTerms] {
@@ -332,7 +364,10 @@ foreach clock $chain_clocks index {0 1 2 3 4 5 6 7 8} {
         set last $inst
         set loads [scan_loads [[$inst findITerm QN] getNet]]
     }
-    set ending [lindex $loads 0]
+    set ending [expr {[llength $loads] ? [lindex $loads 0] : "nothing"}]
+    if {[llength $stopped_at]} {
+        set ending "an AND not gated by test_mode ([join $stopped_at {, }])"
+    }
     judge [expr {$ending eq "scan_out\[$index\]" && [llength $loads] == 1}] "chain $index runs from scan_in to $ending over $length flops"
     judge [expr {[lsort -unique $clocks] eq [list $clock]}] "chain $index is clocked by [lsort -unique $clocks] alone"
     judge [expr {$last ne "" && ![regexp {(stage_q.0.|first_q)} [$last getName]]}] "chain $index ends on [expr {$last ne "" ? [$last getName] : "nothing"}]"

@@ -11,28 +11,29 @@ The specification, interface, integration notes and design review table are in `
 
 ## Status
 
-The design is **not signed off**. The RTL was frozen at commit `b2b0643`, and one change
-with a reason from a report followed at `db4b58b` (the engine works its choice out ahead of
-the bank grants, run `place-6`). The bench passes all twelve runs, and coverage and
-mutants run in CI. Run `route-2` took the frozen RTL of `b2b0643` through placement (run
+The design is **not signed off**. The RTL was frozen at commit `b2b0643`, and two changes
+with a reason from a report followed: `db4b58b` (the engine works its choice out ahead of
+the bank grants, run `place-6`) and `43f101a` (one-hot read banks and next banks made
+ahead, run `place-7`, which meets the placed timing target). The bench passes all twelve
+runs, and coverage and mutants run in CI. Run `route-2` took the frozen RTL of `b2b0643` through placement (run
 `place-5`), the balanced clock trees, routing, GDS, the project's reports and one full
 sign-off run in both modes, which gave SIGNOFF FAIL (19 checks passed); every miss stands in `signoff/pending`.
-The current RTL (`db4b58b`) is placed (`place-6`) but not routed, so the sign-off `rtl`
+The current RTL (`43f101a`) is placed (`place-7`) but not routed, so the sign-off `rtl`
 check of `route-2` reads an older RTL. Figures name their run; bench, coverage and mutant
-figures come from the RTL of `db4b58b`. See `runs/`.
+figures come from the RTL of `43f101a`. See `runs/`.
 
 ![Routed layout, run route-2](doc/images/tern_dss_routed.png)
 
 | Target | Limit | Measured | State |
 | --- | --- | --- | --- |
-| Core clock setup at SS with OCV, placed | within about 5% of 1,071.67 ps (-54 ps) | -60.0 ps (place-6, RTL of `db4b58b`); -147.9 ps (place-5, frozen RTL) | open by 6 ps |
-| Lane and AHB clocks, placed | 2,598.4 / 2,500 ps | +655.9 / +314.1 ps (place-6) | met at placement |
+| Core clock setup at SS with OCV, placed | within about 5% of 1,071.67 ps (-54 ps) | -31.6 ps (place-7, RTL of `43f101a`); -60.0 ps (place-6); -147.9 ps (place-5, frozen RTL) | met at placement |
+| Lane and AHB clocks, placed | 2,598.4 / 2,500 ps | +638.9 / +291.1 ps (place-7) | met at placement |
 | Express latency, bench | 16 cycles or fewer | 14 cycles | met at the bench seed; 17 at seed 46 |
 | Egress words per cycle, bench | 1.0 | 1.0000 (workload, ready_toggle) | met at the bench seed; 24 of 48 seeds read 0.9991 to 0.9999 |
 | Ingress bits per lane word clock, bench | 256 | 256.00 | met |
 | Workload length, bench | under 40,000 core cycles, zero errors | 33,226 cycles, zero errors | met |
-| Starting utilisation, 3:2 | 54% | 53.6%, core 307.5 x 205.2 um, die 311.8 x 209.5 um (place-6) | met |
-| Synthesised cells | 96,000 (limit), about 48,000 planned | 121,754 with `EXPRESS_QUEUES` = 8, its minimum (place-6) | open, corrected plan about 125,000 |
+| Starting utilisation, 3:2 | 54% | 54.0%, core 307.2 x 204.9 um, die 311.5 x 209.3 um (place-7) | met |
+| Synthesised cells | 96,000 (limit), about 48,000 planned | 121,015 with `EXPRESS_QUEUES` = 8, its minimum (place-7) | open, corrected plan about 125,000 |
 | Routed setup, extracted | 0 ps | -240 ps at SS, 2,965 endpoints (route-2) | open |
 | Routed hold, extracted | 0 ps | -112 ps at SS, -100 ps at FF, on the lane word inputs (route-2) | open |
 | Skew within each domain | 80 ps | core_clk 172 ps at SS, 128 ps at FF; lanes 22 to 57 ps; hclk 16 to 21 ps (route-2) | open for core_clk |
@@ -48,8 +49,10 @@ figures come from the RTL of `db4b58b`. See `runs/`.
 `signoff/pending` lists every miss of `route-2` with its figure and cause. Other open
 items and known weaknesses:
 
-- Placed timing of the current RTL is 6 ps short of the target: the choice loop of port 1
-  (two undersized cells) and port 0's free queue on port 1's grant (place-6).
+- Placed timing of the current RTL meets the target with -31.6 ps; the worst paths now run in
+  port 1's scheduler, from the current ONU register through the queue table bypass compare to
+  the queue table address (place-7). They failed by only 3 ps in place-6, so they move with
+  placement.
 - After the tree, the engines' candidate slot clock gate enables limit setup in `route-2`,
   because a clock gate's clock arrives earlier than its registers'. The RTL of `db4b58b`
   drives those enables from registers, but it has not been through a tree yet.
@@ -85,9 +88,9 @@ items and known weaknesses:
 
 The test command is `make ci`, which `.ci/run` calls. It runs the reference model's unit
 tests, `signoff run signoff/tern_dss.toml --only lock,design,bench`, the sign-off coverage
-and mutant groups, the flow through
-placement, the floorplan and scan check (and a copy with a turned bank, which must fail),
-and `signoff run --early` on the placed database.
+and mutant groups, the flow through placement, the floorplan and scan check with two copies
+that must fail (one with a turned bank, one whose scan_out AND takes scan_en in place of
+test_mode), and `signoff run --early` on the placed database.
 
 | Command | What it does |
 | --- | --- |
