@@ -313,11 +313,15 @@ Each bank serves one access per cycle. An engine reads its stream in order and s
 the banks in sequence. Every cycle each bank is granted in this order:
 
 #. an engine that continues a run, meaning that its primary read was granted in the
-   previous cycle,
+   previous cycle and its new primary read is the next word of the same fragment,
 #. an engine that starts a run, which includes an engine that resumes after a stall or
    after any lost cycle, two starters alternating round robin,
 #. the writer,
 #. a second read by an engine, two of them alternating round robin.
+
+The first read of a new fragment starts a run, even right after a granted read. Every
+frame starts in bank 0, so a short fragment and the next frame often ask for the same bank
+in a row, and an engine that kept its rank there would beat a waiting engine twice.
 
 Each engine may make a second read in a cycle, of the word after its primary, into a
 prefetch queue of six words. It uses the second read to make up a cycle lost to a
@@ -518,7 +522,11 @@ with four words owed ahead of it. The plan puts the flag in cycle 1.
 
 The header reaches the pins in cycle 13, or in cycle 14 when a bank collision delays it.
 A read loses at most one collision in a row, because the engine that beat it moves on to
-the next bank, and the second reads make up the lost cycle. That leaves two cycles of
+the next bank or starts a new fragment without the continuing rank, and the second reads
+make up the lost cycle. The table assumes that the express frame's words are written as
+fast as they are read. An express frame of one or two reads must wait for its end report,
+and a pause in ingress, such as a lane metaframe boundary, holds it longer; the bench seed
+sweep shows that case (see the README). That leaves two cycles of
 margin against the specification's limit of 16 cycles.
 
 In the RTL the flag takes three cycles from the write instead of one. The packet buffer's

@@ -54,6 +54,7 @@ module fragment_engine #(
     output logic [7:0]   read_cell,
     output logic [2:0]   read_bank,
     output logic [7:0]   read_bank_hot,
+    output logic         read_continues,
     output logic         read_second_valid,
     output logic [7:0]   read_second_cell,
     output logic [2:0]   read_second_bank,
@@ -1612,6 +1613,17 @@ module fragment_engine #(
             second_bank <= last_bank_next;
             second_bank_hot <= last_bank_next_hot;
             tail_pending <= 1'b0;
+        end
+    end
+
+    // Mark a primary read that continues the granted stream
+    // A new fragment's first read starts a run even right after a granted read, because it jumps to
+    // another bank and may land on the bank that the other engine is still waiting for.
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            read_continues <= 1'b0;
+        end else begin
+            read_continues <= first_read & read_grant & ~choice_normal;
         end
     end
 

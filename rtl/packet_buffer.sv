@@ -20,6 +20,7 @@ module packet_buffer (
     input  logic [1:0][7:0]       read_cell,
     input  logic [1:0][2:0]       read_bank,
     input  logic [1:0][7:0]       read_bank_hot,
+    input  logic [1:0]            read_continues,
     input  logic [1:0]            read_second_valid,
     input  logic [1:0][7:0]       read_second_cell,
     input  logic [1:0][2:0]       read_second_bank,
@@ -52,7 +53,6 @@ module packet_buffer (
     logic [Pairs-1:0]        slot_age;
 
     // Arbitration state
-    logic [1:0] continuing;
     logic       start_turn;
     logic       second_turn;
 
@@ -84,8 +84,8 @@ module packet_buffer (
     logic primary_winner;
 
     assign primary_conflict = |(primary_request[0] & primary_request[1]);
-    assign equal_rank = continuing[0] == continuing[1];
-    assign primary_winner = equal_rank ? start_turn : continuing[1];
+    assign equal_rank = read_continues[0] == read_continues[1];
+    assign primary_winner = equal_rank ? start_turn : read_continues[1];
 
     // Grant primaries
     assign read_grant[0] = read_valid[0] & ~reset & ~(primary_conflict & primary_winner);
@@ -379,11 +379,9 @@ module packet_buffer (
     // Track runs and turns
     always_ff @(posedge clk) begin
         if (reset) begin
-            continuing <= '0;
             start_turn <= 1'b0;
             second_turn <= 1'b0;
         end else begin
-            continuing <= read_grant;
             if (primary_conflict & equal_rank) begin
                 start_turn <= ~primary_winner;
             end

@@ -336,6 +336,7 @@ module tern_dss #(
     logic [1:0][7:0]     read_cell;
     logic [1:0][2:0]     read_bank;
     logic [1:0][7:0]     read_bank_hot;
+    logic [1:0]          read_continues;
     logic [1:0]          read_second_valid;
     logic [1:0][7:0]     read_second_cell;
     logic [1:0][2:0]     read_second_bank;
@@ -363,6 +364,7 @@ module tern_dss #(
         .read_cell              (read_cell),
         .read_bank              (read_bank),
         .read_bank_hot          (read_bank_hot),
+        .read_continues         (read_continues),
         .read_second_valid      (read_second_valid),
         .read_second_cell       (read_second_cell),
         .read_second_bank       (read_second_bank),
@@ -598,6 +600,7 @@ module tern_dss #(
             .read_cell              (read_cell[port]),
             .read_bank              (read_bank[port]),
             .read_bank_hot          (read_bank_hot[port]),
+            .read_continues         (read_continues[port]),
             .read_second_valid      (read_second_valid[port]),
             .read_second_cell       (read_second_cell[port]),
             .read_second_bank       (read_second_bank[port]),
