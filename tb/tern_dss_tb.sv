@@ -761,7 +761,7 @@ module tern_dss_tb;
         end
     endtask
 
-    // Short frames drained under full ingress, one ONU refilled, and the shortest back-to-back frames
+    // Short frames drained under full ingress, one ONU refilled, the shortest back-to-back frames and short-frame backlogs
     task automatic test_drain();
         bench_frame frame;
         real ratio;
@@ -828,6 +828,50 @@ module tern_dss_tb;
         // Frames of one cell and one word put two words for bank 0 close together. The second often
         // finds the first still queued behind a read, so the writer must store it instead of writing it.
         full_rate_frames(129, 1, 2500);
+
+        // Drain a backlog of one ONU's shortest full-rate frames on each port. Every frame needs its
+        // own information read, so the next frame must be prepared while the current one is read.
+        for (int port = 0; port < PORTS; port++) begin
+            longint words;
+            longint cycles;
+            note($sformatf("one ONU's backlog of short frames on port %0d", port));
+            set_ready(READY_NEVER, READY_NEVER);
+            for (int count = 0; count < 40; count++) begin
+                frame = make_frame(port, 0, 7, random.range(41, 48));
+                board.add(frame);
+            end
+            wait_sent(frame);
+            wait_cycles(INGRESS_LATENCY_CYCLES);
+            u_port0.clear_counts();
+            u_port1.clear_counts();
+            drain(2000);
+            words = (port == 0) ? u_port0.counted_words : u_port1.counted_words;
+            cycles = (port == 0) ? u_port0.counted_cycles : u_port1.counted_cycles;
+            ratio = (cycles > 0) ? real'(words) / real'(cycles) : 0.0;
+            note($sformatf("port %0d sent one ONU's short frames at %0d words in %0d counted cycles, %.4f a cycle",
+                           port, words, cycles, ratio));
+            if (ratio < 1.0) begin
+                fail($sformatf("port %0d sent one ONU's short frames at %.4f words a cycle, below 1.0", port, ratio));
+            end
+        end
+
+        // Drain single-cell frames on port 0 beside long frames on port 1. Each frame's last cell
+        // returns to its scheduler, which must free it exactly once.
+        for (int round = 0; round < 3; round++) begin
+            note($sformatf("single-cell frames ending every few cycles, round %0d", round));
+            set_ready(READY_NEVER, READY_NEVER);
+            for (int count = 0; count < 8; count++) begin
+                board.add(make_frame(1, 0, 60 + count, random.range(1400, 1518)));
+            end
+            for (int count = 0; count < 90; count++) begin
+                frame = make_frame(0, 0, 40 + count % 3, (count % 2 == 0) ? random.range(33, 120) : random.range(1, 16));
+                board.add(frame);
+            end
+            wait_sent(frame);
+            wait_cycles(INGRESS_LATENCY_CYCLES);
+            drain(3000);
+        end
+        u_ahb.expect_read(REG_FREE_CELLS, CELLS, "FREE_CELLS after the single-cell frames");
         check_counters();
     endtask
 
@@ -1242,6 +1286,25 @@ module tern_dss_tb;
         default_mix();
         traffic(1500);
         drain(2000);
+
+        // Pair frame ends in one read cycle. Port 1 reads a long express frame as one run, so a
+        // fragment of port 0 that loses its first read to it runs one bank behind and opens its
+        // window one read before it ends. When the next prepared frame has one read, that word is
+        // read beside the last word of the frame before. Both frames end in one cycle and both
+        // must free their cells.
+        for (int round = 0; round < 12; round++) begin
+            note($sformatf("frame ends paired in one read cycle, round %0d", round));
+            set_ready(READY_NEVER, READY_NEVER);
+            board.add(make_frame(1, 1, round % EXPRESS_QUEUES, 2048));
+            for (int count = 0; count < 24; count++) begin
+                frame = make_frame(0, 0, 40 + count % 5, (count % 3 == 2) ? random.range(1, 16) : random.range(72, 120));
+                board.add(frame);
+            end
+            wait_sent(frame);
+            wait_cycles(INGRESS_LATENCY_CYCLES);
+            drain(3000);
+        end
+        u_ahb.expect_read(REG_FREE_CELLS, CELLS, "FREE_CELLS after paired frame ends");
         check_counters();
     endtask
 
@@ -2102,7 +2165,7 @@ module tern_dss_tb;
 
         // Watchdog
         case (test_name)
-            "workload": watchdog_ns = 45000.0;
+            "workload", "drain": watchdog_ns = 45000.0;
             "reset_core", "reset_all": watchdog_ns = 45000.0;
             "reset_lane": watchdog_ns = 90000.0;
             "lane_lost": watchdog_ns = 150000.0;
