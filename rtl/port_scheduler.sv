@@ -771,8 +771,20 @@ module port_scheduler #(
         end
     end
 
-    // Free a last cell once no link read can still need it
-    assign free_issue = (free_fill != 3'd0) & ~link_request_valid & ~link_wait_valid & ~dequeue_wanted & ~dequeue_wanted_next;
+    // Free the oldest last cell once no link read of that cell is wanted or under way
+    // A released cell was committed before, so its dequeue read is wanted, requested or waiting,
+    // or already done. Reads of other cells do not hold it, since a free queue held back by every
+    // read overflows when single-cell frames end faster than the link port idles. Speculative
+    // reads name heads of uncommitted frames, and the current head is compared as well.
+    logic free_needed;
+
+    assign free_needed = (link_request_valid & (link_request_cell == free_queue[0]))
+                       | (link_wait_valid & (link_wait_cell == free_queue[0]))
+                       | (dequeue_wanted & (dequeue_cell == free_queue[0]))
+                       | (commit_valid & (commit_last_cell == free_queue[0]))
+                       | (spec_wanted & (current_head == free_queue[0]))
+                       | (spec_valid & (spec_cell == free_queue[0]));
+    assign free_issue = (free_fill != 3'd0) & ~free_needed;
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -800,6 +812,26 @@ module port_scheduler #(
                 free_queue[2'(free_fill - 3'(free_issue))] <= release_cell;
             end
             free_fill <= free_fill + 3'(release_valid) - 3'(free_issue);
+        end
+    end
+
+    // Note the first reset
+    // Starts at zero so that the check waits for the domain reset when a simulation starts from
+    // random state. Only the check reads it; synthesis removes both.
+    /* verilator lint_off PROCASSINIT */
+    logic reset_seen_q = 1'b0;
+    /* verilator lint_on PROCASSINIT */
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            reset_seen_q <= 1'b1;
+        end
+    end
+
+    // Check that a release never finds the free queue full
+    always_ff @(posedge clk) begin
+        if (!reset && reset_seen_q) begin
+            assert (!(release_valid && (free_fill == 3'd4) && !free_issue));
         end
     end
 
