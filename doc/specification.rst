@@ -399,7 +399,9 @@ which pops that express queue, or sends the oldest prepared fragment.
 Cells are freed as the stream leaves them. A cell of a preemptible frame is freed when the
 first word of the next cell is read, and the first cell when the frame's last word is
 read, because it holds the frame information. The engine returns the frame's last cell to
-its scheduler, which frees it once its link read of that cell is done. An express frame's
+its scheduler, which frees it once its link read of that cell is done. The scheduler keeps
+up to four returned cells in order and holds the oldest only while a link read of that very
+cell is wanted, requested or under way, so reads of other cells never hold the frees back. An express frame's
 cells are freed as they are left, and its first cell at its last word.
 
 Fragment engine and egress
@@ -1075,13 +1077,16 @@ and the floorplan script includes them when it sizes the core. The die adds a ma
 
 The RTL is frozen. A change to it after the freeze needs a reason from a report, the
 design review or a failing test, stated with the change. The frozen RTL synthesised to
-122,059 cells (run place-5). Two changes came after the freeze, each because the placed
-timing missed the core clock on the engines' grant paths: in the first (place-5, 148 ps)
-the engine works its choice out ahead and keeps its candidates in a ring, and in the second
-(place-6, 60 ps) the engines send their read banks one hot and make the next bank ahead. The
-RTL now synthesises to 121,015 cells with ``EXPRESS_QUEUES`` at 8, its minimum, about twice
-the cell estimate above (run place-7). At 54% the floorplan step makes the core 307.2 x 204.9
-um (62,945 um2), and the die is 311.5 x 209.3 um, 0.0652 mm2.
+122,059 cells (run place-5). Four changes came after the freeze. In the first two the
+placed timing missed the core clock on the engines' grant paths: the engine works its choice
+out ahead and keeps its candidates in a ring (place-5, 148 ps short), and the engines send
+their read banks one hot and make the next bank ahead (place-6, 60 ps short). The third
+ranks a new fragment's first read as a starter, from the bench seed sweep, and the fourth
+stops the scheduler's free queue of last cells from overflowing, from a bench check that
+found a cell freed twice. The RTL now synthesises to 121,443 cells with ``EXPRESS_QUEUES``
+at 8, its minimum, about twice the cell estimate above (run place-8). At 54% the floorplan
+step makes the core 307.4 x 204.9 um (62,989 um2), and the die is 311.7 x 209.3 um, 0.0652
+mm2.
 
 The eight banks and the two context SRAMs stand in one row along the south edge, 84 um
 tall, as five facing pairs around pin channels of 10 um. The row is 10 x 16.72 + 5 x 10 =

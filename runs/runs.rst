@@ -110,6 +110,15 @@ area with taps and buffers, macros not included.
      - not routed
      - not routed
      - 17,499, 125,528 instances
+   * - ``place-8``
+     - ``cf50a99``
+     - detailed placement
+     - +1.8
+     - 0
+     - -14.7 (ideal clocks)
+     - not routed
+     - not routed
+     - 17,449, 125,527 instances
    * - ``route-2``
      - ``b2b0643`` layout, flow of ``1b68503``
      - GDS and full sign-off

@@ -11,29 +11,31 @@ The specification, interface, integration notes and design review table are in `
 
 ## Status
 
-The design is **not signed off**. The RTL was frozen at commit `b2b0643`, and two changes
-with a reason from a report followed: `db4b58b` (the engine works its choice out ahead of
-the bank grants, run `place-6`) and `43f101a` (one-hot read banks and next banks made
-ahead, run `place-7`, which meets the placed timing target). The bench passes all twelve
-runs, and coverage and mutants run in CI. Run `route-2` took the frozen RTL of `b2b0643` through placement (run
+The design is **not signed off**. The RTL was frozen at commit `b2b0643`, and four changes
+with a reason from a report or a failing test followed: `db4b58b` (the engine works its
+choice out ahead of the bank grants, run `place-6`), `43f101a` (one-hot read banks and next
+banks made ahead, run `place-7`), `b0ff6f9` (a new fragment's first read ranks as a starter
+in the bank arbitration, from the bench seed sweep) and `cf50a99` (the scheduler's free
+queue of last cells no longer overflows, from a new check in test=drain that read
+FREE_CELLS 245). The bench passes all twelve runs, and coverage and mutants run in CI. Run `route-2` took the frozen RTL of `b2b0643` through placement (run
 `place-5`), the balanced clock trees, routing, GDS, the project's reports and one full
 sign-off run in both modes, which gave SIGNOFF FAIL (19 checks passed); every miss stands in `signoff/pending`.
-The current RTL (`43f101a`) is placed (`place-7`) but not routed, so the sign-off `rtl`
+The current RTL (`cf50a99`) is placed (`place-8`) but not routed, so the sign-off `rtl`
 check of `route-2` reads an older RTL. Figures name their run; bench, coverage and mutant
-figures come from the RTL of `43f101a`. See `runs/`.
+figures come from the RTL and bench of `cf50a99`. See `runs/`.
 
 ![Routed layout, run route-2](doc/images/tern_dss_routed.png)
 
 | Target | Limit | Measured | State |
 | --- | --- | --- | --- |
-| Core clock setup at SS with OCV, placed | within about 5% of 1,071.67 ps (-54 ps) | -31.6 ps (place-7, RTL of `43f101a`); -60.0 ps (place-6); -147.9 ps (place-5, frozen RTL) | met at placement |
-| Lane and AHB clocks, placed | 2,598.4 / 2,500 ps | +638.9 / +291.1 ps (place-7) | met at placement |
+| Core clock setup at SS with OCV, placed | within about 5% of 1,071.67 ps (-54 ps) | +1.8 ps (place-8, RTL of `cf50a99`); -31.6 ps (place-7); -60.0 ps (place-6); -147.9 ps (place-5, frozen RTL) | met at placement |
+| Lane and AHB clocks, placed | 2,598.4 / 2,500 ps | +625.3 / +515.0 ps (place-8) | met at placement |
 | Express latency, bench | 16 cycles or fewer | 14 cycles | met at the bench seed; 17 at seed 46 |
-| Egress words per cycle, bench | 1.0 | 1.0000 (workload, ready_toggle) | met at the bench seed; 24 of 48 seeds read 0.9991 to 0.9999 |
+| Egress words per cycle, bench | 1.0 | 1.0000 (workload, ready_toggle) | met at the bench seed; 11 of 48 seeds read 0.9991 to 0.9999 |
 | Ingress bits per lane word clock, bench | 256 | 256.00 | met |
 | Workload length, bench | under 40,000 core cycles, zero errors | 33,226 cycles, zero errors | met |
-| Starting utilisation, 3:2 | 54% | 54.0%, core 307.2 x 204.9 um, die 311.5 x 209.3 um (place-7) | met |
-| Synthesised cells | 96,000 (limit), about 48,000 planned | 121,015 with `EXPRESS_QUEUES` = 8, its minimum (place-7) | open, corrected plan about 125,000 |
+| Starting utilisation, 3:2 | 54% | 54.0%, core 307.4 x 204.9 um, die 311.7 x 209.3 um (place-8) | met |
+| Synthesised cells | 96,000 (limit), about 48,000 planned | 121,443 with `EXPRESS_QUEUES` = 8, its minimum (place-8) | open, corrected plan about 125,000 |
 | Routed setup, extracted | 0 ps | -240 ps at SS, 2,965 endpoints (route-2) | open |
 | Routed hold, extracted | 0 ps | -112 ps at SS, -100 ps at FF, on the lane word inputs (route-2) | open |
 | Skew within each domain | 80 ps | core_clk 172 ps at SS, 128 ps at FF; lanes 22 to 57 ps; hclk 16 to 21 ps (route-2) | open for core_clk |
@@ -43,16 +45,15 @@ figures come from the RTL of `43f101a`. See `runs/`.
 | Utilisation, start and final | 54% | 53.9% and 57.9% (route-2) | met |
 | Power and static IR drop | 3% per rail | 154.7 mW; static drop 3.88% on VDD and 5.28% on VSS, worst at the lane SRAMs of the west edge (route-2) | open |
 | DRC, LVS | no class beyond a stock block's | pass (DRC read on 135 of 672 windows) (route-2) | met in route-2 |
-| Coverage | 90% of lines and branches | 98.2% lines, 97.3% branches | met, in CI |
-| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 16 of 20 | met, in CI |
+| Coverage | 90% of lines and branches | 98.4% lines, 97.6% branches (`cf50a99`) | met, in CI |
+| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 16 of 20 (`cf50a99`) | met, in CI |
 
 `signoff/pending` lists every miss of `route-2` with its figure and cause. Other open
 items and known weaknesses:
 
-- Placed timing of the current RTL meets the target with -31.6 ps; the worst paths now run in
-  port 1's scheduler, from the current ONU register through the queue table bypass compare to
-  the queue table address (place-7). They failed by only 3 ps in place-6, so they move with
-  placement.
+- Placed timing of the current RTL meets the period (+1.8 ps, place-8), but the DRR's next
+  ONU into the engine's context request has under 10 ps to spare, and placed slack moved by
+  30 ps between runs with small RTL changes, so it can turn negative again.
 - After the tree, the engines' candidate slot clock gate enables limit setup in `route-2`,
   because a clock gate's clock arrives earlier than its registers'. The RTL of `db4b58b`
   drives those enables from registers, but it has not been through a tree yet.
@@ -65,11 +66,17 @@ items and known weaknesses:
   fixed most of it in a trial, but broke the lane skew target.
 - Each `scan_out` is driven straight by its `test_mode` AND gate, with no port buffer
   (sign-off electrical check, route-2).
-- The bench seed sweep (`make bench-seeds`) misses 24 of 48 seeds, each by one to nine
-  gap cycles in about 33,000 (egress 0.9991 to 0.9999), and seed 46 reads an express
-  latency of 17 cycles. The gaps lie on the read stream side, with the engine's queue of
-  prepared fragments full; their cause is not found. A bank arbitration in which a run
-  continues only at the expected next bank halves them but cost 100 ps of placed slack.
+- The bench seed sweep (`make bench-seeds`) misses 11 of 48 seeds (24 before `b0ff6f9`),
+  each by one to ten gap cycles in about 33,000 (egress 0.9991 to 0.9999), and seed 46
+  reads an express latency of 17 cycles. Walking back from each lost cycle, most of the
+  rest come from an express frame of one or two reads that is chosen before its words may
+  be read: it waits for its end report, and at seeds 16 and 46 also for ingress across a
+  lane metaframe boundary. Neither the specification's latency table nor the bench's rule
+  for counted cycles has a term for that case yet. Two gaps come from a single start
+  collision right after a one-read fragment.
+- A probe outside the bench sent 40 frames of 130 bytes of one ONU on port 1 at 0.939 words
+  a cycle, against 1.0. No bench check covers that length yet, so this is an unconfirmed
+  throughput miss.
 - A latent hazard found by the builder model: a stage builder load and a context memory
   return of the previous load can fall in one cycle, and the returned contents would win.
   No model configuration or bench run reaches that cycle.
@@ -79,7 +86,11 @@ items and known weaknesses:
 - The packet buffer's guard against writing a word ahead of an older queued word of its
   bank is exercised (26 times in test=drain), but a copy without it still passes every
   run, so its protection is argued, not shown.
-- Mutant survivors without a killing test: `fragment_engine.sv` lines 868 and 1407,
+- Mutant survivors without a killing test: `fragment_engine.sv` line 1414 (the early
+  choice's kept term when the aligner takes no word; a copy with the term stuck on both
+  paths frees a cell too few in test=buffer_full, but the drawn one stays on one path),
+  `port_scheduler.sv` line 526 (the dequeue by the speculative link; caught before
+  `cf50a99` only through the free queue overflow, so it now costs time, not data),
   `toggle_handshake.sv` line 53 (two writes to one configuration register within a lane
   cycle); those in `burst_unit.sv` 457, `word_lock.sv` 39, `config_crossing.sv` 26 and
   an express entry `force_on` are argued unobservable at the ports.
