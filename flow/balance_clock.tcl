@@ -29,7 +29,3 @@ foreach inst [$block getInsts] {
     incr sram_buffers
 }
 puts "Buffered $sram_buffers SRAM clock pins"
-
-# Leaves are balanced after global route, on the routed clock wires, by
-# clock_after_route.tcl. Padding here on the placement estimate put pads on the latest
-# paths as well, because that estimate ranks the leaves differently from the routed wires.

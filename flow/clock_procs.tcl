@@ -1,5 +1,17 @@
 # Clock leaf balancing procedures
 
+# Mean location of the cells of some pins
+proc centroid {iterms} {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
 # Driver pin of a net
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
@@ -63,48 +75,73 @@ proc leaf_loads {net} {
     return [list $sinks $others]
 }
 
-# Delay the sinks of a leaf net by one buffer. A buffer or clock gate that drives only
-# sinks gets the pad in front of its clock input. Otherwise the sinks move to a leaf-sized
-# pad, which keeps the tree cells on the net where they are.
-proc pad_leaf {net master name} {
-    set block [ord::get_db_block]
-    set driver [net_driver $net]
-    if {$driver eq ""} {
-        return 0
-    }
-    set inst [$driver getInst]
-    lassign [leaf_loads $net] sinks others
+# Clock input of a tree cell
+proc clock_input {inst} {
     set input [$inst findITerm A]
     if {$input eq "NULL"} {
         set input [$inst findITerm CLK]
     }
-    if {$others || $input eq "NULL"} {
-        set master $::leaf_pad
+    return $input
+}
+
+# Split the padding of leaf nets into pads ahead of a whole branch and pads on single
+# leaves. A branch is a net that drives only leaf cells, all of them short of the target
+# (a clock gate's or group buffer's output, for example). Its driver gets one pad of the
+# smallest gap, and the leaves below catch up in later rounds. Returns two lists of
+# {pins gap} pairs.
+proc pad_plan {means gaps} {
+    set branches [dict create]
+    set branch_pads {}
+    set leaf_pads {}
+    dict for {net gap} $gaps {
+        set driver [net_driver $net]
+        if {$driver eq ""} continue
+        set input [clock_input [$driver getInst]]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+        dict lappend branches [$input getNet] [list $net $gap $input]
     }
-    set padded [odb::dbNet_create $block "${name}_net"]
-    $padded setSigType CLOCK
-    set buffer [odb::dbInst_create $block $master $name]
-    [$buffer findITerm Y] connect $padded
-    if {$others == 0 && $input ne "NULL"} {
-        [$buffer findITerm A] connect [$input getNet]
-        $input disconnect
-        $input connect $padded
-        lassign [$inst getLocation] x y
-    } else {
-        [$buffer findITerm A] connect $net
-        set sum_x 0
-        set sum_y 0
-        foreach iterm $sinks {
-            $iterm disconnect
-            $iterm connect $padded
-            lassign [[$iterm getInst] getLocation] sink_x sink_y
-            incr sum_x $sink_x
-            incr sum_y $sink_y
+    dict for {parent leaves} $branches {
+        set upper [net_driver $parent]
+        set whole [expr {$upper ne ""}]
+        set loads 0
+        foreach iterm [$parent getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            incr loads
         }
-        set x [expr {$sum_x / [llength $sinks]}]
-        set y [expr {$sum_y / [llength $sinks]}]
+        if {$loads != [llength $leaves]} {
+            set whole 0
+        }
+        if {$whole} {
+            set upper_input [clock_input [$upper getInst]]
+            if {$upper_input eq "NULL" || [$upper_input getNet] eq "NULL"} {
+                set whole 0
+            }
+        }
+        if {$whole} {
+            lappend branch_pads [list $upper_input] [tcl::mathfunc::min {*}[lmap leaf $leaves {lindex $leaf 1}]]
+            continue
+        }
+        foreach leaf $leaves {
+            lassign $leaf net gap input
+            lassign [leaf_loads $net] sinks others
+            if {$others} {
+                lappend leaf_pads $sinks $gap
+            } else {
+                lappend leaf_pads [list $input] $gap
+            }
+        }
     }
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    return 1
+    return [list $branch_pads $leaf_pads]
+}
+
+# Put one buffer between some pins and the net that drives them, at the pins' centre, by
+# the resizer, so that the parasitics stay consistent for the repairs after it
+proc pad_pins {iterms master name} {
+    set net [[lindex $iterms 0] getNet]
+    lassign [centroid $iterms] x y
+    set micron [[ord::get_db_block] getDbUnitsPerMicron]
+    set pins [lmap iterm $iterms {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+    insert_buffer -buffer_cell [lindex [get_lib_cells */$master] 0] -net [get_nets [$net getName]] -load_pins $pins \
+        -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
+        -buffer_name $name -net_name "${name}_net"
 }

@@ -8,6 +8,7 @@ set leaf_master [$db findMaster BUFx16f_ASAP7_75t_SL]
 set small_gate_master [$db findMaster ICGx5_ASAP7_75t_SL]
 set large_gate_master [$db findMaster ICGx8DC_ASAP7_75t_SL]
 set memory_master [$db findMaster BUFx16f_ASAP7_75t_SL]
+source [file join $::env(FLOW_DIR) clock_procs.tcl]
 
 # Micron and database unit conversions
 proc to_dbu {microns} {
@@ -30,18 +31,6 @@ proc clock_buffer {master name x y input_net} {
     $buffer setLocation [expr {round($x)}] [expr {round($y)}]
     $buffer setPlacementStatus PLACED
     return $buffer
-}
-
-# Mean location of the cells of some pins
-proc centroid {iterms} {
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $iterms {
-        lassign [[$iterm getInst] getLocation] x y
-        incr sum_x $x
-        incr sum_y $y
-    }
-    return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
 }
 
 # Split a list of sinks in halves along the longer side of their box until each part
@@ -169,12 +158,41 @@ for {set qx 0} {$qx < 2} {incr qx} {
 }
 puts "Placed root, centre, 4 quadrant buffers and [llength $taps] taps"
 
+# Split sinks in halves along the longer side of their box until each part fits in a
+# square of span
+proc split_spread {sinks span} {
+    if {[llength $sinks] < 2} {
+        return [list $sinks]
+    }
+    set points {}
+    foreach sink $sinks {
+        lassign [[$sink getInst] getLocation] x y
+        lappend points [list $sink $x $y]
+    }
+    set xs [lsort -integer [lmap point $points {lindex $point 1}]]
+    set ys [lsort -integer [lmap point $points {lindex $point 2}]]
+    set box_width [expr {[lindex $xs end] - [lindex $xs 0]}]
+    set box_height [expr {[lindex $ys end] - [lindex $ys 0]}]
+    if {max($box_width, $box_height) <= $span} {
+        return [list $sinks]
+    }
+    set axis [expr {$box_width >= $box_height ? 1 : 2}]
+    set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 0}]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_spread [lrange $sorted 0 $half-1] $span] [split_spread [lrange $sorted $half end] $span]]
+}
+
 # Give every clock gate leaves of at most leaf_size registers and an SLVT gate, the
 # strongest one above four leaves. The LVT ICGx4 drove its leaves with 134 ps of slew.
+# A gate whose registers spread over more than gate_span is copied once for each cluster,
+# with the same enable, so that no leaf runs far. In cts-3 the placer had spread some
+# gates' registers over 100 um, and those long leaves set the latest arrivals.
 set leaf_size 24
+set gate_span [to_dbu 30.0]
 set ::leaf_count 0
 set ::leaf_master $leaf_master
 set tap_loads {}
+set split_count 0
 foreach gate $gates {
     set gated [[$gate findITerm GCLK] getNet]
     if {$gated eq "NULL"} continue
@@ -184,13 +202,39 @@ foreach gate $gates {
             lappend gated_sinks $iterm
         }
     }
-    set leaves 0
-    if {[llength $gated_sinks]} {
-        set leaves [build_leaves $gated $gated_sinks $leaf_size]
+    if {![llength $gated_sinks]} {
+        $gate swapMaster $small_gate_master
+        lappend tap_loads [$gate findITerm CLK]
+        continue
     }
-    $gate swapMaster [expr {$leaves > 4 ? $large_gate_master : $small_gate_master}]
-    lappend tap_loads [$gate findITerm CLK]
+    set clusters [split_spread $gated_sinks $gate_span]
+    foreach cluster $clusters {
+        if {$cluster eq [lindex $clusters 0]} {
+            set cluster_gate $gate
+            set cluster_net $gated
+        } else {
+            set cluster_gate [odb::dbInst_create $block [$gate getMaster] "clock_gate_split_$split_count"]
+            foreach pin {ENA SE} {
+                [$cluster_gate findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            set cluster_net [odb::dbNet_create $block "clock_gate_split_${split_count}_net"]
+            $cluster_net setSigType CLOCK
+            [$cluster_gate findITerm GCLK] connect $cluster_net
+            foreach sink $cluster {
+                $sink disconnect
+                $sink connect $cluster_net
+            }
+            incr split_count
+        }
+        lassign [centroid $cluster] x y
+        $cluster_gate setLocation $x $y
+        $cluster_gate setPlacementStatus PLACED
+        set leaves [build_leaves $cluster_net $cluster $leaf_size]
+        $cluster_gate swapMaster [expr {$leaves > 4 ? $large_gate_master : $small_gate_master}]
+        lappend tap_loads [$cluster_gate findITerm CLK]
+    }
 }
+puts "Split clock gates into $split_count more copies, [llength $tap_loads] gates in all"
 
 # Put the ungated registers behind group buffers of about a clock gate's size, so that
 # they pass as many cells as the gated ones

@@ -69,8 +69,8 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Clock tree and repair
-# Trunk and H-tree in flow/clock_tree.tcl, leaf clusters by the stock builder, leaves balanced
-# on global-route parasitics in flow/clock_after_route.tcl
+# Core tree by flow/clock_tree.tcl, the other clocks by the tree builder, leaves balanced on
+# the placement estimate after the tree and on global-route parasitics after global route
 export HOLD_SLACK_MARGIN = 15
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/pre_cts.tcl
@@ -89,8 +89,8 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/post_global_route.tcl
 
-# Detailed route, then the routed ECO on extracted parasitics at a pinned thread count
-export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/eco_route.tcl
+# The routed ECO (flow/eco_route.tcl) runs as a stage of its own on the saved routed
+# database, because an error inside the detailed route step would lose the routing
 export ECO_THREADS = 8
 
 # Final report

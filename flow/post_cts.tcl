@@ -26,6 +26,12 @@ read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Balance the leaves on the placement estimate before any hold repair
+set ::balance_parasitics placement
+set ::balance_stage tree
+source [file join $::env(FLOW_DIR) clock_balance.tcl]
+estimate_parasitics -placement
+
 # Delay the lane word inputs by their tree latency before any repair sees them
 source [file join $::env(FLOW_DIR) lane_input_delay.tcl]
 

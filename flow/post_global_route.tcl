@@ -1,8 +1,9 @@
 # Repair after global routing
 
-if {[file exists [file join $::env(FLOW_DIR) clock_after_route.tcl]]} {
-    source [file join $::env(FLOW_DIR) clock_after_route.tcl]
-}
+# Balance the clock leaves again on the routed clock wires
+set ::balance_parasitics global_routing
+set ::balance_stage route
+source [file join $::env(FLOW_DIR) clock_balance.tcl]
 
 # Repair slew and capacitance with global route parasitics. Margins of 10% left 32 pins
 # over the slew limit after extraction in route-2, the worst 15% over (368 ps against
