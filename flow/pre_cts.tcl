@@ -49,6 +49,20 @@ detailed_placement
 # Build the core clock tree down to its leaves
 source [file join $::env(FLOW_DIR) clock_tree.tcl]
 
+# List the nets behind the other clocks' gates too. The tree builder builds behind a gate
+# only on a listed net, and each lane descrambler's gate drove its 58 registers unbuffered
+# (353 ps of slew in cts-3).
+foreach root_name $clock_nets {
+    foreach iterm [[$block findNet $root_name] getITerms] {
+        set inst [$iterm getInst]
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set gated [[$inst findITerm GCLK] getNet]
+        if {$gated ne "NULL"} {
+            lappend clock_nets [$gated getName]
+        }
+    }
+}
+
 # Build the lane and bus clock trees in SLVT BUFx12, clusters of up to 20 flops within
 # 30 um
 set ::env(CTS_ARGS) [list -clk_nets [join $clock_nets] -sink_clustering_enable \
