@@ -67,5 +67,5 @@ foreach balance_clock {core_clk lane_clk0 lane_clk1 lane_clk2 lane_clk3 hclk} {
             [expr {$target - $balance_window}] [expr {[llength $branch_pads] / 2}] [expr {[llength $leaf_pads] / 2}]]
         if {!$padded} break
     }
-    puts "Inserted $pad_count clock pad buffers on $balance_clock after global route"
+    puts "Inserted $pad_count clock pad buffers on $balance_clock ($::balance_stage balance)"
 }

@@ -1,5 +1,9 @@
 # Routed timing and electrical ECO
 
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+
 # Pin the thread count, because detailed routing repeats only at a fixed count
 set eco_threads [expr {[info exists ::env(ECO_THREADS)] ? $::env(ECO_THREADS) : 8}]
 set_thread_count $eco_threads
@@ -111,3 +115,5 @@ if {$failed} {
 
 annotate_routed $eco_spef
 eco_figures "After ECO"
+
+orfs_write_db $::env(RESULTS_DIR)/5_2_eco.odb

@@ -10,13 +10,32 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_A
 ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk FLOW_HOME=$(FLOW_HOME) \
 	WORK_HOME=$(FLOW_WORK) NUM_CORES=8 "DONT_USE_CELLS=$(FLOW_DONT_USE)"
 
-.PHONY: synth floorplan place cts route finish check-floorplan check-floorplan-fault
+.PHONY: synth floorplan place cts route eco finish check-floorplan check-floorplan-fault
 .PHONY: timing-placed layout-picture routed-picture bumps bumps-check flow-early ci-flow
 .PHONY: ir-estimate handoff-check handoff-faults clock-picture
 .PHONY: reports clock-report gray-report cells-report report-faults handoff clean-flow
 
-synth floorplan place cts route finish:
+synth floorplan place cts:
 	$(ORFS) $@
+
+# Detailed route, the routed ECO on the saved routing, then fill. The ECO runs as a step of
+# its own, so that a failure there keeps the routing, and the flow's fill step then takes
+# its result in place of the routed database.
+route:
+	$(ORFS) $(FLOW_RESULTS)/5_2_route.odb
+	$(MAKE) eco
+	$(ORFS) route
+
+eco: $(FLOW_RESULTS)/5_2_eco.odb
+
+$(FLOW_RESULTS)/5_2_eco.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	rm -f $@
+	$(ORFS) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco
+	cp -p $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_pre_eco.odb
+	cp -p $(FLOW_RESULTS)/5_2_eco.odb $(FLOW_RESULTS)/5_2_route.odb
+
+finish: route
+	$(ORFS) finish
 
 # Hold the placed design and the flow's settings to the floorplan and scan targets
 check-floorplan: place
@@ -206,6 +225,11 @@ handoff-faults:
 		sta -no_init -exit scripts/handoff_black_box.tcl > $(HANDOFF_DIR)/black_box_fault.txt 2>&1; then \
 		echo "The black-box check passed a missing arc"; exit 1; fi
 	grep "FAIL  eg0_ready has no setup check" $(HANDOFF_DIR)/black_box_fault.txt
+	@echo "Black-box check with hold timed on the late model; it must fail"
+	@if HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=slow HANDOFF_FAULT=late_only \
+		sta -no_init -exit scripts/handoff_black_box.tcl > $(HANDOFF_DIR)/black_box_fault_late.txt 2>&1; then \
+		echo "The black-box check passed hold on the late clock to output delay"; exit 1; fi
+	grep -E "FAIL  (hrdata|hreadyout|hresp).* hold slack" $(HANDOFF_DIR)/black_box_fault_late.txt
 
 # Remove every result of the flow
 clean-flow:
