@@ -981,15 +981,25 @@ register stands at the same depth. A BUFx24 at the pin drives a trunk to a BUFx2
 centre of the registers' span, which drives four quadrant buffers, each with a 4 x 2 grid
 of BUFx24 taps (32 taps). These nets take double width and spacing. Each clock gate stands
 on a tap and drives BUFx16f leaves of at most 24 registers, the ungated registers hang in
-64 groups behind BUFx16f group buffers, and each SRAM clock pin has a BUFx16f beside it. A
-register is thus five cells below the pin. The lane clocks and ``hclk`` use the stock
-builder. Early leaves are then padded on global-route parasitics.
+64 groups behind BUFx16f group buffers, and each core SRAM clock pin has a BUFx16f beside
+it. Before balancing, a register is thus five cells below the pin.
 
-On place-10 this tree reaches the latest register in about 330 ps at SS before padding
-(root 23 ps, centre 36, quadrant 59, tap 47, gate 42, leaf and wire 44), within the 350 ps
-target, so the pin stays in the middle of the north edge. The padding as written raises
-every leaf toward the latest leaf mean, which gave 454 ps of insertion and 81 ps of skew at
-SS after global route (run cts-3), so both core clock targets are still open.
+A core clock gate whose registers spread over more than 30 um is copied, one copy for each
+cluster of its registers, and every copy takes the same enable and scan enable. The
+placer puts some gates' registers 100 um apart, and the leaves of such a gate set the
+latest arrivals. The 172 core clock gates of the RTL become 673 in the layout (run route-4). The
+gate copies are logically the same gate, so every register keeps its clock and enable.
+
+The lane clocks and ``hclk`` use the stock builder. The nets behind their clock gates are
+given to the builder as well, because it builds no tree behind a gate that is not listed.
+
+Leaves are balanced twice: after the tree on the placement estimate, before any hold
+repair, and after global route on its parasitics. Each time, the target is the 98th
+percentile of the leaf arrivals, and every leaf more than 50 ps below it gets a pad buffer
+toward 25 ps below the target (BUFx4 in LVT where that is over 35 ps away, BUFx2 in SLVT
+otherwise), for up to six rounds. A branch whose leaves all lie
+below gets one pad ahead of its gate or group buffer. Padding toward the single latest
+leaf (run cts-3) let one outlier raise the whole tree, to 454 ps.
 
 The lane word inputs need a data delay, because the PHY launches each word at the lane
 clock pin and the block captures it after its lane tree. After the tree, a chain of hold

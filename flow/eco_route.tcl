@@ -1,7 +1,7 @@
 # Routed timing and electrical ECO
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route.odb 5_1_grt.sdc
+load_design 5_2_route_pre_eco.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 
 # Pin the thread count, because detailed routing repeats only at a fixed count
@@ -115,5 +115,11 @@ if {$failed} {
 
 annotate_routed $eco_spef
 eco_figures "After ECO"
+
+# Check the reroute as the flow's routing step does
+check_antennas -report_file $::env(REPORTS_DIR)/5_2_eco_antennas.log
+if {![design_is_routed]} {
+    error "The ECO left unrouted nets"
+}
 
 orfs_write_db $::env(RESULTS_DIR)/5_2_eco.odb

@@ -28,11 +28,14 @@ route:
 
 eco: $(FLOW_RESULTS)/5_2_eco.odb
 
-$(FLOW_RESULTS)/5_2_eco.odb: $(FLOW_RESULTS)/5_1_grt.odb
+# The router's own result is kept as 5_2_route_pre_eco.odb, and the ECO always starts
+# from it. A routed database equal to the last ECO result is not taken as the router's.
+$(FLOW_RESULTS)/5_2_eco.odb: $(FLOW_RESULTS)/5_2_route.odb flow/eco_route.tcl
+	if ! cmp -s $(FLOW_RESULTS)/5_2_route.odb $@; then \
+		cp -p $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_pre_eco.odb; fi
 	rm -f $@
 	$(ORFS) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco
-	cp -p $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_pre_eco.odb
-	cp -p $(FLOW_RESULTS)/5_2_eco.odb $(FLOW_RESULTS)/5_2_route.odb
+	cp -p $@ $(FLOW_RESULTS)/5_2_route.odb
 
 finish: route
 	$(ORFS) finish
