@@ -105,6 +105,34 @@ module ahb_master (
         transfers++;
     endtask
 
+    // Write one register twice, with the second address phase in the first write's data phase
+    task automatic write_pair(input logic [15:0] address, input logic [31:0] first_value,
+                              input logic [31:0] second_value);
+        bit timed_out;
+        int waited;
+        drive_address(1, address, 3'd2);
+        wait_ready(timed_out, waited);
+        if (!timed_out) begin
+            drive_data(first_value);
+            drive_address(1, address, 3'd2);
+            wait_ready(timed_out, waited);
+        end
+        if (!timed_out && hresp) begin
+            fail($sformatf("first of two AHB writes to %h got ERROR", address));
+        end
+        if (!timed_out) begin
+            drive_idle();
+            drive_data(second_value);
+            wait_ready(timed_out, waited);
+        end
+        if (timed_out) begin
+            fail($sformatf("two AHB writes to %h never completed", address));
+        end else if (hresp) begin
+            fail($sformatf("second of two AHB writes to %h got ERROR", address));
+        end
+        transfers += 2;
+    endtask
+
     // Write a register and expect OKAY
     task automatic write(input logic [15:0] address, input logic [31:0] value);
         logic [31:0] unused;

@@ -52,6 +52,7 @@ module tern_dss_tb;
     localparam real HCLK_NS = 2.5;
     real core_period;
     real lane_period[LANES];
+    real lane0_rise;
     bit lane_stopped[LANES];
     int lane_ppm[LANES] = '{100, -100, 50, -50};
 
@@ -290,6 +291,11 @@ module tern_dss_tb;
         end
     end
 
+    // Note the last rising edge of lane 0's clock
+    always @(posedge lane_clk[0]) begin
+        lane0_rise = $realtime;
+    end
+
     // Let the framers know that a core reset is on its way
     always @(core_rst_n) begin
         core_reset_pin = !core_rst_n;
@@ -301,8 +307,8 @@ module tern_dss_tb;
             core_in_reset = 1;
             core_reset_seen = 1;
             board.core_reset();
-            u_port0.forget();
-            u_port1.forget();
+            u_port0.core_reset();
+            u_port1.core_reset();
         end else if (core_rst_n && core_in_reset) begin
             core_in_reset = 0;
         end
@@ -1130,7 +1136,40 @@ module tern_dss_tb;
         end
         feeding = 0;
         drain(3000);
+        express_ends_beside_stream(6);
         check_counters();
+    endtask
+
+    // Express frames that end while the other port streams long frames
+    // The last word of a cut-through express frame waits for its end report and is then read as a
+    // run start, paired with the next fragment's first word. When the streaming port holds that bank,
+    // the paired read is asked for again one cycle later, and the payload shows whether the right
+    // bank was read.
+    task automatic express_ends_beside_stream(int rounds);
+        bench_frame frame;
+        for (int round = 0; round < rounds; round++) begin
+            note($sformatf("express frame ends beside a streaming port, round %0d", round));
+
+            // Build a backlog of long frames on both ports
+            set_ready(READY_NEVER, READY_NEVER);
+            for (int count = 0; count < 8; count++) begin
+                board.add(make_frame(1, 0, 80 + count, random.range(1400, 1518)));
+                frame = make_frame(0, 0, 120 + count, random.range(1400, 1518));
+                board.add(frame);
+            end
+            wait_sent(frame);
+            wait_cycles(INGRESS_LATENCY_CYCLES);
+
+            // Release both framers and cut express frames into the backlogs, apart enough that each
+            // ends with no other express frame waiting
+            set_ready(READY_ALWAYS, READY_ALWAYS);
+            for (int count = 0; count < 16; count++) begin
+                frame = make_frame(count % 2, 1, count % EXPRESS_QUEUES, random.range(250, 600));
+                frame.gap_before = 40;
+                board.add(frame);
+            end
+            drain(3000);
+        end
     endtask
 
     // Error cases with their counters
@@ -1423,6 +1462,26 @@ module tern_dss_tb;
             wait_cycles(INGRESS_LATENCY_CYCLES);
             drain(3000);
         end
+
+        // Send frames of 481 to 488 bytes, whose last fragment is one run-start read in bank 6, each
+        // followed by another ONU's one-read frame. When port 1's run denies that read, the window is
+        // open a read early, and the two frame ends must still not pair, because the scheduler takes
+        // one last cell a cycle. The quantum keeps each long frame within one visit.
+        u_ahb.write(REG_DRR_QUANTUM0, 600);
+        for (int round = 0; round < 4; round++) begin
+            note($sformatf("one-read frame behind a one-read last fragment, round %0d", round));
+            set_ready(READY_NEVER, READY_NEVER);
+            board.add(make_frame(1, 1, round % EXPRESS_QUEUES, 2048));
+            for (int count = 0; count < 12; count++) begin
+                board.add(make_frame(0, 0, 2 * count, random.range(481, 488)));
+                frame = make_frame(0, 0, 2 * count + 1, random.range(1, 8));
+                board.add(frame);
+            end
+            wait_sent(frame);
+            wait_cycles(INGRESS_LATENCY_CYCLES);
+            drain(3000);
+        end
+        u_ahb.write(REG_DRR_QUANTUM0, 256);
         u_ahb.expect_read(REG_FREE_CELLS, CELLS, "FREE_CELLS after paired frame ends");
         check_counters();
     endtask
@@ -1740,6 +1799,9 @@ module tern_dss_tb;
         drain(3000);
         check_counters();
 
+        // Cut a frame on each port's pins with a core reset
+        cut_frames_on_pins();
+
         // Queue frames on every express queue of both ports, then reset the core
         note("express queues full at a core reset");
         set_ready(READY_NEVER, READY_NEVER);
@@ -1792,6 +1854,53 @@ module tern_dss_tb;
             drain(2000);
         end
         check_counters();
+    endtask
+
+    // Core resets that cut a frame on the pins, after which each framer must drop it at the next header
+    task automatic cut_frames_on_pins();
+        bench_frame frame;
+        int cut_before[PORTS];
+        cut_before[0] = u_port0.cut_frames;
+        cut_before[1] = u_port1.cut_frames;
+
+        // Reset inside an express frame that is still received
+        note("core reset inside an express frame on the pins of port 1");
+        set_ready(READY_ALWAYS, READY_ALWAYS);
+        frame = make_frame(1, 1, 2, 1500);
+        board.add(frame);
+        while (frame.header_cycle < 0) begin
+            @(posedge core_clk);
+        end
+        wait_cycles(20);
+        core_reset(core_reset_min);
+        clear_expected_counters();
+        resume();
+
+        // Reset inside a fragment that port 0's framer holds
+        note("core reset inside a held fragment on the pins of port 0");
+        frame = make_frame(0, 0, 9, 600);
+        board.add(frame);
+        while (frame.header_cycle < 0) begin
+            @(posedge core_clk);
+        end
+        ready_mode[0] = READY_NEVER;
+        wait_cycles(10);
+        core_reset(core_reset_min);
+        set_ready(READY_ALWAYS, READY_ALWAYS);
+        clear_expected_counters();
+        resume();
+
+        // Send a frame on each port, whose header makes the framer drop the cut frame
+        for (int port = 0; port < PORTS; port++) begin
+            send_and_wait(make_frame(port, 0, 10 + port, 200), 1000);
+        end
+        if (u_port0.cut_frames == cut_before[0]) begin
+            fail("port 0 saw no frame cut by the core reset");
+        end
+        if (u_port1.cut_frames == cut_before[1]) begin
+            fail("port 1 saw no express frame cut by the core reset");
+        end
+        drain(2000);
     endtask
 
     // Minimum-length lane resets swept across bursts of the smallest frames. The frame that a
@@ -1948,6 +2057,53 @@ module tern_dss_tb;
         check_counters();
     endtask
 
+    // Wait for an hclk edge whose third and fourth edges after it have no rising edge of lane 0 between them
+    task automatic wait_lane0_gap();
+        real third;
+        real next_rise;
+        do begin
+            @(posedge hclk);
+            third = $realtime + 3.0 * HCLK_NS;
+            next_rise = lane0_rise;
+            while (next_rise < third + 0.01) begin
+                next_rise += lane_period[0];
+            end
+        end while (next_rise - lane_period[0] > third - 0.01 || next_rise < third + HCLK_NS + 0.01);
+    endtask
+
+    // Two writes to METAFRAME_LENGTH back to back, then every lane locked again with the length it holds
+    // Each pair starts where no lane 0 edge falls between the third and fourth hclk edges, at which a
+    // crossing that let the second write go at once would toggle its request twice unseen. A lane
+    // takes a new length only out of lock, so the lanes lose word lock and must lock at 64 words.
+    task automatic metaframe_length_pairs(int trials);
+        logic [31:0] status;
+        longint start;
+        stream.paused = 1;
+        for (int trial = 0; trial < trials; trial++) begin
+            note($sformatf("two writes to METAFRAME_LENGTH, trial %0d", trial));
+            u_ahb.write(REG_METAFRAME_LENGTH, 100);
+            repeat (30) @(posedge hclk);
+            wait_lane0_gap();
+            u_ahb.write_pair(REG_METAFRAME_LENGTH, 200, METAFRAME_WORDS);
+            repeat (30) @(posedge hclk);
+            u_ahb.expect_read(REG_METAFRAME_LENGTH, METAFRAME_WORDS, "METAFRAME_LENGTH after two writes");
+
+            // Break word lock on every lane, then wait for lock with the length that each lane holds
+            board.lane_disturbed(cycle);
+            lane_bad_headers = '{24, 24, 24, 24};
+            start = cycle;
+            do begin
+                u_ahb.read(REG_LANE_STATUS, status);
+            end while ((status & 32'h0000_1111) != 0 && cycle - start < 400);
+            if ((status & 32'h0000_1111) != 0) begin
+                fail($sformatf("lanes kept word lock through 24 bad framing headers, status %h", status));
+            end
+            wait_cycles(60);
+            wait_aligned(6000);
+        end
+        stream.paused = 0;
+    endtask
+
     // AHB resets in traffic, transfers across them, and register behaviour
     task automatic test_reset_ahb();
         logic [31:0] value;
@@ -2059,6 +2215,7 @@ module tern_dss_tb;
             #(step * HCLK_NS / 2.0);
             ahb_reset(8, 0.3);
         end
+        metaframe_length_pairs(6);
         traffic(600);
         drain(2000);
         check_counters();
@@ -2288,6 +2445,7 @@ module tern_dss_tb;
             "reset_core", "reset_all": watchdog_ns = 45000.0;
             "reset_lane": watchdog_ns = 90000.0;
             "lane_lost": watchdog_ns = 150000.0;
+            "long_express", "buffer_full": watchdog_ns = 45000.0;
             default: watchdog_ns = 30000.0;
         endcase
         fork

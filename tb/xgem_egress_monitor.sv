@@ -35,6 +35,11 @@ module xgem_egress_monitor #(
     logic held_first;
     logic held_last;
 
+    // Frames cut by a core reset
+    int cut_frames;
+    bit reset_cut;
+    bit first_due;
+
     // Throughput counts
     longint counted_cycles;
     longint counted_words;
@@ -57,6 +62,9 @@ module xgem_egress_monitor #(
         payload_length = 0;
         padded_length = 0;
         last_fragment = 0;
+        cut_frames = 0;
+        reset_cut = 0;
+        first_due = 0;
     end
 
     // Restart counting for a measured window
@@ -65,11 +73,25 @@ module xgem_egress_monitor #(
         counted_words = 0;
     endfunction
 
-    // Drop a frame cut by a core reset
-    function automatic void forget();
+    // Note a core reset, after which the next word must open a frame
+    // A cut frame stays open until the next header, as in a framer that sees only the pins.
+    function automatic void core_reset();
+        reset_cut = reset_cut | in_frame;
+        first_due = 1;
+        express_frame = 0;
+    endfunction
+
+    // Drop a frame whose next header arrives before its last word
+    function automatic void drop_cut_frame();
+        if (!reset_cut) begin
+            fail($sformatf("port %0d first inside a frame", PORT));
+        end else begin
+            cut_frames++;
+            note($sformatf("port %0d dropped a frame cut by the core reset after %0d of %0d words", PORT,
+                           words_seen, words_expected));
+        end
         in_frame = 0;
         payload.delete();
-        express_frame = 0;
     endfunction
 
     // Decode a header word
@@ -176,9 +198,16 @@ module xgem_egress_monitor #(
                 if (valid) begin
                     fail($sformatf("port %0d valid during core reset", PORT));
                 end
-                forget();
             end else if (valid && ready) begin
                 words_sent++;
+                if (first_due && !first) begin
+                    fail($sformatf("port %0d word without first after a core reset", PORT));
+                end
+                first_due = 0;
+                if (first && in_frame) begin
+                    drop_cut_frame();
+                end
+                reset_cut = 0;
                 if (!in_frame) begin
                     if (!first) begin
                         fail($sformatf("port %0d word without first outside a frame", PORT));
@@ -187,9 +216,6 @@ module xgem_egress_monitor #(
                         take_bytes(8);
                     end
                 end else begin
-                    if (first) begin
-                        fail($sformatf("port %0d first inside a frame", PORT));
-                    end
                     take_bytes(0);
                 end
             end
