@@ -32,10 +32,13 @@ judged, and ``make signoff`` runs it after the sign-off command. The views are w
        whole block except the signal pins
    * - ``tern_dss_slow.lib``, ``tern_dss_typical.lib``, ``tern_dss_fast.lib``
      - Timing model of each corner (SS at 0.63 V and 100 C, TT at 0.7 V and 25 C, FF at
-       0.77 V and 0 C), each written in a
-       session that loads only that corner, from the routed design and its extracted
-       parasitics, with setup and hold arcs on every timed input, clock-to-output arcs
-       and pin capacitances
+       0.77 V and 0 C), each written in a session that loads only that corner, from the
+       routed design and its extracted parasitics, with the late delays: setup arcs on
+       every timed input, clock-to-output arcs, pin capacitances, and the reset pins'
+       bound as data delay plus the check
+   * - ``tern_dss_slow_early.lib``, ``tern_dss_typical_early.lib``, ``tern_dss_fast_early.lib``
+     - The same models with the early delays, for hold. Read each with ``read_liberty
+       -min`` beside the late model read with ``-max``.
    * - ``tern_dss.v``
      - Gate-level netlist of the routed design
    * - ``tern_dss_slow.spef``, ``tern_dss_typical.spef``, ``tern_dss_fast.spef``
@@ -55,9 +58,16 @@ netlist and the slow SPEF in plain ``sta`` and requires the setup and hold slack
 port to equal, within 1 ps, the slack under the project's own constraints at SS. It also
 records the flat port slacks at each corner. The second check times each model as a black
 box in a small top that applies the port budgets, and fails when a port loses its check
-or reads more than 5 ps better than the flat block at the same corner. In ``route-2`` the
-first check passed in both modes, and the second found the models optimistic, as stated
-under Open items. ``make handoff-faults`` shows each check failing on a bad input.
+or reads more than 5 ps better than the flat block at the same corner. On ``route-2``
+both checks pass at SS, TT and FF, every port within 5 ps of the flat block (the framer
+outputs' setup reads up to 4.2 ps better at FF, the largest difference). ``make
+handoff-faults`` shows each check failing on a bad input.
+
+The models carry the 5% derates, because ``write_timing_model`` sets derates aside. Each
+corner's delays are written as SDF, a copy with the early delays scaled by 0.95 and the
+late ones by 1.05 (0.90 and 1.10 on the SRAMs) is annotated back without derates, and the
+model is written from that annotation. The input arcs assume the specification's BUFx4
+driver on every pin, so a different driver at the chip top changes their first stage.
 
 Clocks
 ======
@@ -434,46 +444,8 @@ top, each with its ``route-2`` figure.
 
 The hand-off views have limits of their own.
 
-* The timing models are optimistic at most ports. ``write_timing_model`` leaves out the
-  5% derates, keeps one clock-to-output delay (the late one) for setup and hold alike, and
-  cannot express the reset pins' bound, which ignores clock latency. The black-box check
-  of ``route-2`` measured these differences, the model's slack less the flat block's.
-
-  .. list-table::
-     :header-rows: 1
-     :widths: 34 22 22 22
-
-     * - Ports and check
-       - SS
-       - TT
-       - FF
-     * - Inputs, setup
-       - +8 to +50 ps
-       - +9 to +37 ps
-       - +8 to +30 ps
-     * - Inputs, hold
-       - +8 to +47 ps
-       - +5 to +38 ps
-       - +4 to +30 ps
-     * - ``hrdata``, ``hreadyout``, ``hresp``, hold
-       - +90 to +354 ps
-       - +63 to +254 ps
-       - +46 to +200 ps
-     * - Other outputs, hold
-       - -12 to +8 ps
-       - -6 to +7 ps
-       - -5 to +5 ps
-     * - Outputs, setup
-       - -29 to +10 ps
-       - -26 to +5 ps
-       - -23 to +2 ps
-     * - Reset pins, bound
-       - +144 to +187 ps
-       - +113 to +150 ps
-       - +98 to +130 ps
-
-  Use the models to plan, and time setup, hold and the resets at the chip top flat, with
-  ``tern_dss.v`` and the SPEF of each copy.
+* The timing models describe the functional mode only, and have been checked on
+  ``route-2``, whose RTL is older than the current one.
 * The hand-off SDC resolves the lane inputs' earliest change at the slow corner, where the
   lane trees are latest. At FF it counts from that slow arrival, so lane hold reads 56 to
   68 ps worse there than under the project's own constraints, which resolve it at each

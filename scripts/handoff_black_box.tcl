@@ -9,16 +9,16 @@ set corner $::env(HANDOFF_CORNER)
 # of its tables. The flat slacks of two sessions agree within 1 ps.
 set tolerance 5.0
 set sdc $dir/tern_dss_func.sdc
-puts "Corner $corner, model $dir/tern_dss_$corner.lib"
+puts "Corner $corner, models $dir/tern_dss_$corner.lib and $dir/tern_dss_${corner}_early.lib"
 
-# Drop the setup arc of eg0_ready from a copy of the model when asked, to show that the
-# check catches a missing arc
+# Late model for setup, early model for hold
 set model $dir/tern_dss_$corner.lib
-if {[info exists ::env(HANDOFF_FAULT)] && $::env(HANDOFF_FAULT) eq "drop_arc"} {
-    set file [open $model]
-    set text [read $file]
-    close $file
-    set pin [string first {pin("eg0_ready")} $text]
+set early_model $dir/tern_dss_${corner}_early.lib
+set fault [expr {[info exists ::env(HANDOFF_FAULT)] ? $::env(HANDOFF_FAULT) : ""}]
+
+# Text of a model without the setup arc of one input
+proc drop_setup_arc {text port} {
+    set pin [string first "pin(\"$port\")" $text]
     set arc [string first {timing_type : setup_rising;} $text $pin]
     set start [string last {timing()} $text $arc]
     set depth 0
@@ -28,22 +28,50 @@ if {[info exists ::env(HANDOFF_FAULT)] && $::env(HANDOFF_FAULT) eq "drop_arc"} {
             "\}" { if {[incr depth -1] == 0} break }
         }
     }
-    file mkdir $dir/faults
-    set model $dir/faults/tern_dss_$corner.lib
-    set file [open $model w]
-    puts -nonewline $file [string replace $text $start $end]
-    close $file
-    puts "Deliberate fault: the setup arc of eg0_ready removed in a copy of the model, $model"
+    return [string replace $text $start $end]
 }
 
-# Read the corner's cells, for the drivers at the top's inputs, and the model
+# Spoil copies of the models when asked, to show that the check catches the clock to output
+# delay that write_timing_model writes alone (late_only) and a missing arc (drop_arc)
+if {$fault ne ""} {
+    file mkdir $dir/faults
+    set file [open $model]
+    set late_text [read $file]
+    close $file
+    set file [open $early_model]
+    set early_text [read $file]
+    close $file
+    switch $fault {
+        late_only {
+            regsub {library \(tern_dss_[a-z]+\)} $late_text "library (tern_dss_${corner}_early)" early_text
+            puts "Deliberate fault: hold timed on a copy of the late model"
+        }
+        drop_arc {
+            set late_text [drop_setup_arc $late_text eg0_ready]
+            set early_text [drop_setup_arc $early_text eg0_ready]
+            puts "Deliberate fault: the setup arc of eg0_ready removed in copies of both models"
+        }
+        default { error "no fault $fault" }
+    }
+    set model $dir/faults/tern_dss_$corner.lib
+    set early_model $dir/faults/tern_dss_${corner}_early.lib
+    foreach path [list $model $early_model] text [list $late_text $early_text] {
+        set file [open $path w]
+        puts -nonewline $file $text
+        close $file
+    }
+    puts "Spoiled copies: $model and $early_model"
+}
+
+# Read the corner's cells, for the drivers at the top's inputs, and the models
 set file [open $dir/tern_dss_${corner}_libraries.txt]
 foreach lib [split [read $file] \n] {
     if {$lib eq "" || [string match "#*" $lib] || [string match "*fake*" $lib]} continue
     read_liberty $lib
 }
 close $file
-read_liberty $model
+read_liberty -max $model
+read_liberty -min $early_model
 
 # Build a top that passes every port straight to the block
 set flat [read_port_slacks $dir/tern_dss_func_${corner}_ports.tsv]
@@ -87,10 +115,10 @@ foreach line [split [read $file] \n] {
 close $file
 
 # Apply the hand-off constraints at the top. A budget that counts from a register's clock
-# arrival counts here from the block's clock pin, moved by that arrival: the late one for
-# an input's maximum and an output's minimum, the early one for the other two. Derates and
-# exceptions on the block's inner pins stay out, because they apply to cells and pins
-# that the model replaces.
+# arrival counts here from the block's clock pin, moved by that arrival as the timer takes
+# it in the flat block: the late one for every maximum and the early one for every
+# minimum. Derates and exceptions on the block's inner pins stay out, because they apply
+# to cells and pins that the model replaces.
 set file [open $sdc]
 set text [string map [list "\\\n" " "] [read $file]]
 close $file
@@ -105,11 +133,8 @@ foreach line [split $text \n] {
     if {[regexp {^(set_(input|output)_delay) (\S+) (.*) -(min|max) -add_delay -reference_pin \[get_pins \{([^\}]+)\}\] (.*)$} \
             $line -> command kind delay clock side pin ports]} {
         lassign [dict get $arrivals $pin] early late
-        if {$kind eq "input"} {
-            set delay [expr {$delay + ($side eq "max" ? $late : $early)}]
-        } else {
-            set delay [expr {$delay - ($side eq "max" ? $early : $late)}]
-        }
+        set arrival [expr {$side eq "max" ? $late : $early}]
+        set delay [expr {$kind eq "input" ? $delay + $arrival : $delay - $arrival}]
         set line "$command $delay $clock -$side -add_delay $ports"
     } elseif {[string match {*get_pins*} $line]} {
         incr skipped

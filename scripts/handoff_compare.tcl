@@ -16,7 +16,9 @@ proc read_port_slacks {path} {
     return $slacks
 }
 
-# Port slacks of the session, with clock ports marked as such
+# Port slacks of the session, with clock ports marked as such. An input that drives no
+# pin has no check, and the timer gives it the input delay as its slacks, so it is
+# recorded without slacks.
 proc session_port_slacks {} {
     set clock_ports {}
     foreach clock [all_clocks] {
@@ -29,6 +31,11 @@ proc session_port_slacks {} {
         set name [get_full_name $port]
         if {$name in $clock_ports} {
             dict set slacks $name {clock - -}
+            continue
+        }
+        set net [get_nets -quiet $name]
+        if {[get_property $port direction] eq "input" && $net ne "" && ![llength [get_pins -quiet -of_objects $net]]} {
+            dict set slacks $name {input - -}
             continue
         }
         dict set slacks $name [list [get_property $port direction] [get_property $port slack_max] [get_property $port slack_min]]
