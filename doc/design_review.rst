@@ -252,3 +252,108 @@ R180 with the rails swapped), the even step count between copies, four straps of
 rail under every pad, the strap width and spacing on M8 and M9, and the static drop
 estimate of 1.61% against 3%. No design rule check has run on the new grid, because no
 routed run has used it yet.
+
+Review of the fourth clock tree
+===============================
+
+This review covers the clock structure change of route-4 (core clock gates copied per
+register cluster, leaf balancing toward the 98th percentile after the tree and after global
+route, lane and bus gated nets listed for the tree builder, the routed ECO as a make step of
+its own). Its reviewer had only the requirements, the architecture, the specification, the
+change, the clock gate RTL, the sign-off command's help and the database after the tree.
+Figures come from probes on a copy of route-4's ``4_cts.odb`` with the placement estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 31 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - State
+   * - D1
+     - Each lane's two regfile ``wclk`` pins share a stock-builder leaf with three lane
+       clock gates, so the balancing moves both pins behind one BUFx4 pad in LVT. Their
+       clock slew reads 138 to 151 ps at SS and 61 to 80 ps at FF, and they arrive 12 to
+       39 ps after the latest lane register.
+     - serious
+     - Give each regfile write clock pin a buffer beside it, as the core SRAMs have. Never
+       move sinks or macro pins behind a small pad; size such a pad as a leaf buffer.
+     - open
+   * - D2
+     - The balance after the tree does not predict the tree at global route. After the
+       tree the core leaves read 218.6 to 286.9 ps and took 6 pads; at global route
+       they read 240.3 to 403.3 ps and took 1,087 pads, so the hold repair after the tree
+       (10,474 buffers at its bound) worked on other arrivals.
+     - serious
+     - Estimate the clock nets after the tree on the layers that global route gives them,
+       or route the clock nets before balancing, then pad once before hold repair.
+     - open
+   * - D3
+     - The target is fixed from the first measurement, which at global route held five
+       leaves near 400 ps that read 328 ps or less after the first reroute. Leaves above
+       the target are never treated, the final spread is not printed, and a leaf still
+       short after six rounds passes without a message.
+     - minor
+     - Measure after the last round, print the spread and stop above the skew and
+       insertion limits. Take the target after the first reroute.
+     - open
+   * - D4
+     - With 50 leaves or fewer (every lane tree and ``hclk``), the 98th percentile picks
+       the second-latest leaf, and with two leaves the earliest.
+     - minor
+     - Take the latest leaf below about 50 leaves.
+     - open
+   * - D5
+     - Copied gates hang on their original's enable net. In the fragment engine 10 to 13
+       copies spread over 114 um on one OAI21x1 or NAND2x1, up to 174 um from the driver;
+       two copies read -0.46 ps of gating setup at SS after the tree, and 83 copies clock
+       one or two registers.
+     - minor
+     - Repair or copy the enable logic per cluster, and merge clusters below a minimum size
+       into their neighbour.
+     - open
+   * - D6
+     - Ungated leaves have no span limit: ``clock_leaf_1132`` drives 24 registers over
+       63 x 97 um with 120 ps of slew at SS, and 23 core clock pins read over 60 ps at SS.
+     - minor
+     - Split group leaves by span as well as by count.
+     - open
+   * - D7
+     - The ECO step depended only on the global-route database, so a new detailed route
+       without a new global route left an old ECO result in place.
+     - serious
+     - The ECO result depends on the routed database and on its script.
+     - fixed in ``59b112f``
+   * - D8
+     - Running the ECO again started from its own earlier result and overwrote the
+       router's.
+     - minor
+     - Keep the router's result as ``5_2_route_pre_eco.odb`` and start every ECO from it.
+     - fixed in ``59b112f``
+   * - D9
+     - As a step of its own the ECO lost the router step's antenna check and its stop on
+       unrouted nets.
+     - minor
+     - End the ECO with both.
+     - fixed in ``59b112f``
+   * - D10
+     - route-4's flow has neither the ECO hook nor the ECO step.
+     - minor
+     - State it in the run record.
+     - stated in route-4's record
+   * - D11
+     - The specification's Clock trees section named 172 gates without saying core
+       clock, called every register five cells deep with pads in the path, gave the pad
+       choice by the wrong gap, and gave every SRAM a clock buffer.
+     - minor
+     - Reword.
+     - fixed in ``59b112f``
+
+The change holds up in these cases, read or probed and not simulated. Every copy takes its
+original's enable and scan enable, and every gate's SE is on ``scan_en``. The wrapper ORs
+the reset into the enable, so copies open in reset as the original does. By the sign-off
+command's description, equivalence and the RTL check treat clock gates as enables, and the
+crossing check assigns gated clocks to their master. The core SRAM clock pins arrive within
+the register range. No sign-off check has run on a netlist with copies and pads.

@@ -1001,6 +1001,12 @@ otherwise), for up to six rounds. A branch whose leaves all lie
 below gets one pad ahead of its gate or group buffer. Padding toward the single latest
 leaf (run cts-3) let one outlier raise the whole tree, to 454 ps.
 
+With the pin in the middle of the north edge, the balanced core tree reads 48.9 ps of skew
+and 321.1 ps of insertion at SS after global route, and 54.6 ps and 243.8 ps at FF (run
+route-4, global-route parasitics). The lane trees read 37 to 57 ps of skew and 189 to
+224 ps of insertion at SS. These figures are not yet confirmed on a routed, extracted
+layout.
+
 The lane word inputs need a data delay, because the PHY launches each word at the lane
 clock pin and the block captures it after its lane tree. After the tree, a chain of hold
 buffers is put behind each lane input's port buffer and grown until every input has

@@ -164,3 +164,12 @@ area with taps and buffers, macros not included.
      - 0
      - not routed
      - see runs/route-3.rst
+   * - ``route-4``
+     - ``8e2169f``, flow of ``da2831b``
+     - global route (detailed route stopped out of memory)
+     - -78.6
+     - -8,116
+     - -16.9 (global-route parasitics, 11 endpoints after bounded repair)
+     - 0
+     - not routed
+     - see runs/route-4.rst

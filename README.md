@@ -20,12 +20,14 @@ is written, and an express tail pairs with the next fragment, from the seed swee
 latency of 17 cycles). The die outline is fixed at 311.796 x 209.52 um, as the locked limits
 hold it.
 
-The current RTL (`8e2169f`) is placed (`place-11`), and run `route-3` took it through the
-clock tree to global route; it was not routed in detail, because the core clock tree misses
-its targets. The last routed and signed-off run is still `route-2`, of the frozen RTL, which
-gave SIGNOFF FAIL; its misses stand in `signoff/pending` with those found since. Figures name
-their run. Bench, coverage and mutant figures come from the RTL of `8e2169f` and the bench
-of `81fc478`. See `runs/`.
+The current RTL (`8e2169f`) is placed (`place-11`), and run `route-4` took it through the
+fourth core clock tree to global route, where every clock domain meets its skew and
+insertion limits on global-route parasitics. Its detailed route was stopped by the kernel
+for want of memory (46 GB, twice route-2's peak), so the current RTL is not routed. The last
+routed and signed-off run is still `route-2`, of the frozen RTL, which gave SIGNOFF FAIL; its
+misses stand in `signoff/pending` with those found since. Figures name their run. Bench,
+coverage and mutant figures come from the RTL of `8e2169f` and the bench of `d853616`. See
+`runs/`.
 
 ![Placed layout, run place-10](doc/images/tern_dss_placed.png)
 
@@ -40,52 +42,58 @@ of `81fc478`. See `runs/`.
 | Starting utilisation, 3:2 | 54% | 54.0% in the fixed core of 307.476 x 205.2 um (place-11) | met |
 | Die area | 65,400 um2 at most | 65,327 um2 | met |
 | Synthesised cells | 96,000 (limit), about 48,000 planned | 122,238 with `EXPRESS_QUEUES` = 8, its minimum (place-11) | open, corrected plan about 125,000 |
-| Routed setup, extracted | 0 ps | -240 ps at SS, 2,965 endpoints (route-2); -99.0 ps at global route (route-3, current RTL) | open |
-| Routed hold, extracted | 0 ps | -112 ps at SS, -100 ps at FF, on the lane word inputs (route-2); -144 ps at global route, 1,356 endpoints, from the core clock's skew (route-3) | open |
-| Skew within each domain | 80 ps | core_clk 172 ps at SS, 128 ps at FF (route-2); 81.0 ps at SS, 75.5 ps at FF after global route (trial cts-3 on place-10); lanes and hclk 27 to 46 ps (cts-3) | open for core_clk |
-| Insertion delay, core and lane clocks | 350 ps | core_clk 566 ps at SS (route-2); 454 ps at SS, 331 ps at FF after global route (cts-3); lane_clk0 392 ps at SS (cts-3), 206 ps in route-3's tree | open for core_clk and lane_clk0 |
-| Clock pin slew at TT | 60 ps | 48 of 20,463 pins over (route-2); 831 of 20,607 after the leaf padding of cts-3 | open |
+| Routed setup, extracted | 0 ps | -240 ps at SS, 2,965 endpoints (route-2); -78.6 ps at global route (route-4, current RTL) | open |
+| Routed hold, extracted | 0 ps | -112 ps at SS, -100 ps at FF, on the lane word inputs (route-2); -16.9 ps at global route, 11 endpoints (route-4) | open |
+| Skew within each domain | 80 ps | core_clk 172 ps at SS, 128 ps at FF (route-2, routed); 48.9 ps at SS, 54.6 ps at FF after global route (route-4); lanes 37 to 57 ps, hclk 43 ps at SS (route-4) | met at global route, open until routed |
+| Insertion delay, core and lane clocks | 350 ps | core_clk 566 ps at SS (route-2, routed); 321.1 ps at SS, 243.8 ps at FF after global route (route-4); lanes 189 to 224 ps at SS (route-4) | met at global route, open until routed |
+| Clock pin slew at TT | 60 ps | 48 of 20,463 pins over (route-2); not measured in route-4, whose lane regfile write clocks read 138 to 151 ps at SS behind a small pad (review D1) | open |
 | Gray pointer skew and delay | 150 ps, 900 ps | worst 49 ps and 135 ps at SS (route-2) | met |
 | SLVT share | at most 28% of cells | 11.5% (route-2) | met |
 | Static IR drop | 3% per rail | 3.88% VDD, 5.28% VSS signed off on route-2 (old bump map); estimate 1.61% VDD, 1.56% VSS on place-10 with the new bump map (`make ir-estimate`) | open until routed |
 | DRC, LVS | no class beyond a stock block's | pass (route-2); the new power grid has not been checked | open for the new grid |
-| Coverage | 90% of lines and branches | 98.4% lines, 97.6% branches (RTL `8e2169f`, bench `81fc478`) | met, in CI |
-| Mutants | 85% of all, 70% in control logic | 27 of 30, 17 of 20 (RTL `8e2169f`, bench `81fc478`) | met, in CI |
-| Hand-off timing models against flat timing | no port better than flat by over 5 ps | models 8 to 50 ps optimistic at inputs, more at AHB outputs and resets (route-2) | open |
+| Coverage | 90% of lines and branches | 98.69% lines, 97.90% branches (RTL `8e2169f`, bench `d853616`) | met, in CI |
+| Mutants | 85% of all, 70% in control logic | 28 of 30, 18 of 20 (RTL `8e2169f`, bench `d853616`) | met, in CI |
+| Hand-off timing models against flat timing | no port better than flat by over 5 ps | every port within 5 ps at SS, TT and FF, derated late and early models (route-2, hand-off of `e226d3d`) | met on route-2, open for the current RTL |
 
 `signoff/pending` lists every miss with its figure and cause. Other open items and known
 weaknesses:
 
-- Core clock: three attempts are recorded (route-2, cts-2, cts-3). The best, cts-3, puts
-  every register five cells below the root and reaches the latest register in about
-  330 ps before balancing, but the padding after global route raises every leaf toward the
-  latest leaf mean (454 ps) and its chains of small buffers leave 831 clock pins over
-  60 ps. Clock gates whose registers the placer spread over 100 um make the long leaves.
-  Run route-3 took the current RTL through the tree of cts-2 to global route only, since
-  the tree misses its targets.
+- Core clock: four attempts are recorded (route-2, cts-2, cts-3, route-4). route-4 keeps
+  cts-3's tree, copies each clock gate for every cluster of its registers (172 core gates
+  become 673) and pads leaves toward the 98th percentile of their arrivals after the tree
+  and again after global route. It meets every domain's limits on global-route parasitics;
+  no routed figure exists yet. A fresh review of it (D1 to D11 in the design review) left
+  open the lane regfile write clocks behind a small pad, the mismatch between the tree
+  step's estimate and global route (which pads 1,087 leaves after the hold repair has
+  worked on other arrivals), the copies' long enable nets and ungated leaves without a
+  span limit.
+- Detailed routing of the current RTL does not fit the machine: route-4's router reached
+  46 GB at 90% of its first iteration, twice route-2's peak, and was stopped by the kernel.
+  The new power grid gives three to four times route-2's V7, V8, M8 and M9 shapes; that it
+  causes the growth is not shown.
 - Placed timing of the current RTL misses by 20 to 40 ps on paths from each scheduler's
   `current_onu` and `current_head`, whose scan flop (SDFHx1) drives about 100 loads through
   a buffer tree; copies of the register for the far loads would take it off the path.
-- The hand-off Liberty models read better than the flat block: `write_timing_model` drops
-  the OCV derate, keeps only the late clock-to-output delay, and cannot express the reset
-  pins' crossing bound. The integration notes tell you to time setup, hold and resets flat.
-- After a core reset in mid-frame, the framer can see a frame with no `egN_last`; the
-  interface says the framer drops it, and no bench run checks it.
-- Bench gaps: the tail-hold branch of the engine's second read and the packet buffer's
-  guard against writing ahead of an older queued word of its bank are not reached by any
-  run (a copy with either broken passes every run); the builder load against a context
-  return in the same cycle is neither reached nor shown unreachable. Frames of one ONU
-  shorter than 41 bytes drain at 0.31 to 0.83 words a cycle, below the specification's
-  rated range.
-- Mutant survivors without a killing test: `fragment_engine.sv` (the early choice's kept
-  term when the aligner takes no word), `toggle_handshake.sv` line 53 (two writes to one
-  configuration register within a lane cycle, which the bench's AHB master cannot issue
-  back to back); those in `burst_unit.sv`, `word_lock.sv`, `config_crossing.sv` and an
-  express entry's `force_on` are argued unobservable at the ports.
+- The hand-off models assume the specification's BUFx4 driver on every input, and describe
+  the functional mode only.
+- Bench gaps: the packet buffer's guard against writing ahead of an older queued word of
+  its bank matters at the ports only when that word has the same cell and bank, which no
+  run produces (a copy without the guard passes every run), and the builder load against
+  a context return in the same cycle is not reached; the load rules block a new load while
+  the staged ONU waits for its context, which is argued, not proved (a one-term RTL change,
+  `context_here` gated by `~stage_load`, would rule it out). The tail-hold branch of the
+  engine's second read is reached in test=long_express, by chance of the draw (one to six
+  times a seed). Frames of one ONU shorter than 41 bytes drain at 0.31 to 0.83 words a
+  cycle, below the specification's rated range.
+- test=ready_toggle at seed 3 reads 0.9990 words a cycle on the ready port next to a
+  toggling port (seeds 1, 4 and 5 pass); only test=workload is swept over seeds in CI.
+- Mutant survivors in `burst_unit.sv`, `word_lock.sv`, `config_crossing.sv` and an express
+  entry's `force_on` are argued unobservable at the ports.
 - Back-to-back frames shorter than 41 bytes on one port overflow the lane elastic buffers;
   the specification states this range, and test=drain checks 64, 41 and 9 bytes.
-- The routed ECO stage (`flow/eco_route.tcl`) has run only its first steps on a copy of
-  route-2; its reroute has not run.
+- The routed ECO (`flow/eco_route.tcl`, `make eco`, run by `make route` between detailed
+  route and fill) has run only its first steps on a copy of route-2; its reroute has not
+  run.
 
 ## Building and testing
 
@@ -103,10 +111,11 @@ test_mode), and `signoff run --early` on the placed database.
 | `make place` | Synthesis, floorplan, power grid, scan swap, placement and scan stitch |
 | `make model` | The Murphi models (outside CI) |
 | `make model-test` | The Python reference model's tests |
-| `make finish` | The flow through clock tree, routing, fill and GDS |
+| `make route` | Clock tree, global and detailed route, the routed ECO (`make eco`) and fill |
+| `make finish` | The flow through routing, final report and GDS |
 | `make signoff` | A clean rebuild to GDS, then the sign-off command, the reports, the hand-off views and the routed picture (hours, outside CI) |
 | `make reports` | Skew and insertion per domain, the Gray pointer report, SLVT share and utilisation, each at both corners, and their fault copies |
-| `make handoff` | GDS, abstract LEF, Liberty for each corner, netlist, SPEF and SDC |
+| `make handoff` | GDS, abstract LEF, late and early Liberty for each corner, netlist, SPEF and SDC |
 | `make scan-flush` | Traces every scan chain of the routed netlist and shifts a pattern through it |
 | `make reset-sim` | The four-state reset simulation of the synthesised netlist in Icarus |
 | `make bench-seeds` | test=workload over 48 seeds, failing on any missed figure |
