@@ -7,6 +7,8 @@
 # (balance_parasitics set to global_routing).
 source [file join $::env(FLOW_DIR) clock_procs.tcl]
 
+# Take the latest leaf as the target below 50 leaves, where the percentile is one of the
+# latest few (review D4)
 set target_percentile 0.98
 set balance_window 50.0
 set pad_rounds 6
@@ -28,8 +30,12 @@ foreach balance_clock {core_clk lane_clk0 lane_clk1 lane_clk2 lane_clk3 hclk} {
         set count [dict size $means]
 
         # Fix the target in the first round and show the late end
-        if {$target eq ""} {
+        if {$target eq "" && $count < 50} {
+            set target [lindex $ranked end]
+        } elseif {$target eq ""} {
             set target [lindex $ranked [expr {2 * int($target_percentile * ($count - 1)) + 1}]]
+        }
+        if {$round == 0} {
             puts [format "%s: %d leaf nets, earliest %.1f ps, median %.1f ps, latest %.1f ps, target %.1f ps" \
                 $balance_clock $count [lindex $ranked 1] [lindex $ranked [expr {2 * ($count / 2) + 1}]] \
                 [lindex $ranked end] $target]
@@ -67,5 +73,7 @@ foreach balance_clock {core_clk lane_clk0 lane_clk1 lane_clk2 lane_clk3 hclk} {
             [expr {$target - $balance_window}] [expr {[llength $branch_pads] / 2}] [expr {[llength $leaf_pads] / 2}]]
         if {!$padded} break
     }
-    puts "Inserted $pad_count clock pad buffers on $balance_clock ($::balance_stage balance)"
+    set arrivals [dict values [leaf_arrivals $balance_clock]]
+    puts [format "%s: %d pads, leaves now from %.1f to %.1f ps against a target of %.1f ps" $balance_clock \
+        $pad_count [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $target]
 }
