@@ -280,7 +280,7 @@ Figures come from probes on a copy of route-4's ``4_cts.odb`` with the placement
      - serious
      - Give each regfile write clock pin a buffer beside it, as the core SRAMs have. Never
        move sinks or macro pins behind a small pad; size such a pad as a leaf buffer.
-     - open
+     - fixed in ``dc5bbb4`` (every SRAM clock pin gets its own buffer), not yet run
    * - D2
      - The balance after the tree does not predict the tree at global route. After the
        tree the core leaves read 218.6 to 286.9 ps and took 6 pads; at global route
@@ -298,13 +298,13 @@ Figures come from probes on a copy of route-4's ``4_cts.odb`` with the placement
      - minor
      - Measure after the last round, print the spread and stop above the skew and
        insertion limits. Take the target after the first reroute.
-     - open
+     - the spread after balancing is printed since ``dc5bbb4``; the stop and the later target are open
    * - D4
      - With 50 leaves or fewer (every lane tree and ``hclk``), the 98th percentile picks
        the second-latest leaf, and with two leaves the earliest.
      - minor
      - Take the latest leaf below about 50 leaves.
-     - open
+     - fixed in ``dc5bbb4``, not yet run
    * - D5
      - Copied gates hang on their original's enable net. In the fragment engine 10 to 13
        copies spread over 114 um on one OAI21x1 or NAND2x1, up to 174 um from the driver;
