@@ -21,8 +21,13 @@ synth floorplan place cts:
 # Detailed route, the routed ECO on the saved routing, then fill. The ECO runs as a step of
 # its own, so that a failure there keeps the routing, and the flow's fill step then takes
 # its result in place of the routed database.
+# The router runs with jemalloc. With the C library's allocator its resident size reached
+# 48 GB in the first iteration and the kernel stopped it (route-4), against 12 GB at the same
+# point with jemalloc.
+JEMALLOC ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 route:
-	$(ORFS) $(FLOW_RESULTS)/5_2_route.odb
+	test -f $(JEMALLOC) || { echo "make route needs jemalloc ($(JEMALLOC), Debian package libjemalloc2)"; exit 1; }
+	LD_PRELOAD=$(JEMALLOC) $(ORFS) $(FLOW_RESULTS)/5_2_route.odb
 	$(MAKE) eco
 	$(ORFS) route
 

@@ -127,5 +127,5 @@ test_mode), and `signoff run --early` on the placed database.
 
 The project needs the machine's `signoff` command, which is its sign-off, and
 OpenROAD-flow-scripts with OpenROAD, Yosys (with `read_slang`), Verilator 5 and the ASAP7
-platform. `make model` needs the Debian package `rumur` and a C compiler, and
+platform. `make route` needs jemalloc (Debian package `libjemalloc2`), `make model` needs the Debian package `rumur` and a C compiler, and
 `make reset-sim` needs Icarus Verilog.
