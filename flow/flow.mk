@@ -27,6 +27,7 @@ synth floorplan place cts:
 JEMALLOC ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 route:
 	test -f $(JEMALLOC) || { echo "make route needs jemalloc ($(JEMALLOC), Debian package libjemalloc2)"; exit 1; }
+	$(ORFS) $(FLOW_RESULTS)/5_1_grt.odb
 	LD_PRELOAD=$(JEMALLOC) $(ORFS) $(FLOW_RESULTS)/5_2_route.odb
 	$(MAKE) eco
 	$(ORFS) route
