@@ -133,7 +133,20 @@ the repair step writes (``5_1_grt_slow.spef``, ``5_1_grt_fast.spef``)::
 
 This is the first tree of the project that meets every clock domain's skew and insertion
 limits at global route. The routed, extracted figures that the targets name are not
-measured yet. Clock pin slew at TT was not measured in this run. A fresh review of the
+measured yet.
+
+Clock pin slew at TT, read by a short script outside the flow on ``5_1_grt.odb`` with the
+TT cell views and the global-route parasitics, over the input pins of nets marked as clock
+nets (the pad nets that ``insert_buffer`` made are not marked, so their 1,087 loads are
+left out)::
+
+    TT clock pin slew on global-route parasitics: 162 of 24174 pins over 60 ps, worst 138.5 ps at clock_gate_split_289/CLK
+    Over 60 ps by cell: SDFHx1 41 fakeregfile_32x46 8 BUFx12 1 BUFx16f 4 BUFx2 12 ICGx5 82 ICGx8DC 2 BUFx4 4 BUFx24 8
+
+Half are clock inputs of gate copies on tap nets, which the copies made longer; the
+register pins sit on ungated leaves without a span limit (D6), and the eight register file
+pins are the lane write clocks behind a small pad (D1). route-2 had 48 pins over the limit
+on the routed layout. A fresh review of the
 change found the lane SRAM write clocks behind a BUFx4 pad that the tree step's balancing
 put on a leaf shared with three lane clock gates (138 to 151 ps of slew at SS on the
 placement estimate), which the clock slew limit will likely reject (D1 in the design review).
@@ -157,12 +170,23 @@ the top routing layer. Whether these cause the doubled memory and time is not sh
 
 A second attempt at six threads with ``MALLOC_ARENA_MAX=2`` ran pin access at 300% of a
 core (malloc contention) for over 30 minutes and was stopped. A third, at eight threads
-with jemalloc preloaded, was running at the session's end; its log is ``drt.log``.
+with jemalloc preloaded (``drt.log``), ran pin access in 6 minutes instead of 9 and ended
+the first iteration in 31 minutes::
+
+    [INFO DRT-0199]   Number of violations = 54725.
+    [INFO DRT-0267] cpu time = 03:57:35, elapsed time = 00:30:51, memory = 4619.88 (MB), peak = 46763.07 (MB)
+
+Its resident size, sampled every 30 s, stayed between 6 and 33 GB through most of the
+iteration and rose to 46.8 GB (1 GB left on the machine) at the end of the first iteration
+and to 47.3 GB a fifth of the way into the second, falling back to 7 to 9 GB each time, so
+the peaks come with many workers at once, not from memory that the allocator keeps.
+jemalloc lowers the resident size between peaks but not the peaks, and eight threads leave
+no room. The run was still in its second iteration when the session ended.
 
 Not run
 =======
 
 Detailed routing to the end, the routed ECO step, extraction, fill, GDS and sign-off. The
-next run must fit detailed routing in the machine's 47 GB: thin the grid's V7 and V8 cuts,
-route with fewer threads, or use an allocator that returns memory, and keep the thread
-count fixed once chosen.
+next run must fit detailed routing in the machine's 47 GB with room to spare: fewer
+router threads (the peaks scale with the workers running at once), and a look at whether
+the grid's V7 and V8 cuts make each worker larger. The thread count must then stay fixed.

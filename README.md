@@ -46,7 +46,7 @@ coverage and mutant figures come from the RTL of `8e2169f` and the bench of `d85
 | Routed hold, extracted | 0 ps | -112 ps at SS, -100 ps at FF, on the lane word inputs (route-2); -16.9 ps at global route, 11 endpoints (route-4) | open |
 | Skew within each domain | 80 ps | core_clk 172 ps at SS, 128 ps at FF (route-2, routed); 48.9 ps at SS, 54.6 ps at FF after global route (route-4); lanes 37 to 57 ps, hclk 43 ps at SS (route-4) | met at global route, open until routed |
 | Insertion delay, core and lane clocks | 350 ps | core_clk 566 ps at SS (route-2, routed); 321.1 ps at SS, 243.8 ps at FF after global route (route-4); lanes 189 to 224 ps at SS (route-4) | met at global route, open until routed |
-| Clock pin slew at TT | 60 ps | 48 of 20,463 pins over (route-2); not measured in route-4, whose lane regfile write clocks read 138 to 151 ps at SS behind a small pad (review D1) | open |
+| Clock pin slew at TT | 60 ps | 48 of 20,463 pins over (route-2, routed); 162 of 24,174 over on global-route parasitics (route-4), half at gate copies' clock inputs on tap nets | open |
 | Gray pointer skew and delay | 150 ps, 900 ps | worst 49 ps and 135 ps at SS (route-2) | met |
 | SLVT share | at most 28% of cells | 11.5% (route-2) | met |
 | Static IR drop | 3% per rail | 3.88% VDD, 5.28% VSS signed off on route-2 (old bump map); estimate 1.61% VDD, 1.56% VSS on place-10 with the new bump map (`make ir-estimate`) | open until routed |
