@@ -135,10 +135,10 @@ This is the first tree of the project that meets every clock domain's skew and i
 limits at global route. The routed, extracted figures that the targets name are not
 measured yet.
 
-Clock pin slew at TT, read by a short script outside the flow on ``5_1_grt.odb`` with the
+Clock pin slew at TT, read by ``scripts/report_clock_slew.tcl`` on ``5_1_grt.odb`` with the
 TT cell views and the global-route parasitics, over the input pins of nets marked as clock
 nets (the pad nets that ``insert_buffer`` made are not marked, so their 1,087 loads are
-left out)::
+left out; ``SLEW_DB``, ``SLEW_SDC`` and ``SLEW_SPEF`` name the inputs)::
 
     TT clock pin slew on global-route parasitics: 162 of 24174 pins over 60 ps, worst 138.5 ps at clock_gate_split_289/CLK
     Over 60 ps by cell: SDFHx1 41 fakeregfile_32x46 8 BUFx12 1 BUFx16f 4 BUFx2 12 ICGx5 82 ICGx8DC 2 BUFx4 4 BUFx24 8
