@@ -21,14 +21,15 @@ synth floorplan place cts:
 # Detailed route, the routed ECO on the saved routing, then fill. The ECO runs as a step of
 # its own, so that a failure there keeps the routing, and the flow's fill step then takes
 # its result in place of the routed database.
-# The router runs with jemalloc. With the C library's allocator its resident size reached
-# 48 GB in the first iteration and the kernel stopped it (route-4), against 12 GB at the same
-# point with jemalloc.
+# The router runs with jemalloc on six threads. At eight threads its resident size peaked
+# at 47 GB, the whole machine, with either allocator (route-4), and the peaks follow the
+# workers that run at once. jemalloc gives the memory back between peaks.
 JEMALLOC ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+ROUTE_THREADS = 6
 route:
 	test -f $(JEMALLOC) || { echo "make route needs jemalloc ($(JEMALLOC), Debian package libjemalloc2)"; exit 1; }
 	$(ORFS) $(FLOW_RESULTS)/5_1_grt.odb
-	LD_PRELOAD=$(JEMALLOC) $(ORFS) $(FLOW_RESULTS)/5_2_route.odb
+	LD_PRELOAD=$(JEMALLOC) $(ORFS) NUM_CORES=$(ROUTE_THREADS) $(FLOW_RESULTS)/5_2_route.odb
 	$(MAKE) eco
 	$(ORFS) route
 
