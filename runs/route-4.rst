@@ -189,4 +189,5 @@ Not run
 Detailed routing to the end, the routed ECO step, extraction, fill, GDS and sign-off. The
 next run must fit detailed routing in the machine's 47 GB with room to spare: fewer
 router threads (the peaks scale with the workers running at once), and a look at whether
-the grid's V7 and V8 cuts make each worker larger. The thread count must then stay fixed.
+the grid's V7 and V8 cuts make each worker larger. ``make route`` now runs the router on six
+threads with jemalloc (``f8e21aa`` and the commit after it), untried to the end.

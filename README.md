@@ -67,10 +67,12 @@ weaknesses:
   step's estimate and global route (which pads 1,087 leaves after the hold repair has
   worked on other arrivals), the copies' long enable nets and ungated leaves without a
   span limit.
-- Detailed routing of the current RTL does not fit the machine: route-4's router reached
-  46 GB at 90% of its first iteration, twice route-2's peak, and was stopped by the kernel.
-  The new power grid gives three to four times route-2's V7, V8, M8 and M9 shapes; that it
-  causes the growth is not shown.
+- Detailed routing of the current RTL has not fitted the machine: route-4's router peaked
+  at 46 to 47 GB at eight threads, with the C library's allocator (stopped by the kernel)
+  and with jemalloc (which survived by 1 GB), twice route-2's peak. `make route` now runs
+  the router on six threads with jemalloc, which no run has tried to the end. The new
+  power grid gives three to four times route-2's V7, V8, M8 and M9 shapes; that it causes
+  the growth is not shown.
 - Placed timing of the current RTL misses by 20 to 40 ps on paths from each scheduler's
   `current_onu` and `current_head`, whose scan flop (SDFHx1) drives about 100 loads through
   a buffer tree; copies of the register for the far loads would take it off the path.
