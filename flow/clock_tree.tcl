@@ -52,10 +52,15 @@ proc split_sinks {sinks size} {
     return [concat [split_sinks [lrange $sorted 0 $half-1] $size] [split_sinks [lrange $sorted $half end] $size]]
 }
 
-# Hang the sinks on leaf buffers below a net, at most size sinks a leaf
+# Hang the sinks on leaf buffers below a net, at most size sinks a leaf and within a square
+# of leaf_span. An ungated leaf of route-4 ran over 63 x 97 um with 120 ps of slew (review D6).
 proc build_leaves {net sinks size} {
     set count 0
+    set groups {}
     foreach group [split_sinks $sinks $size] {
+        lappend groups {*}[split_spread $group $::leaf_span]
+    }
+    foreach group $groups {
         lassign [centroid $group] x y
         set leaf [clock_buffer $::leaf_master "clock_leaf_$::leaf_count" $x $y $net]
         set leaf_net [[$leaf findITerm Y] getNet]
@@ -188,6 +193,7 @@ proc split_spread {sinks span} {
 # with the same enable, so that no leaf runs far. In cts-3 the placer had spread some
 # gates' registers over 100 um, and those long leaves set the latest arrivals.
 set leaf_size 24
+set ::leaf_span [to_dbu 25.0]
 set gate_span [to_dbu 30.0]
 set ::leaf_count 0
 set ::leaf_master $leaf_master
