@@ -319,7 +319,7 @@ Figures come from probes on a copy of route-4's ``4_cts.odb`` with the placement
        63 x 97 um with 120 ps of slew at SS, and 23 core clock pins read over 60 ps at SS.
      - minor
      - Split group leaves by span as well as by count.
-     - open
+     - fixed in ``08d8d76`` (leaves within 25 um), not yet run
    * - D7
      - The ECO step depended only on the global-route database, so a new detailed route
        without a new global route left an old ECO result in place.
