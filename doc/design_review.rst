@@ -280,7 +280,7 @@ Figures come from probes on a copy of route-4's ``4_cts.odb`` with the placement
      - serious
      - Give each regfile write clock pin a buffer beside it, as the core SRAMs have. Never
        move sinks or macro pins behind a small pad; size such a pad as a leaf buffer.
-     - fixed in ``dc5bbb4`` (every SRAM clock pin gets its own buffer), not yet run
+     - fixed in ``dc5bbb4`` (every SRAM clock pin gets its own buffer); cts-5 ran it through the tree step
    * - D2
      - The balance after the tree does not predict the tree at global route. After the
        tree the core leaves read 218.6 to 286.9 ps and took 6 pads; at global route
@@ -304,7 +304,7 @@ Figures come from probes on a copy of route-4's ``4_cts.odb`` with the placement
        the second-latest leaf, and with two leaves the earliest.
      - minor
      - Take the latest leaf below about 50 leaves.
-     - fixed in ``dc5bbb4``, not yet run
+     - fixed in ``dc5bbb4``; cts-5 ran it through the tree step
    * - D5
      - Copied gates hang on their original's enable net. In the fragment engine 10 to 13
        copies spread over 114 um on one OAI21x1 or NAND2x1, up to 174 um from the driver;
@@ -319,7 +319,7 @@ Figures come from probes on a copy of route-4's ``4_cts.odb`` with the placement
        63 x 97 um with 120 ps of slew at SS, and 23 core clock pins read over 60 ps at SS.
      - minor
      - Split group leaves by span as well as by count.
-     - fixed in ``08d8d76`` (leaves within 25 um), not yet run
+     - fixed in ``08d8d76`` (leaves within 25 um); cts-5 ran it through the tree step
    * - D7
      - The ECO step depended only on the global-route database, so a new detailed route
        without a new global route left an old ECO result in place.

@@ -173,3 +173,12 @@ area with taps and buffers, macros not included.
      - 0
      - not routed
      - see runs/route-4.rst
+   * - ``cts-5``
+     - ``8e2169f``, flow of ``f1ec27a``
+     - clock tree
+     - +1.4 (placement estimate)
+     - 0
+     - -27.1 (placement estimate, 187 endpoints)
+     - not routed
+     - not routed
+     - see runs/cts-5.rst

@@ -65,8 +65,10 @@ weaknesses:
   no routed figure exists yet. A fresh review of it (D1 to D11 in the design review) left
   open the lane regfile write clocks behind a small pad, the mismatch between the tree
   step's estimate and global route (which pads 1,087 leaves after the hold repair has
-  worked on other arrivals), the copies' long enable nets and ungated leaves without a
-  span limit.
+  worked on other arrivals) and the copies' long enable nets. The fixes for the write
+  clocks, the target with few leaves and the leaf span ran through the tree step only
+  (cts-5: lane_clk0 insertion 253 -> 207 ps, core_clk 81.2 / 349.8 ps at SS on the
+  placement estimate, before the balancing after global route).
 - Detailed routing of the current RTL has not fitted the machine: route-4's router peaked
   at 46 to 47 GB at eight threads, with the C library's allocator (stopped by the kernel)
   and with jemalloc (which survived by 1 GB), twice route-2's peak. `make route` now runs
