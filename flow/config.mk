@@ -89,6 +89,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/post_global_route.tcl
 
+# Detailed route: the mesh above M7 is hidden from the router and restored after it
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/pre_detail_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/post_detail_route.tcl
+
 # The routed ECO (flow/eco_route.tcl) runs as a stage of its own on the saved routed
 # database, because an error inside the detailed route step would lose the routing
 export ECO_THREADS = 8

@@ -84,6 +84,8 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 
 # Route the changed nets. Detailed routing can stop with DRT-1231 on a pin that the ECO did
 # not touch, so the wires of the nets named there are removed and routing runs again.
+source $::env(FLOW_DIR)/upper_grid.tcl
+upper_grid_hide
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
     lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
@@ -112,6 +114,7 @@ for {set attempt 1} {$attempt <= 3} {incr attempt} {
 if {$failed} {
     error "ECO detailed routing still fails after three attempts: $message"
 }
+upper_grid_restore
 
 annotate_routed $eco_spef
 eco_figures "After ECO"

@@ -21,11 +21,16 @@ synth floorplan place cts:
 # Detailed route, the routed ECO on the saved routing, then fill. The ECO runs as a step of
 # its own, so that a failure there keeps the routing, and the flow's fill step then takes
 # its result in place of the routed database.
-# The router runs with jemalloc on six threads. At eight threads its resident size peaked
-# at 47 GB, the whole machine, with either allocator (route-4), and the peaks follow the
-# workers that run at once. jemalloc gives the memory back between peaks.
+# The router runs with jemalloc on eight threads. It keeps each finished worker until the
+# batch of about a thousand workers (a quarter of the die) ends, so its peaks follow the
+# batch, not the thread count: in partial runs on route-4's database the resident size at
+# a tenth of the first iteration was 15.9 GB on four threads and 16.7 GB on eight. In full
+# runs on that database it peaked at 46 to 47 GB, the whole machine, with either allocator;
+# jemalloc gives the memory back after each batch and ran pin access faster. The mesh
+# above M7 is hidden from the router (flow/upper_grid.tcl), which lowered the peaks by
+# about a tenth.
 JEMALLOC ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
-ROUTE_THREADS = 6
+ROUTE_THREADS = 8
 route:
 	test -f $(JEMALLOC) || { echo "make route needs jemalloc ($(JEMALLOC), Debian package libjemalloc2)"; exit 1; }
 	$(ORFS) $(FLOW_RESULTS)/5_1_grt.odb
