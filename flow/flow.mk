@@ -35,7 +35,7 @@ route:
 	test -f $(JEMALLOC) || { echo "make route needs jemalloc ($(JEMALLOC), Debian package libjemalloc2)"; exit 1; }
 	$(ORFS) $(FLOW_RESULTS)/5_1_grt.odb
 	LD_PRELOAD=$(JEMALLOC) $(ORFS) NUM_CORES=$(ROUTE_THREADS) $(FLOW_RESULTS)/5_2_route.odb
-	$(MAKE) eco
+	LD_PRELOAD=$(JEMALLOC) $(MAKE) eco
 	$(ORFS) route
 
 eco: $(FLOW_RESULTS)/5_2_eco.odb
