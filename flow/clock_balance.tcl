@@ -15,8 +15,12 @@ set pad_rounds 6
 set long_pad BUFx4_ASAP7_75t_L
 set short_pad BUFx2_ASAP7_75t_SL
 
+# On the routed layout the extracted parasitics stay, and the pads' short new nets are
+# timed without wire until the ECO routes them
 proc estimate_balance_parasitics {} {
-    estimate_parasitics -$::balance_parasitics
+    if {$::balance_parasitics ne "routed"} {
+        estimate_parasitics -$::balance_parasitics
+    }
 }
 estimate_balance_parasitics
 set_propagated_clock [all_clocks]

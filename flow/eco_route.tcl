@@ -56,6 +56,15 @@ set instances_before [llength [$block getInsts]]
 # Repair with the routed parasitics. New nets take the global route estimate until they
 # are routed, which the resizer reports as EST-0027.
 global_route -start_incremental
+
+# Balance the clock leaves once more, on the extracted wires. The incremental routes after
+# the balancing at global route moved tap nets again, and in route-5 a gate copy's leaf
+# under clock_tap_4_0 read 260 ps against a floor of 282 ps, 141 ps short of setup.
+set ::balance_parasitics routed
+set ::balance_stage eco
+source [file join $::env(FLOW_DIR) clock_balance.tcl]
+eco_figures "After clock balancing"
+
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing_helper -setup -max_iterations 100
 set hold_failures [sta::endpoint_violation_count min]
