@@ -24,9 +24,12 @@ bench-seeds:
 	scripts/bench_seeds.sh 1 48 build/bench_seeds
 
 # Run the same sweep in CI against the seeds that signoff/pending lists as misses, failing
-# on a miss that is not listed and on a listed seed that passes, then the bench runs kept
-# outside the sign-off bench, which holds twelve at most
+# on a miss that is not listed and on a listed seed that passes, then test=ready_toggle over
+# 16 seeds in the same way, then the bench runs kept outside the sign-off bench, which holds
+# twelve at most
 ci-seeds:
 	LISTED_MISSES="$$(sed -n 's/^seed_sweep .*seeds \([0-9 ]*\) of 48.*/\1/p' signoff/pending)" \
 		scripts/bench_seeds.sh 1 48 build/bench_seeds_ci
+	TEST=ready_toggle LISTED_MISSES="$$(sed -n 's/^ready_toggle_seeds .*seeds \([0-9 ]*\) of 16.*/\1/p' signoff/pending)" \
+		scripts/bench_seeds.sh 1 16 build/bench_seeds_ci
 	scripts/listed_runs.sh build/bench_seeds_ci/obj/Vtern_dss_tb onu_backlog

@@ -43,6 +43,7 @@ const
   ENQUEUE_FORWARDING: true;
   CONTEXT_LIVE_MAP: true;
   STALE_RETURN_CLEARS_BUSY: true;
+  STAGE_HOLDS_NEXT: true;
 
 type
   onu_t: 0..ONU_COUNT - 1;
@@ -973,7 +974,8 @@ begin
   for i: builder_t do
     b := old_engine.builder[i];
     has_offer[i] := b.valid & b.onu = old_sched.offer_onu & b.head = old_sched.offer_head;
-    has_next[i] := old_sched.next.valid & b.valid & b.onu = old_sched.next.onu & b.head = old_sched.next.head;
+    has_next[i] := old_sched.next.valid & b.valid & b.onu = old_sched.next.onu & b.head = old_sched.next.head
+                   & (STAGE_HOLDS_NEXT | i = 0);
   end;
   offer_held := has_offer[0] | has_offer[1];
   next_held := has_next[0] | has_next[1];
@@ -1021,6 +1023,10 @@ begin
   writeback := old_engine.park_valid;
   context_read := old_engine.context_wanted & !writeback;
   context_arrives := old_engine.context_busy & old_engine.context_epoch = old_engine.builder[1].epoch;
+
+  -- Stop on a stage load in the cycle of its context return
+  -- The returned contents are written after the load, so the stage would take its previous target's position.
+  assert !(stage_load & context_arrives) "data: stage load in the cycle of a context return";
 
   -- Reads that return in this cycle
   for i: builder_t do

@@ -140,6 +140,9 @@ fi
 if derive builder_pipeline_stale_return_keeps_busy "$builder" STALE_RETURN_CLEARS_BUSY=false; then
     run_model builder_pipeline_stale_return_keeps_busy "$build_dir/builder_pipeline_stale_return_keeps_busy.m" "deadlock:" off "$threads"
 fi
+if derive builder_pipeline_stage_reloads_next "$builder" ONU_COUNT=4 FRAME_COUNT=1 READY_STALLS=false COVER_CONTEXT_READ=true STAGE_HOLDS_NEXT=false; then
+    run_model builder_pipeline_stage_reloads_next "$build_dir/builder_pipeline_stage_reloads_next.m" "data: stage load" off 1
+fi
 
 if [ "$failures" -ne 0 ]; then
     echo "MODEL FAIL: $failures check(s) failed"
