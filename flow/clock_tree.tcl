@@ -319,13 +319,16 @@ foreach tap $taps {
 }
 puts "[dict size $tap_count] taps carry loads: [lsort -integer [dict values $tap_count]], at most [format %.1f $room] fF of pins each"
 
-# Route the root, centre and quadrant nets at double width and spacing, to halve their
-# resistance and keep their coupling low
+# Route the root, centre and quadrant nets at double spacing, and at double width on M6
+# and M7, to lower their resistance and keep their coupling low. Double width below M6 broke
+# the rectangle-only rule of M4 and M5 at wire and via joins (87 violations left by the
+# router in route-5, all on these nets).
 set widths {}
 set spacing {}
 foreach layer [[$db getTech] getLayers] {
     if {[$layer getType] ne "ROUTING"} continue
-    lappend widths [$layer getName] [to_um [expr {2 * [$layer getWidth]}]]
+    set factor [expr {[$layer getName] in {M6 M7} ? 2 : 1}]
+    lappend widths [$layer getName] [to_um [expr {$factor * [$layer getWidth]}]]
     lappend spacing [$layer getName] [to_um [expr {2 * [$layer getSpacing]}]]
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacing
