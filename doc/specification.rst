@@ -339,7 +339,11 @@ not the bank written in the current cycle. An engine that made a primary request
 expected one bank beyond the bank it asks for next, and an engine that paused for one cycle
 is expected back at the bank where it stopped. When no queued word qualifies, a stored
 arriving word can be chosen. When nothing is chosen, the arriving word is written in its own
-cycle, unless an older word for its bank is still queued.
+cycle, unless an older word for its bank is still queued. That older word can belong to a
+frame dropped for its CRC, whose cells are freed while its words still wait, so the new word
+can be for the same cell and bank. The bench reaches this case in ``test=write_guard``,
+where short dropped frames free cells whose words wait for bank 0 while both engines drain a
+backlog, and a copy of the buffer without the rule fails at seeds 1, 4 and 8.
 
 A primary read of the chosen bank wins it and cancels the write. The word keeps its slot
 and is chosen again later, so a word holds its slot until it is written and
@@ -700,7 +704,8 @@ read which the map of suspended entries does not allow shows as an error.
        frame's true position. The held bytes sent with a fragment belong to another
        fragment. The parked state is written for another fragment. A queue table entry is
        read back with the wrong head or tail. A link is written behind the wrong cell, or
-       the next head comes from a link that was never written.
+       the next head comes from a link that was never written. A stage load falls in the
+       cycle of a context return.
    * - Order
      - A fragment is committed or sent twice, skipped, or out of order, or the frames of an
        ONU leave out of order.
@@ -809,6 +814,8 @@ report a violation of the named check. Every fault run reported its violation in
      - Order, a fragment repeated at commit
    * - A stale information or link return clears its builder's busy bit (``STALE_RETURN_CLEARS_BUSY``)
      - Deadlock, no word for more than 20 cycles
+   * - The stage keeps a next ONU that it already holds instead of loading it again (``STAGE_HOLDS_NEXT``), four ONUs, one frame each
+     - Data, a stage load in the cycle of a context return, after 51 cycles
 
 The planned pipeline model found these rules for the planned pipeline.
 
@@ -845,7 +852,11 @@ points.
 * In the RTL a stage load and a context return of the old epoch can fall in one cycle.
   The load's flags win and the returned contents are written last, so a stage loaded from
   a pending entry or at a head frame would take the old ONU's position. The model keeps
-  this order, and no configuration reaches such a cycle.
+  this order and stops on such a cycle, and no configuration reaches one. The rule that
+  the stage keeps a next ONU it already holds rules it out. With that rule removed the
+  model reaches the cycle (fault run above), while removing the idle-follow gather or the
+  commit hold on gathering, or a context read one cycle slower, does not. The model shows
+  this at two and four ONUs with its own frame shapes, not at 256.
 
 The builder pipeline model leaves out the second port except as a busy link and
 information port, bank collisions, the prefetch queue depth, express reception (an

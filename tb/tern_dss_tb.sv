@@ -1486,6 +1486,41 @@ module tern_dss_tb;
         check_counters();
     endtask
 
+    // Short frames with CRC errors while both engines drain a backlog
+    // A frame dropped for its CRC frees its cell at once, while its word can still wait in the
+    // write queue for bank 0, which the engines' reads of one-word frames keep busy. Free cells
+    // are handed out lowest first, so a later frame often takes the same cell, and its word must
+    // not be written ahead of the old one. Ports alternate and frames are 9 bytes or longer, so
+    // the lanes keep the full rate without an overflow.
+    task automatic test_write_guard();
+        bench_frame frame;
+        for (int round = 0; round < 8; round++) begin
+            note($sformatf("short frames with CRC errors beside a draining backlog, round %0d", round));
+
+            // Build a backlog behind held framers and release them halfway through the frames
+            set_ready(READY_NEVER, READY_NEVER);
+            stream.gap_max = 0;
+            for (int count = 0; count < 240; count++) begin
+                while (stream.pending.size() >= 4) begin
+                    @(posedge core_clk);
+                end
+                if (count == 120) begin
+                    set_ready(READY_ALWAYS, READY_ALWAYS);
+                end
+                frame = make_frame(count % 2, 0, random.range(0, 255), random.range(9, 16));
+                if (random.chance(500)) begin
+                    frame.crc_error_burst = 999;
+                    frame.outcome = OUTCOME_DROP;
+                    expect_drop_crc++;
+                end
+                board.add(frame);
+            end
+            drain(3000);
+        end
+        u_ahb.expect_read(REG_FREE_CELLS, CELLS, "FREE_CELLS after the dropped frames");
+        check_counters();
+    endtask
+
     // Wait until every lane pause has ended
     task automatic wait_pauses();
         bit pausing;
@@ -2445,7 +2480,7 @@ module tern_dss_tb;
             "reset_core", "reset_all": watchdog_ns = 45000.0;
             "reset_lane": watchdog_ns = 90000.0;
             "lane_lost": watchdog_ns = 150000.0;
-            "long_express", "buffer_full": watchdog_ns = 45000.0;
+            "long_express", "buffer_full", "write_guard": watchdog_ns = 45000.0;
             default: watchdog_ns = 30000.0;
         endcase
         fork
@@ -2465,6 +2500,7 @@ module tern_dss_tb;
             "long_express": test_long_express();
             "errors": test_errors();
             "buffer_full": test_buffer_full();
+            "write_guard": test_write_guard();
             "lane_lost": begin
                 check_drop_counters = 0;
                 expect_no_overflow = 0;

@@ -26,10 +26,14 @@ bench-seeds:
 # Run the same sweep in CI against the seeds that signoff/pending lists as misses, failing
 # on a miss that is not listed and on a listed seed that passes, then test=ready_toggle over
 # 16 seeds in the same way, then the bench runs kept outside the sign-off bench, which holds
-# twelve at most
+# twelve at most. test=write_guard runs at seeds 1, 4 and 8, where a copy of the packet buffer
+# without its write guard fails, and at seed 13, where a cell stays taken after the drain.
+CI_SEEDS_OUT ?= build/bench_seeds_ci
+
 ci-seeds:
 	LISTED_MISSES="$$(sed -n 's/^seed_sweep .*seeds \([0-9 ]*\) of 48.*/\1/p' signoff/pending)" \
-		scripts/bench_seeds.sh 1 48 build/bench_seeds_ci
+		scripts/bench_seeds.sh 1 48 $(CI_SEEDS_OUT)
 	TEST=ready_toggle LISTED_MISSES="$$(sed -n 's/^ready_toggle_seeds .*seeds \([0-9 ]*\) of 16.*/\1/p' signoff/pending)" \
-		scripts/bench_seeds.sh 1 16 build/bench_seeds_ci
-	scripts/listed_runs.sh build/bench_seeds_ci/obj/Vtern_dss_tb onu_backlog
+		scripts/bench_seeds.sh 1 16 $(CI_SEEDS_OUT)
+	scripts/listed_runs.sh $(CI_SEEDS_OUT)/obj/Vtern_dss_tb onu_backlog write_guard:1 write_guard:4 write_guard:8 \
+		write_guard:13
