@@ -289,7 +289,13 @@ Figures come from probes on a copy of route-4's ``4_cts.odb`` with the placement
      - serious
      - Estimate the clock nets after the tree on the layers that global route gives them,
        or route the clock nets before balancing, then pad once before hold repair.
-     - open
+     - open. route-5 showed the same at global route: after the balancing every core leaf
+       read 281.8 ps or more, and after the slew and hold repairs' incremental routes a gate
+       copy's leaf under ``clock_tap_4_0`` read about 260 ps and captured the worst setup
+       path (-141 ps). That tap net runs 85 um south to one SRAM's clock buffer, so each
+       new route of it moves the branch. The routed ECO balances on the extracted layout
+       since ``48791f9``, not yet run; a branch of their own for the SRAM clock buffers is
+       proposed
    * - D3
      - The target is fixed from the first measurement, which at global route held five
        leaves near 400 ps that read 328 ps or less after the first reroute. Leaves above

@@ -990,7 +990,9 @@ Clock trees
 The ``core_clk`` tree is built by script, not by the stock tree builder, so that every
 register stands at the same depth. A BUFx24 at the pin drives a trunk to a BUFx24 at the
 centre of the registers' span, which drives four quadrant buffers, each with a 4 x 2 grid
-of BUFx24 taps (32 taps). These nets take double width and spacing. Each clock gate stands
+of BUFx24 taps (32 taps). These nets take double spacing on every layer and double width
+on M6 and M7, because double width on M4 and M5 breaks their rectangle-only rule where
+wires and vias join. Each clock gate stands
 on a tap and drives BUFx16f leaves of at most 24 registers, the ungated registers hang in
 64 groups behind BUFx16f group buffers, and each core SRAM clock pin has a BUFx16f beside
 it. Before balancing, a register is thus five cells below the pin.
@@ -1004,8 +1006,11 @@ gate copies are logically the same gate, so every register keeps its clock and e
 The lane clocks and ``hclk`` use the stock builder. The nets behind their clock gates are
 given to the builder as well, because it builds no tree behind a gate that is not listed.
 
-Leaves are balanced twice: after the tree on the placement estimate, before any hold
-repair, and after global route on its parasitics. Each time, the target is the 98th
+Leaves are balanced three times: after the tree on the placement estimate, before any
+hold repair, after global route on its parasitics, and in the routed ECO on the extracted
+layout, ahead of its repairs. The repairs after global route move cells and route long tap
+nets again, which shifted a whole branch by about 20 ps in route-5, so only the last
+balancing sees the wires that stay. Each time, the target is the 98th
 percentile of the leaf arrivals, and every leaf more than 50 ps below it gets a pad buffer
 toward 25 ps below the target (BUFx4 in LVT where that is over 35 ps away, BUFx2 in SLVT
 otherwise), for up to six rounds. A branch whose leaves all lie
@@ -1016,7 +1021,9 @@ With the pin in the middle of the north edge, the balanced core tree reads 48.9 
 and 321.1 ps of insertion at SS after global route, and 54.6 ps and 243.8 ps at FF (run
 route-4, global-route parasitics). The lane trees read 37 to 57 ps of skew and 189 to
 224 ps of insertion at SS. These figures are not yet confirmed on a routed, extracted
-layout.
+layout. cts-5's tree (a buffer at every SRAM clock pin, leaves within 25 um) balanced to
+leaf means of 281.8 to 363.3 ps after global route (run route-5), so its latest leaves
+already stand above the 350 ps limit there.
 
 The lane word inputs need a data delay, because the PHY launches each word at the lane
 clock pin and the block captures it after its lane tree. After the tree, a chain of hold

@@ -182,3 +182,12 @@ area with taps and buffers, macros not included.
      - not routed
      - not routed
      - see runs/cts-5.rst
+   * - ``route-5``
+     - ``8e2169f``, flow of ``f1ec27a`` (tree, global route) and ``48791f9`` (detailed route)
+     - detailed route (no ECO, fill or sign-off)
+     - -141.2 (global-route parasitics)
+     - -44,466
+     - -24.2 (global-route parasitics, 45 endpoints after bounded repair)
+     - 0
+     - 39 router violations, all on the trunk nets
+     - see runs/route-5.rst

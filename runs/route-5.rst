@@ -1,0 +1,122 @@
+=====================================================
+route-5: the current RTL routed, with cts-5's tree
+=====================================================
+
+cts-5's database (place-11, RTL of ``8e2169f``, tree of the flow of ``f1ec27a``) went
+through global route with the flow of ``f1ec27a`` and through detailed route with the flow
+of ``48791f9``, at eight threads, in the run folder ``build/r8``. This is the first routed
+layout of the current RTL. The stages ran one by one (``stage.sh``, ``stage2.sh``) in a
+worktree of those commits, not as one ``make signoff``, and the routed ECO step of
+``make route`` did not run (see Not run).
+
+Global route
+============
+
+No overflow, 26.3% of the resources used (M2 39.1%, the most). The balancing on
+global-route parasitics::
+
+    core_clk: 1408 leaf nets, earliest 240.2 ps, median 276.7 ps, latest 390.8 ps, target 331.7 ps
+      late leaf clock_leaf_991_net                       388.9 ps
+      late leaf clock_leaf_114_net                       390.8 ps
+    core_clk round 5: leaves from 281.8 to 363.3 ps, 0 below 281.7 ps, 0 branch and 0 leaf pads
+    core_clk: 1149 pads, leaves now from 281.8 to 363.3 ps against a target of 331.7 ps
+    lane_clk0: 0 pads, leaves now from 137.9 to 187.0 ps against a target of 187.0 ps
+    hclk: 0 pads, leaves now from 183.7 to 229.2 ps against a target of 229.2 ps
+
+The repair after it::
+
+    Before repair: 374 slew and 0 capacitance violations
+    After repair: 0 slew and 0 capacitance violations
+    Hold repair: 337 endpoints fail hold, bound 1.41% of 143897 instances
+    Hold repair: added 2023 cells, 45 endpoints still fail hold
+    tns max -44466.36
+    wns max -141.22
+    worst slack min -24.16
+
+Setup is 63 ps worse than route-4's -78.6 ps. The worst 40 endpoints are port 0's engine
+(express queue 3's slot registers, ``chosen_valid``, ``select_index``), 362 endpoints lie
+below -50 ps. The worst path launches at the skid buffer's valid flop, whose leaf arrives at
+317 ps, and captures at ``g_queue[3].slot_q[59]`` behind the gate copy
+``clock_gate_split_425`` under ``clock_tap_4_0``, whose leaf arrives at 247.6 ps with the
+early derate (about 260 ps without it)::
+
+    clock_tap_4_0/Y (BUFx24_ASAP7_75t_SL)            66.9  1262.5
+    clock_gate_split_425/GCLK (ICGx5_ASAP7_75t_SL)   39.5  1302.0
+    clock_leaf_993/Y (BUFx16f_ASAP7_75t_SL)          16.9  1318.9
+    ...slot_q[59]$_DFF_P_/CLK                         0.3  1319.2
+
+The balancing had measured every core leaf at 281.8 ps or more. Its first measurement put
+the leaves under ``clock_tap_4_0`` at 389 to 391 ps (the latest five), and the rounds'
+incremental routes brought them down. The slew repair and the hold repair then moved cells
+and routed their nets again, ``clock_tap_4_0`` among them, and its gate copies' leaves came
+out about 20 ps below the balancing's floor. route-4 showed the same net at 403 ps in its
+first measurement. ``clock_tap_4_0`` stands at (177.0, 87.5) um and drives 20 gate
+copies between y = 60 and 103 um, two pads and the BUFx16f of one core SRAM's clock pin at
+y = 2.7 um, 85 um to the south. The leg to the SRAM row makes the net's Steiner tree long,
+and each new route of it moves the whole branch by tens of picoseconds. The picture of the
+tree at global route (``doc/images/clock_tree_route5_grt.png``, buffers red, gates blue)
+shows such legs from each tap of the lower row down to the SRAM row. This is review
+finding D2 again; giving the SRAM clock buffers a branch of their own from the quadrant
+buffers would keep the tap nets short. The hold repair spent its bound of 2,023 buffers while the total
+hold slack stayed at -261 ps from its 640th move on (worst endpoint a scan input,
+``g_queue[0].slot_q[115]/SI``, -19.5 ps).
+
+Detailed route
+==============
+
+The router ran with jemalloc on eight threads, with the M8, V8 and M9 mesh hidden from it
+(``flow/upper_grid.tcl``) and restored after it::
+
+    Upper grid hidden from the router: M9 122 M8 81 {via on M8} 4941
+    [INFO DRT-0199]   Number of violations = 54258.
+    [INFO DRT-0267] cpu time = 04:13:11, elapsed time = 00:33:01, memory = 4890.86 (MB), peak = 44972.89 (MB)
+    [INFO DRT-0199]   Number of violations = 8882.
+    [INFO DRT-0267] cpu time = 04:24:29, elapsed time = 00:34:36, memory = 4810.19 (MB), peak = 45104.68 (MB)
+    [INFO DRT-0199]   Number of violations = 6963.
+    [INFO DRT-0199]   Number of violations = 470.
+    [INFO DRT-0199]   Number of violations = 104.
+
+The router keeps each finished worker until its batch ends. A batch is one checkerboard
+quarter of the die (about 1,050 workers of 7 x 7 global cells against a batch size of
+1,024), so the resident size climbs through each quarter and falls at its end, and the
+peak follows the batch, not the thread count. Partial runs on route-4's database read
+15.9 GB at four threads and 16.7 GB at eight at a tenth of the first iteration. Hiding the
+mesh above M7 took about 3 GB off a batch (26.4 against 29.4 GB, with V7 hidden too in that
+trial). The peaks of this run, 45.0 and 45.7 GB, left 2.4 GB of the machine's 48.3 GB. A
+16 GB swap file was switched on by hand in the first iteration as a guard, and at most
+2.2 GB of it was used, in the stubborn-tile iterations, which peaked at 47.3 GB. route-2's
+router peaked at 23.9 GB on a design of the same size, and the cause of the doubling is
+still not known: guides, nets, instances and the region query's shapes below M7 match
+route-2's within a few percent.
+
+The router ran all 64 iterations, because violations stayed, and took 14,764 s (4 h 6 min)
+with a peak of 47.3 GB::
+
+    [INFO DRT-0267] cpu time = 26:56:51, elapsed time = 03:57:31, memory = 4733.45 (MB), peak = 47333.79 (MB)
+    [INFO ANT-0002] Found 0 net violations.
+    Upper grid restored: 5144 shapes, box sum as saved
+
+ From the fifth iteration on it took one to three minutes an iteration, and eight to
+fifteen in each stubborn-tile iteration. After the 10th, 40th and 64th iterations::
+
+    [INFO DRT-0199]   Number of violations = 104.
+    [INFO DRT-0199]   Number of violations = 56.
+    [INFO DRT-0199]   Number of violations = 39.
+
+Every violation left after the fifth iteration lies on the core trunk nets
+(``clock_root_net``, ``clock_centre_net`` and the four ``clock_quadrant_*_net``), which carry
+the non-default rule ``clock_trunk``. At the tenth iteration they were 87 ``Rect Only`` on M4
+and M5, where the rule's 48 nm width makes the joins of wide wires and vias
+non-rectangular, and 16 spacings on M4 to the supply rails. The 39 left at the end are all
+``Rect Only`` on M5, on the four quadrant nets (15, 12, 6 and 6). Signal nets routed clean. The rule now
+doubles the width on M6 and M7 only (``ef44eda``).
+
+Not run
+=======
+
+* The routed ECO (``make eco``, with the clock balancing on extracted parasitics that
+  ``48791f9`` added), fill, the final report, GDS and every sign-off check of this layout.
+  The router alone took four hours; its result, ``5_2_route.odb`` with the violations
+  above, is kept in ``build/r8`` for the next run.
+* The full ``make signoff`` from a clean checkout, and the hand-off views of this layout.
+* Clock skew, insertion and slew on routed parasitics.

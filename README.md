@@ -20,14 +20,15 @@ is written, and an express tail pairs with the next fragment, from the seed swee
 latency of 17 cycles). The die outline is fixed at 311.796 x 209.52 um, as the locked limits
 hold it.
 
-The current RTL (`8e2169f`) is placed (`place-11`), and run `route-4` took it through the
-fourth core clock tree to global route, where every clock domain meets its skew and
-insertion limits on global-route parasitics. Its detailed route was stopped by the kernel
-for want of memory (46 GB, twice route-2's peak), so the current RTL is not routed. The last
-routed and signed-off run is still `route-2`, of the frozen RTL, which gave SIGNOFF FAIL; its
-misses stand in `signoff/pending` with those found since. Figures name their run. Bench,
-coverage and mutant figures come from the RTL of `8e2169f` and the bench of `d853616`. See
-`runs/`.
+The current RTL (`8e2169f`) is placed (`place-11`). Run `route-5` took it through cts-5's
+clock tree and global route (no overflow, setup -141.2 ps and hold -24.2 ps on global-route
+parasitics) into detailed routing, which ran for the first time on this RTL: the router
+brought 54,258 violations down to 39, all on the core trunk nets' double-width
+rule, in 64 iterations and four hours. The ECO, fill, GDS and sign-off of this layout did
+not run in the session. The last signed-off run is still `route-2`, of the frozen RTL, which gave
+SIGNOFF FAIL; its misses stand in `signoff/pending` with those found since. Figures name
+their run. Bench, coverage and mutant figures come from the RTL of `8e2169f` and the bench
+of `e65106c`. See `runs/`.
 
 ![Placed layout, run place-10](doc/images/tern_dss_placed.png)
 
@@ -42,23 +43,23 @@ coverage and mutant figures come from the RTL of `8e2169f` and the bench of `d85
 | Starting utilisation, 3:2 | 54% | 54.0% in the fixed core of 307.476 x 205.2 um (place-11) | met |
 | Die area | 65,400 um2 at most | 65,327 um2 | met |
 | Synthesised cells | 96,000 (limit), about 48,000 planned | 122,238 with `EXPRESS_QUEUES` = 8, its minimum (place-11) | open, corrected plan about 125,000 |
-| Routed setup, extracted | 0 ps | -240 ps at SS, 2,965 endpoints (route-2); -78.6 ps at global route (route-4, current RTL) | open |
-| Routed hold, extracted | 0 ps | -112 ps at SS, -100 ps at FF, on the lane word inputs (route-2); -16.9 ps at global route, 11 endpoints (route-4) | open |
-| Skew within each domain | 80 ps | core_clk 172 ps at SS, 128 ps at FF (route-2, routed); 48.9 ps at SS, 54.6 ps at FF after global route (route-4); lanes 37 to 57 ps, hclk 43 ps at SS (route-4) | met at global route, open until routed |
-| Insertion delay, core and lane clocks | 350 ps | core_clk 566 ps at SS (route-2, routed); 321.1 ps at SS, 243.8 ps at FF after global route (route-4); lanes 189 to 224 ps at SS (route-4) | met at global route, open until routed |
+| Routed setup, extracted | 0 ps | -240 ps at SS, 2,965 endpoints (route-2); -78.6 ps at global route (route-4, current RTL); -141.2 ps at global route (route-5) | open |
+| Routed hold, extracted | 0 ps | -112 ps at SS, -100 ps at FF, on the lane word inputs (route-2); -16.9 ps at global route, 11 endpoints (route-4); -24.2 ps, 45 endpoints (route-5) | open |
+| Skew within each domain | 80 ps | core_clk 172 ps at SS, 128 ps at FF (route-2, routed); 48.9 ps at SS, 54.6 ps at FF after global route (route-4); leaf means spread over 81.5 ps after the balancing at global route (route-5); lanes 37 to 57 ps, hclk 43 ps at SS (route-4) | open |
+| Insertion delay, core and lane clocks | 350 ps | core_clk 566 ps at SS (route-2, routed); 321.1 ps at SS, 243.8 ps at FF after global route (route-4); latest leaf mean 363.3 ps after the balancing at global route (route-5); lanes 189 to 224 ps at SS (route-4) | open |
 | Clock pin slew at TT | 60 ps | 48 of 20,463 pins over (route-2, routed); 162 of 24,174 over on global-route parasitics (route-4), half at gate copies' clock inputs on tap nets | open |
 | Gray pointer skew and delay | 150 ps, 900 ps | worst 49 ps and 135 ps at SS (route-2) | met |
 | SLVT share | at most 28% of cells | 11.5% (route-2) | met |
 | Static IR drop | 3% per rail | 3.88% VDD, 5.28% VSS signed off on route-2 (old bump map); estimate 1.61% VDD, 1.56% VSS on place-10 with the new bump map (`make ir-estimate`) | open until routed |
 | DRC, LVS | no class beyond a stock block's | pass (route-2); the new power grid has not been checked | open for the new grid |
-| Coverage | 90% of lines and branches | 98.69% lines, 97.90% branches (RTL `8e2169f`, bench `d853616`) | met, in CI |
-| Mutants | 85% of all, 70% in control logic | 28 of 30, 18 of 20 (RTL `8e2169f`, bench `d853616`) | met, in CI |
+| Coverage | 90% of lines and branches | 98.69% lines, 97.90% branches (RTL `8e2169f`, bench `e65106c`) | met, in CI |
+| Mutants | 85% of all, 70% in control logic | 28 of 30, 18 of 20 (RTL `8e2169f`, bench `e65106c`) | met, in CI |
 | Hand-off timing models against flat timing | no port better than flat by over 5 ps | every port within 5 ps at SS, TT and FF, derated late and early models (route-2, hand-off of `e226d3d`) | met on route-2, open for the current RTL |
 
 `signoff/pending` lists every miss with its figure and cause. Other open items and known
 weaknesses:
 
-- Core clock: four attempts are recorded (route-2, cts-2, cts-3, route-4). route-4 keeps
+- Core clock: five attempts are recorded (route-2, cts-2, cts-3, route-4, route-5). route-4 keeps
   cts-3's tree, copies each clock gate for every cluster of its registers (172 core gates
   become 673) and pads leaves toward the 98th percentile of their arrivals after the tree
   and again after global route. It meets every domain's limits on global-route parasitics;
@@ -68,29 +69,49 @@ weaknesses:
   worked on other arrivals) and the copies' long enable nets. The fixes for the write
   clocks, the target with few leaves and the leaf span ran through the tree step only
   (cts-5: lane_clk0 insertion 253 -> 207 ps, core_clk 81.2 / 349.8 ps at SS on the
-  placement estimate, before the balancing after global route).
-- Detailed routing of the current RTL has not fitted the machine: route-4's router peaked
-  at 46 to 47 GB at eight threads, with the C library's allocator (stopped by the kernel)
-  and with jemalloc (which survived by 1 GB), twice route-2's peak. `make route` now runs
-  the router on six threads with jemalloc, which no run has tried to the end. The new
-  power grid gives three to four times route-2's V7, V8, M8 and M9 shapes; that it causes
-  the growth is not shown.
+  placement estimate, before the balancing after global route). route-5 took cts-5's tree
+  through global route: the balancing left the core leaves at 281.8 to 363.3 ps, and the
+  slew and hold repairs after it rerouted the long tap net `clock_tap_4_0`, whose gate
+  copies' leaves then came out about 20 ps below the balancing's floor and capture the
+  worst setup paths (-141.2 ps). The routed ECO now balances once more on the extracted
+  layout (`48791f9`, not yet run).
+- Detailed routing needs about 45 GB. The router keeps every finished worker until its
+  batch, a quarter of the die, ends, so its peaks follow the batch and not the thread count
+  (15.9 GB at four threads against 16.7 GB at eight at the same point). route-5 peaked at
+  45.0 GB in its first iterations and at 47.3 GB in its stubborn-tile iterations, on a
+  48.3 GB machine with a 16 GB swap file switched on by hand as a guard (2.2 GB used at most). The
+  mesh above M7 is hidden from the router, which saves about 3 GB a batch. route-2's router
+  needed 23.9 GB on a design of the same size; the cause of the doubling is not known.
+- The core trunk nets' double-width rule broke the rectangle-only rule of M4 and M5, which
+  left route-5's router with violations it could not clear and made it run all its
+  iterations. The rule now doubles the width on M6 and M7 only (`ef44eda`, not yet run).
 - Placed timing of the current RTL misses by 20 to 40 ps on paths from each scheduler's
   `current_onu` and `current_head`, whose scan flop (SDFHx1) drives about 100 loads through
   a buffer tree; copies of the register for the far loads would take it off the path.
 - The hand-off models assume the specification's BUFx4 driver on every input, and describe
   the functional mode only.
-- Bench gaps: the packet buffer's guard against writing ahead of an older queued word of
-  its bank matters at the ports only when that word has the same cell and bank, which no
-  run produces (a copy without the guard passes every run), and the builder load against
-  a context return in the same cycle is not reached; the load rules block a new load while
-  the staged ONU waits for its context, which is argued, not proved (a one-term RTL change,
-  `context_here` gated by `~stage_load`, would rule it out). The tail-hold branch of the
-  engine's second read is reached in test=long_express, by chance of the draw (one to six
-  times a seed). Frames of one ONU shorter than 41 bytes drain at 0.31 to 0.83 words a
-  cycle, below the specification's rated range.
-- test=ready_toggle at seed 3 reads 0.9990 words a cycle on the ready port next to a
-  toggling port (seeds 1, 4 and 5 pass); only test=workload is swept over seeds in CI.
+- Bench gaps: the builder load against a context return in the same cycle is not reached
+  in the bench. The builder pipeline model now stops on such a cycle and reaches it only
+  when the stage may load a next ONU it already holds (a fault run), at two and four ONUs;
+  the one-term RTL change (`context_here` gated by `~stage_load`) stays a proposal. The
+  packet buffer's guard against writing ahead of an older queued word of its bank is
+  reached in test=write_guard, where a copy without the guard fails at seeds 1, 4 and 8
+  (112 of 200 seeds). The tail-hold branch of the engine's second read is reached in
+  test=long_express, by chance of the draw (one to six times a seed). Frames of one ONU
+  shorter than 41 bytes drain at 0.31 to 0.83 words a cycle, below the specification's
+  rated range.
+- After traffic stops, a port's scheduler can keep its oldest returned cell until its next
+  visit, so `FREE_CELLS` reads 255 on an idle block (test=write_guard at 13 of 200 seeds,
+  listed at seed 13). No data is wrong; the speculative link result of the last head stays
+  set after the visit ends.
+- test=ready_toggle misses at seed 3 of 16 (0.9990 words a cycle, listed): after a
+  cut-through express frame, the next fragment's first word, paired as a second read, is
+  not granted when the express frame's last word is a padding word or shares its bank.
+  The proposed RTL change sends the paired word as the primary request when the primary
+  slot is a padding word.
+- The bench draws every random number from one shared generator, so the order in which
+  Verilator runs processes of one clock edge shapes the traffic, and any edit of the bench
+  or RTL draws every seed anew. The listed seeds hold only for the sources of their commit.
 - Mutant survivors in `burst_unit.sv`, `word_lock.sv`, `config_crossing.sv` and an express
   entry's `force_on` are argued unobservable at the ports.
 - Back-to-back frames shorter than 41 bytes on one port overflow the lane elastic buffers;
@@ -104,7 +125,9 @@ weaknesses:
 The test command is `make ci`, which `.ci/run` calls. It runs the reference model's unit
 tests, `signoff run signoff/tern_dss.toml --only lock,design,bench`, the sign-off coverage
 and mutant groups, the seed sweep and the bench runs kept outside the sign-off bench against
-the misses that `signoff/pending` lists (`make ci-seeds`), the flow through placement, the floorplan and scan check with two copies
+the misses that `signoff/pending` lists (`make ci-seeds`: test=workload over 48 seeds,
+test=ready_toggle over 16, and the listed runs test=onu_backlog and test=write_guard), the
+flow through placement, the floorplan and scan check with two copies
 that must fail (one with a turned bank, one whose scan_out AND takes scan_en in place of
 test_mode), and `signoff run --early` on the placed database.
 
@@ -131,5 +154,6 @@ test_mode), and `signoff run --early` on the placed database.
 
 The project needs the machine's `signoff` command, which is its sign-off, and
 OpenROAD-flow-scripts with OpenROAD, Yosys (with `read_slang`), Verilator 5 and the ASAP7
-platform. `make route` needs jemalloc (Debian package `libjemalloc2`), `make model` needs the Debian package `rumur` and a C compiler, and
+platform. `make route` needs jemalloc (Debian package `libjemalloc2`) and about 47 GB of memory
+for the router (see the open items), `make model` needs the Debian package `rumur` and a C compiler, and
 `make reset-sim` needs Icarus Verilog.
