@@ -103,6 +103,10 @@ fifteen in each stubborn-tile iteration. After the 10th, 40th and 64th iteration
     [INFO DRT-0199]   Number of violations = 56.
     [INFO DRT-0199]   Number of violations = 39.
 
+The routed layout (``doc/images/tern_dss_route5.png``, drawn from ``6_final.odb`` after
+fill) shows the core SRAM row along the south edge and the lane register files at the
+west edge.
+
 Every violation left after the fifth iteration lies on the core trunk nets
 (``clock_root_net``, ``clock_centre_net`` and the four ``clock_quadrant_*_net``), which carry
 the non-default rule ``clock_trunk``. At the tenth iteration they were 87 ``Rect Only`` on M4
@@ -111,11 +115,43 @@ non-rectangular, and 16 spacings on M4 to the supply rails. The 39 left at the e
 ``Rect Only`` on M5, on the four quadrant nets (15, 12, 6 and 6). Signal nets routed clean. The rule now
 doubles the width on M6 and M7 only (``ef44eda``).
 
+Timing of the routed layout
+===========================
+
+After fill, ``signoff run --only parasitics,slack,clocks,electrical`` (``build/signoff/
+r8_timing``) extracted the layout at SS, TT and FF and timed both modes. It was stopped
+before its verdict, at the end of the session, so only the figures in its timing reports
+were read, not its judgement of the clock checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Worst setup slack
+     - Worst hold slack
+   * - func, SS
+     - -194.4 ps
+     - -11.2 ps
+   * - func, FF
+     - +187.5 ps
+     - -37.6 ps
+   * - shift, SS
+     - +645.4 ps
+     - -11.2 ps
+   * - shift, FF
+     - +765.3 ps
+     - -37.6 ps
+
+The worst setup paths are those of global route, from ``u_skid.skid_valid`` to express
+queue 3's slot registers of port 0 (-194.4 ps at ``slot_q[59]``, 53 ps worse than the
+global-route estimate). The worst slew is ``input1112/A``, 414 ps against 320 ps at SS.
+
 Not run
 =======
 
 * The routed ECO (``make eco``, with the clock balancing on extracted parasitics that
-  ``48791f9`` added), fill, the final report, GDS and every sign-off check of this layout.
+  ``48791f9`` added), GDS, and every sign-off check but the partial timing run above
+  (fill and the final database ran after the router, without the ECO).
   The router alone took four hours; its result, ``5_2_route.odb`` with the violations
   above, is kept in ``build/r8`` for the next run.
 * The full ``make signoff`` from a clean checkout, and the hand-off views of this layout.

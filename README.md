@@ -24,8 +24,9 @@ The current RTL (`8e2169f`) is placed (`place-11`). Run `route-5` took it throug
 clock tree and global route (no overflow, setup -141.2 ps and hold -24.2 ps on global-route
 parasitics) into detailed routing, which ran for the first time on this RTL: the router
 brought 54,258 violations down to 39, all on the core trunk nets' double-width
-rule, in 64 iterations and four hours. The ECO, fill, GDS and sign-off of this layout did
-not run in the session. The last signed-off run is still `route-2`, of the frozen RTL, which gave
+rule, in 64 iterations and four hours. Extracted, without the ECO, it reads -194.4 ps of
+setup at SS and -37.6 ps of hold at FF (signoff's timing reports of a partial run). The
+ECO, GDS and full sign-off of this layout did not run in the session. The last signed-off run is still `route-2`, of the frozen RTL, which gave
 SIGNOFF FAIL; its misses stand in `signoff/pending` with those found since. Figures name
 their run. Bench, coverage and mutant figures come from the RTL of `8e2169f` and the bench
 of `e65106c`. See `runs/`.
@@ -43,8 +44,8 @@ of `e65106c`. See `runs/`.
 | Starting utilisation, 3:2 | 54% | 54.0% in the fixed core of 307.476 x 205.2 um (place-11) | met |
 | Die area | 65,400 um2 at most | 65,327 um2 | met |
 | Synthesised cells | 96,000 (limit), about 48,000 planned | 122,238 with `EXPRESS_QUEUES` = 8, its minimum (place-11) | open, corrected plan about 125,000 |
-| Routed setup, extracted | 0 ps | -240 ps at SS, 2,965 endpoints (route-2); -78.6 ps at global route (route-4, current RTL); -141.2 ps at global route (route-5) | open |
-| Routed hold, extracted | 0 ps | -112 ps at SS, -100 ps at FF, on the lane word inputs (route-2); -16.9 ps at global route, 11 endpoints (route-4); -24.2 ps, 45 endpoints (route-5) | open |
+| Routed setup, extracted | 0 ps | -240 ps at SS, 2,965 endpoints (route-2); -78.6 ps at global route (route-4, current RTL); -141.2 ps at global route and -194.4 ps routed and extracted, without the ECO (route-5) | open |
+| Routed hold, extracted | 0 ps | -112 ps at SS, -100 ps at FF, on the lane word inputs (route-2); -16.9 ps at global route, 11 endpoints (route-4); -24.2 ps at global route, and -11.2 ps at SS, -37.6 ps at FF routed and extracted (route-5) | open |
 | Skew within each domain | 80 ps | core_clk 172 ps at SS, 128 ps at FF (route-2, routed); 48.9 ps at SS, 54.6 ps at FF after global route (route-4); leaf means spread over 81.5 ps after the balancing at global route (route-5); lanes 37 to 57 ps, hclk 43 ps at SS (route-4) | open |
 | Insertion delay, core and lane clocks | 350 ps | core_clk 566 ps at SS (route-2, routed); 321.1 ps at SS, 243.8 ps at FF after global route (route-4); latest leaf mean 363.3 ps after the balancing at global route (route-5); lanes 189 to 224 ps at SS (route-4) | open |
 | Clock pin slew at TT | 60 ps | 48 of 20,463 pins over (route-2, routed); 162 of 24,174 over on global-route parasitics (route-4), half at gate copies' clock inputs on tap nets | open |
