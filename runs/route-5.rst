@@ -142,7 +142,20 @@ were read, not its judgement of the clock checks:
      - +765.3 ps
      - -37.6 ps
 
-The worst setup paths are those of global route, from ``u_skid.skid_valid`` to express
+The groups that ended before the stop read::
+
+    OPEN  electrical   7 of 13 items passed, 678 s
+            fail slew/func/SS: 6 pins over; worst input1112/A 0.4143 ns (at most 0.32), input1110/A 0.361 ns (at most 0.32)
+    FAIL  parasitics   0 of 3 items passed, 680 s
+            fail SS: 1814 of 139176 loaded nets have no or partial parasitics (unrouted or open?): lane_delay_lane1_data_52_4, ...
+    OPEN  slack        29 of 36 items passed, 681 s
+            fail setup/func/SS: -0.19441 ns (at least 0), ...skid_valid$_SDFFE_PP0P_/QN to ...g_queue[3].slot_q[59]$_DFF_P_/D; 1195 of 43635 endpoints miss, by 102.2 ns in all
+            fail hold/func/FF: -0.037562 ns (at least 0), ...g_record[0].slot_q[120]$_DFF_P_/QN to ...control_q[15]$_DFF_P_/SI; 159 of 43603 endpoints miss, by 1.816 ns in all
+
+The parasitics check finds 1,814 nets without parasitics, the first named being nets
+between the lane input delay stages, which route-2 did not have. Why the extraction gives
+them none (stages joined without wire, or opens) was not examined in this session. The
+worst hold endpoints are scan inputs inside the engine. The worst setup paths are those of global route, from ``u_skid.skid_valid`` to express
 queue 3's slot registers of port 0 (-194.4 ps at ``slot_q[59]``, 53 ps worse than the
 global-route estimate). The worst slew is ``input1112/A``, 414 ps against 320 ps at SS.
 
