@@ -57,6 +57,7 @@ foreach balance_clock {core_clk lane_clk0 lane_clk1 lane_clk2 lane_clk3 hclk} {
             }
         }
         lassign [pad_plan $means $gaps] branch_pads leaf_pads
+        set snapshot [placement_snapshot]
         if {$::balance_parasitics eq "global_routing"} {
             global_route -start_incremental
         }
@@ -67,7 +68,11 @@ foreach balance_clock {core_clk lane_clk0 lane_clk1 lane_clk2 lane_clk3 hclk} {
             incr pad_count
             incr padded
         }
-        detailed_placement
+        if {$::balance_parasitics eq "placement"} {
+            detailed_placement
+        } else {
+            legalise_changed $snapshot "$balance_clock round $round"
+        }
         if {$::balance_parasitics eq "global_routing"} {
             global_route -end_incremental
         }

@@ -145,3 +145,44 @@ proc pad_pins {iterms master name} {
         -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
         -buffer_name $name -net_name "${name}_net"
 }
+
+# Names and masters of the placed cells, to tell afterwards which cells a repair added or
+# resized
+proc placement_snapshot {} {
+    set snapshot [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            dict set snapshot [$inst getName] [[$inst getMaster] getName]
+        }
+    }
+    return $snapshot
+}
+
+# Legalise only the cells added or resized since the snapshot: every other placed cell is
+# locked around detailed_placement and placed again after it. In route-5 the legalisation
+# after the repairs at global route moved clock cells and registers, the incremental route
+# then routed the tap net clock_tap_4_0 anew, and its gate copies' leaves came out about
+# 20 ps below the floor that the balancing had just set. If the locked legalisation fails,
+# the cells are legalised with every cell free, and the line says so.
+proc legalise_changed {snapshot label} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        set name [$inst getName]
+        if {[dict exists $snapshot $name] && [dict get $snapshot $name] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set moving [expr {[llength [[ord::get_db_block] getInsts]] - [llength $locked]}]
+    set failed [catch {detailed_placement} message]
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    if {$failed} {
+        puts "$label: legalisation with [llength $locked] cells locked failed ($message); legalising with every cell free"
+        detailed_placement
+    } else {
+        puts "$label: legalised with [llength $locked] cells locked, up to $moving new, resized or fixed cells"
+    }
+}

@@ -145,6 +145,7 @@ set tap_rows 4
 set column_width [expr {$width / double($tap_columns)}]
 set row_height [expr {$height / double($tap_rows)}]
 set taps {}
+set quadrants {}
 for {set qx 0} {$qx < 2} {incr qx} {
     for {set qy 0} {$qy < 2} {incr qy} {
         set quadrant [clock_buffer $trunk_master "clock_quadrant_${qx}_$qy" \
@@ -152,6 +153,7 @@ for {set qx 0} {$qx < 2} {incr qx} {
             [[$centre findITerm Y] getNet]]
         set quadrant_net [[$quadrant findITerm Y] getNet]
         lappend trunk_nets $quadrant_net
+        lappend quadrants $quadrant
         for {set column [expr {$qx * $tap_columns / 2}]} {$column < ($qx + 1) * $tap_columns / 2} {incr column} {
             for {set row [expr {$qy * $tap_rows / 2}]} {$row < ($qy + 1) * $tap_rows / 2} {incr row} {
                 lappend taps [clock_buffer $trunk_master "clock_tap_${column}_$row" \
@@ -258,15 +260,63 @@ puts "Placed $group_count group buffers and $::leaf_count leaf buffers"
 # Drive each SRAM clock pin from a buffer beside it. The pins lie at the far end of the
 # SRAM channels, and a lane register file's read clock on a tap net saw 527 ps of slew.
 set memory_count 0
+set memory_loads {}
 foreach iterm $memories {
     set box [$iterm getBBox]
     set buffer [clock_buffer $memory_master "clock_memory_$memory_count" [$box xMin] [$box yMin] ""]
     $iterm connect [[$buffer findITerm Y] getNet]
-    lappend tap_loads [$buffer findITerm A]
+    lappend memory_loads [$buffer findITerm A]
     incr memory_count
 }
 
-# Hang the clock gates, group buffers and SRAM buffers on the nearest tap that still has
+# Hang the SRAM buffers on memory taps of their own, one for each group of buffers within
+# memory_span, each driven by the nearest quadrant buffer. On a register tap (route-5) the
+# SRAM row lay up to 85 um south of the tap's gates, every new route of the tap net after a
+# repair moved all its gate copies' leaves by tens of picoseconds, and one such leaf
+# captured the worst setup path (review D2). A memory tap passes as many cells as a
+# register tap, so the SRAMs keep their depth in the tree. The south row's clock pins face
+# the core's edge at the far end of channels 84 um deep: their tap stands at the channel's
+# mouth, so that the quadrant net stays above the row and the memory tap drives the
+# channel.
+set memory_span [to_dbu 25.0]
+set memory_taps 0
+set core_bottom [[$block getCoreArea] yMin]
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros [$inst getBBox]
+    }
+}
+foreach group [split_spread $memory_loads $memory_span] {
+    lassign [centroid $group] x y
+    if {$y - $core_bottom < [to_dbu 10.0]} {
+        set mouth $y
+        foreach box $macros {
+            if {abs(([$box xMin] + [$box xMax]) / 2 - $x) < [to_dbu 20.0] && [$box yMin] <= $y} {
+                set mouth [expr {max($mouth, [$box yMax] + [to_dbu 2.0])}]
+            }
+        }
+        set y $mouth
+    }
+    set nearest ""
+    foreach quadrant $quadrants {
+        lassign [$quadrant getLocation] quadrant_x quadrant_y
+        set distance [expr {abs($quadrant_x - $x) + abs($quadrant_y - $y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $quadrant
+            set nearest_distance $distance
+        }
+    }
+    set memory_tap [clock_buffer $memory_master "clock_memory_tap_$memory_taps" $x $y [[$nearest findITerm Y] getNet]]
+    foreach load $group {
+        $load connect [[$memory_tap findITerm Y] getNet]
+    }
+    puts [format "Memory tap %d at (%.1f, %.1f) um on %s: %d SRAM clock buffers" $memory_taps \
+        [to_um $x] [to_um $y] [$nearest getName] [llength $group]]
+    incr memory_taps
+}
+
+# Hang the clock gates and group buffers on the nearest tap that still has
 # room, among the taps up to 25 um further than the nearest. A tap takes at most half as
 # much again as its share of the input capacitance.
 set total 0.0

@@ -52,6 +52,8 @@ annotate_routed $eco_spef
 eco_figures "Routed"
 set pins_before [net_pins]
 set instances_before [llength [$block getInsts]]
+source [file join $::env(FLOW_DIR) clock_procs.tcl]
+set eco_snapshot [placement_snapshot]
 
 # Repair with the routed parasitics. New nets take the global route estimate until they
 # are routed, which the resizer reports as EST-0027.
@@ -74,7 +76,8 @@ if {$hold_failures} {
         puts "Hold repair stopped: $message"
     }
 }
-detailed_placement
+# Legalise the new and resized cells alone, so that routed cells keep their wires
+legalise_changed $eco_snapshot "ECO"
 check_placement -verbose
 
 # Remove the wires of every net whose pins changed, moved or were resized

@@ -69,7 +69,9 @@ proc add_stage {port_name net port_buffer master index} {
     set block [ord::get_db_block]
     set base "lane_delay_[regsub -all {[^A-Za-z0-9]+} $port_name _]$index"
     set stage [odb::dbInst_create $block $master $base]
-    set output [odb::dbNet_create $block $base]
+    # The net takes a name of its own: a net named as its driver made the extractor's
+    # SPEF ambiguous, and sign-off found 1,814 of these nets without parasitics (route-5)
+    set output [odb::dbNet_create $block "${base}_net"]
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
             $iterm disconnect

@@ -9,13 +9,14 @@ source [file join $::env(FLOW_DIR) clock_balance.tcl]
 # over the slew limit after extraction in route-2, the worst 15% over (368 ps against
 # 320 ps), so the margins now cover 25% on slew and 20% on capacitance.
 estimate_parasitics -global_routing
+set snapshot [placement_snapshot]
 puts "Before repair: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 repair_design -slew_margin 25 -cap_margin 20 -verbose
 puts "After repair: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 
-# Legalise the new buffers and route their nets
+# Legalise the new and resized cells alone, and route their nets
 global_route -start_incremental
-detailed_placement
+legalise_changed $snapshot "Slew repair"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
 # Repair hold at both corners with a bound that follows the failing count: six buffers an
@@ -23,6 +24,7 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # moves, and with global route parasitics it placed about 80 buffers a minute. It stops with
 # an error (RSZ-0060) at the bound and keeps the buffers it placed, so the error is caught.
 estimate_parasitics -global_routing
+set snapshot [placement_snapshot]
 set instances [llength [[ord::get_db_block] getInsts]]
 set failing [sta::endpoint_violation_count min]
 set hold_buffer_percent [expr {min(2.0, max(0.2, 600.0 * $failing / $instances))}]
@@ -36,9 +38,9 @@ puts [format "Hold repair: added %d cells, %d endpoints still fail hold" \
 # Setup is left to the repair after the tree. Here -max_iterations did not bound it (300
 # moves against a bound of 100), and the worst slack grew from -419 to -436 ps.
 
-# Legalise again and route the changed nets
+# Legalise the hold buffers alone and route the changed nets
 global_route -start_incremental
-detailed_placement
+legalise_changed $snapshot "Hold repair"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 
 estimate_parasitics -global_routing
