@@ -1,9 +1,15 @@
-# Give every signal net that carries the name of an instance a name of its own, and write
-# the database, its DEF and its netlist again. In SPEF a net and an instance of one name
+# Mend a database written before two flow fixes, and write it, its DEF and its netlist
+# again. Geometry is not touched.
+#
+# Names: give every signal net that carries the name of an instance a name of its own. In SPEF a net and an instance of one name
 # share an index name, and the reader then takes the net's nodes for pins of the instance,
 # so sign-off counts the net without parasitics. The lane input delay stages of route-5
 # were named so (their nets now get a suffix in flow/lane_input_delay.tcl); this script
-# mends a database written before that change. Geometry is not touched.
+# mends a database written before that change.
+#
+# Supply pins: tie every cell's supply pins to VDD and VSS by the block's global connection
+# rules. The lane input delay stages were added after the flow's last global_connect, and
+# sign-off found their 3,672 supply pins on no net (route-5); post_cts.tcl now connects them.
 #   RENAME_DB   database to read and write again
 #   RENAME_DEF  DEF to write (optional)
 #   RENAME_V    Verilog netlist to write (optional)
@@ -27,6 +33,23 @@ foreach net [$block getNets] {
 }
 puts "Renamed $renamed nets that carried an instance's name; $left left"
 if {$left} { error "$left nets still carry an instance's name" }
+
+proc unconnected_supply_pins {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                incr count
+            }
+        }
+    }
+    return $count
+}
+set open_before [unconnected_supply_pins]
+global_connect
+set open_after [unconnected_supply_pins]
+puts "Supply pins on no net: $open_before before global_connect, $open_after after"
+if {$open_after} { error "$open_after supply pins are still on no net" }
 write_db $::env(RENAME_DB)
 if {[info exists ::env(RENAME_DEF)]} { write_def $::env(RENAME_DEF) }
 if {[info exists ::env(RENAME_V)]} { write_verilog $::env(RENAME_V) }
