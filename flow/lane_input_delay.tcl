@@ -80,6 +80,14 @@ proc add_stage {port_name net port_buffer master index} {
     }
     [$stage findITerm A] connect $net
     [$stage findITerm Y] connect $output
+    # The stages are dont_touch, which global_connect skips, so their supply pins are tied
+    # here: sign-off found them on no net in route-5
+    foreach iterm [$stage getITerms] {
+        switch [[$iterm getMTerm] getSigType] {
+            POWER { $iterm connect [$block findNet VDD] }
+            GROUND { $iterm connect [$block findNet VSS] }
+        }
+    }
     $stage setLocation {*}[$port_buffer getLocation]
     $stage setPlacementStatus PLACED
     return $stage

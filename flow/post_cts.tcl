@@ -35,10 +35,6 @@ estimate_parasitics -placement
 # Delay the lane word inputs by their tree latency before any repair sees them
 source [file join $::env(FLOW_DIR) lane_input_delay.tcl]
 
-# Tie the delay stages' supply pins: odb creates cells without the block's global
-# connections, and sign-off found the stages' 3,672 supply pins on no net (route-5)
-global_connect
-
 # Repair setup for a bounded number of moves
 repair_timing_helper -setup -max_iterations $::env(SETUP_REPAIR_ITERATIONS)
 

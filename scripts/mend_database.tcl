@@ -7,9 +7,9 @@
 # were named so (their nets now get a suffix in flow/lane_input_delay.tcl); this script
 # mends a database written before that change.
 #
-# Supply pins: tie every cell's supply pins to VDD and VSS by the block's global connection
-# rules. The lane input delay stages were added after the flow's last global_connect, and
-# sign-off found their 3,672 supply pins on no net (route-5); post_cts.tcl now connects them.
+# Supply pins: tie every cell's open supply pins to VDD and VSS. The lane input delay stages
+# are dont_touch, which global_connect skips, and sign-off found their 3,672 supply pins on
+# no net (route-5); flow/lane_input_delay.tcl now ties them as it creates the stages.
 #   RENAME_DB   database to read and write again
 #   RENAME_DEF  DEF to write (optional)
 #   RENAME_V    Verilog netlist to write (optional)
@@ -46,9 +46,18 @@ proc unconnected_supply_pins {} {
     return $count
 }
 set open_before [unconnected_supply_pins]
-global_connect
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} continue
+        switch [[$iterm getMTerm] getSigType] {
+            POWER { $iterm connect [$block findNet VDD] }
+            GROUND { $iterm connect [$block findNet VSS] }
+        }
+    }
+}
 set open_after [unconnected_supply_pins]
-puts "Supply pins on no net: $open_before before global_connect, $open_after after"
+puts "Supply pins on no net: $open_before before, $open_after after"
 if {$open_after} { error "$open_after supply pins are still on no net" }
 write_db $::env(RENAME_DB)
 if {[info exists ::env(RENAME_DEF)]} { write_def $::env(RENAME_DEF) }
