@@ -48,6 +48,8 @@ proc unconnected_supply_pins {} {
 set open_before [unconnected_supply_pins]
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
+    set untouchable [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     foreach iterm [$inst getITerms] {
         if {[$iterm getNet] ne "NULL"} continue
         switch [[$iterm getMTerm] getSigType] {
@@ -55,6 +57,7 @@ foreach inst [$block getInsts] {
             GROUND { $iterm connect [$block findNet VSS] }
         }
     }
+    $inst setDoNotTouch $untouchable
 }
 set open_after [unconnected_supply_pins]
 puts "Supply pins on no net: $open_before before, $open_after after"
