@@ -369,16 +369,16 @@ foreach tap $taps {
 }
 puts "[dict size $tap_count] taps carry loads: [lsort -integer [dict values $tap_count]], at most [format %.1f $room] fF of pins each"
 
-# Route the root, centre and quadrant nets at double spacing, and at double width on M6
-# and M7, to lower their resistance and keep their coupling low. Double width below M6 broke
-# the rectangle-only rule of M4 and M5 at wire and via joins (87 violations left by the
-# router in route-5, all on these nets).
+# Route the root, centre and quadrant nets at double spacing, to keep their coupling low.
+# Their width stays the layer's minimum: the deck forbids a width that is an even integer
+# multiple of the minimum (M4.W.3 to M7.W.3), and sign-off found 47 such markers, and 10
+# bends on M5, on these nets of route-5, routed at double width. Double width on M4 and M5
+# had also broken the router's rectangle-only rule (87 violations left in route-5).
 set widths {}
 set spacing {}
 foreach layer [[$db getTech] getLayers] {
     if {[$layer getType] ne "ROUTING"} continue
-    set factor [expr {[$layer getName] in {M6 M7} ? 2 : 1}]
-    lappend widths [$layer getName] [to_um [expr {$factor * [$layer getWidth]}]]
+    lappend widths [$layer getName] [to_um [$layer getWidth]]
     lappend spacing [$layer getName] [to_um [expr {2 * [$layer getSpacing]}]]
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacing
