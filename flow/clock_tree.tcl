@@ -145,7 +145,6 @@ set tap_rows 4
 set column_width [expr {$width / double($tap_columns)}]
 set row_height [expr {$height / double($tap_rows)}]
 set taps {}
-set quadrants {}
 for {set qx 0} {$qx < 2} {incr qx} {
     for {set qy 0} {$qy < 2} {incr qy} {
         set quadrant [clock_buffer $trunk_master "clock_quadrant_${qx}_$qy" \
@@ -153,7 +152,6 @@ for {set qx 0} {$qx < 2} {incr qx} {
             [[$centre findITerm Y] getNet]]
         set quadrant_net [[$quadrant findITerm Y] getNet]
         lappend trunk_nets $quadrant_net
-        lappend quadrants $quadrant
         for {set column [expr {$qx * $tap_columns / 2}]} {$column < ($qx + 1) * $tap_columns / 2} {incr column} {
             for {set row [expr {$qy * $tap_rows / 2}]} {$row < ($qy + 1) * $tap_rows / 2} {incr row} {
                 lappend taps [clock_buffer $trunk_master "clock_tap_${column}_$row" \
@@ -270,14 +268,15 @@ foreach iterm $memories {
 }
 
 # Hang the SRAM buffers on memory taps of their own, one for each group of buffers within
-# memory_span, each driven by the nearest quadrant buffer. On a register tap (route-5) the
-# SRAM row lay up to 85 um south of the tap's gates, every new route of the tap net after a
-# repair moved all its gate copies' leaves by tens of picoseconds, and one such leaf
-# captured the worst setup path (review D2). A memory tap passes as many cells as a
-# register tap, so the SRAMs keep their depth in the tree. The south row's clock pins face
-# the core's edge at the far end of channels 84 um deep: their tap stands at the channel's
-# mouth, so that the quadrant net stays above the row and the memory tap drives the
-# channel.
+# memory_span, and hang the memory taps on the register taps like the clock gates. On a
+# register tap (route-5) an SRAM buffer lay up to 85 um south of the tap's gates at the far
+# end of its channel, and that leg made the tap net long and its leaves late (review D2).
+# The south row's clock pins face the core's edge at the far end of channels 84 um deep:
+# their memory tap stands at the channel's mouth and drives the channel, so that the
+# register tap net stays above the row. An SRAM then passes as many cells as a register:
+# root, centre, quadrant, tap, memory tap and SRAM buffer. Driven from the quadrant nets
+# instead (route-6), the memory taps' legs slowed every tap of two quadrants, and the
+# core leaves arrived 45 to 60 ps later at global route.
 set memory_span [to_dbu 25.0]
 set memory_taps 0
 set core_bottom [[$block getCoreArea] yMin]
@@ -298,25 +297,17 @@ foreach group [split_spread $memory_loads $memory_span] {
         }
         set y $mouth
     }
-    set nearest ""
-    foreach quadrant $quadrants {
-        lassign [$quadrant getLocation] quadrant_x quadrant_y
-        set distance [expr {abs($quadrant_x - $x) + abs($quadrant_y - $y)}]
-        if {$nearest eq "" || $distance < $nearest_distance} {
-            set nearest $quadrant
-            set nearest_distance $distance
-        }
-    }
-    set memory_tap [clock_buffer $memory_master "clock_memory_tap_$memory_taps" $x $y [[$nearest findITerm Y] getNet]]
+    set memory_tap [clock_buffer $memory_master "clock_memory_tap_$memory_taps" $x $y ""]
     foreach load $group {
         $load connect [[$memory_tap findITerm Y] getNet]
     }
-    puts [format "Memory tap %d at (%.1f, %.1f) um on %s: %d SRAM clock buffers" $memory_taps \
-        [to_um $x] [to_um $y] [$nearest getName] [llength $group]]
+    lappend tap_loads [$memory_tap findITerm A]
+    puts [format "Memory tap %d at (%.1f, %.1f) um: %d SRAM clock buffers" $memory_taps \
+        [to_um $x] [to_um $y] [llength $group]]
     incr memory_taps
 }
 
-# Hang the clock gates and group buffers on the nearest tap that still has
+# Hang the clock gates, group buffers and memory taps on the nearest tap that still has
 # room, among the taps up to 25 um further than the nearest. A tap takes at most half as
 # much again as its share of the input capacitance.
 set total 0.0
