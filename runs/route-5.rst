@@ -159,13 +159,93 @@ worst hold endpoints are scan inputs inside the engine. The worst setup paths ar
 queue 3's slot registers of port 0 (-194.4 ps at ``slot_q[59]``, 53 ps worse than the
 global-route estimate). The worst slew is ``input1112/A``, 414 ps against 320 ps at SS.
 
+Full sign-off of the mended layout
+==================================
+
+The partial run's parasitics failure had one cause: each lane delay stage's output net
+carried the stage's own name (``lane_delay_lane1_data_52_4`` for both), and in the SPEF a
+net and an instance of one name share the name map, so the reader took the net's nodes for
+pins of the instance. The first full run then failed the grid check on the same stages::
+
+    fail pins: 3672 supply pins are on no net of their kind (global_connect ties cells that were added late): lane_delay_lane3_data_1_6/VDD, ...
+
+The stages are ``dont_touch``, which ``global_connect`` skips. ``scripts/mend_database.tcl``
+renamed the 1,836 nets and tied the 3,672 supply pins in ``6_final.odb`` (geometry
+untouched), the GDS was streamed again, and a full ``signoff run`` followed
+(``build/signoff/r8_full``, configuration of ``48791f9``, six jobs, 90 minutes). The flow
+now names the nets apart and ties the pins as it creates the stages (``2281a41``,
+``3537d4c``)::
+
+    SIGNOFF FAIL tern_dss (not signed off): 20 passed; failed: routing, ir, drc, clocks, record; open: rtl, slack, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Result
+     - Figure or cause
+   * - parasitics, grid, lvs, equiv, gatesim, crossings, macros, power, bench, coverage, mutants
+     - pass
+     - power 154.9 mW, of which the SRAMs 122.6 mW
+   * - ir
+     - pass, but listed
+     - 1.65% on VDD, 1.62% on VSS (11.5 mV); the pending row no longer applies
+   * - clocks
+     - pass, but listed
+     - clock pin slew 57.6 ps at TT against 60 ps; every port skew within its limit
+   * - drc
+     - fail
+     - 47 width markers (M4.W.3 to M7.W.3, a width that is an even multiple of the minimum) and 10 bends on M5 (M5.AUX.3), all on the trunk nets' double-width rule
+   * - routing
+     - fail
+     - the router's 39 rectangle-only violations on M5 of the quadrant trunk nets
+   * - slack
+     - open
+     - setup -194.4 ps at SS (1,195 endpoints); hold -11.2 ps at SS, -37.6 ps at FF (159 endpoints)
+   * - electrical
+     - open
+     - six pins over the slew limit at SS, worst input1112/A 414 ps against 320 ps
+   * - rtl
+     - open
+     - 4,899 of 20,756 registers' next states differ from the RTL, 317 RTL registers and 182 netlist registers without a partner
+   * - record
+     - fail
+     - the figures are compared with route-2's entry of runs/signoff.csv
+
+The width rule W.3 of the deck forbids any width that is an even integer multiple of the
+layer's minimum, so ``ef44eda`` (double width on M6 and M7 only) would break it as well.
+The trunk rule now keeps the minimum width and doubles the spacing (``ee5377f``), and the
+hook before detailed route narrows any rule width that is an even multiple.
+
+The project's reports on the same database (``make reports FLOW_WORK=build/r8``)::
+
+    clock        sinks  earliest    latest      skew insertion    limits  result
+    core_clk     18118     252.2     355.7     103.5     381.8    80/350  FAIL     (slow)
+    core_clk     18118     179.3     276.3      97.0     296.5    80/350  FAIL     (fast)
+    lane_clk0      560     112.3     154.8      42.5     167.2    80/350  pass     (slow)
+    Every Gray pointer bus meets its skew and delay limits at slow
+    Every Gray pointer bus meets its skew and delay limits at fast
+    pass  SLVT share 10.8% against at most 28%
+
+The core clock's skew went from 172 to 103.5 ps at SS against route-2, and its insertion
+from 566 to 381.8 ps. The worst Gray pointer bus reads 49.9 ps of skew and 132.3 ps of
+delay at SS. ``make handoff FLOW_WORK=build/r8`` built every view from this database and
+its checks passed: each hand-off SDC reproduces the project's port checks within 1 ps, and
+the models at SS, TT and FF have every port check of the flat block, none better by more
+than 5 ps. The SPEF of the views is sign-off's own extraction of the mended database,
+because the flow's ``6_final.spef`` still carries the clashing names. The drop maps are in
+``doc/images/ir_route5.png``.
+
+The rtl check's failures were not expected, since the layout holds the current RTL and
+the bench passes on the final netlist (gatesim). Their cause is under study and not yet
+known.
+
 Not run
 =======
 
 * The routed ECO (``make eco``, with the clock balancing on extracted parasitics that
-  ``48791f9`` added), GDS, and every sign-off check but the partial timing run above
-  (fill and the final database ran after the router, without the ECO).
+  ``48791f9`` added). Fill and the final database ran after the router without it.
   The router alone took four hours; its result, ``5_2_route.odb`` with the violations
   above, is kept in ``build/r8`` for the next run.
-* The full ``make signoff`` from a clean checkout, and the hand-off views of this layout.
-* Clock skew, insertion and slew on routed parasitics.
+* The full ``make signoff`` from a clean checkout; the sign-off run above took the stages'
+  databases as they were.

@@ -184,10 +184,19 @@ area with taps and buffers, macros not included.
      - see runs/cts-5.rst
    * - ``route-5``
      - ``8e2169f``, flow of ``f1ec27a`` (tree, global route) and ``48791f9`` (detailed route)
-     - detailed route (no ECO, fill or sign-off)
+     - detailed route, fill and a full sign-off run (no ECO)
      - -141.2 (global-route parasitics)
      - -44,466
      - -24.2 (global-route parasitics, 45 endpoints after bounded repair)
      - 0
-     - 39 router violations, all on the trunk nets
+     - 39 router violations, 47 width markers and 10 M5 bends, all on the trunk nets (full sign-off run, SIGNOFF FAIL)
      - see runs/route-5.rst
+   * - ``route-6``
+     - ``8e2169f``, flow of ``3537d4c``
+     - global route (stopped there)
+     - -105.6 (global-route parasitics)
+     - -13,995
+     - -117.9 (global-route parasitics, 193 endpoints after bounded repair)
+     - 0
+     - not routed
+     - see runs/route-6.rst
