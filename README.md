@@ -20,16 +20,18 @@ is written, and an express tail pairs with the next fragment, from the seed swee
 latency of 17 cycles). The die outline is fixed at 311.796 x 209.52 um, as the locked limits
 hold it.
 
-The current RTL (`8e2169f`) is placed (`place-11`). Run `route-5` took it through cts-5's
-clock tree and global route (no overflow, setup -141.2 ps and hold -24.2 ps on global-route
-parasitics) into detailed routing, which ran for the first time on this RTL: the router
-brought 54,258 violations down to 39, all on the core trunk nets' double-width
-rule, in 64 iterations and four hours. Extracted, without the ECO, it reads -194.4 ps of
-setup at SS and -37.6 ps of hold at FF (signoff's timing reports of a partial run). The
-ECO, GDS and full sign-off of this layout did not run in the session. The last signed-off run is still `route-2`, of the frozen RTL, which gave
-SIGNOFF FAIL; its misses stand in `signoff/pending` with those found since. Figures name
-their run. Bench, coverage and mutant figures come from the RTL of `8e2169f` and the bench
-of `e65106c`. See `runs/`.
+The current RTL (`8e2169f`) is placed (`place-11`) and routed once (`route-5`: cts-5's tree,
+global route, 64 router iterations, fill, no ECO). A full sign-off run of route-5, after
+`scripts/mend_database.tcl` had renamed the lane delay nets and tied their supply pins,
+gave SIGNOFF FAIL: parasitics, grid, LVS, IR drop (1.65% on VDD, 1.62% on VSS), clock pin
+slew (57.6 ps at TT), power, crossings, gate-level simulation, equivalence and the bench
+pass; DRC and routing fail on the core trunk nets' double-width rule (fixed in the flow
+since, not yet routed); setup (-194.4 ps at SS), hold (-37.6 ps at FF), slew on six pins
+and the rtl check (4,899 registers, cause under study) stay open. The core clock reads
+103.5 ps of skew and 381.8 ps of insertion at SS against 80 and 350 ps. `route-6` tried a
+new SRAM clock branch and stopped at global route. The last routed run of the frozen RTL is
+`route-2`. Figures name their run. Bench, coverage and mutant figures come from the RTL of
+`8e2169f` and the bench of `e65106c`. See `runs/`.
 
 ![Placed layout, run place-10](doc/images/tern_dss_placed.png)
 
@@ -44,18 +46,18 @@ of `e65106c`. See `runs/`.
 | Starting utilisation, 3:2 | 54% | 54.0% in the fixed core of 307.476 x 205.2 um (place-11) | met |
 | Die area | 65,400 um2 at most | 65,327 um2 | met |
 | Synthesised cells | 96,000 (limit), about 48,000 planned | 122,238 with `EXPRESS_QUEUES` = 8, its minimum (place-11) | open, corrected plan about 125,000 |
-| Routed setup, extracted | 0 ps | -240 ps at SS, 2,965 endpoints (route-2); -78.6 ps at global route (route-4, current RTL); -141.2 ps at global route and -194.4 ps routed and extracted, without the ECO (route-5) | open |
-| Routed hold, extracted | 0 ps | -112 ps at SS, -100 ps at FF, on the lane word inputs (route-2); -16.9 ps at global route, 11 endpoints (route-4); -24.2 ps at global route, and -11.2 ps at SS, -37.6 ps at FF routed and extracted (route-5) | open |
-| Skew within each domain | 80 ps | core_clk 172 ps at SS, 128 ps at FF (route-2, routed); 48.9 ps at SS, 54.6 ps at FF after global route (route-4); leaf means spread over 81.5 ps after the balancing at global route (route-5); lanes 37 to 57 ps, hclk 43 ps at SS (route-4) | open |
-| Insertion delay, core and lane clocks | 350 ps | core_clk 566 ps at SS (route-2, routed); 321.1 ps at SS, 243.8 ps at FF after global route (route-4); latest leaf mean 363.3 ps after the balancing at global route (route-5); lanes 189 to 224 ps at SS (route-4) | open |
-| Clock pin slew at TT | 60 ps | 48 of 20,463 pins over (route-2, routed); 162 of 24,174 over on global-route parasitics (route-4), half at gate copies' clock inputs on tap nets | open |
-| Gray pointer skew and delay | 150 ps, 900 ps | worst 49 ps and 135 ps at SS (route-2) | met |
-| SLVT share | at most 28% of cells | 11.5% (route-2) | met |
-| Static IR drop | 3% per rail | 3.88% VDD, 5.28% VSS signed off on route-2 (old bump map); estimate 1.61% VDD, 1.56% VSS on place-10 with the new bump map (`make ir-estimate`) | open until routed |
-| DRC, LVS | no class beyond a stock block's | pass (route-2); the new power grid has not been checked | open for the new grid |
+| Routed setup, extracted | 0 ps | -194.4 ps at SS, 1,195 endpoints (route-5, full sign-off run); -240 ps (route-2, frozen RTL); -105.6 ps at global route (route-6) | open |
+| Routed hold, extracted | 0 ps | -11.2 ps at SS, -37.6 ps at FF, 159 endpoints (route-5); -112 ps at SS (route-2) | open |
+| Skew within each domain | 80 ps | core_clk 103.5 ps at SS, 97.0 ps at FF (route-5, routed); 172 ps (route-2); lanes 25.8 to 42.5 ps, hclk 36.8 ps at SS (route-5) | open for core_clk |
+| Insertion delay, core and lane clocks | 350 ps | core_clk 381.8 ps at SS, 296.5 ps at FF (route-5, routed); 566 ps (route-2); lanes 154.8 to 167.2 ps at SS (route-5) | open for core_clk |
+| Clock pin slew at TT | 60 ps | 57.6 ps, no pin over (route-5, routed, sign-off) | met on route-5 |
+| Gray pointer skew and delay | 150 ps, 900 ps | worst 49.9 ps and 132.3 ps at SS (route-5) | met |
+| SLVT share | at most 28% of cells | 10.8% (route-5) | met |
+| Static IR drop | 3% per rail | 1.65% VDD, 1.62% VSS (route-5, sign-off, bump map of `abf95c6`); 3.88% and 5.28% on route-2 with the old bump map | met on route-5 |
+| DRC, LVS | no class beyond a stock block's | LVS passes (route-5); DRC finds 47 width markers and 10 M5 bends on the trunk nets' double width (route-5), rule narrowed since | open |
 | Coverage | 90% of lines and branches | 98.69% lines, 97.90% branches (RTL `8e2169f`, bench `e65106c`) | met, in CI |
 | Mutants | 85% of all, 70% in control logic | 28 of 30, 18 of 20 (RTL `8e2169f`, bench `e65106c`) | met, in CI |
-| Hand-off timing models against flat timing | no port better than flat by over 5 ps | every port within 5 ps at SS, TT and FF, derated late and early models (route-2, hand-off of `e226d3d`) | met on route-2, open for the current RTL |
+| Hand-off timing models against flat timing | no port better than flat by over 5 ps | every port within 5 ps at SS, TT and FF (route-5, current RTL; route-2) | met on route-5 |
 
 `signoff/pending` lists every miss with its figure and cause. Other open items and known
 weaknesses:
