@@ -237,8 +237,16 @@ because the flow's ``6_final.spef`` still carries the clashing names. The drop m
 ``doc/images/ir_route5.png``.
 
 The rtl check's failures were not expected, since the layout holds the current RTL and
-the bench passes on the final netlist (gatesim). Their cause is under study and not yet
-known.
+the bench passes on the final netlist (gatesim). The names explain them. Synthesis turns
+two variably indexed unpacked arrays into memories, reshapes them and names their flops
+only afterwards, while the check's reading of the RTL keeps their shape. The engine's
+``pending_position`` has a bit 0 that is always 0, so synthesis stores 31 bits and the
+netlist's bit k holds the RTL's bit k+1 (496 registers, 62 context SRAM inputs, and the
+builder fields loaded from it). The port scheduler's ``read_pointer`` was re-widened to
+2 x 8 and 1 x 16 bits. The other differing registers lie downstream of these. Storing
+``pending_position`` as bits 31 to 1 and declaring ``read_pointer`` packed gives netlists
+whose names agree (synthesis on copies, bench seeds 1 to 4 unchanged), but the check has
+not run on such a netlist, and the change needs a new synthesis and layout.
 
 Not run
 =======
