@@ -990,12 +990,16 @@ Clock trees
 The ``core_clk`` tree is built by script, not by the stock tree builder, so that every
 register stands at the same depth. A BUFx24 at the pin drives a trunk to a BUFx24 at the
 centre of the registers' span, which drives four quadrant buffers, each with a 4 x 2 grid
-of BUFx24 taps (32 taps). These nets take double spacing on every layer and double width
-on M6 and M7, because double width on M4 and M5 breaks their rectangle-only rule where
-wires and vias join. Each clock gate stands
-on a tap and drives BUFx16f leaves of at most 24 registers, the ungated registers hang in
-64 groups behind BUFx16f group buffers, and each core SRAM clock pin has a BUFx16f beside
-it. Before balancing, a register is thus five cells below the pin.
+of BUFx24 taps (32 taps). These nets take double spacing on every layer at the layer's
+minimum width. The deck forbids a width that is an even integer multiple of the minimum
+(rule W.3 of M4 to M7), and double width also broke the rectangle-only rule of M4 and M5
+where wires and vias join (run route-5). Each clock gate stands on a tap and drives
+BUFx16f leaves of at most 24 registers, and the ungated registers hang in 64 groups behind
+BUFx16f group buffers. Each SRAM clock pin has a BUFx16f beside it, driven by a memory tap
+(BUFx16f) that hangs on a register tap like a clock gate. The south row's clock pins lie
+at the far end of channels 84 um deep, so their memory taps stand at the channels' mouths
+and the register taps' nets stay above the row. Before balancing, a register and an SRAM
+are thus five cells below the pin.
 
 A core clock gate whose registers spread over more than 30 um is copied, one copy for each
 cluster of its registers, and every copy takes the same enable and scan enable. The
@@ -1008,9 +1012,10 @@ given to the builder as well, because it builds no tree behind a gate that is no
 
 Leaves are balanced three times: after the tree on the placement estimate, before any
 hold repair, after global route on its parasitics, and in the routed ECO on the extracted
-layout, ahead of its repairs. The repairs after global route move cells and route long tap
-nets again, which shifted a whole branch by about 20 ps in route-5, so only the last
-balancing sees the wires that stay. Each time, the target is the 98th
+layout, ahead of its repairs. The repairs after global route moved cells and routed long
+tap nets again, which shifted a whole branch by about 20 ps in route-5. The legalisations
+after global route and in the routed ECO therefore lock every cell that a repair neither
+added nor resized. Each time, the target is the 98th
 percentile of the leaf arrivals, and every leaf more than 50 ps below it gets a pad buffer
 toward 25 ps below the target (BUFx4 in LVT where that is over 35 ps away, BUFx2 in SLVT
 otherwise), for up to six rounds. A branch whose leaves all lie
