@@ -363,3 +363,63 @@ the reset into the enable, so copies open in reset as the original does. By the 
 command's description, equivalence and the RTL check treat clock gates as enables, and the
 crossing check assigns gated clocks to their master. The core SRAM clock pins arrive within
 the register range. No sign-off check has run on a netlist with copies and pads.
+
+Review of the memory taps and the locked legalisation
+=====================================================
+
+This review covers the clock structure change of route-7 (SRAM clock buffers behind memory
+taps that hang on the register taps, the south row's memory taps at their channels'
+mouths, the locked legalisation after global route and in the routed ECO, the trunk rule at
+minimum width and the hook that narrows rule widths before detailed route). Its reviewer
+had only the specification's Clock trees section, the change to the flow scripts and the
+sign-off command's help, and probed a copy of route-7's database after the tree on the
+placement estimate at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 31 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - State
+   * - E1
+     - The lane register files' read clocks still put a long leg on a register tap. A
+       memory tap is moved only for pins within 10 um of the core's south edge, so
+       ``clock_memory_tap_0`` stays at (9.4, 35.1) um and hangs on ``clock_tap_0_0`` at
+       (32.0, 87.5) um, 75 um away. That tap net is the longest of the 32 (112 um half
+       perimeter against 38 to 95 um), and the memory tap's input reads 110 ps of slew at
+       SS. Moved to (30.0, 86.4) um, it read 67 ps.
+     - minor
+     - Stand every memory tap whose group lies outside the register taps' span at the
+       span's nearest edge, on every side, so that the memory tap drives the leg.
+     - open
+   * - E2
+     - The grouping does not follow its comment. Lanes 0 and 3 share one memory tap for
+       two read clocks 18.8 um apart, lanes 1 and 2 have two each, and banks 0 and 1, whose
+       pins are 10 um apart, have one each (18 memory taps for 22 pins). The halving split
+       cuts pairs apart. The four lanes' read clocks spread from 234.3 to 274.1 ps before
+       balancing.
+     - minor
+     - Cluster by distance, merging buffers within the span, so that like SRAMs get like
+       branches.
+     - open
+   * - E3
+     - The change as given to the review left out the lane delay stages' net names and
+       supply pins, which the database shows in place.
+     - minor
+     - Review them with the change.
+     - the reviewer checked the database only (``2281a41``, ``3537d4c``)
+
+The change holds up in these cases, probed on the placement estimate and not routed.
+Every core register and SRAM clock pin is six cells from ``core_clk``, counting the root.
+No memory tap or SRAM buffer lands on a macro, and the south memory taps stand 2.1 um above
+the SRAM row. The locked legalisation, replayed with 2,000 new and 1,000 upsized cells,
+left a legal placement in which no unchanged cell moved (1,920 moved with every cell
+free), and every cell it locked was placed again afterwards. It could not be made to
+fail, so the fallback to a free legalisation has not run. Locking does not mark nets for
+a new global route. The width hook narrowed a 2x M4 and a 4x M6 width of a test rule and
+left a 3x width and the trunk rule alone. The review found that three register taps drive
+clock gates with 90 to 101 ps of slew at TT on the placement estimate, against the 60 ps
+limit, not yet measured on routed parasitics.
