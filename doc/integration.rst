@@ -7,8 +7,9 @@ OLT line-card chip carries eight copies. These notes tell you what the chip must
 around each copy and what you receive from the block. The function is given in the
 specification and the ports and registers in the interface document.
 
-The figures in these notes come from run ``route-2`` (the frozen RTL of ``b2b0643``), which
-is not signed off. They are replaced by the figures of the signed-off run.
+The figures in these notes come from run ``route-5``, the current RTL (``8e2169f``) routed,
+whose full sign-off run gave SIGNOFF FAIL, unless a figure names another run. They are
+replaced by the figures of the signed-off run.
 
 Hand-off views
 ==============
@@ -106,7 +107,7 @@ the same time as the block's registers on average. That is, the tree must reach 
 ``core_clk`` pin of each copy earlier than those registers by the block's mean insertion
 delay below. Balance ``hclk`` to the AHB fabric in the same way.
 
-.. list-table:: Clock arrival at the budgets' reference registers, route-2
+.. list-table:: Clock arrival at the budgets' reference registers, route-5
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -115,40 +116,40 @@ delay below. Balance ``hclk`` to the AHB fabric in the same way.
      - TT
      - FF
    * - ``core_clk``
-     - 409.8 ps
-     - 316.9 ps
-     - 267.9 ps
+     - 273.7 ps
+     - 221.6 ps
+     - 194.4 ps
    * - ``lane_clk0``
-     - 197.2 ps
-     - 152.4 ps
-     - 129.6 ps
+     - 146.7 ps
+     - 114.7 ps
+     - 98.4 ps
    * - ``lane_clk1``
-     - 171.0 ps
-     - 131.2 ps
-     - 111.0 ps
+     - 135.5 ps
+     - 105.4 ps
+     - 90.2 ps
    * - ``lane_clk2``
-     - 165.3 ps
-     - 125.8 ps
-     - 105.2 ps
+     - 140.2 ps
+     - 108.3 ps
+     - 91.6 ps
    * - ``lane_clk3``
-     - 162.9 ps
-     - 125.8 ps
-     - 106.8 ps
+     - 140.9 ps
+     - 106.2 ps
+     - 88.0 ps
    * - ``hclk``
-     - 174.0 ps
-     - 133.4 ps
-     - 112.4 ps
+     - 160.7 ps
+     - 125.4 ps
+     - 107.5 ps
 
 Each reference register is the one whose arrival lies nearest the clock's mean arrival
 over all its registers, and the arrival is the midpoint of its early and late arrival
-with 5% derates. In ``route-2`` the ``core_clk`` tree spreads over 172 ps at SS (357 to
-529 ps) against the limit of 80 ps, so the block's own skew adds to what you balance.
+with 5% derates. In ``route-5`` the ``core_clk`` tree spreads over 103.5 ps at SS (252.2 to
+355.7 ps) against the limit of 80 ps, so the block's own skew adds to what you balance.
 
 The lane inputs are the exception. The PHY launches each word on the recovered clock as it
 leaves the PHY, and that clock enters the block at the ``lane_clk[N]`` pin. The lane data
 may therefore change as early as the clock edge at the pin, and the block's hold is
 signed off against that edge. Each word must be valid no later than 1,170 ps after the
-edge reaches the lane's registers, which is 1,367 ps after the edge at the pin for lane 0
+edge reaches the lane's registers, which is 1,317 ps after the edge at the pin for lane 0
 at SS. Route each lane's data and its clock together from the PHY, with no more delay on
 the clock than on the data.
 
@@ -329,10 +330,9 @@ can stand in four columns 350 um apart and two rows 280 um apart (10 and 8 bump 
 which leaves channels of 38.2 um and 70.5 um between the dies for the edge pins' routes.
 
 The block holds its static drop to 3% per rail, counted from the bump pads, at the
-workload's power plus the SRAM power given in the specification, Power. Its estimate at
-placement with this map (run place-9) is 1.61% on VDD and 1.57% on VSS, worst at the lane
-regfiles on the west edge, and the block draws about 155 mW (route-2, workload at 933.12
-MHz). The drops of the levels add, so the chip must keep the drop of its package, bumps
+workload's power plus the SRAM power given in the specification, Power. With this map the
+sign-off run of route-5 reads 1.65% on VDD and 1.62% on VSS, worst at the lane regfiles
+on the west edge, and the block draws 154.9 mW (workload at 933.12 MHz). The drops of the levels add, so the chip must keep the drop of its package, bumps
 and any grid above the pads within the chip's own total less the block's 3%.
 SRAM power
 ==========
@@ -426,26 +426,26 @@ Open items
 ==========
 
 The block is not signed off. These items of the sign-off pending list matter at the chip
-top, each with its ``route-2`` figure.
+top, each with its ``route-5`` figure.
 
-* Core clock tree. Skew 172 ps at SS and 128 ps at FF against 80 ps, and insertion delay
-  566 ps at SS against 350 ps. The arrival that you balance to can move when the tree is
-  rebuilt.
-* Setup. -240 ps at SS inside the block on ``core_clk``, and -26 ps and -45 ps on
-  ``eg0_ready`` and ``eg1_ready`` against their 590 ps budget.
-* Hold. Lane 0's word inputs miss hold by 112 ps at SS under the hand-off constraints, so
-  today they need about that much more data delay than clock delay from the PHY, and
-  other paths inside the block miss hold at SS and FF.
-* Electrical. The nine ``scan_out`` ports are driven straight by their ``test_mode`` AND
-  gate with no port buffer, and 32 to 35 pins exceed the slew limit.
-* Static IR drop. 3.88% on VDD and 5.28% on VSS against 3%, worst at the lane SRAMs of the
-  west edge.
-* RTL. ``route-2`` holds the frozen RTL, and four changes have come after it.
+* Core clock tree. Skew 103.5 ps at SS and 97.0 ps at FF against 80 ps, and insertion
+  delay 381.8 ps at SS against 350 ps. The arrival that you balance to can move when the
+  tree is rebuilt.
+* Setup. -194.4 ps at SS inside the block on ``core_clk``. The ports meet their budgets at
+  SS under the hand-off constraints, ``eg0_ready`` with the least slack (5.8 ps).
+* Hold. -37.6 ps at FF and -11.2 ps at SS inside the block, on scan inputs. Under the
+  hand-off constraints ``upbus_in[213]`` and ``upbus_in[181]`` read -18.8 ps of hold at FF.
+* Electrical. Six pins exceed the slew limit at SS, the worst a lane input buffer at
+  414 ps against 320 ps.
+* Layout. The core clock's trunk nets break the deck's width rule and the router's
+  rectangle-only rule, which the flow has fixed for the next layout.
+* RTL. The sign-off check that matches the final netlist to the RTL fails on two register
+  arrays whose names synthesis reshapes; the bench passes on the final netlist.
 
 The hand-off views have limits of their own.
 
-* The timing models describe the functional mode only, and have been checked on
-  ``route-2``, whose RTL is older than the current one.
+* The timing models describe the functional mode only. They have been checked against the
+  flat block on ``route-5`` and ``route-2``.
 * The hand-off SDC resolves the lane inputs' earliest change at the slow corner, where the
   lane trees are latest. At FF it counts from that slow arrival, so lane hold reads 56 to
   68 ps worse there than under the project's own constraints, which resolve it at each
