@@ -200,3 +200,12 @@ area with taps and buffers, macros not included.
      - 0
      - not routed
      - see runs/route-6.rst
+   * - ``route-7``
+     - ``8e2169f``, flow of ``134929a``
+     - global route, detailed route under way
+     - -112.2 (global-route parasitics)
+     - -24,501
+     - -57.9 (global-route parasitics, 141 endpoints after bounded repair)
+     - 0
+     - not yet routed
+     - see runs/route-7.rst
