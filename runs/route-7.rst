@@ -74,7 +74,23 @@ trunk nets run mostly on M4 and M5 at their minimum width, and a single BUFx24 d
 over about 100 um into some 60 fF, so the trunk needs the thicker layers, repeaters or more
 levels with shorter nets. The placement estimate did not show this. A trial that routed
 the clock nets on M4 to M7 (route-8, stopped after its first measurement) read the same
-leaf arrivals, because these nets already lay there. The worst hold endpoints are scan inputs
+leaf arrivals, because these nets already lay there.
+
+``scripts/clock_layer_probe.tcl`` then routed route-7's tree globally twice, with the
+default layers (``build/r13``) and with the clock tree's own nets on M6 and M7
+(``build/r12``), without the flow's pin access and scan enable repair, and measured the
+core leaves on global-route parasitics at SS before any balancing::
+
+    Clock layers: none
+    core_clk: 1408 leaf nets, earliest 277.0 ps, median 309.6 ps, 98th 372.3 ps, latest 517.9 ps
+    clock_quadrant_1_0_net guides: M4 25 M3 9 M2 9 M1 9 M5 17 M6 3
+    Clock layers: M6-M7
+    core_clk: 1408 leaf nets, earliest 246.6 ps, median 276.2 ps, 98th 315.6 ps, latest 362.2 ps
+    clock_quadrant_1_0_net guides: M6 36 M5 9 M4 9 M3 9 M2 9 M1 9 M7 13
+
+On M6 and M7 the median comes 33 ps earlier, the 98th percentile 57 ps and the latest leaf
+156 ps. Global route now puts these nets there (``f2b47b9``); run route-9 takes route-7's
+tree through global route with it. The worst hold endpoints are scan inputs
 behind these late leaves (``g_queue[2].slot_q[59]/SI`` at -58.2 ps from the 124th move of
 the hold repair to its bound).
 
