@@ -62,32 +62,35 @@ new SRAM clock branch and stopped at global route. The last routed run of the fr
 `signoff/pending` lists every miss with its figure and cause. Other open items and known
 weaknesses:
 
-- Core clock: five attempts are recorded (route-2, cts-2, cts-3, route-4, route-5). route-4 keeps
-  cts-3's tree, copies each clock gate for every cluster of its registers (172 core gates
-  become 673) and pads leaves toward the 98th percentile of their arrivals after the tree
-  and again after global route. It meets every domain's limits on global-route parasitics;
-  no routed figure exists yet. A fresh review of it (D1 to D11 in the design review) left
-  open the lane regfile write clocks behind a small pad, the mismatch between the tree
-  step's estimate and global route (which pads 1,087 leaves after the hold repair has
-  worked on other arrivals) and the copies' long enable nets. The fixes for the write
-  clocks, the target with few leaves and the leaf span ran through the tree step only
-  (cts-5: lane_clk0 insertion 253 -> 207 ps, core_clk 81.2 / 349.8 ps at SS on the
-  placement estimate, before the balancing after global route). route-5 took cts-5's tree
-  through global route: the balancing left the core leaves at 281.8 to 363.3 ps, and the
-  slew and hold repairs after it rerouted the long tap net `clock_tap_4_0`, whose gate
-  copies' leaves then came out about 20 ps below the balancing's floor and capture the
-  worst setup paths (-141.2 ps). The routed ECO now balances once more on the extracted
-  layout (`48791f9`, not yet run).
+- Core clock: seven attempts are recorded (route-2, cts-2, cts-3, route-4 to route-7).
+  route-4 met every domain's limits on global-route parasitics; routed, route-5 reads
+  103.5 ps of skew and 381.8 ps of insertion at SS. route-6 hung the SRAM clock buffers on
+  memory taps of the quadrant nets, which made every leaf of two quadrants 45 to 60 ps
+  later, and stopped at global route. route-7 hangs the memory taps on the register taps
+  and locks every unchanged cell when it legalises after global route; its leaves still
+  spread 324.3 to 427.3 ps after balancing, because the trunk and tap nets, on M4 and M5,
+  reach their far buffers with 148 to 179 ps of slew. A probe of route-7's tree with the
+  clock tree's own nets on M6 and M7 moved the 98th percentile from 372.3 to 315.6 ps and
+  the latest leaf from 517.9 to 362.2 ps; global route now does that (`f2b47b9`), and
+  route-9 is taking route-7's tree through it. The review findings E1 and E2 (the lane
+  regfiles' memory taps still hang a 75 um leg on a register tap, and the memory taps are
+  grouped unevenly) are open.
 - Detailed routing needs about 45 GB. The router keeps every finished worker until its
   batch, a quarter of the die, ends, so its peaks follow the batch and not the thread count
   (15.9 GB at four threads against 16.7 GB at eight at the same point). route-5 peaked at
   45.0 GB in its first iterations and at 47.3 GB in its stubborn-tile iterations, on a
-  48.3 GB machine with a 16 GB swap file switched on by hand as a guard (2.2 GB used at most). The
-  mesh above M7 is hidden from the router, which saves about 3 GB a batch. route-2's router
-  needed 23.9 GB on a design of the same size; the cause of the doubling is not known.
-- The core trunk nets' double-width rule broke the rectangle-only rule of M4 and M5, which
-  left route-5's router with violations it could not clear and made it run all its
-  iterations. The rule now doubles the width on M6 and M7 only (`ef44eda`, not yet run).
+  48.3 GB machine, with a 16 GB swap file switched on by hand as a guard (2.2 GB used at
+  most); route-7 ran with the same guard. The mesh above M7 is hidden from the router,
+  which saves about 3 GB a batch. route-2's router needed 23.9 GB on a design of the same
+  size; the cause of the doubling is not known.
+- The core trunk nets' double width broke the deck's width rule W.3 (a width may not be an
+  even multiple of the minimum) and the router's rectangle-only rule in route-5. The trunk
+  rule keeps the minimum width since `ee5377f`, and route-7 is the first layout with it.
+- The rtl check fails on route-5 because synthesis reshapes two variably indexed arrays
+  (`pending_position`, `read_pointer`) into memories and names their flops afterwards, so
+  one name means different bits on the two sides. Storing `pending_position` as bits 31 to
+  1 and declaring `read_pointer` packed gives netlists whose names agree; the change needs
+  a new synthesis and layout and is not made.
 - Placed timing of the current RTL misses by 20 to 40 ps on paths from each scheduler's
   `current_onu` and `current_head`, whose scan flop (SDFHx1) drives about 100 loads through
   a buffer tree; copies of the register for the far loads would take it off the path.
@@ -121,7 +124,7 @@ weaknesses:
   the specification states this range, and test=drain checks 64, 41 and 9 bytes.
 - The routed ECO (`flow/eco_route.tcl`, `make eco`, run by `make route` between detailed
   route and fill) has run only its first steps on a copy of route-2; its reroute has not
-  run.
+  run. route-5 and route-7 went from detailed route to fill without it.
 
 ## Building and testing
 
