@@ -209,3 +209,12 @@ area with taps and buffers, macros not included.
      - 0
      - not yet routed
      - see runs/route-7.rst
+   * - ``route-9``
+     - ``8e2169f``, route-7's tree, global route of ``f2b47b9``
+     - global route
+     - -94.3 (global-route parasitics)
+     - -17,964
+     - -137.7 (global-route parasitics, 294 endpoints after bounded repair)
+     - 0
+     - not routed
+     - see runs/route-9.rst
