@@ -37,7 +37,8 @@ M6), and ``clock_tap_4_0``'s net of 22 loads and 77.3 fF reaches the gate copy
     clock_gate_split_411/GCLK (ICGx5_ASAP7_75t_SL)  1    2.0   28.9   32.9   330.5
     clock_leaf_971/Y (BUFx16f_ASAP7_75t_SL)         8    5.8   12.1   19.8   350.6
 
-That delay is far more than 30 um of M4 explains, and it was not read further. Many taps'
+The net's Steiner route to its 22 loads over a span of 49.8 um half perimeter puts most of
+its 77.3 fF behind the path to that gate; the route itself was not read further. Many taps'
 farthest loads are the balancing's branch pads (``clock_route_pad_core_clk_*``), which the
 balancing at global route puts on the tap nets ahead of gates, and ``clock_tap_0_0``
 reaches the lane 0 memory tap 75 um away (review E1).
