@@ -114,8 +114,97 @@ the hold repair to its bound).
      - -117.9 ps, 193
      - -57.9 ps, 141
 
+Detailed route
+==============
+
+The router ran with jemalloc on eight threads and the mesh above M7 hidden, as in
+route-5, and ended clean after five iterations in 1 h 24 min, against 64 iterations and
+4 h 7 min in route-5::
+
+    [INFO DRT-0199]   Number of violations = 52980.
+    [INFO DRT-0267] cpu time = 03:23:43, elapsed time = 00:26:57, memory = 3237.32 (MB), peak = 42903.74 (MB)
+    [INFO DRT-0199]   Number of violations = 8494.
+    [INFO DRT-0199]   Number of violations = 6337.
+    [INFO DRT-0199]   Number of violations = 295.
+    [INFO DRT-0199]   Number of violations = 8.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 0 net violations.
+    Upper grid restored: 5144 shapes, box sum as saved
+
+Its peak was 43.4 GB. The 16 GB swap file was on as a guard, and a global route of
+route-9 ran beside the router for its first hour; at most 2 GB of swap was used. The
+routed ECO did not run, so fill, the final database and GDS followed the router directly.
+
+Sign-off
+========
+
+A full ``signoff run`` on ``build/r10`` (configuration of ``134929a``, twelve jobs,
+66 minutes, ``build/signoff/r10_full``)::
+
+    SIGNOFF FAIL tern_dss (not signed off): 20 passed; failed: routing, ir, lvs, clocks, record; open: rtl, slack, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - route-5
+     - route-7
+   * - drc
+     - 47 width markers and 10 M5 bends on the trunk nets
+     - pass
+   * - routing
+     - 39 rectangle-only violations on the trunk nets
+     - one short between VSS and ``_045829_`` on M4 at (148.209, 133.368) um
+   * - lvs
+     - pass
+     - the same short
+   * - setup at SS
+     - -194.4 ps, 1,195 endpoints, TNS -102.2 ns
+     - -131.9 ps, 910 endpoints, TNS -34.2 ns
+   * - hold at FF
+     - -37.6 ps, 159 endpoints
+     - -60.1 ps, 119 endpoints
+   * - slew
+     - 6 pins at SS, worst 414 ps
+     - 6 pins at SS, worst ``input1106/A`` 408 ps against 320 ps
+   * - IR drop
+     - 1.65% VDD, 1.62% VSS
+     - 1.66% at worst
+   * - clock pin slew at TT
+     - 57.6 ps
+     - 57.5 ps
+   * - rtl
+     - 4,899 registers differ
+     - 4,938 registers differ, the same cause
+
+The ir and clocks groups fail only because this configuration's pending list still held
+the IR and clock slew rows that route-5 had shown to pass; both were removed after it. The
+record group compares with route-2's entry of runs/signoff.csv.
+
+The short is a patch of the router's own. Net ``_045829_`` leaves M4 at x = 148.113 um
+through a via to M3, and the router added two rectangles to the M4 end for its minimum
+area (``RECT ( 20 -12 56 12 )`` and ``RECT ( 56 -12 96 12 )`` in the DEF), which reach
+x = 148.209 um. The M4 enclosure of a VSS via stack (VIA45, from the M2 rail to the M5
+strap) begins at x = 148.200 um. The router counted no violation there. Rerouting the net
+in the routed ECO, with a check for shorts against the supply shapes after it, is the next
+step.
+
+The project's reports on the same database::
+
+    clock        sinks  earliest    latest      skew insertion    limits  result
+    core_clk     18118     262.3     367.2     105.0     394.8    80/350  FAIL     (slow)
+    core_clk     18118     181.9     286.5     104.6     308.2    80/350  FAIL     (fast)
+    lane_clk0      560     112.4     155.0      42.6     167.5    80/350  pass     (slow)
+    Every Gray pointer bus meets its skew and delay limits at slow
+    Every Gray pointer bus meets its skew and delay limits at fast
+    pass  SLVT share 10.5% against at most 28%
+
+The layout is in ``doc/images/tern_dss_route7.png`` and the core clock tree in
+``doc/images/clock_tree_route7.png`` (buffers red, gates blue); the memory taps stand at the
+mouths of the south row's channels.
+
 Not run
 =======
 
-Detailed route, fill, the final database and the sign-off run of this layout were under
-way when this record was written, and are added when they end.
+The routed ECO, and the full ``make signoff`` from a clean checkout.

@@ -202,12 +202,12 @@ area with taps and buffers, macros not included.
      - see runs/route-6.rst
    * - ``route-7``
      - ``8e2169f``, flow of ``134929a``
-     - global route, detailed route under way
-     - -112.2 (global-route parasitics)
-     - -24,501
-     - -57.9 (global-route parasitics, 141 endpoints after bounded repair)
+     - detailed route, fill and a full sign-off run (no ECO)
+     - -112.2 (global-route parasitics); -131.9 routed and extracted
+     - -24,501; -34,150 routed
+     - -57.9 (global-route parasitics, 141 endpoints); -60.1 routed, 119 endpoints
      - 0
-     - not yet routed
+     - deck clean; one short of a router patch with a VSS via (SIGNOFF FAIL)
      - see runs/route-7.rst
    * - ``route-9``
      - ``8e2169f``, route-7's tree, global route of ``f2b47b9``
