@@ -20,20 +20,23 @@ is written, and an express tail pairs with the next fragment, from the seed swee
 latency of 17 cycles). The die outline is fixed at 311.796 x 209.52 um, as the locked limits
 hold it.
 
-The current RTL (`8e2169f`) is placed (`place-11`) and routed once (`route-5`: cts-5's tree,
-global route, 64 router iterations, fill, no ECO). A full sign-off run of route-5, after
-`scripts/mend_database.tcl` had renamed the lane delay nets and tied their supply pins,
-gave SIGNOFF FAIL: parasitics, grid, LVS, IR drop (1.65% on VDD, 1.62% on VSS), clock pin
-slew (57.6 ps at TT), power, crossings, gate-level simulation, equivalence and the bench
-pass; DRC and routing fail on the core trunk nets' double-width rule (fixed in the flow
-since, not yet routed); setup (-194.4 ps at SS), hold (-37.6 ps at FF), slew on six pins
-and the rtl check (4,899 registers, cause under study) stay open. The core clock reads
-103.5 ps of skew and 381.8 ps of insertion at SS against 80 and 350 ps. `route-6` tried a
-new SRAM clock branch and stopped at global route. The last routed run of the frozen RTL is
-`route-2`. Figures name their run. Bench, coverage and mutant figures come from the RTL of
-`8e2169f` and the bench of `e65106c`. See `runs/`.
+The current RTL (`8e2169f`) is placed (`place-11`) and routed twice. `route-7` is the
+newest layout: the SRAM clock buffers hang on memory taps, the legalisations after global
+route lock every unchanged cell, and the trunk rule keeps the minimum width. Its router
+ended clean in five iterations, and its full sign-off run gave SIGNOFF FAIL: DRC, LVS
+tracing apart from one short, IR drop (1.66%), clock pin slew (57.5 ps at TT), parasitics,
+grid, power, crossings, gate-level simulation, equivalence and the bench pass. One short
+between VSS and a signal net, from a minimum-area patch of the router over a VSS via,
+fails routing and LVS. Setup (-131.9 ps at SS), hold (-60.1 ps at FF), slew on six pins and
+the rtl check (two register arrays that synthesis renames) stay open, and the core clock
+reads 105.0 ps of skew and 394.8 ps of insertion at SS against 80 and 350 ps. The routed
+ECO has not run on either layout. `route-5` (the same RTL, an earlier tree) has a full
+sign-off run too, and the integration notes and hand-off checks use its figures.
+`route-6` and `route-9` were judged at global route. The last routed run of the frozen RTL
+is `route-2`. Figures name their run. Bench, coverage and mutant figures come from the RTL
+of `8e2169f` and the bench of `e65106c`. See `runs/`.
 
-![Placed layout, run place-10](doc/images/tern_dss_placed.png)
+![Routed layout, run route-7](doc/images/tern_dss_route7.png)
 
 | Target | Limit | Measured | State |
 | --- | --- | --- | --- |
@@ -46,15 +49,15 @@ new SRAM clock branch and stopped at global route. The last routed run of the fr
 | Starting utilisation, 3:2 | 54% | 54.0% in the fixed core of 307.476 x 205.2 um (place-11) | met |
 | Die area | 65,400 um2 at most | 65,327 um2 | met |
 | Synthesised cells | 96,000 (limit), about 48,000 planned | 122,238 with `EXPRESS_QUEUES` = 8, its minimum (place-11) | open, corrected plan about 125,000 |
-| Routed setup, extracted | 0 ps | -194.4 ps at SS, 1,195 endpoints (route-5, full sign-off run); -240 ps (route-2, frozen RTL); -105.6 ps at global route (route-6) | open |
-| Routed hold, extracted | 0 ps | -11.2 ps at SS, -37.6 ps at FF, 159 endpoints (route-5); -112 ps at SS (route-2) | open |
-| Skew within each domain | 80 ps | core_clk 103.5 ps at SS, 97.0 ps at FF (route-5, routed); 172 ps (route-2); lanes 25.8 to 42.5 ps, hclk 36.8 ps at SS (route-5) | open for core_clk |
-| Insertion delay, core and lane clocks | 350 ps | core_clk 381.8 ps at SS, 296.5 ps at FF (route-5, routed); 566 ps (route-2); lanes 154.8 to 167.2 ps at SS (route-5) | open for core_clk |
-| Clock pin slew at TT | 60 ps | 57.6 ps, no pin over (route-5, routed, sign-off) | met on route-5 |
-| Gray pointer skew and delay | 150 ps, 900 ps | worst 49.9 ps and 132.3 ps at SS (route-5) | met |
-| SLVT share | at most 28% of cells | 10.8% (route-5) | met |
-| Static IR drop | 3% per rail | 1.65% VDD, 1.62% VSS (route-5, sign-off, bump map of `abf95c6`); 3.88% and 5.28% on route-2 with the old bump map | met on route-5 |
-| DRC, LVS | no class beyond a stock block's | LVS passes (route-5); DRC finds 47 width markers and 10 M5 bends on the trunk nets' double width (route-5), rule narrowed since | open |
+| Routed setup, extracted | 0 ps | -131.9 ps at SS, 910 endpoints (route-7, full sign-off run); -194.4 ps (route-5); -240 ps (route-2, frozen RTL) | open |
+| Routed hold, extracted | 0 ps | -22.8 ps at SS, -60.1 ps at FF, 119 endpoints (route-7); -37.6 ps at FF (route-5) | open |
+| Skew within each domain | 80 ps | core_clk 105.0 ps at SS, 104.6 ps at FF (route-7, routed); 103.5 ps (route-5); 172 ps (route-2); lanes 24.0 to 42.6 ps, hclk 36.9 ps at SS (route-7) | open for core_clk |
+| Insertion delay, core and lane clocks | 350 ps | core_clk 394.8 ps at SS, 308.2 ps at FF (route-7, routed); 381.8 ps (route-5); 566 ps (route-2); lanes 155.7 to 167.5 ps at SS (route-7) | open for core_clk |
+| Clock pin slew at TT | 60 ps | 57.5 ps, no pin over (route-7, sign-off); 57.6 ps (route-5) | met |
+| Gray pointer skew and delay | 150 ps, 900 ps | every bus within both at SS and FF (route-7); worst 49.9 ps and 132.3 ps at SS (route-5) | met |
+| SLVT share | at most 28% of cells | 10.5% (route-7) | met |
+| Static IR drop | 3% per rail | 1.66% (route-7, sign-off); 1.65% VDD, 1.62% VSS (route-5); 3.88% and 5.28% on route-2 with the old bump map | met |
+| DRC, LVS | no class beyond a stock block's | DRC passes and LVS tracing finds one short between VSS and a signal net, a router patch over a VSS via (route-7); route-5 failed DRC on the trunk's double width | open |
 | Coverage | 90% of lines and branches | 98.69% lines, 97.90% branches (RTL `8e2169f`, bench `e65106c`) | met, in CI |
 | Mutants | 85% of all, 70% in control logic | 28 of 30, 18 of 20 (RTL `8e2169f`, bench `e65106c`) | met, in CI |
 | Hand-off timing models against flat timing | no port better than flat by over 5 ps | every port within 5 ps at SS, TT and FF (route-5, current RTL; route-2) | met on route-5 |
