@@ -993,7 +993,10 @@ centre of the registers' span, which drives four quadrant buffers, each with a 4
 of BUFx24 taps (32 taps). These nets take double spacing on every layer at the layer's
 minimum width. The deck forbids a width that is an even integer multiple of the minimum
 (rule W.3 of M4 to M7), and double width also broke the rectangle-only rule of M4 and M5
-where wires and vias join (run route-5). Each clock gate stands on a tap and drives
+where wires and vias join (run route-5). Global route puts the tree's own nets on M6 and
+M7, whose resistance is about 60% of M4's and M5's: on M4 and M5 a quadrant buffer's net
+reached its farthest tap with 179 ps of slew (run route-7). The router keeps nets that
+reach registers or clock gates, the tap nets included, on the signal layers. Each clock gate stands on a tap and drives
 BUFx16f leaves of at most 24 registers, and the ungated registers hang in 64 groups behind
 BUFx16f group buffers. Each SRAM clock pin has a BUFx16f beside it, driven by a memory tap
 (BUFx16f) that hangs on a register tap like a clock gate. The south row's clock pins lie
