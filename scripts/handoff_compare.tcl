@@ -38,6 +38,16 @@ proc session_port_slacks {} {
             dict set slacks $name {input - -}
             continue
         }
+        # Record an input held by case analysis without slacks too. Its slack properties
+        # still come from the input delay (-829 ps of setup on scan_en in route-5's
+        # functional mode), although no path starts there.
+        if {[get_property $port direction] eq "input" && $net ne ""} {
+            set load [lindex [get_pins -quiet -of_objects $net] 0]
+            if {[sta::pin_sim_logic_value $load] in {0 1}} {
+                dict set slacks $name {input case case}
+                continue
+            }
+        }
         dict set slacks $name [list [get_property $port direction] [get_property $port slack_max] [get_property $port slack_min]]
     }
     return $slacks
