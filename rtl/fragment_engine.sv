@@ -191,17 +191,19 @@ module fragment_engine #(
     // Each entry holds the position after its fragment: suspended, last cell read, next word index,
     // bytes sent and held bytes, with the link of the last cell read. Entries leave in commit order
     // when the aligner parks their fragment.
-    logic [PENDING-1:0]    pending_valid;
-    logic [PENDING-1:0]    pending_latest;
-    logic [7:0]            pending_onu      [PENDING];
-    logic [31:0]           pending_position [PENDING];
-    logic [7:0]            pending_link     [PENDING];
-    logic [2:0]            pending_write;
-    logic [2:0]            pending_read;
-    logic [3:0]            pending_count;
-    logic [7:0]            push_onu;
-    logic [31:0]           push_position;
-    logic [7:0]            push_link;
+    // Register arrays are packed, because synthesis maps unpacked ones to memories, reshapes them
+    // and names their flops afterwards. Bit 0 of a position is always zero and is left out.
+    logic [PENDING-1:0]       pending_valid;
+    logic [PENDING-1:0]       pending_latest;
+    logic [PENDING-1:0][7:0]  pending_onu;
+    logic [PENDING-1:0][31:1] pending_position;
+    logic [PENDING-1:0][7:0]  pending_link;
+    logic [2:0]               pending_write;
+    logic [2:0]               pending_read;
+    logic [3:0]               pending_count;
+    logic [7:0]               push_onu;
+    logic [31:0]              push_position;
+    logic [7:0]               push_link;
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -244,8 +246,15 @@ module fragment_engine #(
     // Leave the entries without a reset, because their valid bits qualify them
     always_ff @(posedge pending_clk) begin
         pending_onu[pending_write] <= push_onu;
-        pending_position[pending_write] <= push_position;
+        pending_position[pending_write] <= push_position[31:1];
         pending_link[pending_write] <= push_link;
+    end
+
+    // Check that the position bit left out of the entries is zero
+    always_ff @(posedge clk) begin
+        if (!reset && push) begin
+            assert (push_position[0] == 1'b0);
+        end
     end
 
     // Context memory
@@ -265,7 +274,7 @@ module fragment_engine #(
 
     // Write the oldest pending entry when the aligner parks its fragment
     assign writeback_onu = pending_onu[pending_read];
-    assign writeback_position = pending_position[pending_read];
+    assign writeback_position = {pending_position[pending_read], 1'b0};
     assign context_write_data = {24'd0, pending_link[pending_read], park_residual, writeback_position};
 
     // Give the parked state write priority over a stage read
@@ -307,11 +316,12 @@ module fragment_engine #(
     // works the fragment out and fetches the link after its last cell. The follow builder takes the
     // successor of each commit. The stage builder gathers the ONU that the scheduler offers, when no
     // builder holds it, or else the ONU that the scheduler has prefetched as its next one.
-    logic        builder_valid          [2];
-    logic        builder_epoch          [2];
+    // The flags that the builder loop writes are packed, as the pending entries are
+    logic [1:0]  builder_valid;
+    logic [1:0]  builder_epoch;
     logic [7:0]  builder_onu            [2];
     logic [7:0]  builder_head           [2];
-    logic        builder_position_valid [2];
+    logic [1:0]  builder_position_valid;
     logic [7:0]  builder_cell           [2];
     logic [7:0]  builder_next           [2];
     logic [6:0]  builder_index          [2];
@@ -319,14 +329,14 @@ module fragment_engine #(
     logic        builder_held           [2];
     logic        builder_stored         [2];
     logic [63:0] builder_residual       [2];
-    logic        builder_info_valid     [2];
-    logic        builder_fresh          [2];
-    logic        builder_parked         [2];
+    logic [1:0]  builder_info_valid;
+    logic [1:0]  builder_fresh;
+    logic [1:0]  builder_parked;
     logic [11:0] builder_length         [2];
     logic [15:0] builder_port_id        [2];
-    logic        builder_info_busy      [2];
-    logic        builder_link_busy      [2];
-    logic        builder_after_valid    [2];
+    logic [1:0]  builder_info_busy;
+    logic [1:0]  builder_link_busy;
+    logic [1:0]  builder_after_valid;
     logic [7:0]  builder_after_target   [2];
     logic [7:0]  builder_after          [2];
     logic        builder_ready          [2];
@@ -335,7 +345,7 @@ module fragment_engine #(
     logic [7:0]  builder_link_target    [2];
 
     // Fragment worked out by each builder
-    logic        fragment_valid       [2];
+    logic [1:0]  fragment_valid;
     logic [7:0]  fragment_first_cell  [2];
     logic [6:0]  fragment_start       [2];
     logic [3:0]  fragment_reads       [2];
@@ -407,7 +417,7 @@ module fragment_engine #(
         for (int i = 0; i < PENDING; i++) begin
             if (pending_valid[i] && pending_latest[i] && (pending_onu[i] == stage_onu)) begin
                 stage_pending_hit = 1'b1;
-                stage_pending_position = stage_pending_position | pending_position[i];
+                stage_pending_position = stage_pending_position | {pending_position[i], 1'b0};
                 stage_pending_link = stage_pending_link | pending_link[i];
             end
         end
@@ -2045,12 +2055,12 @@ module fragment_engine #(
     end
 
     // Free queue towards the cell list
-    logic [7:0] free_queue [4];
-    logic [2:0] free_fill;
-    logic       free_issue;
-    logic [1:0] free_slot_first;
-    logic [1:0] free_slot_second;
-    logic [1:0] free_slot_third;
+    logic [3:0][7:0] free_queue;
+    logic [2:0]      free_fill;
+    logic            free_issue;
+    logic [1:0]      free_slot_first;
+    logic [1:0]      free_slot_second;
+    logic [1:0]      free_slot_third;
 
     assign free_issue = (free_fill != 3'd0);
     assign free_slot_first = 2'(free_fill - 3'(free_issue));

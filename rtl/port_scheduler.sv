@@ -84,13 +84,15 @@ module port_scheduler #(
 
     // Express queues
 
-    logic [ENTRY_BITS-1:0] express_entry [EXPRESS_QUEUES][4];
-    logic [1:0]            read_pointer  [EXPRESS_QUEUES];
-    logic [1:0]            write_pointer [EXPRESS_QUEUES];
-    logic [2:0]            fill          [EXPRESS_QUEUES];
-    logic                  live_valid;
-    logic [4:0]            live_queue;
-    logic [1:0]            live_slot;
+    // The pointers and fills are packed, because synthesis maps unpacked register arrays to
+    // memories and names their flops after reshaping them
+    logic [ENTRY_BITS-1:0]          express_entry [EXPRESS_QUEUES][4];
+    logic [EXPRESS_QUEUES-1:0][1:0] read_pointer;
+    logic [EXPRESS_QUEUES-1:0][1:0] write_pointer;
+    logic [EXPRESS_QUEUES-1:0][2:0] fill;
+    logic                           live_valid;
+    logic [4:0]                     live_queue;
+    logic [1:0]                     live_slot;
 
     // Decode the push, the end and the pop
     logic                  push_here;
@@ -317,8 +319,8 @@ module port_scheduler #(
     logic [7:0]  link_wait_cell;
     logic        link_wait_dequeue;
 
-    logic [7:0]  free_queue [4];
-    logic [2:0]  free_fill;
+    logic [3:0][7:0] free_queue;
+    logic [2:0]      free_fill;
 
     logic [31:0] table_read_data;
 
@@ -510,8 +512,10 @@ module port_scheduler #(
     logic       spec_now_valid;
     logic [7:0] spec_now_cell;
 
+    // Drop a link that returns after the visit has closed. Left set, it would hold the oldest
+    // free cell back until the next visit, and an idle block would read one cell short.
     assign spec_arrives = link_wait_valid & ~link_wait_dequeue & sched_link_data_valid
-                        & (link_wait_cell == current_head) & ~spec_forwarded & ~spec_wanted;
+                        & (link_wait_cell == current_head) & ~spec_forwarded & ~spec_wanted & current_valid;
     assign spec_now_valid = spec_valid | spec_arrives;
     assign spec_now_cell = spec_arrives ? sched_link_next : spec_cell;
 

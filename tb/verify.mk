@@ -27,7 +27,8 @@ bench-seeds:
 # on a miss that is not listed and on a listed seed that passes, then test=ready_toggle over
 # 16 seeds in the same way, then the bench runs kept outside the sign-off bench, which holds
 # twelve at most. test=write_guard runs at seeds 1, 4 and 8, where a copy of the packet buffer
-# without its write guard fails, and at seed 13, where a cell stays taken after the drain.
+# without its write guard fails, and at seed 13, where a late speculative link could keep a
+# cell taken after the drain.
 CI_SEEDS_OUT ?= build/bench_seeds_ci
 
 ci-seeds:
