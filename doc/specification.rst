@@ -1250,6 +1250,31 @@ and the sliding error windows of the lane receivers. The corrected planned size 
 block is therefore about 120,000 placed instances, within the ceiling of 96,000
 synthesised cells times 1.5 that the sign-off limits allow.
 
+Routing
+=======
+
+Signal nets route on M2 to M7 and the clock tree's own nets on M6 and M7. The M8 and M9
+mesh and its V8 cuts are taken out of the detailed router's view and put back after it,
+because the router loads every supply shape into each worker and keeps each finished
+worker until its batch of about a thousand ends (a quarter of the die). Detailed routing
+of the block then needs about 45 GB on eight threads, and each of its iterations walks the
+whole die in about 20 minutes.
+
+The routed ECO takes the routed database, extracts it and repairs it before fill:
+
+#. The router's own checker looks for shorts on tiles of 40 um, because the whole die at
+   once needs more memory than the machine has. The router's last patch pass can leave a
+   short that its count misses (a minimum-area patch over a VSS via in route-7).
+#. The clock leaves are balanced on the extracted wires, then slew, setup and hold are
+   repaired, hold with a bound of new buffers.
+#. Only new and resized cells are legalised, and the wires of every net whose pins were
+   added, moved or resized, and of every net in a short, are removed.
+#. Detailed routing runs again on the whole die. Where it stops with DRT-1231 (a routed pin
+   whose access points now lie outside the worker that holds its old wire), that net's
+   wire is removed and routing resumes, at most five times.
+#. The checker looks for shorts again, and the nets of any short are routed afresh, in up
+   to three rounds, before the ECO stops with an error.
+
 Power
 =====
 

@@ -48,6 +48,10 @@ proc net_pins {} {
     return $pins
 }
 
+# Find the router's shorts before the repair, so that their nets are routed again with it
+source [file join $::env(FLOW_DIR) route_shorts.tcl]
+lassign [route_short_nets "Before the ECO" $::env(REPORTS_DIR)/5_2_eco_shorts_before.rpt] shorts_before short_nets
+
 annotate_routed $eco_spef
 eco_figures "Routed"
 set pins_before [net_pins]
@@ -92,41 +96,73 @@ dict for {name pins} $pins_after {
     incr changed
 }
 puts "ECO added [expr {[llength [$block getInsts]] - $instances_before}] cells and changed $changed nets"
+
+# Remove the wires of the nets in a short, so that they are routed afresh
+proc reroute_nets {names} {
+    foreach name $names {
+        set wire [[[ord::get_db_block] findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+}
+reroute_nets $short_nets
+puts "Rerouting [llength $short_nets] nets of the router's shorts: [join $short_nets { }]"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# Route the changed nets. Detailed routing can stop with DRT-1231 on a pin that the ECO did
-# not touch, so the wires of the nets named there are removed and routing runs again.
+# Route the changed nets
 source $::env(FLOW_DIR)/upper_grid.tcl
 upper_grid_hide
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
     lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
-for {set attempt 1} {$attempt <= 3} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$route_args} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} break
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-    if {![llength $pins]} {
-        error "ECO detailed routing failed: $message"
+# Route with retries. Detailed routing can stop with DRT-1231 on a pin that the ECO did not
+# touch (scan enable pins of u_tracker.frame_cells[104] and g_engine[1].second_q[96] in
+# route-7's first ECO, whose pins all had preferred access points before routing), so the
+# wires of the nets named there are removed and routing runs again from where it stopped.
+proc eco_detailed_route {route_args} {
+    set block [ord::get_db_block]
+    for {set attempt 1} {$attempt <= 5} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route {*}$route_args} message]
+        set log [utl::teeStringEnd]
+        if {!$failed} break
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+        if {![llength $pins]} {
+            error "ECO detailed routing failed: $message"
+        }
+        foreach {match pin} $pins {
+            set iterm [$block findITerm $pin]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                error "ECO detailed routing failed at $pin, which is on no net"
+            }
+            set wire [[$iterm getNet] getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            puts "Attempt $attempt: rerouting [[$iterm getNet] getName] for $pin"
+        }
     }
-    foreach {match pin} $pins {
-        set iterm [$block findITerm $pin]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-            error "ECO detailed routing failed at $pin, which is on no net"
-        }
-        set wire [[$iterm getNet] getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-        puts "Attempt $attempt: rerouting [[$iterm getNet] getName] for $pin"
+    if {$failed} {
+        error "ECO detailed routing still fails after five attempts: $message"
     }
 }
-if {$failed} {
-    error "ECO detailed routing still fails after three attempts: $message"
-}
+eco_detailed_route $route_args
 upper_grid_restore
+
+# Check the new wiring for shorts, and route the nets of any that are left once more
+for {set round 1} {1} {incr round} {
+    lassign [route_short_nets "After ECO routing round $round" $::env(REPORTS_DIR)/5_2_eco_shorts.rpt] shorts short_nets
+    if {$shorts == 0} break
+    if {$round == 3 || ![llength $short_nets]} {
+        error "The ECO leaves $shorts shorts (nets: [join $short_nets { }]), see 5_2_eco_shorts.rpt"
+    }
+    reroute_nets $short_nets
+    upper_grid_hide
+    eco_detailed_route $route_args
+    upper_grid_restore
+}
 
 annotate_routed $eco_spef
 eco_figures "After ECO"
