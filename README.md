@@ -11,17 +11,19 @@ The specification, interface, integration notes and design review table are in `
 
 ## Status
 
-The design is **not signed off**. The RTL was frozen at commit `b2b0643`, and five changes
+The design is **not signed off**. The RTL was frozen at commit `b2b0643`, and six changes
 with a reason from a report or a failing test followed: `db4b58b` and `43f101a` (the
 engine's choice worked out ahead of the bank grants, runs `place-6` and `place-7`),
 `b0ff6f9` (a new fragment's first read ranks as a starter), `cf50a99` (the scheduler's free
 queue of last cells no longer overflows) and `8e2169f` (an express header leaves once word 0
 is written, and an express tail pairs with the next fragment, from the seed sweep's express
-latency of 17 cycles). The die outline is fixed at 311.796 x 209.52 um, as the locked limits
+latency of 17 cycles) and `c54ed01` (register arrays packed, so that synthesis keeps their
+names for the rtl check, and a late speculative link no longer holds a free cell). The die outline is fixed at 311.796 x 209.52 um, as the locked limits
 hold it.
 
-The current RTL (`8e2169f`) is placed (`place-11`) and routed twice. `route-7` is the
-newest layout: the SRAM clock buffers hang on memory taps, the legalisations after global
+Every layout so far holds the RTL of `8e2169f`; the RTL of `c54ed01` is synthesised and its
+netlist passes the rtl check, but it is not placed yet. `8e2169f` is placed (`place-11`) and
+routed twice. `route-7` is the newest layout: the SRAM clock buffers hang on memory taps, the legalisations after global
 route lock every unchanged cell, and the trunk rule keeps the minimum width. Its router
 ended clean in five iterations, and its full sign-off run gave SIGNOFF FAIL: DRC, LVS
 tracing apart from one short, IR drop (1.66%), clock pin slew (57.5 ps at TT), parasitics,
@@ -34,7 +36,7 @@ ECO has not run on either layout. `route-5` (the same RTL, an earlier tree) has 
 sign-off run too, and the integration notes and hand-off checks use its figures.
 `route-6` and `route-9` were judged at global route. The last routed run of the frozen RTL
 is `route-2`. Figures name their run. Bench, coverage and mutant figures come from the RTL
-of `8e2169f` and the bench of `e65106c`. See `runs/`.
+of `c54ed01` and the bench of `e65106c` (unchanged from `8e2169f`). See `runs/`.
 
 ![Routed layout, run route-7](doc/images/tern_dss_route7.png)
 
@@ -58,8 +60,8 @@ of `8e2169f` and the bench of `e65106c`. See `runs/`.
 | SLVT share | at most 28% of cells | 10.5% (route-7) | met |
 | Static IR drop | 3% per rail | 1.66% (route-7, sign-off); 1.65% VDD, 1.62% VSS (route-5); 3.88% and 5.28% on route-2 with the old bump map | met |
 | DRC, LVS | no class beyond a stock block's | DRC passes and LVS tracing finds one short between VSS and a signal net, a router patch over a VSS via (route-7); route-5 failed DRC on the trunk's double width | open |
-| Coverage | 90% of lines and branches | 98.69% lines, 97.90% branches (RTL `8e2169f`, bench `e65106c`) | met, in CI |
-| Mutants | 85% of all, 70% in control logic | 28 of 30, 18 of 20 (RTL `8e2169f`, bench `e65106c`) | met, in CI |
+| Coverage | 90% of lines and branches | 98.69% lines, 97.91% branches (RTL `c54ed01`, bench `e65106c`) | met, in CI |
+| Mutants | 85% of all, 70% in control logic | 28 of 30, 18 of 20 (RTL `c54ed01`, bench `e65106c`) | met, in CI |
 | Hand-off timing models against flat timing | no port better than flat by over 5 ps | every port within 5 ps at SS, TT and FF (route-5, current RTL; route-2) | met on route-5 |
 
 `signoff/pending` lists every miss with its figure and cause. Other open items and known
@@ -89,11 +91,11 @@ weaknesses:
 - The core trunk nets' double width broke the deck's width rule W.3 (a width may not be an
   even multiple of the minimum) and the router's rectangle-only rule in route-5. The trunk
   rule keeps the minimum width since `ee5377f`, and route-7 is the first layout with it.
-- The rtl check fails on route-5 because synthesis reshapes two variably indexed arrays
-  (`pending_position`, `read_pointer`) into memories and names their flops afterwards, so
-  one name means different bits on the two sides. Storing `pending_position` as bits 31 to
-  1 and declaring `read_pointer` packed gives netlists whose names agree; the change needs
-  a new synthesis and layout and is not made.
+- The rtl check fails on route-5 and route-7 because synthesis reshaped variably indexed
+  unpacked arrays (`pending_position`, `read_pointer` and others) into memories and named
+  their flops afterwards, so one name meant different bits on the two sides. The RTL of
+  `c54ed01` packs them; its synthesised netlist passes the rtl check (no register
+  differing), but no layout of it exists yet.
 - Placed timing of the current RTL misses by 20 to 40 ps on paths from each scheduler's
   `current_onu` and `current_head`, whose scan flop (SDFHx1) drives about 100 loads through
   a buffer tree; copies of the register for the far loads would take it off the path.
@@ -102,22 +104,19 @@ weaknesses:
 - Bench gaps: the builder load against a context return in the same cycle is not reached
   in the bench. The builder pipeline model now stops on such a cycle and reaches it only
   when the stage may load a next ONU it already holds (a fault run), at two and four ONUs;
-  the one-term RTL change (`context_here` gated by `~stage_load`) stays a proposal. The
+  the one-term RTL change (`context_here` gated by `~stage_load`) was tried and changed no
+  run of the bench or the sweeps, so it is not made. The
   packet buffer's guard against writing ahead of an older queued word of its bank is
   reached in test=write_guard, where a copy without the guard fails at seeds 1, 4 and 8
   (112 of 200 seeds). The tail-hold branch of the engine's second read is reached in
   test=long_express, by chance of the draw (one to six times a seed). Frames of one ONU
   shorter than 41 bytes drain at 0.31 to 0.83 words a cycle, below the specification's
   rated range.
-- After traffic stops, a port's scheduler can keep its oldest returned cell until its next
-  visit, so `FREE_CELLS` reads 255 on an idle block (test=write_guard at 13 of 200 seeds,
-  listed at seed 13). No data is wrong; the speculative link result of the last head stays
-  set after the visit ends.
 - test=ready_toggle misses at seed 3 of 16 (0.9990 words a cycle, listed): after a
-  cut-through express frame, the next fragment's first word, paired as a second read, is
-  not granted when the express frame's last word is a padding word or shares its bank.
-  The proposed RTL change sends the paired word as the primary request when the primary
-  slot is a padding word.
+  cut-through express frame, the express frame's last word and the next fragment's first
+  word lie in the same bank, so the pair is refused, and the first read then ranks as
+  continuing and loses the turn to the other port's run on that bank. Sending the paired
+  word as the primary request behind a padding word was tried and does not clear it.
 - The bench draws every random number from one shared generator, so the order in which
   Verilator runs processes of one clock edge shapes the traffic, and any edit of the bench
   or RTL draws every seed anew. The listed seeds hold only for the sources of their commit.
