@@ -155,6 +155,15 @@ area with taps and buffers, macros not included.
      - not routed
      - not routed
      - 17,601, 122,238 cells
+   * - ``place-12``
+     - ``c54ed01``
+     - detailed placement (in ``make ci``)
+     - -41.2
+     - -633
+     - -14.6 (ideal clocks)
+     - not routed
+     - not routed
+     - 17,617, 122,609 cells
    * - ``route-3``
      - ``8e2169f``, flow of ``9851ee3``
      - global route
