@@ -22,7 +22,8 @@ names for the rtl check, and a late speculative link no longer holds a free cell
 hold it.
 
 Every layout so far holds the RTL of `8e2169f`; the RTL of `c54ed01` is synthesised and its
-netlist passes the rtl check, but it is not placed yet. `8e2169f` is placed (`place-11`) and
+netlist passes the rtl check, and `make ci` placed it (`place-12`, -41.2 ps at SS), but it
+has no tree or routing yet. `8e2169f` is placed (`place-11`) and
 routed twice. `route-7` is the newest layout: the SRAM clock buffers hang on memory taps, the legalisations after global
 route lock every unchanged cell, and the trunk rule keeps the minimum width. Its router
 ended clean in five iterations, and its full sign-off run gave SIGNOFF FAIL: DRC, LVS
@@ -42,15 +43,15 @@ of `c54ed01` and the bench of `e65106c` (unchanged from `8e2169f`). See `runs/`.
 
 | Target | Limit | Measured | State |
 | --- | --- | --- | --- |
-| Core clock setup at SS with OCV, placed | within about 5% of 1,071.67 ps (-54 ps) | -37.8 ps (place-11, RTL `8e2169f`); -22.8 ps (place-10) and -41.6 ps (place-9), RTL `cf50a99` | met at placement |
-| Lane and AHB clocks, placed | 2,598.4 / 2,500 ps | +615.9 / +396.4 ps (place-11) | met at placement |
+| Core clock setup at SS with OCV, placed | within about 5% of 1,071.67 ps (-54 ps) | -41.2 ps (place-12, RTL `c54ed01`); -37.8 ps (place-11, RTL `8e2169f`); -22.8 ps (place-10), RTL `cf50a99` | met at placement |
+| Lane and AHB clocks, placed | 2,598.4 / 2,500 ps | +653.3 / +289.7 ps (place-12); +615.9 / +396.4 ps (place-11) | met at placement |
 | Express latency, bench | 16 cycles or fewer | 14 cycles at every one of 48 seeds (`8e2169f`) | met |
 | Egress words per cycle, bench | 1.0 | 1.0000 in the twelve runs; 0.9999 at 7 of 48 seeds; 0.939 and 0.958 for one ONU's backlog (test=onu_backlog) | open, listed in `signoff/pending` |
 | Ingress bits per lane word clock, bench | 256 | 256.00 | met |
 | Workload length, bench | under 40,000 core cycles, zero errors | 33,382 cycles, zero errors | met |
-| Starting utilisation, 3:2 | 54% | 54.0% in the fixed core of 307.476 x 205.2 um (place-11) | met |
+| Starting utilisation, 3:2 | 54% | 54.1% in the fixed core of 307.476 x 205.2 um (place-12); 54.0% (place-11) | met |
 | Die area | 65,400 um2 at most | 65,327 um2 | met |
-| Synthesised cells | 96,000 (limit), about 48,000 planned | 122,238 with `EXPRESS_QUEUES` = 8, its minimum (place-11) | open, corrected plan about 125,000 |
+| Synthesised cells | 96,000 (limit), about 48,000 planned | 122,609 with `EXPRESS_QUEUES` = 8, its minimum (place-12); 122,238 (place-11) | open, corrected plan about 125,000 |
 | Routed setup, extracted | 0 ps | -131.9 ps at SS, 910 endpoints (route-7, full sign-off run); -194.4 ps (route-5); -240 ps (route-2, frozen RTL) | open |
 | Routed hold, extracted | 0 ps | -22.8 ps at SS, -60.1 ps at FF, 119 endpoints (route-7); -37.6 ps at FF (route-5) | open |
 | Skew within each domain | 80 ps | core_clk 105.0 ps at SS, 104.6 ps at FF (route-7, routed); 103.5 ps (route-5); 172 ps (route-2); lanes 24.0 to 42.6 ps, hclk 36.9 ps at SS (route-7) | open for core_clk |
