@@ -21,7 +21,7 @@ latency of 17 cycles) and `c54ed01` (register arrays packed, so that synthesis k
 names for the rtl check, and a late speculative link no longer holds a free cell). The die outline is fixed at 311.796 x 209.52 um, as the locked limits
 hold it.
 
-Every layout so far holds the RTL of `8e2169f`; the RTL of `c54ed01` is synthesised and its
+Every routed layout so far holds the RTL of `8e2169f`; the RTL of `c54ed01` is synthesised and its
 netlist passes the rtl check, and `make ci` placed it (`place-12`, -41.2 ps at SS), but it
 has no tree or routing yet. `8e2169f` is placed (`place-11`) and
 routed twice. `route-7` is the newest layout: the SRAM clock buffers hang on memory taps, the legalisations after global
