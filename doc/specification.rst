@@ -989,20 +989,34 @@ Clock trees
 
 The ``core_clk`` tree is built by script, not by the stock tree builder, so that every
 register stands at the same depth. A BUFx24 at the pin drives a trunk to a BUFx24 at the
-centre of the registers' span, which drives four quadrant buffers, each with a 4 x 2 grid
-of BUFx24 taps (32 taps). These nets take double spacing on every layer at the layer's
-minimum width. The deck forbids a width that is an even integer multiple of the minimum
-(rule W.3 of M4 to M7), and double width also broke the rectangle-only rule of M4 and M5
-where wires and vias join (run route-5). Global route puts the tree's own nets on M6 and
-M7, whose resistance is about 60% of M4's and M5's: on M4 and M5 a quadrant buffer's net
-reached its farthest tap with 179 ps of slew (run route-7). The router keeps nets that
-reach registers or clock gates, the tap nets included, on the signal layers. Each clock gate stands on a tap and drives
-BUFx16f leaves of at most 24 registers, and the ungated registers hang in 64 groups behind
-BUFx16f group buffers. Each SRAM clock pin has a BUFx16f beside it, driven by a memory tap
-(BUFx16f) that hangs on a register tap like a clock gate. The south row's clock pins lie
-at the far end of channels 84 um deep, so their memory taps stand at the channels' mouths
-and the register taps' nets stay above the row. Before balancing, a register and an SRAM
-are thus five cells below the pin.
+centre of the registers' span. The taps are split at their median x, and each half at its
+median y, into four quadrants, and each quadrant buffer drives four branch buffers of about
+eleven taps each. The root, centre, quadrant and branch nets take double spacing on every
+layer at the layer's minimum width. The deck forbids a width that is an even integer
+multiple of the minimum (rule W.3 of M4 to M7), and double width also broke the
+rectangle-only rule of M4 and M5 where wires and vias join (run route-5). Global route puts
+these nets on M6 and M7, whose resistance is about 60% of M4's and M5's: on M4 and M5 a
+quadrant buffer's net reached its farthest tap with 179 ps of slew (run route-7).
+
+The router keeps nets that reach registers or clock gates on the signal layers, the tap
+nets included, so the taps are kept small instead. The taps' loads (clock gates, group
+buffers and memory taps) are halved until each group fits a 25 um square, carries at most
+24 fF of pins and lies on one side of every SRAM, and each tap is a BUFx24 at the centroid
+of its loads. Every tap net then reaches its loads with at most 33 ps of slew at TT on
+global-route parasitics (171 taps, run route-10), where route-9's 32 fixed taps of up to
+37 loads and 112 um reached theirs with up to 448 ps. ``scripts/report_tap_nets.tcl``
+(``make tap-nets``) measures it and fails on any load pin over 60 ps.
+
+Each clock gate stands on a tap and drives BUFx16f leaves of at most 24 registers, and the
+ungated registers hang behind BUFx16f group buffers of at most 96 registers within 30 um.
+No gate copy, group buffer or leaf net reaches across an SRAM: in route-7 two gate copies
+drove leaves on both sides of the cell-list RAMs, and those leaves were the latest. Each
+SRAM clock pin has a BUFx16f beside it, and these buffers are grouped by distance within
+25 um (each lane's two register files, the banks on either side of each channel, the
+cell-list pair and the queue-table pair), each group behind a memory tap (BUFx16f) that
+hangs on a tap like a clock gate. A memory tap outside its registers' span stands at the
+span's nearest edge. Before balancing, a register and an SRAM are thus six cells below
+the pin.
 
 A core clock gate whose registers spread over more than 30 um is copied, one copy for each
 cluster of its registers, and every copy takes the same enable and scan enable. The
@@ -1021,17 +1035,17 @@ after global route and in the routed ECO therefore lock every cell that a repair
 added nor resized. Each time, the target is the 98th
 percentile of the leaf arrivals, and every leaf more than 50 ps below it gets a pad buffer
 toward 25 ps below the target (BUFx4 in LVT where that is over 35 ps away, BUFx2 in SLVT
-otherwise), for up to six rounds. A branch whose leaves all lie
-below gets one pad ahead of its gate or group buffer. Padding toward the single latest
+otherwise), for up to six rounds. A branch whose leaves all lie below gets one pad
+between its gate or group buffer and its leaves, so that no pad hangs on a tap net (in
+route-9 such pads were the farthest loads of many taps). Padding toward the single latest
 leaf (run cts-3) let one outlier raise the whole tree, to 454 ps.
 
-With the pin in the middle of the north edge, the balanced core tree reads 48.9 ps of skew
-and 321.1 ps of insertion at SS after global route, and 54.6 ps and 243.8 ps at FF (run
-route-4, global-route parasitics). The lane trees read 37 to 57 ps of skew and 189 to
-224 ps of insertion at SS. These figures are not yet confirmed on a routed, extracted
-layout. cts-5's tree (a buffer at every SRAM clock pin, leaves within 25 um) balanced to
-leaf means of 281.8 to 363.3 ps after global route (run route-5), so its latest leaves
-already stand above the 350 ps limit there.
+With the pin in the middle of the north edge, the balanced core tree reads 56.6 ps of skew
+and 317.9 ps of insertion at SS after global route, and 49.5 ps and 234.0 ps at FF (run
+route-10, global-route parasitics, leaves from 258.8 to 317.9 ps). These figures are not
+yet confirmed on a routed, extracted layout: route-4's tree read 48.9 and 321.1 ps at SS
+after global route, and its successors routed to about 104 ps of skew and 382 to 395 ps of
+insertion (runs route-5 and route-7), because their tap nets stayed long on M4 and M5.
 
 The lane word inputs need a data delay, because the PHY launches each word at the lane
 clock pin and the block captures it after its lane tree. After the tree, a chain of hold

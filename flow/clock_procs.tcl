@@ -84,11 +84,12 @@ proc clock_input {inst} {
     return $input
 }
 
-# Split the padding of leaf nets into pads ahead of a whole branch and pads on single
-# leaves. A branch is a net that drives only leaf cells, all of them short of the target
-# (a clock gate's or group buffer's output, for example). Its driver gets one pad of the
-# smallest gap, and the leaves below catch up in later rounds. Returns two lists of
-# {pins gap} pairs.
+# Split the padding of leaf nets into pads for a whole branch and pads on single leaves.
+# A branch is a net that drives only leaf cells, all of them short of the target (a clock
+# gate's or group buffer's output, for example). It gets one pad of the smallest gap, put
+# below its driver in front of every leaf cell, and the leaves below catch up in later
+# rounds. A pad ahead of the driver would hang on a tap net, and in route-9 such pads were
+# the farthest loads of many taps. Returns two lists of {pins gap} pairs.
 proc pad_plan {means gaps} {
     set branches [dict create]
     set branch_pads {}
@@ -101,24 +102,13 @@ proc pad_plan {means gaps} {
         dict lappend branches [$input getNet] [list $net $gap $input]
     }
     dict for {parent leaves} $branches {
-        set upper [net_driver $parent]
-        set whole [expr {$upper ne ""}]
         set loads 0
         foreach iterm [$parent getITerms] {
             if {[$iterm isOutputSignal]} continue
             incr loads
         }
-        if {$loads != [llength $leaves]} {
-            set whole 0
-        }
-        if {$whole} {
-            set upper_input [clock_input [$upper getInst]]
-            if {$upper_input eq "NULL" || [$upper_input getNet] eq "NULL"} {
-                set whole 0
-            }
-        }
-        if {$whole} {
-            lappend branch_pads [list $upper_input] [tcl::mathfunc::min {*}[lmap leaf $leaves {lindex $leaf 1}]]
+        if {$loads == [llength $leaves] && [net_driver $parent] ne ""} {
+            lappend branch_pads [lmap leaf $leaves {lindex $leaf 2}] [tcl::mathfunc::min {*}[lmap leaf $leaves {lindex $leaf 1}]]
             continue
         }
         foreach leaf $leaves {

@@ -33,23 +33,95 @@ proc clock_buffer {master name x y input_net} {
     return $buffer
 }
 
-# Split a list of sinks in halves along the longer side of their box until each part
-# holds at most size sinks
+# Box of the cells of some pins in database units
+proc pin_box {iterms} {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
+# Width and height of the box of some pins
+proc pin_extent {iterms} {
+    lassign [pin_box $iterms] x_min y_min x_max y_max
+    return [list [expr {$x_max - $x_min}] [expr {$y_max - $y_min}]]
+}
+
+# Whether the box of some pins overlaps an SRAM
+proc crosses_macro {iterms} {
+    lassign [pin_box $iterms] x_min y_min x_max y_max
+    foreach box $::macro_boxes {
+        lassign $box macro_x_min macro_y_min macro_x_max macro_y_max
+        if {$x_min < $macro_x_max && $x_max > $macro_x_min && $y_min < $macro_y_max && $y_max > $macro_y_min} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Halve a list of pins at the median of x (axis 1), y (axis 2) or the longer side of their
+# box
+proc halve_pins {iterms {axis 0}} {
+    lassign [pin_extent $iterms] box_width box_height
+    if {!$axis} {
+        set axis [expr {$box_width >= $box_height ? 1 : 2}]
+    }
+    set points {}
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend points [list $iterm $x $y]
+    }
+    set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 0}]
+    set half [expr {[llength $sorted] / 2}]
+    return [list [lrange $sorted 0 $half-1] [lrange $sorted $half end]]
+}
+
+# Split sinks in halves until each part holds at most size sinks
 proc split_sinks {sinks size} {
     if {[llength $sinks] <= $size} {
         return [list $sinks]
     }
-    set points {}
-    foreach sink $sinks {
-        lassign [[$sink getInst] getLocation] x y
-        lappend points [list $sink $x $y]
+    lassign [halve_pins $sinks] low high
+    return [concat [split_sinks $low $size] [split_sinks $high $size]]
+}
+
+# Split sinks in halves until each part fits in a square of span and reaches across no
+# SRAM
+proc split_spread {sinks span} {
+    if {[llength $sinks] < 2} {
+        return [list $sinks]
     }
-    set xs [lsort -integer [lmap point $points {lindex $point 1}]]
-    set ys [lsort -integer [lmap point $points {lindex $point 2}]]
-    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
-    set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 0}]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [split_sinks [lrange $sorted 0 $half-1] $size] [split_sinks [lrange $sorted $half end] $size]]
+    lassign [pin_extent $sinks] box_width box_height
+    if {max($box_width, $box_height) <= $span && ![crosses_macro $sinks]} {
+        return [list $sinks]
+    }
+    lassign [halve_pins $sinks] low high
+    return [concat [split_spread $low $span] [split_spread $high $span]]
+}
+
+# Input capacitance of a pin in fF, from its Liberty view
+proc pin_capacitance {iterm} {
+    set lib_pin [lindex [get_lib_pins -quiet */[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]] 0]
+    return [expr {$lib_pin eq "" ? 2.0 : [get_property $lib_pin capacitance]}]
+}
+
+# Split loads in halves until each part fits in a square of span, reaches across no SRAM
+# and carries at most limit fF of pin capacitance
+proc split_bounded {iterms span limit} {
+    set load 0.0
+    foreach iterm $iterms {
+        set load [expr {$load + [pin_capacitance $iterm]}]
+    }
+    lassign [pin_extent $iterms] box_width box_height
+    if {[llength $iterms] < 2 || (max($box_width, $box_height) <= $span && $load <= $limit && ![crosses_macro $iterms])} {
+        return [list $iterms]
+    }
+    lassign [halve_pins $iterms] low high
+    return [concat [split_bounded $low $span $limit] [split_bounded $high $span $limit]]
 }
 
 # Hang the sinks on leaf buffers below a net, at most size sinks a leaf and within a square
@@ -92,9 +164,8 @@ foreach iterm [$root_net getITerms] {
 }
 puts "core_clk: [llength $flops] ungated registers, [llength $gates] clock gates, [llength $memories] SRAM clock pins"
 
-# Span the taps over the registers, gated ones included, without the outermost two
-# percent on each side. A few flops in the SRAM channels would otherwise stretch the grid
-# over the macro row.
+# Span the registers, gated ones included, without the outermost two percent on each side.
+# A few flops in the SRAM channels would otherwise stretch the span over the macro row.
 set xs {}
 set ys {}
 set registers $flops
@@ -118,73 +189,26 @@ set left [lindex $xs $cut]
 set right [lindex $xs end-$cut]
 set bottom [lindex $ys $cut]
 set top [lindex $ys end-$cut]
-puts [format "Taps span x %.1f to %.1f um, y %.1f to %.1f um" [to_um $left] [to_um $right] [to_um $bottom] [to_um $top]]
+puts [format "Registers span x %.1f to %.1f um, y %.1f to %.1f um" [to_um $left] [to_um $right] [to_um $bottom] [to_um $top]]
 
-# Root buffer at the clock pin, driving a trunk to one buffer at the centre of the span
-set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
-set core_top [[$block getCoreArea] yMax]
-set width [expr {$right - $left}]
-set height [expr {$top - $bottom}]
-set centre_x [expr {$left + $width / 2}]
-set centre_y [expr {$bottom + $height / 2}]
+# Keep every net below the branches on one side of each SRAM. In route-7 the gate copies
+# clock_gate_split_430 and 441 each drove a leaf west of the cell list's link RAM and one
+# east of its info RAM, and those leaves were the latest at global route (427 ps against a
+# 98th percentile of 374 ps).
+set ::macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend ::macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
+# Take every sink off the clock pin's net
 foreach sink [concat $flops $memories] {
     $sink disconnect
 }
 foreach gate $gates {
     [$gate findITerm CLK] disconnect
-}
-set root [clock_buffer $trunk_master clock_root [$pin_box xMin] [expr {$core_top - [to_dbu 2.0]}] $root_net]
-set centre [clock_buffer $trunk_master clock_centre $centre_x $centre_y [[$root findITerm Y] getNet]]
-set trunk_nets [list [[$root findITerm Y] getNet] [[$centre findITerm Y] getNet]]
-
-# Four quadrant buffers below the centre, each driving a grid of taps in its quadrant.
-# Every register is then five cells from the root: centre, quadrant, tap, clock gate or
-# group buffer, and leaf.
-set tap_columns 8
-set tap_rows 4
-set column_width [expr {$width / double($tap_columns)}]
-set row_height [expr {$height / double($tap_rows)}]
-set taps {}
-for {set qx 0} {$qx < 2} {incr qx} {
-    for {set qy 0} {$qy < 2} {incr qy} {
-        set quadrant [clock_buffer $trunk_master "clock_quadrant_${qx}_$qy" \
-            [expr {$left + ($qx + 0.5) * $width / 2}] [expr {$bottom + ($qy + 0.5) * $height / 2}] \
-            [[$centre findITerm Y] getNet]]
-        set quadrant_net [[$quadrant findITerm Y] getNet]
-        lappend trunk_nets $quadrant_net
-        for {set column [expr {$qx * $tap_columns / 2}]} {$column < ($qx + 1) * $tap_columns / 2} {incr column} {
-            for {set row [expr {$qy * $tap_rows / 2}]} {$row < ($qy + 1) * $tap_rows / 2} {incr row} {
-                lappend taps [clock_buffer $trunk_master "clock_tap_${column}_$row" \
-                    [expr {$left + ($column + 0.5) * $column_width}] [expr {$bottom + ($row + 0.5) * $row_height}] \
-                    $quadrant_net]
-            }
-        }
-    }
-}
-puts "Placed root, centre, 4 quadrant buffers and [llength $taps] taps"
-
-# Split sinks in halves along the longer side of their box until each part fits in a
-# square of span
-proc split_spread {sinks span} {
-    if {[llength $sinks] < 2} {
-        return [list $sinks]
-    }
-    set points {}
-    foreach sink $sinks {
-        lassign [[$sink getInst] getLocation] x y
-        lappend points [list $sink $x $y]
-    }
-    set xs [lsort -integer [lmap point $points {lindex $point 1}]]
-    set ys [lsort -integer [lmap point $points {lindex $point 2}]]
-    set box_width [expr {[lindex $xs end] - [lindex $xs 0]}]
-    set box_height [expr {[lindex $ys end] - [lindex $ys 0]}]
-    if {max($box_width, $box_height) <= $span} {
-        return [list $sinks]
-    }
-    set axis [expr {$box_width >= $box_height ? 1 : 2}]
-    set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 0}]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [split_spread [lrange $sorted 0 $half-1] $span] [split_spread [lrange $sorted $half end] $span]]
 }
 
 # Give every clock gate leaves of at most leaf_size registers and an SLVT gate, the
@@ -242,11 +266,16 @@ foreach gate $gates {
 }
 puts "Split clock gates into $split_count more copies, [llength $tap_loads] gates in all"
 
-# Put the ungated registers behind group buffers of about a clock gate's size, so that
-# they pass as many cells as the gated ones
+# Put the ungated registers behind group buffers of about a clock gate's size and span,
+# so that they pass as many cells as the gated ones. Split by count alone, a group of the
+# upbus pipeline ran over 17 leaves and 86 fF.
 set group_size 96
 set group_count 0
+set groups {}
 foreach group [split_sinks $flops $group_size] {
+    lappend groups {*}[split_spread $group $gate_span]
+}
+foreach group $groups {
     lassign [centroid $group] x y
     set driver [clock_buffer $group_master "clock_group_$group_count" $x $y ""]
     build_leaves [[$driver findITerm Y] getNet] $group $leaf_size
@@ -267,36 +296,57 @@ foreach iterm $memories {
     incr memory_count
 }
 
-# Hang the SRAM buffers on memory taps of their own, one for each group of buffers within
-# memory_span, and hang the memory taps on the register taps like the clock gates. On a
-# register tap (route-5) an SRAM buffer lay up to 85 um south of the tap's gates at the far
-# end of its channel, and that leg made the tap net long and its leaves late (review D2).
-# The south row's clock pins face the core's edge at the far end of channels 84 um deep:
-# their memory tap stands at the channel's mouth and drives the channel, so that the
-# register tap net stays above the row. An SRAM then passes as many cells as a register:
-# root, centre, quadrant, tap, memory tap and SRAM buffer. Driven from the quadrant nets
-# instead (route-6), the memory taps' legs slowed every tap of two quadrants, and the
-# core leaves arrived 45 to 60 ps later at global route.
+# Group the SRAM buffers by distance, merging the two nearest groups as long as the merged
+# group fits in a square of memory_span. Halving by count (route-7) gave one lane a memory
+# tap for both its read clocks and the next lane two (review E2). Like SRAMs now pair up:
+# each lane's two register files, and the two banks facing each other across a channel.
 set memory_span [to_dbu 25.0]
+set memory_groups [lmap load $memory_loads {list $load}]
+while {[llength $memory_groups] > 1} {
+    set nearest ""
+    for {set first 0} {$first < [llength $memory_groups]} {incr first} {
+        for {set second [expr {$first + 1}]} {$second < [llength $memory_groups]} {incr second} {
+            set merged [concat [lindex $memory_groups $first] [lindex $memory_groups $second]]
+            lassign [pin_extent $merged] box_width box_height
+            if {max($box_width, $box_height) > $memory_span} continue
+            lassign [centroid [lindex $memory_groups $first]] first_x first_y
+            lassign [centroid [lindex $memory_groups $second]] second_x second_y
+            set distance [expr {abs($first_x - $second_x) + abs($first_y - $second_y)}]
+            if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+                set nearest [list $distance $first $second]
+            }
+        }
+    }
+    if {$nearest eq ""} break
+    lassign $nearest distance first second
+    set merged [concat [lindex $memory_groups $first] [lindex $memory_groups $second]]
+    set memory_groups [lreplace [lreplace $memory_groups $second $second] $first $first $merged]
+}
+
+# Hang each group on a memory tap, which hangs on a tap like a clock gate. Hung on the
+# quadrant nets instead (route-6), the memory taps' legs slowed every tap of two quadrants,
+# and the core leaves arrived 45 to 60 ps later at global route. The south row's clock
+# pins face the core's edge at the far end of channels 84 um deep, so their memory tap
+# stands at the channel's mouth and drives the channel. Every other memory tap outside the
+# registers' span stands at the span's nearest edge, because the lane register files'
+# memory tap at the west edge had put a 75 um leg on its register tap (review E1). An SRAM
+# then passes as many cells as a register.
 set memory_taps 0
 set core_bottom [[$block getCoreArea] yMin]
-set macros {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        lappend macros [$inst getBBox]
-    }
-}
-foreach group [split_spread $memory_loads $memory_span] {
+foreach group $memory_groups {
     lassign [centroid $group] x y
     if {$y - $core_bottom < [to_dbu 10.0]} {
         set mouth $y
-        foreach box $macros {
-            if {abs(([$box xMin] + [$box xMax]) / 2 - $x) < [to_dbu 20.0] && [$box yMin] <= $y} {
-                set mouth [expr {max($mouth, [$box yMax] + [to_dbu 2.0])}]
+        foreach box $::macro_boxes {
+            lassign $box macro_x_min macro_y_min macro_x_max macro_y_max
+            if {abs(($macro_x_min + $macro_x_max) / 2 - $x) < [to_dbu 20.0] && $macro_y_min <= $y} {
+                set mouth [expr {max($mouth, $macro_y_max + [to_dbu 2.0])}]
             }
         }
         set y $mouth
     }
+    set x [expr {min(max($x, $left), $right)}]
+    set y [expr {min(max($y, $bottom), $top)}]
     set memory_tap [clock_buffer $memory_master "clock_memory_tap_$memory_taps" $x $y ""]
     foreach load $group {
         $load connect [[$memory_tap findITerm Y] getNet]
@@ -307,64 +357,86 @@ foreach group [split_spread $memory_loads $memory_span] {
     incr memory_taps
 }
 
-# Hang the clock gates, group buffers and memory taps on the nearest tap that still has
-# room, among the taps up to 25 um further than the nearest. A tap takes at most half as
-# much again as its share of the input capacitance.
-set total 0.0
-set capacitance [dict create]
-foreach iterm $tap_loads {
-    set lib_pin [lindex [get_lib_pins -quiet */[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]] 0]
-    set pin_cap [expr {$lib_pin eq "" ? 2.0 : [get_property $lib_pin capacitance]}]
-    dict set capacitance $iterm $pin_cap
-    set total [expr {$total + $pin_cap}]
-}
-set room [expr {1.5 * $total / [llength $taps]}]
-set reach [to_dbu 25.0]
-set tap_cap [dict create]
-set tap_count [dict create]
-foreach tap $taps {
-    dict set tap_cap $tap 0.0
-    dict set tap_count $tap 0
-}
-foreach iterm $tap_loads {
-    lassign [[$iterm getInst] getLocation] x y
-    set ranked {}
-    foreach tap $taps {
-        lassign [$tap getLocation] tap_x tap_y
-        lappend ranked [list $tap [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
+# Hang the clock gates, group buffers and memory taps on taps at the centroid of their
+# loads, each tap net within a square of tap_span and at most tap_limit fF of pins. The
+# router keeps tap nets on M4 and M5 because they reach clock gates, and there the 22 loads
+# and 77 fF of clock_tap_4_0 in route-9 reached a gate copy with 354 ps of slew at SS.
+set tap_span [to_dbu 25.0]
+set tap_limit 24.0
+set taps {}
+set most_loads 0
+set most_pins 0.0
+set widest 0
+foreach group [split_bounded $tap_loads $tap_span $tap_limit] {
+    lassign [centroid $group] x y
+    set tap [clock_buffer $trunk_master "clock_tap_[llength $taps]" $x $y ""]
+    set pins 0.0
+    foreach load $group {
+        $load connect [[$tap findITerm Y] getNet]
+        set pins [expr {$pins + [pin_capacitance $load]}]
     }
-    set ranked [lsort -integer -index 1 $ranked]
-    set chosen [lindex $ranked 0 0]
-    set nearest [lindex $ranked 0 1]
-    foreach candidate $ranked {
-        lassign $candidate tap distance
-        if {$distance > $nearest + $reach} break
-        if {[dict get $tap_cap $tap] + [dict get $capacitance $iterm] <= $room} {
-            set chosen $tap
-            break
+    lappend taps [$tap findITerm A]
+    lassign [pin_extent $group] box_width box_height
+    set most_loads [expr {max($most_loads, [llength $group])}]
+    set most_pins [expr {max($most_pins, $pins)}]
+    set widest [expr {max($widest, $box_width, $box_height)}]
+}
+puts [format "Placed %d taps over %d loads, each with at most %d loads, %.1f fF of pins and a %.1f um square" \
+    [llength $taps] [llength $tap_loads] $most_loads $most_pins [to_um $widest]]
+
+# Split the taps at their median x and each half at its median y into four quadrants, hang
+# each quadrant's taps on four branch buffers, and the branches on a quadrant buffer. Cut at
+# the span's centre instead, the quadrant beside the cell list and queue tables held 62 of
+# the 171 taps. The branch nets reach only buffers, so the router takes them to M6 and M7
+# with the trunk. Every register is then six cells from the root: centre, quadrant,
+# branch, tap, clock gate or group buffer, and leaf.
+set branch_count 0
+set quadrants {}
+set trunk_nets {}
+foreach half [halve_pins $taps 1] qx {0 1} {
+    foreach quadrant_taps [halve_pins $half 2] qy {0 1} {
+        set branches {}
+        foreach group [split_sinks $quadrant_taps [expr {([llength $quadrant_taps] + 3) / 4}]] {
+            lassign [centroid $group] x y
+            set branch [clock_buffer $trunk_master "clock_branch_$branch_count" $x $y ""]
+            foreach tap $group {
+                $tap connect [[$branch findITerm Y] getNet]
+            }
+            lappend branches [$branch findITerm A]
+            lappend trunk_nets [[$branch findITerm Y] getNet]
+            incr branch_count
         }
-    }
-    $iterm connect [[$chosen findITerm Y] getNet]
-    dict set tap_cap $chosen [expr {[dict get $tap_cap $chosen] + [dict get $capacitance $iterm]}]
-    dict incr tap_count $chosen
-}
-
-# Remove taps over empty ground
-foreach tap $taps {
-    if {[dict get $tap_count $tap] == 0} {
-        set output [[$tap findITerm Y] getNet]
-        odb::dbInst_destroy $tap
-        odb::dbNet_destroy $output
-        dict unset tap_count $tap
+        lassign [centroid $branches] x y
+        set quadrant [clock_buffer $trunk_master "clock_quadrant_${qx}_$qy" $x $y ""]
+        foreach branch $branches {
+            $branch connect [[$quadrant findITerm Y] getNet]
+        }
+        lappend quadrants [$quadrant findITerm A]
+        lappend trunk_nets [[$quadrant findITerm Y] getNet]
+        puts [format "Quadrant %d_%d at (%.1f, %.1f) um: %d branches, %d taps" $qx $qy [to_um $x] [to_um $y] \
+            [llength $branches] [llength $quadrant_taps]]
     }
 }
-puts "[dict size $tap_count] taps carry loads: [lsort -integer [dict values $tap_count]], at most [format %.1f $room] fF of pins each"
 
-# Route the root, centre and quadrant nets at double spacing, to keep their coupling low.
-# Their width stays the layer's minimum: the deck forbids a width that is an even integer
+# Root buffer at the clock pin, driving a trunk to one buffer at the centre of the
+# registers' span, which drives the quadrant buffers
+set centre_x [expr {($left + $right) / 2}]
+set centre_y [expr {($bottom + $top) / 2}]
+set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set core_top [[$block getCoreArea] yMax]
+set root [clock_buffer $trunk_master clock_root [$pin_box xMin] [expr {$core_top - [to_dbu 2.0]}] $root_net]
+set centre [clock_buffer $trunk_master clock_centre $centre_x $centre_y [[$root findITerm Y] getNet]]
+foreach quadrant $quadrants {
+    $quadrant connect [[$centre findITerm Y] getNet]
+}
+lappend trunk_nets [[$root findITerm Y] getNet] [[$centre findITerm Y] getNet]
+puts "Placed root, centre, [llength $quadrants] quadrant buffers, $branch_count branches and [llength $taps] taps"
+
+# Route the trunk and branch nets at double spacing, to keep their coupling low. Their
+# width stays the layer's minimum: the deck forbids a width that is an even integer
 # multiple of the minimum (M4.W.3 to M7.W.3), and sign-off found 47 such markers, and 10
-# bends on M5, on these nets of route-5, routed at double width. Double width on M4 and M5
-# had also broken the router's rectangle-only rule (87 violations left in route-5).
+# bends on M5, on the trunk nets of route-5, routed at double width. Double width on M4 and
+# M5 had also broken the router's rectangle-only rule (87 violations left in route-5).
 set widths {}
 set spacing {}
 foreach layer [[$db getTech] getLayers] {

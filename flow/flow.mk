@@ -13,7 +13,7 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk FLOW_HOME=$
 .PHONY: synth floorplan place cts route eco finish check-floorplan check-floorplan-fault
 .PHONY: timing-placed layout-picture routed-picture bumps bumps-check flow-early ci-flow
 .PHONY: ir-estimate handoff-check handoff-faults clock-picture
-.PHONY: reports clock-report gray-report cells-report report-faults handoff clean-flow
+.PHONY: reports clock-report gray-report cells-report report-faults handoff clean-flow tap-nets
 
 synth floorplan place cts:
 	$(ORFS) $@
@@ -267,3 +267,9 @@ signoff: clean-flow
 
 clean-signoff:
 	rm -rf build/signoff/full
+
+# Slew of every core clock tap net at TT on global-route parasitics; fails on a load pin
+# over 60 ps
+tap-nets:
+	TAP_DB=$(FLOW_RESULTS)/5_1_grt.odb TAP_SDC=$(FLOW_RESULTS)/5_1_grt.sdc TAP_SPEF=$(FLOW_RESULTS)/5_1_grt_slow.spef \
+		openroad -no_init -exit scripts/report_tap_nets.tcl | tee $(FLOW_WORK)/tap_nets.txt

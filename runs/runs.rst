@@ -227,3 +227,12 @@ area with taps and buffers, macros not included.
      - 0
      - not routed
      - see runs/route-9.rst
+   * - ``route-10``
+     - ``8e2169f``, route-7's placement, clock scripts of this row's commit
+     - global route
+     - -116.6 (global-route parasitics)
+     - -25,119
+     - -9.0 (global-route parasitics, 7 endpoints after bounded repair)
+     - 0
+     - not routed
+     - see runs/route-10.rst
