@@ -3,7 +3,7 @@ route-10: bounded tap nets, a branch level and SRAM-side nets
 ==============================================================
 
 place-11's database (RTL of ``8e2169f``, the placement of route-7) went through the tree
-step and global route at eight threads with the clock scripts of this record's commit, in
+step and global route at eight threads with the clock scripts of ``3ca20b3``, in
 the folder ``build/s9b/s9b_flow``. Two trees were built: t1 (bounded taps at their loads'
 centroids and a branch level) and t2 (t1 with every clock net kept on one side of each
 SRAM and the quadrants split at the taps' medians). Each went through global route (g1,

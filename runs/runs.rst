@@ -228,7 +228,7 @@ area with taps and buffers, macros not included.
      - not routed
      - see runs/route-9.rst
    * - ``route-10``
-     - ``8e2169f``, route-7's placement, clock scripts of this row's commit
+     - ``8e2169f``, route-7's placement, clock scripts of ``3ca20b3``
      - global route
      - -116.6 (global-route parasitics)
      - -25,119
