@@ -394,7 +394,8 @@ placement estimate at SS.
      - minor
      - Stand every memory tap whose group lies outside the register taps' span at the
        span's nearest edge, on every side, so that the memory tap drives the leg.
-     - open
+     - fixed in ``3ca20b3`` (lane 0's memory tap at (13.9, 71.5) um, run route-10, global
+       route only)
    * - E2
      - The grouping does not follow its comment. Lanes 0 and 3 share one memory tap for
        two read clocks 18.8 um apart, lanes 1 and 2 have two each, and banks 0 and 1, whose
@@ -404,7 +405,8 @@ placement estimate at SS.
      - minor
      - Cluster by distance, merging buffers within the span, so that like SRAMs get like
        branches.
-     - open
+     - fixed in ``3ca20b3`` (11 memory taps of two buffers each, grouped within 25 um, run
+       route-10, global route only)
    * - E3
      - The change as given to the review left out the lane delay stages' net names and
        supply pins, which the database shows in place.

@@ -68,19 +68,19 @@ of `c54ed01` and the bench of `e65106c` (unchanged from `8e2169f`). See `runs/`.
 `signoff/pending` lists every miss with its figure and cause. Other open items and known
 weaknesses:
 
-- Core clock: seven attempts are recorded (route-2, cts-2, cts-3, route-4 to route-7).
-  route-4 met every domain's limits on global-route parasitics; routed, route-5 reads
-  103.5 ps of skew and 381.8 ps of insertion at SS. route-6 hung the SRAM clock buffers on
-  memory taps of the quadrant nets, which made every leaf of two quadrants 45 to 60 ps
-  later, and stopped at global route. route-7 hangs the memory taps on the register taps
-  and locks every unchanged cell when it legalises after global route; its leaves still
-  spread 324.3 to 427.3 ps after balancing, because the trunk and tap nets, on M4 and M5,
-  reach their far buffers with 148 to 179 ps of slew. A probe of route-7's tree with the
-  clock tree's own nets on M6 and M7 moved the 98th percentile from 372.3 to 315.6 ps and
-  the latest leaf from 517.9 to 362.2 ps; global route now does that (`f2b47b9`), and
-  route-9 is taking route-7's tree through it. The review findings E1 and E2 (the lane
-  regfiles' memory taps still hang a 75 um leg on a register tap, and the memory taps are
-  grouped unevenly) are open.
+- Core clock: nine attempts are recorded (route-2, cts-2, cts-3, route-4 to route-7,
+  route-9, route-10). Routed, route-5 and route-7 read 103.5 and 105.0 ps of skew and 381.8
+  and 394.8 ps of insertion at SS, because their trunk and tap nets ran on M4 and M5 and
+  reached their far buffers with 148 to 179 ps of slew. Global route now puts the tree's
+  own nets on M6 and M7 (`f2b47b9`), but the router keeps tap nets, which reach clock
+  gates, on M4 and M5, where route-9's taps of up to 37 loads reached them with up to
+  448 ps. Since `3ca20b3` the taps are small (171 BUFx24 at their loads' centroids, each
+  net within 25 um, 24 fF and one side of every SRAM) under a branch level, and no
+  balancing pad hangs on a tap net. route-10 (route-7's placement, global route only) reads
+  56.6 ps of skew and 317.9 ps of insertion at SS, 49.5 and 234.0 ps at FF, with every tap
+  net within 32.7 ps of slew at TT and hold at -9.0 ps on 7 endpoints after 1,321 buffers;
+  setup reads -116.6 ps (route-9: -94.3), on `queue_fill` to express slot paths of 1.06 ns.
+  It is not routed yet. The review findings E1 and E2 are fixed by the same change.
 - Detailed routing needs about 45 GB. The router keeps every finished worker until its
   batch, a quarter of the die, ends, so its peaks follow the batch and not the thread count
   (15.9 GB at four threads against 16.7 GB at eight at the same point). route-5 peaked at
