@@ -54,8 +54,8 @@ of `c54ed01` and the bench of `e65106c` (unchanged from `8e2169f`). See `runs/`.
 | Synthesised cells | 96,000 (limit), about 48,000 planned | 122,609 with `EXPRESS_QUEUES` = 8, its minimum (place-12); 122,238 (place-11) | open, corrected plan about 125,000 |
 | Routed setup, extracted | 0 ps | -131.9 ps at SS, 910 endpoints (route-7, full sign-off run); -194.4 ps (route-5); -240 ps (route-2, frozen RTL) | open |
 | Routed hold, extracted | 0 ps | -22.8 ps at SS, -60.1 ps at FF, 119 endpoints (route-7); -37.6 ps at FF (route-5) | open |
-| Skew within each domain | 80 ps | core_clk 105.0 ps at SS, 104.6 ps at FF (route-7, routed); 103.5 ps (route-5); 172 ps (route-2); lanes 24.0 to 42.6 ps, hclk 36.9 ps at SS (route-7) | open for core_clk |
-| Insertion delay, core and lane clocks | 350 ps | core_clk 394.8 ps at SS, 308.2 ps at FF (route-7, routed); 381.8 ps (route-5); 566 ps (route-2); lanes 155.7 to 167.5 ps at SS (route-7) | open for core_clk |
+| Skew within each domain | 80 ps | core_clk 56.6 ps at SS, 49.5 ps at FF on global-route parasitics (route-10, not routed); 105.0 ps at SS, 104.6 ps at FF (route-7, routed); 103.5 ps (route-5); 172 ps (route-2); lanes 24.0 to 42.6 ps, hclk 36.9 ps at SS (route-7) | open for core_clk |
+| Insertion delay, core and lane clocks | 350 ps | core_clk 317.9 ps at SS, 234.0 ps at FF on global-route parasitics (route-10, not routed); 394.8 ps at SS, 308.2 ps at FF (route-7, routed); 381.8 ps (route-5); 566 ps (route-2); lanes 155.7 to 167.5 ps at SS (route-7) | open for core_clk |
 | Clock pin slew at TT | 60 ps | 57.5 ps, no pin over (route-7, sign-off); 57.6 ps (route-5) | met |
 | Gray pointer skew and delay | 150 ps, 900 ps | every bus within both at SS and FF (route-7); worst 49.9 ps and 132.3 ps at SS (route-5) | met |
 | SLVT share | at most 28% of cells | 10.5% (route-7) | met |
