@@ -271,5 +271,5 @@ clean-signoff:
 # Slew of every core clock tap net at TT on global-route parasitics; fails on a load pin
 # over 60 ps
 tap-nets:
-	TAP_DB=$(FLOW_RESULTS)/5_1_grt.odb TAP_SDC=$(FLOW_RESULTS)/5_1_grt.sdc TAP_SPEF=$(FLOW_RESULTS)/5_1_grt_slow.spef \
+	set -o pipefail; TAP_DB=$(FLOW_RESULTS)/5_1_grt.odb TAP_SDC=$(FLOW_RESULTS)/5_1_grt.sdc TAP_SPEF=$(FLOW_RESULTS)/5_1_grt_slow.spef \
 		openroad -no_init -exit scripts/report_tap_nets.tcl | tee $(FLOW_WORK)/tap_nets.txt
