@@ -425,3 +425,91 @@ a new global route. The width hook narrowed a 2x M4 and a 4x M6 width of a test 
 left a 3x width and the trunk rule alone. The review found that three register taps drive
 clock gates with 90 to 101 ps of slew at TT on the placement estimate, against the 60 ps
 limit, not yet measured on routed parasitics.
+
+Review of the bounded taps and the branch level
+===============================================
+
+This review covers the clock structure change of route-10 (``3ca20b3``: taps at their
+loads' centroids within 25 um, 24 fF and one side of every SRAM, a branch level under the
+quadrants, nets kept off the SRAMs, whole-branch pads below their gate, SRAM buffers
+grouped by distance) and ``scripts/report_tap_nets.tcl``. Its reviewer had only the
+specification's Clock trees section, the change and the sign-off command's help, and
+probed copies of route-10's tree-step and global-route databases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 31 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - State
+   * - F1
+     - Nothing bounds the nets above the taps. ``clock_centre_net`` (154 x 70 um, 328 um
+       of M6 and M7) reaches ``clock_quadrant_1_0/A`` with 102.4 ps of slew at TT and
+       106.2 ps at SS, because the quadrant buffers stand at their branches' centroids, 80
+       to 121 um from the centre. ``clock_quadrant_0_0_net`` reads 77.8 ps and four branch
+       nets 67.2 to 75.8 ps at TT. Branches are fixed at four a quadrant, so their nets
+       grow with the tap count.
+     - major
+     - Put the quadrant buffers nearer the centre or repeat each centre leg, split
+       branches by span as the taps are, and check every net from the root to the taps.
+     - open
+   * - F2
+     - ``report_tap_nets.tcl`` trusted whatever SPEF it was given. With a tap moved 150 um
+       east and the older SPEF it printed a 180.7 um span and passed at 32.7 ps; with the
+       tap nets taken out of the SPEF it passed at 19.7 ps.
+     - major
+     - Fail on tap nets without parasitics, and on the span and pin bounds, which hold
+       without a SPEF.
+     - fixed with this review's record: both copies now fail
+   * - F3
+     - A pad on a tap net was counted but passed the check.
+     - minor
+     - Fail on any pad on a tap net.
+     - fixed with F2: the copy with a pad now fails
+   * - F4
+     - The whole-branch pad drives every leaf of a gate, whatever their number. For a gate
+       of eight leaves a BUFx2 pad in SLVT gave 96.7 and 98.9 ps at the leaf inputs (28.5
+       ps before) on M4 estimates, and a BUFx4 in LVT 59.0 and 60.3 ps. route-10's largest
+       pad drives four leaves at 47.3 ps.
+     - minor
+     - Choose the pad by leaf count, or pad single leaves above a set fanout.
+     - open
+   * - F5
+     - The latest sinks at SS are SRAMs: bank 2 and bank 3 at 317.8 and 317.9 ps, against
+       a register maximum of 314.5 ps. Both hang on ``clock_memory_tap_2`` at the channel
+       mouth (157.6, 88.3), whose net reaches 85.6 um down to buffers at y = 2.7 um (43.2
+       ps at TT). No pad can pull these in and no script checks memory tap nets.
+     - minor
+     - Check the memory tap nets, and if the SRAMs stay latest after routing take the
+       south row's memory taps from a higher level.
+     - open
+   * - F6
+     - Some placement rules rest on this floorplan's numbers: lane 0's memory tap is
+       clamped to the span edge at (13.9, 71.5), 27 to 46 um from its buffers; the channel
+       mouth test uses fixed 10 and 20 um constants; a clamped spot is not checked against
+       the SRAMs; the root goes to the core's top edge whatever the pin's edge; the 24 fF
+       bound reads the first Liberty view found (24.0 fF at TT is about 26 fF at FF).
+     - minor
+     - Reject a clamped spot inside an SRAM, work the mouth out from the pin's edge, and
+       state the corner of the 24 fF bound.
+     - open
+   * - F7
+     - The specification said six cells where the tree has seven, gave route-4's gate count
+       and said that the router keeps tap nets on M4 and M5, while 147 of route-10's 171
+       tap nets run mostly on M6 and M7.
+     - minor
+     - Correct the three statements.
+     - fixed in the specification with F2
+
+The change holds up in these cases, probed on both databases and not routed. Every one of
+the 18,118 core_clk sinks is reached from the pin, and every register and SRAM clock pin
+is seven cells below it (244 registers also pass one pad at global route). All 747 gates
+on taps take their original gate's enable and scan enable, and every scan enable comes
+from ``scan_en``. Every tap keeps its bounds (widest 24.9 um, at most 24.0 fF at TT, none
+over an SRAM), every pad hangs below a gate or group buffer, no tree cell lies on an SRAM
+or outside the core, and no gate copy, group or leaf net crosses an SRAM. The splitting
+always ends. Not checked: the routed layout, and the balancing scripts that call the pad
+plan.

@@ -998,14 +998,17 @@ rectangle-only rule of M4 and M5 where wires and vias join (run route-5). Global
 these nets on M6 and M7, whose resistance is about 60% of M4's and M5's: on M4 and M5 a
 quadrant buffer's net reached its farthest tap with 179 ps of slew (run route-7).
 
-The router keeps nets that reach registers or clock gates on the signal layers, the tap
-nets included, so the taps are kept small instead. The taps' loads (clock gates, group
+Global route may leave nets that reach clock gates on M4 and M5 (route-9's tap nets stayed
+there), so the taps are kept small enough for either layer pair. The taps' loads (clock gates, group
 buffers and memory taps) are halved until each group fits a 25 um square, carries at most
 24 fF of pins and lies on one side of every SRAM, and each tap is a BUFx24 at the centroid
 of its loads. Every tap net then reaches its loads with at most 33 ps of slew at TT on
-global-route parasitics (171 taps, run route-10), where route-9's 32 fixed taps of up to
-37 loads and 112 um reached theirs with up to 448 ps. ``scripts/report_tap_nets.tcl``
-(``make tap-nets``) measures it and fails on any load pin over 60 ps.
+global-route parasitics (171 taps, run route-10, where 147 tap nets run mostly on M6 and
+M7) and at most 29.3 ps with every clock wire estimated on M4, where route-9's 32 fixed taps
+of up to 37 loads and 112 um reached theirs with up to 448 ps. ``scripts/report_tap_nets.tcl``
+(``make tap-nets``) measures it and fails on any load pin over 60 ps, on a tap net over
+the span or pin bounds, on a pad on a tap net, and on a tap net that the SPEF leaves
+without parasitics.
 
 Each clock gate stands on a tap and drives BUFx16f leaves of at most 24 registers, and the
 ungated registers hang behind BUFx16f group buffers of at most 96 registers within 30 um.
@@ -1015,13 +1018,17 @@ SRAM clock pin has a BUFx16f beside it, and these buffers are grouped by distanc
 25 um (each lane's two register files, the banks on either side of each channel, the
 cell-list pair and the queue-table pair), each group behind a memory tap (BUFx16f) that
 hangs on a tap like a clock gate. A memory tap outside its registers' span stands at the
-span's nearest edge. Before balancing, a register and an SRAM are thus six cells below
-the pin.
+span's nearest edge. The south row's clock pins lie at the far end of channels 84 um
+deep, so their memory taps stand at the channels' mouths and the tap nets stay above the
+row. Before balancing, a register and an SRAM are thus seven cells below the pin (root,
+centre, quadrant, branch, tap, gate, group buffer or memory tap, then leaf or SRAM
+buffer).
 
 A core clock gate whose registers spread over more than 30 um is copied, one copy for each
 cluster of its registers, and every copy takes the same enable and scan enable. The
 placer puts some gates' registers 100 um apart, and the leaves of such a gate set the
-latest arrivals. The 172 core clock gates of the RTL become 673 in the layout (run route-4). The
+latest arrivals. The 172 core clock gates of the RTL become 747 in the layout, 575 of them
+copies (run route-10; 673 in route-4). The
 gate copies are logically the same gate, so every register keeps its clock and enable.
 
 The lane clocks and ``hclk`` use the stock builder. The nets behind their clock gates are

@@ -32,8 +32,19 @@ if {[info exists ::env(TAP_SPEF)] && $::env(TAP_SPEF) ne ""} {
 }
 set_propagated_clock [all_clocks]
 
+# List the tap drivers whose nets the SPEF leaves without parasitics
+set unannotated {}
+if {[info exists ::env(TAP_SPEF)] && $::env(TAP_SPEF) ne ""} {
+    with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+    foreach {match tap} [regexp -all -inline {(clock_tap_[0-9_]+)/Y} $annotation] {
+        lappend unannotated $tap
+    }
+}
+
 # Measure each tap net: loads, span, pin capacitance and the slowest load pin
 set limit 60.0
+set span_limit 50.0
+set cap_limit 24.05
 set failures 0
 set worst_slew 0.0
 set worst_span 0.0
@@ -59,6 +70,7 @@ foreach name [lsort -dictionary $tap_names] {
     set slowest ""
     set slowest_slew 0.0
     set untimed 0
+    set tap_pads 0
     foreach iterm [$net getITerms] {
         lassign [$iterm getAvgXY] found x y
         lappend xs $x
@@ -68,6 +80,7 @@ foreach name [lsort -dictionary $tap_names] {
         set load_name [[$iterm getInst] getName]
         if {[string match *_pad_* $load_name]} {
             incr pads
+            incr tap_pads
         }
         set pin [get_pins "$load_name/[[$iterm getMTerm] getName]"]
         set lib_pin [lindex [get_lib_pins -quiet */[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]] 0]
@@ -83,9 +96,30 @@ foreach name [lsort -dictionary $tap_names] {
         }
     }
     set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $units}]
+    # Judge the bounds that the tree step sets too, which hold without parasitics, so that
+    # a SPEF of an older layout cannot pass a tap that has since moved
+    set problems {}
+    if {$slowest_slew > $limit} {
+        lappend problems "slew"
+    }
+    if {$untimed} {
+        lappend problems "$untimed loads without a slew"
+    }
+    if {$span > $span_limit} {
+        lappend problems "span"
+    }
+    if {$pin_cap > $cap_limit} {
+        lappend problems "pin capacitance"
+    }
+    if {$tap_pads} {
+        lappend problems "$tap_pads pads"
+    }
+    if {$name in $unannotated} {
+        lappend problems "no parasitics"
+    }
     set result ""
-    if {$slowest_slew > $limit || $untimed} {
-        set result [expr {$untimed ? "FAIL, $untimed loads without a slew" : "FAIL"}]
+    if {[llength $problems]} {
+        set result "FAIL ([join $problems {, }])"
         incr failures
     }
     puts [format "%-16s %5d %9.1f %9.1f %9.1f  %s %s" [$inst getName] $loads $span $pin_cap $slowest_slew $slowest $result]
@@ -100,6 +134,6 @@ if {!$taps} {
     error "No core clock tap found"
 }
 if {$failures} {
-    error "$failures tap nets reach a load with more than $limit ps of slew at TT, or one without a slew"
+    error "$failures tap nets fail: a load over $limit ps of slew at TT or without a slew, a span over $span_limit um, pins over $cap_limit fF, a balancing pad, or no parasitics"
 }
-puts "Every tap net reaches its loads within $limit ps of slew at TT"
+puts "Every tap net reaches its loads within $limit ps of slew at TT, within $span_limit um and $cap_limit fF, with no pad"
