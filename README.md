@@ -80,7 +80,12 @@ weaknesses:
   56.6 ps of skew and 317.9 ps of insertion at SS, 49.5 and 234.0 ps at FF, with every tap
   net within 32.7 ps of slew at TT and hold at -9.0 ps on 7 endpoints after 1,321 buffers;
   setup reads -116.6 ps (route-9: -94.3), on `queue_fill` to express slot paths of 1.06 ns.
-  It is not routed yet. The review findings E1 and E2 are fixed by the same change.
+  It is not routed yet. The review findings E1 and E2 are fixed by the same change. A
+  fresh review of it (F1 to F7 in the design review) found that nothing bounds the nets
+  above the taps (the centre net reaches a quadrant buffer with 102.4 ps of slew at TT),
+  that a whole-branch pad can drive up to eight leaves, and that the south banks' SRAM
+  leaves are the latest sinks; these are open, and the tap net check's holes (F2, F3) are
+  closed.
 - Detailed routing needs about 45 GB. The router keeps every finished worker until its
   batch, a quarter of the die, ends, so its peaks follow the batch and not the thread count
   (15.9 GB at four threads against 16.7 GB at eight at the same point). route-5 peaked at
