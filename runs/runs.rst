@@ -236,3 +236,21 @@ area with taps and buffers, macros not included.
      - 0
      - not routed
      - see runs/route-10.rst
+   * - ``route-11``
+     - ``c54ed01``, place-12, flow of ``29b27d6``
+     - global route
+     - -72.6 (global-route parasitics)
+     - -18,342
+     - -2.8 (global-route parasitics, 2 endpoints after bounded repair)
+     - 0
+     - not routed
+     - see runs/route-11.rst
+   * - ``eco-1``
+     - ``8e2169f``, route-7's routed database, ECO of ``51383c0``
+     - routed ECO, fill, GDS
+     - -73.9 (the ECO's own extraction)
+     - -2,120
+     - -11.3 (the ECO's own extraction, 34 endpoints)
+     - 0
+     - router's checker: no short
+     - see runs/eco-1.rst
