@@ -86,6 +86,10 @@ as it is and the bound's corner is open.
      - not comparable
      - 23 min, 37 min
 
+The core tree after global route (buffers red, clock gates blue, sinks grey):
+
+.. image:: ../doc/images/clock_tree_route11.png
+
 Not run
 =======
 
