@@ -1292,7 +1292,9 @@ The routed ECO takes the routed database, extracts it and repairs it before fill
    added, moved or resized, and of every net in a short, are removed.
 #. Detailed routing runs again on the whole die. Where it stops with DRT-1231 (a routed pin
    whose access points now lie outside the worker that holds its old wire), that net's
-   wire is removed and routing resumes, at most five times.
+   wire is removed and routing resumes, at most five times. The ECO stops if the router
+   ends with any marker: after such resumes its later iterations sat idle with 6,423
+   markers standing, and that layout failed DRC by thousands of markers (run eco-1).
 #. The checker looks for shorts again, and the nets of any short are routed afresh, in up
    to three rounds, before the ECO stops with an error.
 

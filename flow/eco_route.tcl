@@ -151,6 +151,23 @@ proc eco_detailed_route {route_args} {
 eco_detailed_route $route_args
 upper_grid_restore
 
+# Stop on markers that the router leaves. After a resume from DRT-1231 its later iterations
+# can sit idle with markers standing (6,423 in eco-1, whose layout then failed DRC by
+# thousands), and the short check below sees shorts only.
+proc route_markers {report} {
+    if {![file exists $report]} {
+        error "The router wrote no marker report ($report)"
+    }
+    set file [open $report]
+    set markers [regexp -all -line {^violation type:} [read $file]]
+    close $file
+    return $markers
+}
+set markers [route_markers $::env(REPORTS_DIR)/5_2_eco_drc.rpt]
+if {$markers} {
+    error "ECO detailed routing ends with $markers markers, see 5_2_eco_drc.rpt"
+}
+
 # Check the new wiring for shorts, and route the nets of any that are left once more
 for {set round 1} {1} {incr round} {
     lassign [route_short_nets "After ECO routing round $round" $::env(REPORTS_DIR)/5_2_eco_shorts.rpt] shorts short_nets
@@ -162,6 +179,10 @@ for {set round 1} {1} {incr round} {
     upper_grid_hide
     eco_detailed_route $route_args
     upper_grid_restore
+    set markers [route_markers $::env(REPORTS_DIR)/5_2_eco_drc.rpt]
+    if {$markers} {
+        error "ECO detailed routing ends with $markers markers in round $round, see 5_2_eco_drc.rpt"
+    }
 }
 
 annotate_routed $eco_spef

@@ -84,9 +84,8 @@ whole die in tiles right after, found no short::
     After ECO: setup WNS -73.9 ps, TNS -2120.3 ps, 75 endpoints; hold WNS -11.3 ps, 34 endpoints; 21 slew, 4 capacitance violations
     [INFO ANT-0002] Found 0 net violations.
 
-The 6,423 markers are therefore taken to be stale, carried over from the call that
-stopped, which no worker looked at again; whether the layout is clean of other rule
-violations rests on sign-off's DRC below. The detailed route of attempt 3 took about
+The checker keeps only shorts, so this said nothing about the other markers; sign-off's
+DRC below shows that they stand. The detailed route of attempt 3 took about
 1 h 45 min over its three calls, the whole ECO 2 h 19 min.
 
 .. list-table::
@@ -113,6 +112,33 @@ new nets were routed longer than their placement estimate, and the rerouted nets
 slew and 4 capacitance violations. A second repair round on the extracted result would
 need another whole-die reroute.
 
+Sign-off
+========
+
+After fill, the final report and GDS, ``signoff run --only drc,routing,lvs --out
+build/signoff/r10_eco -D work=build/r10`` (twelve jobs) read::
+
+    FAIL  lvs          6 of 8 items passed, 221 s
+            fail gds/wires: 28 wires, vias or pins of the database are missing from the GDS: on M2 at 9.114 56.277 um, on M2 at 91.776 89.685 um, ...
+            fail pending/shorts: nothing fails under the pending row tern_dss:lvs:shorts: remove the row
+    FAIL  drc          2 of 9 items passed, 698 s
+            fail rule/M2.S.6: 611 of 'Min. corner-to-corner spacing between two M2 : 20nm' ...
+            fail rule/M3.S.6: 3780 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...
+            fail rule/V1.M2.EN.2: 37538 of 'enclosure of V1 by M2 on one side : 5nm' ...
+            fail rule/V1.S.3: 26 of 'Min. corner-to-corner spacing between two V1 instances ...
+            fail rule/M2.S.2: 2 ..., rule/M4.S.2: 2 ...
+            note: the deck ran on 135 of the die's 672 windows; --seed draws others
+
+The short is gone (LVS finds none), but the layout breaks the deck in thousands of places
+that route-7 passed, and 28 database shapes on M2 are missing from the GDS. The router's
+6,423 markers stood: its later iterations never worked on them, and
+its own checker, which keeps only shorts here, did not show the rest. Whether the via
+enclosure markers come from the routing or from the GDS stream (the final DEF is 97 MB
+against route-7's 183 MB) was not examined. eco-1's layout is not usable; route-7 stays
+the best routed layout of ``8e2169f``.
+
+ROUTING_RESULT
+
 The layout after the ECO, fill and GDS:
 
 .. image:: ../doc/images/tern_dss_eco1.png
@@ -120,9 +146,11 @@ The layout after the ECO, fill and GDS:
 Open
 ====
 
-- Resuming after DRT-1231 makes the router's later iterations idle and leaves its marker
-  count stale, and each stop costs part of an iteration. The cause of the stops (access
-  points of untouched registers moving out of the worker that holds their old wire) is
-  not removed.
+- Resuming after DRT-1231 makes the router's later iterations idle while 6,423 of its
+  markers stand, and the layout then fails DRC by thousands of markers. The ECO must stop
+  on such an end (a marker count above zero after detailed routing), and the cause of the
+  stops (access points of untouched registers moving out of the worker that holds their
+  old wire) is not removed.
+- The short check keeps only shorts, so it cannot stand in for DRC.
 - The ECO's detailed route costs as much as the first one (44.8 GB peak, 17 to 20 minutes
   an iteration), so a routed ECO adds about two hours to ``make signoff``.
