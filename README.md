@@ -21,23 +21,30 @@ latency of 17 cycles) and `c54ed01` (register arrays packed, so that synthesis k
 names for the rtl check, and a late speculative link no longer holds a free cell). The die outline is fixed at 311.796 x 209.52 um, as the locked limits
 hold it.
 
-Every routed layout so far holds the RTL of `8e2169f`; the RTL of `c54ed01` is synthesised and its
-netlist passes the rtl check, and `make ci` placed it (`place-12`, -41.2 ps at SS), but it
-has no tree or routing yet. `8e2169f` is placed (`place-11`) and
-routed twice. `route-7` is the newest layout: the SRAM clock buffers hang on memory taps, the legalisations after global
-route lock every unchanged cell, and the trunk rule keeps the minimum width. Its router
-ended clean in five iterations, and its full sign-off run gave SIGNOFF FAIL: DRC, LVS
-tracing apart from one short, IR drop (1.66%), clock pin slew (57.5 ps at TT), parasitics,
-grid, power, crossings, gate-level simulation, equivalence and the bench pass. One short
-between VSS and a signal net, from a minimum-area patch of the router over a VSS via,
-fails routing and LVS. Setup (-131.9 ps at SS), hold (-60.1 ps at FF), slew on six pins and
-the rtl check (two register arrays that synthesis renames) stay open, and the core clock
-reads 105.0 ps of skew and 394.8 ps of insertion at SS against 80 and 350 ps. The routed
-ECO has not run on either layout. `route-5` (the same RTL, an earlier tree) has a full
-sign-off run too, and the integration notes and hand-off checks use its figures.
-`route-6` and `route-9` were judged at global route. The last routed run of the frozen RTL
-is `route-2`. Figures name their run. Bench, coverage and mutant figures come from the RTL
-of `c54ed01` and the bench of `e65106c` (unchanged from `8e2169f`). See `runs/`.
+The current RTL (`c54ed01`) is placed (`place-12`, -41.2 ps at SS, by `make ci`) and taken
+through the tree and global route with the bounded-tap clock tree (`route-11`): there
+core_clk reads 51.7 ps of skew and 309.5 ps of insertion at SS (43.6 and 227.5 ps at FF),
+within 80 and 350 ps for the first time on a layout of the current RTL, hold fails on two
+endpoints by 2.8 ps after 889 buffers, and setup reads -72.6 ps, all on global-route
+parasitics. It is not routed in detail yet.
+
+Every routed layout holds the RTL of `8e2169f`. `route-7` has a full sign-off run (SIGNOFF
+FAIL): DRC, IR drop (1.66%), clock pin slew (57.5 ps at TT), parasitics, grid, power,
+crossings, gate-level simulation, equivalence and the bench pass; one short between VSS and
+a signal net (a router patch over a VSS via) fails routing and LVS; setup (-131.9 ps at
+SS), hold (-60.1 ps at FF), slew on six pins and the rtl check fail, and the core clock
+reads 105.0 ps of skew and 394.8 ps of insertion at SS. The routed ECO then ran on route-7
+for the first time (`eco-1`): it found and rerouted the short, and on its own extraction
+took setup to -73.9 ps (75 endpoints) and hold to -11.3 ps (34 endpoints), with 21 slew
+and 4 capacitance violations left. But its detailed route stopped twice with DRT-1231,
+after which the router's later iterations sat idle with 6,423 markers standing, and
+sign-off's DRC then failed the layout by thousands of markers (V1.M2.EN.2 37,538, M3.S.6
+3,780) while LVS found the short gone and 28 database shapes missing from the GDS, so
+route-7 stays the best routed layout (`runs/eco-1.rst`). The ECO now stops on any marker
+the router leaves. `route-5` has a full sign-off run too, and the integration notes
+and hand-off checks use its figures. Figures name their run. Bench, coverage and mutant
+figures come from the RTL of `c54ed01` and the bench of `e65106c` (unchanged from
+`8e2169f`). See `runs/`.
 
 ![Routed layout, run route-7](doc/images/tern_dss_route7.png)
 
@@ -52,8 +59,8 @@ of `c54ed01` and the bench of `e65106c` (unchanged from `8e2169f`). See `runs/`.
 | Starting utilisation, 3:2 | 54% | 54.1% in the fixed core of 307.476 x 205.2 um (place-12); 54.0% (place-11) | met |
 | Die area | 65,400 um2 at most | 65,327 um2 | met |
 | Synthesised cells | 96,000 (limit), about 48,000 planned | 122,609 with `EXPRESS_QUEUES` = 8, its minimum (place-12); 122,238 (place-11) | open, corrected plan about 125,000 |
-| Routed setup, extracted | 0 ps | -131.9 ps at SS, 910 endpoints (route-7, full sign-off run); -194.4 ps (route-5); -240 ps (route-2, frozen RTL) | open |
-| Routed hold, extracted | 0 ps | -22.8 ps at SS, -60.1 ps at FF, 119 endpoints (route-7); -37.6 ps at FF (route-5) | open |
+| Routed setup, extracted | 0 ps | -73.9 ps at SS, 75 endpoints (eco-1, the routed ECO's own extraction, not signed off); -131.9 ps at SS, 910 endpoints (route-7, full sign-off run); -194.4 ps (route-5); -240 ps (route-2, frozen RTL) | open |
+| Routed hold, extracted | 0 ps | -11.3 ps at FF, 34 endpoints (eco-1, the routed ECO's own extraction); -22.8 ps at SS, -60.1 ps at FF, 119 endpoints (route-7); -37.6 ps at FF (route-5) | open |
 | Skew within each domain | 80 ps | core_clk 56.6 ps at SS, 49.5 ps at FF on global-route parasitics (route-10, not routed); 105.0 ps at SS, 104.6 ps at FF (route-7, routed); 103.5 ps (route-5); 172 ps (route-2); lanes 24.0 to 42.6 ps, hclk 36.9 ps at SS (route-7) | open for core_clk |
 | Insertion delay, core and lane clocks | 350 ps | core_clk 317.9 ps at SS, 234.0 ps at FF on global-route parasitics (route-10, not routed); 394.8 ps at SS, 308.2 ps at FF (route-7, routed); 381.8 ps (route-5); 566 ps (route-2); lanes 155.7 to 167.5 ps at SS (route-7) | open for core_clk |
 | Clock pin slew at TT | 60 ps | 57.5 ps, no pin over (route-7, sign-off); 57.6 ps (route-5) | met |
@@ -131,8 +138,12 @@ weaknesses:
 - Back-to-back frames shorter than 41 bytes on one port overflow the lane elastic buffers;
   the specification states this range, and test=drain checks 64, 41 and 9 bytes.
 - The routed ECO (`flow/eco_route.tcl`, `make eco`, run by `make route` between detailed
-  route and fill) has run only its first steps on a copy of route-2; its reroute has not
-  run. route-5 and route-7 went from detailed route to fill without it.
+  route and fill) ran once to its end, on route-7 (`eco-1`, 2 h 19 min). Its detailed
+  route walks the whole die in every iteration at 44.8 GB, and stopped twice with DRT-1231
+  on scan enable pins of registers it had not touched; after each resume the router's
+  later iterations took no time and 6,423 markers stood, and the layout failed sign-off's
+  DRC by thousands of markers. The ECO now stops on any marker that the router leaves. A
+  routed ECO adds about two hours to `make signoff`, and the cause of the stops is open.
 
 ## Building and testing
 
