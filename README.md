@@ -15,11 +15,11 @@ The design is **not signed off**. The RTL was frozen at commit `b2b0643`, and si
 with a reason from a report or a failing test followed: `db4b58b` and `43f101a` (the
 engine's choice worked out ahead of the bank grants, runs `place-6` and `place-7`),
 `b0ff6f9` (a new fragment's first read ranks as a starter), `cf50a99` (the scheduler's free
-queue of last cells no longer overflows) and `8e2169f` (an express header leaves once word 0
+queue of last cells no longer overflows), `8e2169f` (an express header leaves once word 0
 is written, and an express tail pairs with the next fragment, from the seed sweep's express
 latency of 17 cycles) and `c54ed01` (register arrays packed, so that synthesis keeps their
-names for the rtl check, and a late speculative link no longer holds a free cell). The die outline is fixed at 311.796 x 209.52 um, as the locked limits
-hold it.
+names for the rtl check, and a late speculative link no longer holds a free cell). The die
+outline is fixed at 311.796 x 209.52 um, as the locked limits hold it.
 
 The current RTL (`c54ed01`) is placed (`place-12`, -41.2 ps at SS, by `make ci`) and taken
 through the tree and global route with the bounded-tap clock tree (`route-11`): there
