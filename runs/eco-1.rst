@@ -137,7 +137,18 @@ enclosure markers come from the routing or from the GDS stream (the final DEF is
 against route-7's 183 MB) was not examined. eco-1's layout is not usable; route-7 stays
 the best routed layout of ``8e2169f``.
 
-ROUTING_RESULT
+The routing group of the same run::
+
+    FAIL  routing      5 of 24 items passed, 1412 s
+            fail rules/Min_Area/M2: 32884 in .../routing/violations.txt: _000008_ at 184.293 158.409 um, ...
+            fail rules/Corner_Spacing/M3: 11995 ...
+            fail rules/Corner_Spacing/M4: 3053 ... VSS and _015882_ at 196.788 132.324 um, ...
+            fail rules/Corner_Spacing/M2: 1797 ...
+            fail rules/Corner_Spacing/M5: 198 ...
+
+route-7 passed these rules. The 32,884 minimum-area markers on M2 point at the router's
+minimum-area patches, which the stopped and resumed calls may have dropped, rather than at
+the new cells alone; this was not examined.
 
 The layout after the ECO, fill and GDS:
 
