@@ -67,7 +67,7 @@ figures come from the RTL of `c54ed01` and the bench of `e65106c` (unchanged fro
 | Gray pointer skew and delay | 150 ps, 900 ps | every bus within both at SS and FF (route-7); worst 49.9 ps and 132.3 ps at SS (route-5) | met |
 | SLVT share | at most 28% of cells | 10.5% (route-7) | met |
 | Static IR drop | 3% per rail | 1.66% (route-7, sign-off); 1.65% VDD, 1.62% VSS (route-5); 3.88% and 5.28% on route-2 with the old bump map | met |
-| DRC, LVS | no class beyond a stock block's | DRC passes and LVS tracing finds one short between VSS and a signal net, a router patch over a VSS via (route-7); route-5 failed DRC on the trunk's double width | open |
+| DRC, LVS | no class beyond a stock block's | DRC passes and LVS tracing finds one short between VSS and a signal net, a router patch over a VSS via (route-7); the routed ECO removes the short but fails DRC and routing by thousands of markers (eco-1); route-5 failed DRC on the trunk's double width | open |
 | Coverage | 90% of lines and branches | 98.69% lines, 97.91% branches (RTL `c54ed01`, bench `e65106c`) | met, in CI |
 | Mutants | 85% of all, 70% in control logic | 28 of 30, 18 of 20 (RTL `c54ed01`, bench `e65106c`) | met, in CI |
 | Hand-off timing models against flat timing | no port better than flat by over 5 ps | every port within 5 ps at SS, TT and FF (route-5, current RTL; route-2) | met on route-5 |
