@@ -87,7 +87,9 @@ weaknesses:
   56.6 ps of skew and 317.9 ps of insertion at SS, 49.5 and 234.0 ps at FF, with every tap
   net within 32.7 ps of slew at TT and hold at -9.0 ps on 7 endpoints after 1,321 buffers;
   setup reads -116.6 ps (route-9: -94.3), on `queue_fill` to express slot paths of 1.06 ns.
-  It is not routed yet. The review findings E1 and E2 are fixed by the same change. A
+  It is not routed yet; route-11, the same tree on the current RTL's placement, reads 51.7
+  ps and 309.5 ps at SS on global-route parasitics. The review findings E1 and E2 are
+  fixed by the same change. A
   fresh review of it (F1 to F7 in the design review) found that nothing bounds the nets
   above the taps (the centre net reaches a quadrant buffer with 102.4 ps of slew at TT),
   that a whole-branch pad can drive up to eight leaves, and that the south banks' SRAM
