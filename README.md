@@ -166,6 +166,7 @@ test_mode), and `signoff run --early` on the placed database.
 | `make model` | The Murphi models (outside CI) |
 | `make model-test` | The Python reference model's tests |
 | `make route` | Clock tree, global and detailed route, the routed ECO (`make eco`) and fill |
+| `make tap-nets` | Slew, span, pins and pads of every core clock tap net on the global-route SPEF; fails over the bounds |
 | `make finish` | The flow through routing, final report and GDS |
 | `make signoff` | A clean rebuild to GDS, then the sign-off command, the reports, the hand-off views and the routed picture (hours, outside CI) |
 | `make reports` | Skew and insertion per domain, the Gray pointer report, SLVT share and utilisation, each at both corners, and their fault copies |
