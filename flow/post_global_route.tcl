@@ -42,16 +42,28 @@ global_route -start_incremental
 legalise_changed $snapshot "Setup repair"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_setup.rpt
 
-# Repair hold at both corners with a bound that follows the failing count: six buffers an
-# endpoint, at least 0.2% and at most 2% of the instances. Hold repair takes no bound on its
-# moves, and with global route parasitics it placed about 80 buffers a minute. It stops with
-# an error (RSZ-0060) at the bound and keeps the buffers it placed, so the error is caught.
+# Repair hold at both corners with a bound that follows the count of endpoints that the
+# repair works on: six buffers an endpoint under the hold margin, at least 0.2% and at most
+# 2% of the instances. Route-13 counted its bound from the endpoints under zero slack (209
+# of the 3,853 under the margin), spent its 1,255 buffers and left 9 endpoints failing at
+# -12.9 ps. Hold repair takes no bound on its moves, and with global route parasitics it
+# placed about 80 buffers a minute. It stops with an error (RSZ-0060) at the bound and keeps
+# the buffers it placed, so the error is caught.
 estimate_parasitics -global_routing
 set snapshot [placement_snapshot]
 set instances [llength [[ord::get_db_block] getInsts]]
 set failing [sta::endpoint_violation_count min]
-set hold_buffer_percent [expr {min(2.0, max(0.2, 600.0 * $failing / $instances))}]
-puts [format "Hold repair: %d endpoints fail hold, bound %.2f%% of %d instances" $failing $hold_buffer_percent $instances]
+sta::with_output_to_variable margin_report {
+    report_checks -path_delay min -slack_max $::env(HOLD_SLACK_MARGIN) -group_path_count 1000000 \
+        -endpoint_path_count 1 -format end
+}
+set under_margin [regexp -all -line {\((VIOLATED|MET)\)$} $margin_report]
+if {$under_margin < $failing} {
+    error "Hold repair: $under_margin endpoints counted under the margin, fewer than the $failing failing"
+}
+set hold_buffer_percent [expr {min(2.0, max(0.2, 600.0 * $under_margin / $instances))}]
+puts [format "Hold repair: %d endpoints fail hold, %d under the %s ps margin, bound %.2f%% of %d instances" \
+    $failing $under_margin $::env(HOLD_SLACK_MARGIN) $hold_buffer_percent $instances]
 if {$failing && [catch {repair_timing_helper -hold -max_buffer_percent $hold_buffer_percent} message]} {
     puts "Hold repair stopped: $message"
 }

@@ -775,9 +775,14 @@ module fragment_engine #(
             logic [7:0]  after_target_q;
             logic [7:0]  after_q;
 
+            // Only the residual words, which the context entry alone writes, sit behind a clock gate.
+            // A gate's clock runs about 100 ps ahead of its registers' (the gate and the leaf under
+            // it), and the loads of the other registers follow the push and the scheduler's head link
+            // match, which come late in the cycle through the ONU compares (route-13 missed setup by
+            // 17.9 ps at the gate enables). Those registers are clocked ungated and hold by their
+            // enables, which then have the whole cycle.
             assign context_here = (gb == STAGE) & context_arrives;
-            assign contents_enable = builder_load[gb] | info_return_here[gb] | link_return_builder[gb] | link_ask[gb]
-                                   | head_link_builder[gb] | context_here;
+            assign contents_enable = context_here;
 
             clock_gate u_contents_gate (
                 .clk       (clk),
@@ -789,6 +794,14 @@ module fragment_engine #(
 
             always_ff @(posedge contents_clk) begin
                 if (reset) begin
+                    residual_q <= '0;
+                end else if (context_here) begin
+                    residual_q <= context_read_data[95:32];
+                end
+            end
+
+            always_ff @(posedge clk) begin
+                if (reset) begin
                     onu_q <= '0;
                     head_q <= '0;
                     cell_q <= '0;
@@ -797,7 +810,6 @@ module fragment_engine #(
                     sent_q <= '0;
                     held_q <= 1'b0;
                     stored_q <= 1'b0;
-                    residual_q <= '0;
                     length_q <= '0;
                     port_id_q <= '0;
                     after_target_q <= '0;
@@ -822,7 +834,6 @@ module fragment_engine #(
                         sent_q <= context_read_data[15:5];
                         held_q <= (context_read_data[4:1] != 4'd0);
                         stored_q <= 1'b1;
-                        residual_q <= context_read_data[95:32];
                     end
                     if (info_return_here[gb]) begin
                         length_q <= engine_info_data[15:4];
