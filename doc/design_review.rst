@@ -571,7 +571,11 @@ runs s11a, about 400 runs with shadow checks of the link RAM).
      - note
      - A bench assertion that checks every link a fragment follows against a shadow of the
        link RAM.
-     - open
+     - checked outside CI by ``make link-check``, which binds a shadow of the link RAM into
+       a copy of the bench, because the sign-off bench may not reach inside the design. Its
+       fourteen runs followed 7,786 links with no mismatch (none in ``test=visit_tails``,
+       whose one-cell frames took 77 head links that were never followed), and a copy with
+       bit 0 of port 0's engine link data inverted failed 13 of them.
 
 The change holds up in these cases: a commit and a returning link naming a head in one
 cycle, one scheduler read outstanding at a time, a scheduler read meeting the engine's own

@@ -4,7 +4,7 @@ PYTHON ?= python3
 SCAN_FLUSH_DATABASE ?= build/tern_dss/results/asap7/tern_dss/base/6_final.odb
 RESET_SIM_NETLIST ?= build/tern_dss/results/asap7/tern_dss/base/1_2_yosys.v
 
-.PHONY: scan-flush reset-sim ci-coverage bench-seeds ci-seeds
+.PHONY: scan-flush reset-sim ci-coverage bench-seeds ci-seeds link-check
 
 # Shift a pattern through every scan chain of the database
 scan-flush:
@@ -42,3 +42,43 @@ ci-seeds:
 		scripts/bench_seeds.sh 1 48 $(CI_SEEDS_OUT)
 	scripts/listed_runs.sh $(CI_SEEDS_OUT)/obj/Vtern_dss_tb write_guard:1 write_guard:4 write_guard:8 \
 		write_guard:13
+
+# Run the sign-off bench runs with the link shadow check bound into the cell list and both
+# fragment engines, failing on a mismatch, or on a run that starts frames of two cells or more
+# and follows no link. The sign-off bench may not reach inside the design, so the check builds
+# its own copy of the bench.
+# LINK_CHECK_RTL names another RTL folder, such as a faulted copy.
+LINK_CHECK_RTL ?= rtl
+LINK_CHECK_OUT ?= build/link_check
+LINK_CHECK_JOBS ?= 2
+LINK_CHECK_TESTS = $(shell $(PYTHON) -c 'import json, tomllib; \
+	runs = json.load(open("design.json"))["bench"]["plusargs"]; \
+	runs += [a for b in tomllib.load(open("$(SIGNOFF_CONFIG)", "rb")).get("extra_bench", []) for a in b["plusargs"]]; \
+	print(" ".join(r.split("=", 1)[1] for r in runs))')
+
+link-check:
+	mkdir -p $(LINK_CHECK_OUT)
+	@echo "Building the bench with the link check from $(LINK_CHECK_RTL)"
+	verilator --binary --timing -Wno-fatal -j $(LINK_CHECK_JOBS) --top-module tern_dss_tb -Mdir $(LINK_CHECK_OUT)/obj \
+		tb/tern_dss_bench_pkg.sv tb/link_shadow_check.sv tb/interlaken_lane_source.sv tb/xgem_egress_monitor.sv \
+		tb/ahb_master.sv tb/tern_dss_tb.sv $(LINK_CHECK_RTL)/*.sv tb/models/*.v > $(LINK_CHECK_OUT)/build.log 2>&1
+	@echo "Running $(LINK_CHECK_TESTS)"
+	echo $(LINK_CHECK_TESTS) | tr ' ' '\n' | xargs -P $(LINK_CHECK_JOBS) -I{} sh -c \
+		'$(LINK_CHECK_OUT)/obj/Vtern_dss_tb +test={} +period_ns=1.07167 > $(LINK_CHECK_OUT)/{}.log 2>&1; true'
+	@misses=0; \
+	for test in $(LINK_CHECK_TESTS); do \
+		log=$(LINK_CHECK_OUT)/$$test.log; \
+		frames=$$(sed -n 's/.*link check: \([0-9]*\) frames of two cells.*/\1/p' $$log); \
+		links=$$(sed -n 's/.*link check: \([0-9]*\) links followed.*/\1/p' $$log); \
+		first=$$(grep -a -m 1 '^ERROR\|%Error' $$log); \
+		if grep -aq '^BENCH PASS' $$log && [ -z "$$first" ] && [ -n "$$links" ] \
+			&& { [ "$$frames" = 0 ] || [ "$$links" -gt 0 ]; }; then \
+			printf "test=%-13s %5s long frames, %5s links followed, pass\n" $$test $$frames $$links; \
+		else \
+			printf "test=%-13s %5s long frames, %5s links followed, FAIL %s\n" $$test "$${frames:--}" "$${links:--}" \
+				"$$(echo $$first | cut -c 1-100)"; \
+			misses=$$((misses + 1)); \
+		fi; \
+	done; \
+	echo "link check: $$misses failing runs"; \
+	[ $$misses -eq 0 ]

@@ -184,6 +184,7 @@ test_mode), and `signoff run --early` on the placed database.
 | `make reset-sim` | The four-state reset simulation of the synthesised netlist in Icarus |
 | `make bench-seeds` | test=workload over 48 seeds, failing on any missed figure |
 | `make ci-seeds` | The same sweep against the seeds listed as misses, then the listed bench runs (in CI) |
+| `make link-check` | The bench runs with a shadow of the link RAM bound in, checking every link a fragment follows (in CI) |
 | `make ir-estimate` | Static drop estimate on the placed design, with drop maps |
 | `make handoff-check` | Reads each hand-off SDC alone and times each model as a black box against the flat block |
 
