@@ -586,3 +586,46 @@ to 17, reset_all at seed 1). A link RAM write and read of one address in one cyc
 never reached and rests on the RTL's guard. Outside the change, the reviewer found
 ``test=lane_lost`` failing at seed 2; the bench runs it at seed 1 (see the README's open
 items). No synthesis, timing or protocol model run was made for H2's gate.
+
+Review of bad framing headers
+=============================
+
+A probe of ``test=lane_lost`` at seed 26 broke one chosen control word at a time on the RTL
+of ``8e9c223``. The lane receiver took a word with framing ``00`` or ``11`` as data, and the
+burst unit took it into whatever burst was open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 10 40
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+   * - B1
+     - An express frame's EOP word broken, with the link idle after it. The frame stayed
+       open for more than 5,000 cycles and ended, bad, only at the next frame's SOP. The
+       express port and every frame behind it waited, and the lost-lane timeout never fired
+       because idle control words kept arriving.
+     - major
+     - The lane receiver writes a header error bit into the elastic buffer entry, and the
+       burst parser ends the open frame at such a word as on a lost lane. The extra bench
+       run ``test=bad_header`` checks the four cases and fails 13 checks on the old RTL.
+   * - B2
+     - A word carrying one frame's EOP and the next frame's SOP broken: the second frame is
+       lost, and no counter counts it. The same holds for a broken SOP word after idle.
+     - note
+     - Stated in the specification (Burst control words). The block has no count of bad
+       headers by lane.
+   * - B3
+     - A broken control word inside a burst was taken as data, so the frame arrived bad at
+       full length with that word's eight bytes in it (``test=lane_lost`` seed 26).
+     - minor
+     - Fixed with B1: the frame arrives bad with a correct prefix, then padding.
+
+With the fix, ``test=lane_lost`` and ``test=reset_lane`` pass at 48 of 48 seeds and the
+bench at 20 of 20; coverage reads 98.77% of lines and 97.94% of branches and the mutants
+28 of 30 and 18 of 20, as before (runs s12c). A broken skip word repeated at metaframe
+position 3 now also ends the open frame; no test breaks one alone. No synthesis or timing
+run was made for the parser change.
+

@@ -155,7 +155,9 @@ Elastic buffer
 
 Each lane writes its data words, burst and idle control words, sync words and skip words
 into a 32-entry buffer of two ``sram_32x46``. The scrambler state and diagnostic words
-are not written.
+are not written. A word whose framing bits are ``00`` or ``11`` while word lock holds is
+written with its header error bit set. One flipped bit makes either value from data or
+control framing, so the type of such a word is unknown.
 
 .. list-table:: Elastic buffer entry, 92 bits
    :header-rows: 1
@@ -174,7 +176,9 @@ are not written.
    * - ``[67]``
      - Gap, set on the first word written after metaframe sync is gained and after an
        overflow
-   * - ``[91:68]``
+   * - ``[68]``
+     - Header error, framing ``00`` or ``11``
+   * - ``[91:69]``
      - Zero
 
 The write and read pointers are six bits (five address bits and a wrap bit). Each is
@@ -252,6 +256,10 @@ bytes. A burst control word on another channel while a frame is open, or a secon
 the open frame's own channel, is an interleaved burst. The open frame is dropped, and the
 new burst starts a frame only if it has SOP. A CRC24 error in any burst of a frame, or an
 EOP with error, marks the frame bad.
+
+A word with the header error bit ends the open frame as a lost lane does, and the words
+after it are discarded up to the next SOP. A frame whose SOP was in that word is lost
+without a count.
 
 Frame descriptor
 ----------------
@@ -458,12 +466,12 @@ Bad express frames
 
 An express frame is already on its way when its CRC24 is checked, so it cannot be dropped.
 A bad express frame is sent with its FCS inverted, which makes the ONU discard it. A frame
-is bad after a CRC24 error, an EOP with error, a lost or reset lane, or a received length
-that differs from ``L``. A frame that ends early is padded with zero bytes to ``L``, and a
-frame that runs long is cut at ``L``. The last four payload bytes (bytes ``L`` - 4 to
-``L`` - 1) are then sent inverted, after the padding, and all bytes are inverted when
-``L`` is below 4. The engine pads, and the burst unit writes only the words it received,
-with the bytes past the received end cleared.
+is bad after a CRC24 error, an EOP with error, a lost or reset lane, a word with a header
+error, or a received length that differs from ``L``. A frame that ends early is padded
+with zero bytes to ``L``, and a frame that runs long is cut at ``L``. The last four payload
+bytes (bytes ``L`` - 4 to ``L`` - 1) are then sent inverted, after the padding, and all
+bytes are inverted when ``L`` is below 4. The engine pads, and the burst unit writes only
+the words it received, with the bytes past the received end cleared.
 
 The engine issues an express frame as a stream of one buffer word for every egress word,
 with a padding word in place of the buffer word past the frame's last one. An egress word
@@ -978,7 +986,7 @@ is also counted in ``FRAMES_IN``.
      - ``DROP_CRC``
      - Frame dropped
    * - Preemptible frame whose received length differs from ``L``, or cut by a lost or
-       reset lane
+       reset lane or a word with a header error
      - ``DROP_LENGTH``
      - Frame dropped
    * - Preemptible frame that needs a cell while the free count is at or below the reserve

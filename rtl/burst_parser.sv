@@ -9,6 +9,7 @@ module burst_parser (
     input  logic         group_valid,
     input  logic [255:0] group_data,
     input  logic [3:0]   group_control,
+    input  logic [3:0]   group_error,
     output logic         group_ready,
     input  logic         aligned,
     input  logic [3:0]   lane_lost,
@@ -41,6 +42,9 @@ module burst_parser (
     localparam logic [1:0] FrameDescriptor = 2'd1;
     localparam logic [1:0] FrameData = 2'd2;
 
+    // Control word bits 63:57 in place of a broken header, idle with EOP and error
+    localparam logic [6:0] HeaderErrorControl = 7'b1000001;
+
     // ------------------------------------------------------------------
     // Stage 1: one half group a cycle
     // ------------------------------------------------------------------
@@ -49,6 +53,7 @@ module burst_parser (
     logic         half_abort;
     logic [127:0] half_data;
     logic [1:0]   half_control;
+    logic [1:0]   half_error;
     logic         half_phase;
     logic         half_load;
     logic         crc_load;
@@ -108,12 +113,15 @@ module burst_parser (
         if (reset) begin
             half_data <= '0;
             half_control <= '0;
+            half_error <= '0;
         end else if (half_phase) begin
             half_data <= group_data[255:128];
             half_control <= group_control[3:2];
+            half_error <= group_error[3:2];
         end else begin
             half_data <= group_data[127:0];
             half_control <= group_control[1:0];
+            half_error <= group_error[1:0];
         end
     end
 
@@ -153,6 +161,7 @@ module burst_parser (
     logic         part_abort;
     logic [127:0] part_data;
     logic [1:0]   part_control;
+    logic [1:0]   part_error;
     logic [23:0]  part0;
     logic [23:0]  part1;
     logic [23:0]  part_both;
@@ -186,12 +195,14 @@ module burst_parser (
         if (reset) begin
             part_data <= '0;
             part_control <= '0;
+            part_error <= '0;
             part0 <= '0;
             part1 <= '0;
             part_both <= '0;
         end else begin
             part_data <= half_data;
             part_control <= half_control & {2{~half_abort}};
+            part_error <= half_error & {2{~half_abort}};
             part0 <= part0_next;
             part1 <= part1_next;
             part_both <= part_both_next;
@@ -235,6 +246,7 @@ module burst_parser (
     logic         check_abort;
     logic [127:0] check_data;
     logic [1:0]   check_control;
+    logic [1:0]   check_error;
     logic [23:0]  check0;
     logic [23:0]  check1;
     logic         parse_load;
@@ -278,11 +290,13 @@ module burst_parser (
         if (reset) begin
             check_data <= '0;
             check_control <= '0;
+            check_error <= '0;
             check0 <= '0;
             check1 <= '0;
         end else begin
             check_data <= part_data;
             check_control <= part_control;
+            check_error <= part_error;
             check0 <= check0_next;
             check1 <= check1_next;
         end
@@ -296,6 +310,7 @@ module burst_parser (
     logic         parse_abort;
     logic [127:0] parse_data;
     logic [1:0]   parse_control;
+    logic [1:0]   parse_error;
     logic [23:0]  parse_check0;
     logic [23:0]  parse_check1;
     logic         parse_advance;
@@ -319,6 +334,24 @@ module burst_parser (
         end
     end
 
+    // Load a word with a broken framing header as an idle control word with EOP and error.
+    // The parse then ends the open frame at it and drops the words up to the next SOP, and
+    // takes only the end kind from the error bit, which keeps this stage's paths as they were.
+    logic [127:0] parse_data_next;
+    logic [1:0]   parse_control_next;
+
+    always_comb begin
+        parse_data_next = check_data;
+        if (check_error[0]) begin
+            parse_data_next[63:57] = HeaderErrorControl;
+        end
+        if (check_error[1]) begin
+            parse_data_next[127:121] = HeaderErrorControl;
+        end
+    end
+
+    assign parse_control_next = check_control | check_error;
+
     logic parse_clk;
 
     clock_gate u_parse_gate (
@@ -333,11 +366,13 @@ module burst_parser (
         if (reset) begin
             parse_data <= '0;
             parse_control <= '0;
+            parse_error <= '0;
             parse_check0 <= '0;
             parse_check1 <= '0;
         end else begin
-            parse_data <= check_data;
-            parse_control <= check_control;
+            parse_data <= parse_data_next;
+            parse_control <= parse_control_next;
+            parse_error <= check_error;
             parse_check0 <= check0;
             parse_check1 <= check1;
         end
@@ -477,11 +512,11 @@ module burst_parser (
                     frame_bad_next = 1'b1;
                 end
 
-                // End the frame at EOP
+                // End the frame at EOP, or at a broken header as on a link loss
                 if (open && eop) begin
                     if (frame_state_next == FrameData) begin
                         end_next = 1'b1;
-                        end_kind_next = EndNormal;
+                        end_kind_next = parse_error[i] ? EndAbort : EndNormal;
                         end_bad_next = frame_bad_next | eop_error;
                         end_count_next = data_count_next;
                         end_bytes_next = bytes;

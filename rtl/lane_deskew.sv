@@ -20,7 +20,7 @@ module lane_deskew (
     output logic         read_enable1,
     output logic         read_enable2,
     output logic         read_enable3,
-    // Bits 91:68 of a buffer entry are written as zero and never read
+    // Bits 91:69 of a buffer entry are written as zero and never read
     /* verilator lint_off UNUSEDSIGNAL */
     input  logic [91:0]  read_data0,
     input  logic [91:0]  read_data1,
@@ -30,6 +30,7 @@ module lane_deskew (
     output logic         group_valid,
     output logic [255:0] group_data,
     output logic [3:0]   group_control,
+    output logic [3:0]   group_error,
     input  logic         group_ready,
     output logic         aligned,
     output logic [3:0]   lane_lost,
@@ -41,7 +42,7 @@ module lane_deskew (
     logic [5:0]  read_pointer_gray [4];
     logic [4:0]  read_address [4];
     logic [3:0]  read_enable;
-    logic [67:0] read_data [4];
+    logic [68:0] read_data [4];
 
     assign write_pointer_gray[0] = write_pointer_gray0;
     assign write_pointer_gray[1] = write_pointer_gray1;
@@ -59,15 +60,15 @@ module lane_deskew (
     assign read_enable1 = read_enable[1];
     assign read_enable2 = read_enable[2];
     assign read_enable3 = read_enable[3];
-    assign read_data[0] = read_data0[67:0];
-    assign read_data[1] = read_data1[67:0];
-    assign read_data[2] = read_data2[67:0];
-    assign read_data[3] = read_data3[67:0];
+    assign read_data[0] = read_data0[68:0];
+    assign read_data[1] = read_data1[68:0];
+    assign read_data[2] = read_data2[68:0];
+    assign read_data[3] = read_data3[68:0];
 
     logic        any_lane_reset;
     logic [3:0]  pop;
     logic [3:0]  head_valid;
-    logic [67:0] head [4];
+    logic [68:0] head [4];
     logic [3:0]  window_passed;
     logic [3:0]  lost_now;
 
@@ -165,14 +166,14 @@ module lane_deskew (
         );
 
         // Take the word from the buffer output register
-        logic [3:0]  head_flags_q;
+        logic [4:0]  head_flags_q;
         logic [63:0] head_payload_q;
 
         always_ff @(posedge gated_clk) begin
             if (lane_reset[lane]) begin
                 head_flags_q <= '0;
             end else begin
-                head_flags_q <= read_data[lane][67:64];
+                head_flags_q <= read_data[lane][68:64];
             end
         end
 
@@ -227,6 +228,7 @@ module lane_deskew (
     for (genvar lane = 0; lane < 4; lane++) begin : group_words
         assign group_data[64*lane+63:64*lane] = head[lane][63:0];
         assign group_control[lane] = head[lane][64];
+        assign group_error[lane] = head[lane][68];
     end
 
     // Pop the heads

@@ -97,6 +97,7 @@ module lane_rx (
 
     // Buffer entry
     logic [66:0] entry_q;
+    logic        header_error_q;
     logic        entry_valid_q;
 
     always_ff @(posedge clk) begin
@@ -104,6 +105,7 @@ module lane_rx (
         entry_q[64] <= control_word;
         entry_q[65] <= sync_position;
         entry_q[66] <= skip_position;
+        header_error_q <= (word[65] == word[64]);
     end
 
     always_ff @(posedge clk) begin
@@ -181,7 +183,7 @@ module lane_rx (
         .write_clk     (clk),
         .write_enable  (write_accept),
         .write_address (write_pointer_q[4:0]),
-        .write_data    ({24'd0, gap_q, entry_q[66:46]}),
+        .write_data    ({23'd0, header_error_q, gap_q, entry_q[66:46]}),
         .read_clk      (read_clk),
         .read_enable   (read_enable),
         .read_address  (read_address),

@@ -168,6 +168,7 @@ module tern_dss #(
     logic         group_valid;
     logic [255:0] group_data;
     logic [3:0]   group_control;
+    logic [3:0]   group_error;
     logic         group_ready;
     logic         aligned;
     logic [3:0]   lane_lost;
@@ -200,6 +201,7 @@ module tern_dss #(
         .group_valid         (group_valid),
         .group_data          (group_data),
         .group_control       (group_control),
+        .group_error         (group_error),
         .group_ready         (group_ready),
         .aligned             (aligned),
         .lane_lost           (lane_lost),
@@ -275,6 +277,7 @@ module tern_dss #(
         .group_valid             (group_valid),
         .group_data              (group_data),
         .group_control           (group_control),
+        .group_error             (group_error),
         .group_ready             (group_ready),
         .aligned                 (aligned),
         .lane_lost               (lane_lost),

@@ -122,6 +122,13 @@ module interlaken_lane_source #(
             stream_word = stream.pop(LANE);
             framing = stream_word[64] ? 2'b10 : 2'b01;
             payload = stream_word[63:0];
+
+            // Break the framing of the word that the stream marked, popped as group lane_sent - 1
+            if (LANE == break_lane && lane_sent[LANE] == break_group + 1) begin
+                break_lane = -1;
+                framing = break_framing;
+                note($sformatf("lane %0d sends word %h with framing %b", LANE, payload, framing));
+            end
         end
         position = (position + 1) % metaframe_length;
 

@@ -57,6 +57,21 @@ package tern_dss_bench_pkg;
     localparam int PATTERN_SEARCH = 1;
     localparam int PATTERN_SHORT_RUN = 2;
 
+    // Words that a lane source sends once with broken framing when a test asks
+    localparam int BREAK_NONE = 0;
+    localparam int BREAK_EOP = 1;
+    localparam int BREAK_SOP = 2;
+    localparam int BREAK_BURST = 3;
+    localparam int BREAK_DATA = 4;
+
+    // The stream marks the first word of the kind asked for, by lane and group, because the
+    // lanes send in skewed order and a later word of that kind can leave first
+    int break_kind = BREAK_NONE;
+    logic [1:0] break_framing = 2'b00;
+    logic [63:0] break_payload = '0;
+    int break_lane = -1;
+    longint break_group = -1;
+
     // Ready modes
     localparam int READY_ALWAYS = 0;
     localparam int READY_NEVER = 1;
@@ -75,6 +90,19 @@ package tern_dss_bench_pkg;
     // Report progress
     function automatic void note(string message);
         $display("INFO cycle %0d: %s", cycle, message);
+    endfunction
+
+    // Match a stream word with the kind of word that a test wants broken
+    function automatic bit break_chosen(logic [64:0] stream_word);
+        bit burst_control;
+        burst_control = stream_word[64] & stream_word[63];
+        case (break_kind)
+            BREAK_EOP: return burst_control && stream_word[60:57] != 4'b0000;
+            BREAK_SOP: return burst_control && stream_word[61];
+            BREAK_BURST: return burst_control && stream_word[62] && !stream_word[61] && stream_word[60:57] == 4'b0000;
+            BREAK_DATA: return !stream_word[64] && stream_word[63:0] == break_payload;
+            default: return 0;
+        endcase
     endfunction
 
     // Update CRC24 with one 64-bit word, MSB first
@@ -171,6 +199,7 @@ package tern_dss_bench_pkg;
         outcome_t outcome;
         bit may_lose;
         bit may_truncate;
+        int cut_bytes;
         bit cancelled;
         bit delivered;
         bit lost;
@@ -202,6 +231,7 @@ package tern_dss_bench_pkg;
             no_sop = 0;
             may_lose = 0;
             may_truncate = 0;
+            cut_bytes = -1;
             cancelled = 0;
             delivered = 0;
             lost = 0;
@@ -233,9 +263,9 @@ package tern_dss_bench_pkg;
             descriptor[11:0] = length[11:0];
         endfunction
 
-        // Return the byte carried at a frame position, zero past the data
+        // Return the byte carried at a frame position, zero past the data or past a cut
         function byte unsigned carried(int index);
-            if (index < sent_bytes && index < data.size()) begin
+            if (index < sent_bytes && index < data.size() && (cut_bytes < 0 || index < cut_bytes)) begin
                 return data[index];
             end
             return 8'h00;
@@ -463,8 +493,17 @@ package tern_dss_bench_pkg;
 
         // Stripe one group of words across the lanes
         function void make_group();
+            logic [64:0] word;
             for (int lane = 0; lane < LANES; lane++) begin
-                lane_queue[lane].push_back(next_word(lane));
+                word = next_word(lane);
+
+                // Mark the word to break
+                if (break_kind != BREAK_NONE && break_chosen(word)) begin
+                    break_kind = BREAK_NONE;
+                    break_lane = lane;
+                    break_group = group_count;
+                end
+                lane_queue[lane].push_back(word);
             end
             group_count++;
         endfunction

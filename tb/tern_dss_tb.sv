@@ -1906,6 +1906,178 @@ module tern_dss_tb;
         check_counters();
     endtask
 
+    // Choose the next word that a lane source sends with broken framing
+    function automatic void break_next(int kind, logic [1:0] framing, logic [63:0] payload = '0);
+        break_kind = kind;
+        break_framing = framing;
+        break_payload = payload;
+    endfunction
+
+    // Fail when no lane has sent the chosen word
+    function automatic void check_broken(string what);
+        if (break_kind != BREAK_NONE || break_lane >= 0) begin
+            fail($sformatf("no lane sent %s with broken framing", what));
+            break_kind = BREAK_NONE;
+            break_lane = -1;
+        end
+    endfunction
+
+    // Return data word k of a frame as the stream packs it
+    function automatic logic [63:0] data_word(bench_frame frame, int k);
+        logic [63:0] word;
+        for (int b = 0; b < 8; b++) begin
+            word[63 - 8 * b -: 8] = frame.data[8 * k + b];
+        end
+        return word;
+    endfunction
+
+    // Compare the growth of FRAMES_IN with the frames whose descriptor arrived
+    task automatic expect_frames_in(ref logic [31:0] last, input int added, input string label);
+        logic [31:0] value;
+        u_ahb.read(REG_FRAMES_IN, value);
+        if (value != last + 32'(added)) begin
+            fail($sformatf("%s: FRAMES_IN grew by %0d, expected %0d", label, value - last, added));
+        end else begin
+            note($sformatf("%s: FRAMES_IN grew by %0d", label, added));
+        end
+        last = value;
+    endtask
+
+    // Words with a broken framing header
+    // One flipped bit turns control framing 10 into 00 or 11, so the block cannot tell a broken
+    // control word from a broken data word. It must end the open frame at either, as on a link
+    // loss, and drop the words up to the next SOP.
+    task automatic test_bad_header();
+        bench_frame frame;
+        bench_frame second;
+        bench_frame third;
+        logic [31:0] frames_in;
+        longint end_cycle;
+
+        default_mix();
+        set_ready(READY_ALWAYS, READY_ALWAYS);
+        traffic(400);
+        drain(3000);
+        u_ahb.read(REG_FRAMES_IN, frames_in);
+
+        // Case 1 keeps the link idle, so that only the broken word can end the frame. The bound
+        // is the ingress and egress latency of an idle port.
+        note("case 1: EOP of an express frame broken, link idle after it");
+        frame = make_frame(1, 1, 2, 303);
+        frame.outcome = OUTCOME_BAD;
+        break_next(BREAK_EOP, 2'b00);
+        board.add(frame);
+        wait_sent(frame);
+        check_broken("the EOP of case 1");
+        end_cycle = frame.end_sent_cycle;
+        while (!frame.delivered && !frame.lost && cycle <= end_cycle + longint'(INGRESS_LATENCY_CYCLES)) begin
+            @(posedge core_clk);
+        end
+        if (frame.delivered) begin
+            note($sformatf("case 1 frame out %0d cycles after its end was sent", cycle - end_cycle));
+        end else begin
+            fail($sformatf("case 1: %s not out %0d cycles after its end was sent", frame.describe(),
+                           INGRESS_LATENCY_CYCLES));
+        end
+        drain(3000);
+        expect_frames_in(frames_in, 1, "case 1");
+
+        // Case 2
+        note("case 2: one word with the EOP of an express frame and the SOP of a preemptible frame broken");
+        frame = make_frame(0, 1, 3, 200);
+        frame.outcome = OUTCOME_BAD;
+        second = make_frame(0, 0, 9, 100);
+        second.gap_before = 0;
+        second.outcome = OUTCOME_DROP;
+        third = make_frame(0, 0, 9, 90);
+        third.gap_before = 6;
+        break_next(BREAK_EOP, 2'b11);
+        board.add(frame);
+        board.add(second);
+        board.add(third);
+        wait_sent(third);
+        check_broken("the EOP and SOP of case 2");
+        drain(3000);
+        expect_frames_in(frames_in, 2, "case 2");
+
+        // Case 3
+        note("case 3: SOP of an express frame broken after idle");
+        frame = make_frame(1, 1, 4, 150);
+        frame.outcome = OUTCOME_DROP;
+        second = make_frame(1, 1, 4, 150);
+        second.gap_before = 6;
+        break_next(BREAK_SOP, 2'b00);
+        board.add(frame);
+        board.add(second);
+        wait_sent(second);
+        check_broken("the SOP of case 3");
+        drain(3000);
+        expect_frames_in(frames_in, 1, "case 3");
+
+        // Case 4, whose second burst control word follows 31 data words
+        note("case 4: burst control word inside an express frame broken");
+        frame = make_frame(1, 1, 5, 303);
+        frame.outcome = OUTCOME_BAD;
+        frame.cut_bytes = 8 * (BURST_MAX_WORDS - 1);
+        break_next(BREAK_BURST, 2'b11);
+        board.add(frame);
+        wait_sent(frame);
+        check_broken("the burst control word of case 4");
+        drain(3000);
+        expect_frames_in(frames_in, 1, "case 4");
+
+        // Preemptible frames cut the same way are dropped
+        note("preemptible frames with a broken burst control word and a broken EOP");
+        frame = make_frame(1, 0, 12, 400);
+        frame.outcome = OUTCOME_DROP;
+        break_next(BREAK_BURST, 2'b00);
+        board.add(frame);
+        wait_sent(frame);
+        check_broken("the burst control word of a preemptible frame");
+        expect_drop_length++;
+        frame = make_frame(0, 0, 13, 77);
+        frame.outcome = OUTCOME_DROP;
+        break_next(BREAK_EOP, 2'b11);
+        board.add(frame);
+        wait_sent(frame);
+        check_broken("the EOP of a preemptible frame");
+        expect_drop_length++;
+        board.add(make_frame(1, 0, 12, 400));
+        board.add(make_frame(0, 0, 13, 77));
+        drain(3000);
+        expect_frames_in(frames_in, 4, "preemptible frames");
+
+        // Broken data words end the frame as well
+        note("data word 9 of an express frame and the descriptor of a preemptible frame broken");
+        frame = make_frame(0, 1, 6, 180);
+        frame.outcome = OUTCOME_BAD;
+        frame.cut_bytes = 8 * 9;
+        break_next(BREAK_DATA, 2'b00, data_word(frame, 9));
+        board.add(frame);
+        wait_sent(frame);
+        check_broken("data word 9 of an express frame");
+        frame = make_frame(0, 0, 14, 64);
+        frame.outcome = OUTCOME_DROP;
+        frame.make_descriptor();
+        break_next(BREAK_DATA, 2'b11, frame.descriptor);
+        board.add(frame);
+        wait_sent(frame);
+        check_broken("the descriptor of a preemptible frame");
+        expect_drop_descriptor++;
+        board.add(make_frame(0, 0, 14, 64));
+        drain(3000);
+        expect_frames_in(frames_in, 2, "data words");
+
+        // Mixed traffic afterwards, then every cell free and the counters
+        traffic(400);
+        drain(3000);
+        u_ahb.expect_read(REG_FREE_CELLS, CELLS, "FREE_CELLS after the broken headers");
+        if (board.express_bad != 4) begin
+            fail($sformatf("the bench saw %0d bad express frames, expected 4", board.express_bad));
+        end
+        check_counters();
+    endtask
+
     // Core resets in traffic, with queued express frames, and at minimum length across a pointer transfer
     task automatic test_reset_core();
         logic [31:0] value;
@@ -2581,7 +2753,7 @@ module tern_dss_tb;
             "reset_core", "reset_all": watchdog_ns = 45000.0;
             "reset_lane": watchdog_ns = 90000.0;
             "lane_lost": watchdog_ns = 150000.0;
-            "long_express", "buffer_full", "write_guard", "long_frames": watchdog_ns = 45000.0;
+            "long_express", "buffer_full", "write_guard", "long_frames", "bad_header": watchdog_ns = 45000.0;
             default: watchdog_ns = 30000.0;
         endcase
         fork
@@ -2621,6 +2793,7 @@ module tern_dss_tb;
             "onu_backlog": test_onu_backlog();
             "visit_tails": test_visit_tails();
             "long_frames": test_long_frames();
+            "bad_header": test_bad_header();
             "reset_all": begin
                 check_drop_counters = 0;
                 expect_no_overflow = 0;

@@ -129,10 +129,12 @@ weaknesses:
   leaving ONU's next head (review H2, open); the one-port cases have another cause. The
   protocol model follows the RTL of `d90951a`. The specification lists these under Egress
   throughput.
-- test=lane_lost misses at seed 26 of 48 (listed): a control word whose framing the bad
-  header step breaks is taken as data inside an express frame, which the scoreboard does
-  not allow; the specification does not say how a word with a bad header is taken. The
-  bench's other lane_lost misses (36 of 48 seeds before `96b097d`) were bench faults.
+- A word whose framing header was broken while word lock held was taken as data, so one
+  flipped bit in an express frame's EOP word held the express port until the next frame
+  arrived (test=lane_lost missed at seed 26 of 48 from the same cause). Such a word now
+  ends the open frame as a lost lane does (specification, Burst control words), checked by
+  the extra bench run test=bad_header; lane_lost and reset_lane pass at 48 of 48 seeds. No
+  layout has this RTL yet.
 - Global routing of the current RTL is congested by the south banks' read data: route-12a
   needed thirty overflow iterations where route-11 needed nine, and one read data net
   detoured to 1,550 ps of wire delay. With layer resistance in the cost (route-12) no net
