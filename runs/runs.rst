@@ -191,6 +191,24 @@ area with taps and buffers, macros not included.
      - not routed
      - not routed
      - 17,687, 123,356 cells
+   * - ``place-16``
+     - ``8e9c223`` (RTL), flow of ``8e9c223``
+     - detailed placement (eight threads, ``build/r21``)
+     - -3.1
+     - -13
+     - -14.9 (ideal clocks)
+     - not routed
+     - not routed
+     - 17,641, 123,143 cells
+   * - ``place-17``
+     - ``48b249e`` (RTL), flow of ``48b249e``
+     - detailed placement (eight threads, ``build/r22``)
+     - -3.7
+     - -27
+     - -14.5 (ideal clocks)
+     - not routed
+     - not routed
+     - 17,597, 122,547 cells
    * - ``route-3``
      - ``8e2169f``, flow of ``9851ee3``
      - global route
@@ -319,10 +337,19 @@ area with taps and buffers, macros not included.
      - see runs/route-12.rst
    * - ``route-13``
      - ``96b097d``, place-15, flow of ``8aa07ea``
-     - tree, global route
-     - -25.3 (global route, after its setup repair; -32.5 before)
-     - -226
-     - -12.8 (global route, 9 endpoints, after 1,255 buffers)
+     - tree, global and detailed route, swaps-only ECO (58 swaps), fill, GDS, full sign-off
+     - -10.4 (sign-off, 5 endpoints; -26.3 before the swaps; -25.3 at global route)
+     - -42
+     - -11.3 (sign-off, 17 endpoints)
+     - 0
+     - pass (sign-off)
+     - see runs/route-13.rst
+   * - ``eco-4``
+     - ``96b097d``, route-13's routed database, ECO of ``8aa07ea``
+     - routed ECO with new cells; full reroute stopped in its first iteration
+     - +5.3 (the ECO's estimate before routing)
+     - 0
+     - 57 hold buffers on the estimate
      - 0
      - not routed
-     - see runs/route-13.rst
+     - see runs/eco-4.rst
