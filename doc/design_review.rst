@@ -629,3 +629,68 @@ bench at 20 of 20; coverage reads 98.77% of lines and 97.94% of branches and the
 position 3 now also ends the open frame; no test breaks one alone. No synthesis or timing
 run was made for the parser change.
 
+Review of the ungated builder contents and the header error bit
+===============================================================
+
+This review covers ``8e9c223`` (the fragment engine builders' contents registers, except
+the residual words, clocked ungated with their enables) and ``48b249e`` (the header error
+bit). The reviewer read the specification and the two changes, and probed the second with
+a copy of the bench (runs s12d, seeds 1 to 5, broken words on every lane, in both halves
+and both word positions).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 10 40
+
+   * - ID
+     - Failing case
+     - Severity
+     - State
+   * - G1
+     - The specification still gave a clock gate to every register group of 8 bits or
+       more with a shared enable.
+     - minor
+     - fixed in the specification (Test)
+   * - G2
+     - The follow builder's residual gate has an enable that is always low, so its 64
+       residual flops only take reset, as before the change.
+     - note
+     - open: tie the follow builder's residual to zero and keep the gate and flops for
+       the stage builder only
+   * - G3
+     - 384 flops per block are now clocked every cycle: at most about 0.4 mW at TT, about
+       0.25% of the workload's power, estimated from the flop's Liberty energy.
+     - note
+     - open: read on the next routed run's power report
+   * - G4
+     - The residual gate's enable is taken to arrive early, with no timing run of the RTL.
+     - note
+     - route-14 at global route reads setup +38.0 ps with no gate enable among its worst
+       paths
+   * - E1
+     - A broken repeated skip word (metaframe position 3) is not taken as a skip, so the
+       lane runs one word late until the metaframe ends and 7 to 9 frames are lost at
+       seeds 1 and 2. The RTL before the change loses the same frames.
+     - minor
+     - open: take a word with a broken header and the skip payload at position 3 as a
+       repeated skip, and add the probe as a bench case
+   * - E2
+     - The new sentences did not say that broken sync and skip words are taken by position
+       and end no frame.
+     - minor
+     - fixed in the specification (Burst control words)
+   * - E3
+     - Software cannot see header errors: a frame lost with its SOP is counted nowhere.
+     - note
+     - open, as the specification states; a per-lane sticky bit would serve
+
+Every register of the first change updates in the same cycles with the same values as
+before, in reset and in both scan modes, read and not proved by an equivalence run. For the
+second, two broken words in a row, a broken last data word with the next SOP in the EOP
+word, a broken idle word with no frame open, a broken EOP with the idle word after it, a
+broken burst control word with the data word after it and a broken express descriptor all
+end as the rule states, with the free count back at 256 and every counter matching. The
+CRC24 check values are wrong after a broken control word until the next real one, which is
+harmless because a reopening SOP restarts the check. No probe combined a broken word with
+an overflow or a lane reset.
+

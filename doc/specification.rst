@@ -257,9 +257,10 @@ the open frame's own channel, is an interleaved burst. The open frame is dropped
 new burst starts a frame only if it has SOP. A CRC24 error in any burst of a frame, or an
 EOP with error, marks the frame bad.
 
-A word with the header error bit ends the open frame as a lost lane does, and the words
-after it are discarded up to the next SOP. A frame whose SOP was in that word is lost
-without a count.
+A data or control word with the header error bit ends the open frame as a lost lane
+does, and the words after it are discarded up to the next SOP. A frame whose SOP was in
+that word is lost without a count. Sync and skip words are taken by their metaframe
+position whatever their header, so the deskew drops them as usual and they end no frame.
 
 Frame descriptor
 ----------------
@@ -1228,7 +1229,10 @@ an odb script after floorplan and stitched by location after global placement, b
 ``test_mode`` holds every domain reset inactive, so that scan controls every flop.
 ``scan_en`` drives the test enable of every clock gate, so that gated flops shift. Clock
 gates are instantiated in the RTL through the ``clock_gate`` wrapper for every register
-group of 8 bits or more with a shared enable. In mode ``shift`` every clock pin runs at
+group of 8 bits or more with a shared enable whose timing allows it. A gate's clock runs
+about 100 ps ahead of its registers' clock, so the fragment engine builders' contents and
+link registers, whose loads follow late enables, are clocked ungated and hold by their
+enables. In mode ``shift`` every clock pin runs at
 100 MHz, and the scan ports have half the period each way.
 
 You check the chains with ``make scan-flush``. It writes the netlist of the routed
