@@ -12,20 +12,16 @@ source [file join $::env(FLOW_DIR) clock_balance.tcl]
 # and 191 um that passed this repair and read 333 and 380 ps extracted. Slew along such a
 # wire grows about with the square of its length, so 120 um keeps the worst of them near
 # 200 ps.
-proc repair_slew {label congestion_report} {
-    estimate_parasitics -global_routing
-    set snapshot [placement_snapshot]
-    puts "$label, before: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
-    repair_design -slew_margin 25 -cap_margin 20 -max_wire_length 120 -verbose
-    puts "$label, after: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+estimate_parasitics -global_routing
+set snapshot [placement_snapshot]
+puts "Before repair: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+repair_design -slew_margin 25 -cap_margin 20 -max_wire_length 120 -verbose
+puts "After repair: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 
-    # Legalise the new and resized cells alone, and route their nets
-    global_route -start_incremental
-    legalise_changed $snapshot $label
-    global_route -end_incremental -congestion_report_file $congestion_report
-}
-
-repair_slew "Slew repair" $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+# Legalise the new and resized cells alone, and route their nets
+global_route -start_incremental
+legalise_changed $snapshot "Slew repair"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
 # Repair setup with a margin for detailed routing, which cost route-11 22 ps (-72.6 ps at
 # global route, -95.0 ps extracted). Threshold voltage swaps go first, since they keep
@@ -78,11 +74,6 @@ puts [format "Hold repair: added %d cells, %d endpoints still fail hold" \
 global_route -start_incremental
 legalise_changed $snapshot "Hold repair"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
-
-# Repair slew again after the timing repairs. Route-13's eight slew pins at sign-off (up to
-# 338.4 ps) and route-14's four at the end of this step (321 ps) sit on the wire cut's
-# buffers into the bank read data multiplexers, which the first repair had passed.
-repair_slew "Second slew repair" $::env(REPORTS_DIR)/congestion_post_repair_slew.rpt
 
 estimate_parasitics -global_routing
 check_placement -verbose

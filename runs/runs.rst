@@ -353,3 +353,21 @@ area with taps and buffers, macros not included.
      - 0
      - not routed
      - see runs/eco-4.rst
+   * - ``route-14``
+     - ``8e9c223``, place-16, flow of ``8e9c223``
+     - tree, global and detailed route, swaps-only ECO (no swaps), fill, GDS, full sign-off
+     - met (sign-off; +1.9 routed on the ECO's extraction; +38.0 at global route)
+     - 0
+     - met (sign-off; +1.4 routed; +4.2 at global route after 2,849 buffers)
+     - 0
+     - see runs/route-14.rst
+     - see runs/route-14.rst
+   * - ``route-15``
+     - ``48b249e``, place-17, flow of ``a77ba92``
+     - tree, global route
+     - +23.4 (global route, after its setup repair; -25.7 before)
+     - 0
+     - +6.5 (global route, after 2,838 buffers)
+     - 0
+     - not routed
+     - see runs/route-15.rst

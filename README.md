@@ -11,75 +11,64 @@ The specification, interface, integration notes and design review table are in `
 
 ## Status
 
-The design is **not signed off**. The RTL was frozen at commit `b2b0643`, and nine changes
-with a reason from a report or a failing test followed: `db4b58b` and `43f101a` (the
-engine's choice worked out ahead of the bank grants), `b0ff6f9` (a new fragment's first
-read ranks as a starter), `cf50a99` (the scheduler's free queue of last cells no longer
-overflows), `8e2169f` (an express header leaves once word 0 is written), `c54ed01`
+The design is **not signed off**. The RTL was frozen at commit `b2b0643`, and eleven
+changes with a reason from a report or a failing test followed: `db4b58b` and `43f101a`
+(the engine's choice worked out ahead of the bank grants), `b0ff6f9` (a new fragment's
+first read ranks as a starter), `cf50a99` (the scheduler's free queue of last cells no
+longer overflows), `8e2169f` (an express header leaves once word 0 is written), `c54ed01`
 (register arrays packed, so that synthesis keeps their names for the rtl check, and a late
 speculative link no longer holds a free cell), `32f20da` (the scheduler starts a new
 head's link read in the cycle that names it, and the engine's builder takes that read),
-`d90951a` (a dequeue that the early read resolves starts no read of its own, so one ONU's
-backlog keeps one word a cycle at every seed) and `96b097d` (a resumed frame of 2,041 to
-2,048 bytes keeps its last cell, where the word index wraps; before it, such frames from
-two ONUs came out wrong from byte 2,040 and freed the wrong cell). The die outline is
-fixed at 311.796 x 209.52 um, as the locked limits hold it.
+`d90951a` (a dequeue that the early read resolves starts no read of its own), `96b097d`
+(a resumed frame of 2,041 to 2,048 bytes keeps its last cell, where the word index wraps),
+`8e9c223` (the fragment engine builders' contents registers, apart from the residual
+words, are clocked ungated, because their clock gate's enable arrived late) and `48b249e`
+(a word with a broken framing header ends the open frame; before it, one flipped bit in an
+express frame's EOP word held the express port until the next frame arrived). The die
+outline is fixed at 311.796 x 209.52 um, as the locked limits hold it.
 
-The best signed-off layout is still `route-11` with the routed ECO's threshold voltage
-swaps (`eco-2`): the RTL of `c54ed01`, routed by the flow of `ddb799a` with the ECO of
-`28e9704`, in `build/r16`. Its full sign-off run (`build/signoff/r16_full`, with
-`--record`) reads:
+The closest layout to sign-off is `route-14` (RTL `8e9c223`, flow of `8e9c223`,
+`build/r21`): a full sign-off run in a worktree at that commit (`build/signoff/r21_full`)
+meets setup and hold in both modes at every corner, and DRC, LVS, routing, IR drop, the
+rtl check, gate-level simulation, clocks and the bench pass. Eight AO22 inputs of the bank
+read data multiplexers exceed the slew limit (382.5 ps against 320 ps at SS), behind
+buffers that the 120 um wire cut placed; the slack group fails only because the setup and
+hold pending rows, kept for the current RTL, have nothing under them there; and the record
+check fails because the cell area has grown more than 2% since the last recorded run
+(`runs/route-14.rst`). `make reports` passes on route-14: core_clk 51.8 ps of skew and
+296.2 ps of insertion at SS, SLVT 10.8%. The current RTL (`48b249e`) is at global route
+(`route-15`, `build/r22`): setup +23.4 ps after its repair, hold +6.5 ps, and four slew pins
+at 454.8 ps from a second slew repair that is taken out again (`runs/route-15.rst`).
+route-13 (RTL `96b097d`) was routed and signed off in full with setup -10.4 ps, hold
+-11.3 ps and eight slew pins open (`runs/route-13.rst`). Bench, coverage, mutant and seed
+figures come from the RTL and bench of `48b249e` (runs s12c). Figures name their run; see
+`runs/`.
 
-    SIGNOFF FAIL tern_dss (not signed off): 22 passed; failed: rtl, routing, lvs; open: slack, electrical
-
-The rtl, routing and lvs groups failed there only on pending rows that nothing fails under
-any longer (that run used the configuration of `ddb799a`); the rows are removed since.
-DRC, LVS tracing, routing, IR drop, the rtl check, gate-level simulation, equivalence,
-crossings, clocks and the bench pass. Setup misses by 29.6 ps at SS on 33 clock gate
-enables, hold by 3.6 ps at FF on four SRAM data pins, and two pins on `upbus_in` nets
-exceed the slew limit. Every clock domain meets 80 ps of skew and 350 ps of insertion at
-SS and FF on that layout (core_clk 52.8 / 297.8 ps at SS).
-
-Setup is now repaired after global routing with a margin of 30 ps, and the global router
-weighs layer resistance for critical nets. With them, `route-12` (RTL `d90951a`, flow of
-`bfa9346`, `build/r19`) is the first routed, extracted layout that meets setup in both
-modes at every corner: a partial sign-off run (`build/signoff/r19_timing`) passes setup
-after the ECO's seven threshold voltage swaps (-1.3 ps before them, +27.6 ps at global
-route), and reads hold -6.9 ps at FF on bank 2's write data pins and two slew pins on
-`upbus_in` input buffers (`runs/route-12.rst`). route-12's DRC, LVS and the other groups
-were not run, and its RTL has the word index fault of `96b097d`. The current RTL
-(`96b097d`) is at global route (`route-13`, `build/r20`): -25.3 ps of setup at clock gate
-copies' enables and -12.8 ps of hold on scan shift paths, not yet routed
-(`runs/route-13.rst`). The routed ECO's full repair met setup and hold on its estimate for
-route-11 (`eco-3`), but only a full detailed route of the repaired database works, and
-that routing was lost at a check (`runs/eco-3.rst`). Bench, coverage, mutant and model
-figures come from the RTL and bench of `96b097d`. Figures name their run; see `runs/`.
-
-![Routed layout, run route-11](doc/images/tern_dss_route11.png)
+![Routed layout, run route-14](doc/images/tern_dss_route14.png)
 
 | Target | Limit | Measured | State |
 | --- | --- | --- | --- |
-| Core clock setup at SS with OCV, placed | within about 5% of 1,071.67 ps (-54 ps) | -27.3 ps (place-15, RTL `96b097d`); -18.5 ps (place-14, RTL `d90951a`) | met at placement |
-| Lane and AHB clocks, placed | 2,598.4 / 2,500 ps | +609.5 / +391.0 ps (place-15); +631.5 / +341.0 ps (place-14) | met at placement |
-| Express latency, bench | 16 cycles or fewer | 14 cycles at every one of 48 seeds (`96b097d`) | met |
+| Core clock setup at SS with OCV, placed | within about 5% of 1,071.67 ps (-54 ps) | -3.7 ps (place-17, RTL `48b249e`); -3.1 ps (place-16, RTL `8e9c223`); -27.3 ps (place-15) | met at placement |
+| Lane and AHB clocks, placed | 2,598.4 / 2,500 ps | +633.0 / +413.7 ps (place-17); +634.5 / +377.5 ps (place-16) | met at placement |
+| Express latency, bench | 16 cycles or fewer | 14 cycles at every one of 48 seeds (`96b097d`); 14 in the bench of `48b249e` | met |
 | Egress words per cycle, bench | 1.0 | 1.0000 in the twelve runs, in test=visit_tails and in test=onu_backlog at all 48 seeds; 0.9999 at 9 of 48 workload seeds (`96b097d`) | open, listed in `signoff/pending` |
 | Ingress bits per lane word clock, bench | 256 | 256.00 | met |
 | Workload length, bench | under 40,000 core cycles, zero errors | 33,382 cycles, zero errors | met |
-| Starting utilisation, 3:2 | 54% | 54.1% in the fixed core of 307.476 x 205.2 um (route-11) | met |
+| Starting utilisation, 3:2 | 54% | 54.1% in the fixed core of 307.476 x 205.2 um (route-14) | met |
 | Die area | 65,400 um2 at most | 65,327 um2 | met |
-| Synthesised cells | 96,000 (limit), about 48,000 planned | 123,356 with `EXPRESS_QUEUES` = 8, its minimum (place-15); 122,793 (place-14) | open, corrected plan about 125,000 |
-| Routed setup, extracted | 0 ps | met in both modes at every corner (route-12, RTL `d90951a`, partial sign-off); -29.6 ps (eco-2, RTL `c54ed01`); current RTL not routed (-25.3 ps at global route, route-13) | met on route-12, open for the current RTL |
-| Routed hold, extracted | 0 ps | -6.9 ps at FF, 8 endpoints (route-12, partial sign-off); -3.6 ps (eco-2) | open |
-| Slew and capacitance | Liberty's limits | 2 pins over at SS, worst 351.4 ps against 320 ps (route-12); 2 pins, 379.6 ps (eco-2) | open |
-| Skew within each domain | 80 ps | core_clk 57.0 ps at SS, 47.2 ps at FF; lanes 25.8 to 37.9 ps, hclk 42.9 ps at SS (route-12, routed); core_clk 52.8 ps at SS (eco-2) | met |
-| Insertion delay, core and lane clocks | 350 ps | core_clk 294.9 ps at SS, 215.9 ps at FF; lanes 154.2 to 170.0 ps at SS (route-12, routed); core_clk 297.8 ps at SS (eco-2) | met |
-| Clock pin slew at TT | 60 ps | no register clock pin over (route-12 and eco-2, sign-off clocks group) | met |
-| Gray pointer skew and delay | 150 ps, 900 ps | every bus within both at SS and FF (route-12; eco-2) | met |
-| SLVT share | at most 28% of cells | 11.7% (route-12 and eco-2) | met |
-| Static IR drop | 3% per rail | 1.64% (11.5 mV, eco-2, sign-off) | met |
-| DRC, LVS | no class beyond a stock block's | pass (eco-2 and route-11, sign-off) | met |
-| Coverage | 90% of lines and branches | 98.7% lines, 97.9% branches (RTL and bench of `96b097d`) | met, in CI |
-| Mutants | 85% of all, 70% in control logic | 28 of 30, 18 of 20 with test=visit_tails and test=long_frames (`96b097d`) | met, in CI |
+| Synthesised cells | 96,000 (limit), about 48,000 planned | 122,547 with `EXPRESS_QUEUES` = 8, its minimum (place-17); 123,143 (place-16) | open, corrected plan about 125,000 |
+| Routed setup, extracted | 0 ps | met in both modes at every corner (route-14, RTL `8e9c223`, full sign-off); -10.4 ps (route-13, RTL `96b097d`); current RTL not routed (+23.4 ps at global route, route-15) | met on route-14, open for the current RTL |
+| Routed hold, extracted | 0 ps | met in both modes at every corner (route-14, full sign-off); -11.3 ps at FF (route-13) | met on route-14, open for the current RTL |
+| Slew and capacitance | Liberty's limits | 8 pins over at SS, worst 382.5 ps against 320 ps, on read data multiplexer inputs (route-14); 8 pins, 338.4 ps (route-13) | open |
+| Skew within each domain | 80 ps | core_clk 51.8 ps at SS, 33.2 ps at FF; lanes 25.5 to 40.4 ps, hclk 38.3 ps at SS (route-14, routed) | met |
+| Insertion delay, core and lane clocks | 350 ps | core_clk 296.2 ps at SS, 204.2 ps at FF; lanes 150.3 to 177.4 ps at SS (route-14, routed) | met |
+| Clock pin slew at TT | 60 ps | no register clock pin over (route-14 and route-13, sign-off clocks group) | met |
+| Gray pointer skew and delay | 150 ps, 900 ps | every bus within both at SS and FF (route-14) | met |
+| SLVT share | at most 28% of cells | 10.8% (route-14) | met |
+| Static IR drop | 3% per rail | 1.67% on VDD, 1.62% on VSS (route-14, sign-off) | met |
+| DRC, LVS | no class beyond a stock block's | pass (route-14 and route-13, sign-off) | met |
+| Coverage | 90% of lines and branches | 98.77% lines, 97.94% branches (RTL and bench of `48b249e`) | met, in CI |
+| Mutants | 85% of all, 70% in control logic | 28 of 30, 18 of 20 with the extra bench runs (`48b249e`) | met, in CI |
 | Hand-off timing models against flat timing | no port better than flat by over 5 ps | every port within 5 ps at SS, TT and FF (route-5; route-2) | met on route-5 |
 
 `signoff/pending` lists every miss with its figure and cause. Other open items and known
@@ -106,9 +95,9 @@ weaknesses:
 - The core trunk nets' double width broke the deck's width rule W.3 (a width may not be an
   even multiple of the minimum) and the router's rectangle-only rule in route-5. The trunk
   rule keeps the minimum width since `ee5377f`, and route-7 is the first layout with it.
-- Placed timing misses by up to 18.5 ps (place-14) on paths from each scheduler's
-  `current_onu` and `current_head`, whose scan flop (SDFHx1) drives about 100 loads through
-  a buffer tree; copies of the register for the far loads would take it off the path.
+- Placed timing misses by 3.7 ps (place-17) on paths from the packet buffer into port 1's
+  fragment engine; place-15 missed by 27.3 ps before the builders' contents registers were
+  clocked ungated.
 - The hand-off models assume the specification's BUFx4 driver on every input, and describe
   the functional mode only.
 - Bench gaps: the builder load against a context return in the same cycle is not reached
@@ -133,12 +122,27 @@ weaknesses:
   flipped bit in an express frame's EOP word held the express port until the next frame
   arrived (test=lane_lost missed at seed 26 of 48 from the same cause). Such a word now
   ends the open frame as a lost lane does (specification, Burst control words), checked by
-  the extra bench run test=bad_header; lane_lost and reset_lane pass at 48 of 48 seeds. No
-  layout has this RTL yet.
+  the extra bench run test=bad_header; lane_lost and reset_lane pass at 48 of 48 seeds. A
+  broken repeated skip word at metaframe position 3 is still not taken as a skip: the lane
+  runs a word late until the metaframe ends and 7 to 9 frames are lost (design review E1,
+  older than the change, open). Header errors are counted nowhere (E3).
+- The eight slew pins of route-14 and route-13 are AO22 inputs of the bank read data
+  multiplexers, driven over about 90 um by BUFx6f buffers that the 120 um wire cut placed.
+  A second slew repair after the timing repairs (route-15) made the worst pin worse once
+  its buffers were legalised and routed (454.8 ps at global route) and is taken out; the
+  next attempt is a layer range above M3 for these nets, or buffers at the loads.
+- The record check of the sign-off command fails on route-13 and route-14 because their
+  cell area is 2.1% above that of the last recorded run (route-11's eco-2), mainly from the
+  wire cut's buffers; the next recorded run renews the reference.
+- A clean `make signoff` takes about 5.5 hours at eight threads (synthesis and placement
+  28 minutes, tree 23, global route with its repairs 86, detailed route 96, ECO and finish
+  15, sign-off 56, reports and hand-off views about 60), which leaves a session little
+  room.
 - Global routing of the current RTL is congested by the south banks' read data: route-12a
   needed thirty overflow iterations where route-11 needed nine, and one read data net
   detoured to 1,550 ps of wire delay. With layer resistance in the cost (route-12) no net
-  detours, but global routing takes 35 minutes.
+  detours; global routing took 35 to 38 minutes for route-12 and route-13 and 7.5 minutes
+  for route-14 and route-15.
 - The bench draws every random number from one shared generator, so the order in which
   Verilator runs processes of one clock edge shapes the traffic, and any edit of the bench
   or RTL draws every seed anew. The listed seeds hold only for the sources of their commit.
