@@ -60,10 +60,20 @@ sign-off run (``build/signoff/r21_full``) reads::
     FAIL  slack        36 of 38 items passed, 1155 s
             fail pending/setup/func/*: nothing fails under the pending row tern_dss:slack:setup/func/*: remove the row
             fail pending/hold/*: nothing fails under the pending row tern_dss:slack:hold/*: remove the row
-SIGNOFF_TAIL
+    PASS  lvs          7 of 7 items passed, 1179 s
+    PASS  ir           2 of 2 items passed, 1696 s
+    PASS  drc          3 of 3 items passed, 2110 s
+    PASS  routing      6 of 6 items passed, 2417 s
+    PASS  clocks       40 of 40 items passed, 2572 s
+    PASS  rtl          7 of 7 items passed, 3302 s
+    FAIL  record       18 of 19 items passed, 0 s
+            fail setup_slack_ns: 0.001906, recorded as -0.029644 (within 0.0214)
+    SIGNOFF FAIL tern_dss (not signed off): 25 passed; failed: slack, record; open: electrical
+    figures: ... cell_area_um2=19591 wire_length_um=1.1613e+06 power_mw=156.43 period_ns=1.0717 setup_slack_ns=0.001906 hold_slack_ns=0.001407
 
-Setup and hold are met in both modes at every corner. The slack group fails only on the
-two pending rows, which nothing fails under on this layout; they stay, reworded, because
+Setup is met by 1.9 ps and hold by 1.4 ps in both modes at every corner. The record check
+fails because setup moved from the last recorded run's -29.6 ps (eco-2) by more than its
+2% band. The slack group fails only on the two pending rows, which nothing fails under on this layout; they stay, reworded, because
 the current RTL (``48b249e``) has no routed layout yet. The eight slew pins are the read
 data multiplexer inputs seen at global route, now at 382.5 ps at SS. The slew repair runs
 a second time after the timing repairs since ``a77ba92`` (route-15).

@@ -34,8 +34,8 @@ rtl check, gate-level simulation, clocks and the bench pass. Eight AO22 inputs o
 read data multiplexers exceed the slew limit (382.5 ps against 320 ps at SS), behind
 buffers that the 120 um wire cut placed; the slack group fails only because the setup and
 hold pending rows, kept for the current RTL, have nothing under them there; and the record
-check fails because the cell area has grown more than 2% since the last recorded run
-(`runs/route-14.rst`). `make reports` passes on route-14: core_clk 51.8 ps of skew and
+check fails because setup (+1.9 ps; hold +1.4 ps) moved more than 2% from the last recorded
+run's (`runs/route-14.rst`). `make reports` passes on route-14: core_clk 51.8 ps of skew and
 296.2 ps of insertion at SS, SLVT 10.8%. The current RTL (`48b249e`) is at global route
 (`route-15`, `build/r22`): setup +23.4 ps after its repair, hold +6.5 ps, and four slew pins
 at 454.8 ps from a second slew repair that is taken out again (`runs/route-15.rst`).
@@ -131,9 +131,10 @@ weaknesses:
   A second slew repair after the timing repairs (route-15) made the worst pin worse once
   its buffers were legalised and routed (454.8 ps at global route) and is taken out; the
   next attempt is a layer range above M3 for these nets, or buffers at the loads.
-- The record check of the sign-off command fails on route-13 and route-14 because their
-  cell area is 2.1% above that of the last recorded run (route-11's eco-2), mainly from the
-  wire cut's buffers; the next recorded run renews the reference.
+- The record check of the sign-off command compares a run's main figures with the last
+  recorded run (route-11's eco-2). It fails on route-13 (cell area 2.1% larger, mainly the
+  wire cut's buffers) and on route-14 (setup +1.9 ps against -29.6 ps); the next recorded
+  run renews the reference.
 - A clean `make signoff` takes about 5.5 hours at eight threads (synthesis and placement
   28 minutes, tree 23, global route with its repairs 86, detailed route 96, ECO and finish
   15, sign-off 56, reports and hand-off views about 60), which leaves a session little
