@@ -416,3 +416,12 @@ area with taps and buffers, macros not included.
      -
      - not routed
      - see runs/route-18.rst
+   * - ``route-19``
+     - ``2aa744b``, cts-6's tree, flow of ``2c6e605``
+     - global route (0 overflow), its repairs and repeaters
+     - +50.0 at global route after the repair (-83.8 before it, 413 endpoints)
+     - 0 at global route
+     - +9.9 at global route after 2,944 buffers (bound spent, no endpoint failing)
+     - 0
+     - not routed
+     - see runs/route-19.rst
