@@ -418,10 +418,10 @@ area with taps and buffers, macros not included.
      - see runs/route-18.rst
    * - ``route-19``
      - ``2aa744b``, cts-6's tree, flow of ``2c6e605``
-     - global route (0 overflow), its repairs and repeaters
-     - +50.0 at global route after the repair (-83.8 before it, 413 endpoints)
-     - 0 at global route
-     - +9.9 at global route after 2,944 buffers (bound spent, no endpoint failing)
+     - global and detailed route, ECO (three swaps), fill, GDS, full sign-off (recorded)
+     - +15.1 (sign-off, SS; -6.3 routed before the ECO; +50.0 at global route after the repair, -83.8 before it)
      - 0
-     - not routed
+     - -5.6 (sign-off, FF, 23 SRAM write data inputs of bank 0; +9.9 at global route after 2,944 buffers)
+     - 0
+     - pass (sign-off)
      - see runs/route-19.rst

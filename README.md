@@ -33,20 +33,28 @@ express frame for the other port (test=latency_ports) and the DRR's head link re
 as the requirement does, one cycle more than before. The die outline is fixed at
 311.796 x 209.52 um, as the locked limits hold it.
 
-The current RTL (`2aa744b`) is not routed. Its layout run `route-18` (`build/r26`, flow of
-`2aa744b`, eight threads) reached global route: -23.8 ps placed on 14 paths into port 1's
-builder, +1.3 ps after the repair that follows the tree, and global routing with no
-overflow after 59 minutes, because the trunk nets' double-spacing rule overflowed at branch
-buffer inputs; with that rule off the same tree routes globally in 8.6 minutes, and the
-flow leaves it off since `b1ea9e1`. After the slew repair at global route, setup read -65.3
-ps on 342 endpoints (route-16: -25.7 ps), and its repair was still running when the session
-ended (`runs/route-18.rst`). The last routed layout is `route-17` (RTL `48b249e`,
-`build/r24`), whose full sign-off (`build/signoff/r24_full`, recorded in
-`runs/signoff.csv`) gave SIGNOFF FAIL on hold (-1.9 ps at FF on one SRAM write data input)
-and slew (twelve read data multiplexer inputs, worst 327.7 ps against 320 ps), with setup,
-DRC, LVS, routing, IR drop, the rtl check, gate-level simulation, equivalence, crossings,
-bench, coverage and mutants passing, and `make reports` passing (`runs/route-17.rst`). The
-routed rows of the table below are route-17's.
+The current RTL (`2aa744b`) is routed as `route-19` (`build/r27`): route-18's placement
+(`build/r26`, flow of `2aa744b`) and the tree of `b1ea9e1` without the trunk nets'
+double-spacing rule (`cts-6`), then global route, detailed route, the routed ECO, fill and
+GDS with the flow of `2c6e605`, eight threads (`runs/route-19.rst`). Global routing ended
+with no overflow; setup read +50.0 ps after its repair there (-83.8 ps before it) and hold
++9.9 ps after 2,944 buffers. Detailed routing converged to 0 violations in 56 minutes, and
+the ECO's three threshold voltage swaps took setup from -6.3 ps to +15.1 ps. Its full
+sign-off (`build/signoff/r27_full`, recorded in `runs/signoff.csv`) gave SIGNOFF FAIL with
+18 checks passed: open on listed rows were bench, coverage, mutants, slack (hold) and
+electrical (slew); failed were gatesim, power, ir and goals, whose misses all follow from
+the workload run's egress rate and were not listed when the run started. `signoff/pending`
+lists them now. A run of gatesim, power and ir alone with the rows
+(`build/signoff/r27_listed`) reads all three open, and one of size, bench and goals
+(`build/signoff/r27_goals`) reads the three bench goals open on their row; its die area goal
+errs there for want of the layout's figure, and passed in the full run.
+Setup is met in both modes at every corner (+15.1 ps at SS), and DRC, LVS, the routing,
+clock, crossing, equivalence and rtl checks pass. Hold misses by up to 5.6 ps at FF on 23
+SRAM write data inputs of bank 0, 19 inputs on one net driven by a placement buffer exceed
+the slew limit at FF (worst 335.0 ps against 320 ps), and power and IR drop are not
+measured, because their activity comes from the workload run on the final netlist, which
+misses its egress rate as the RTL does (below). `make reports` passes. The routed rows of
+the table below are route-19's.
 
 On `2aa744b` the sign-off bench passes 19 of its 20 runs. The workload run (seed 1) reads
 egress 0.9998 words a cycle, two cycles lost to bank collisions at run starts after express
@@ -56,7 +64,7 @@ express latency 15 cycles, ingress 256.00 bits a lane cycle, 33,324 cycles. Benc
 sweep figures come from `2aa744b` (`make ci-seeds`, `signoff run --only
 lock,design,bench,coverage,mutants`). Figures name their run; see `runs/`.
 
-![Routed layout, run route-17](doc/images/tern_dss_route17.png)
+![Routed layout, run route-19](doc/images/tern_dss_route19.png)
 
 | Target | Limit | Measured | State |
 | --- | --- | --- | --- |
@@ -66,19 +74,19 @@ lock,design,bench,coverage,mutants`). Figures name their run; see `runs/`.
 | Egress words per cycle, bench | 1.0 | 0.9998 in the sign-off workload run; 0.9998 to 0.9999 at 9 of 48 workload seeds; test=drr_rates 0.9677 to 0.9917 and 0.9982 in two cases on both ports; 1.0000 in test=visit_tails and test=onu_backlog at all 48 seeds (`2aa744b`) | open, listed in `signoff/pending` |
 | Ingress bits per lane word clock, bench | 256 | 256.00 | met |
 | Workload length, bench | under 40,000 core cycles, zero errors | 33,324 cycles, one error (the egress rate) (`2aa744b`) | open |
-| Starting utilisation, 3:2 | 54% | 54.4% in the fixed core of 307.476 x 205.2 um (route-18, RTL `2aa744b`, floorplan check); 54.0% (route-17) | met |
+| Starting utilisation, 3:2 | 54% | 54.4% in the fixed core of 307.476 x 205.2 um (route-18's placement, on which route-19 was built, RTL `2aa744b`, floorplan check and `make reports`); 54.0% (route-17) | met |
 | Die area | 65,400 um2 at most | 65,327 um2 | met |
 | Synthesised cells | 96,000 (limit), about 48,000 planned | 124,358 with `EXPRESS_QUEUES` = 8, its minimum (route-18, RTL `2aa744b`); 122,547 (place-17) | open, corrected plan about 125,000 |
-| Routed setup, extracted | 0 ps | met in both modes at every corner (route-17, RTL `48b249e`, full sign-off; +5.1 ps on the flow's extraction); route-14 (RTL `8e9c223`) met too | met |
-| Routed hold, extracted | 0 ps | -1.9 ps at FF on one SRAM write data input (route-17); met on route-14 | open |
-| Slew and capacitance | Liberty's limits | 12 pins over at SS, worst 327.7 ps against 320 ps, on read data multiplexer inputs (route-17); 8 pins, 382.5 ps (route-14) | open |
-| Skew within each domain | 80 ps | core_clk 54.1 ps at SS, 45.7 ps at FF; lanes 27.8 to 39.3 ps, hclk 36.0 ps at SS (route-17, routed) | met |
-| Insertion delay, core and lane clocks | 350 ps | core_clk 296.0 ps at SS, 217.7 ps at FF; lanes 155.9 to 168.3 ps at SS (route-17, routed) | met |
-| Clock pin slew at TT | 60 ps | no register clock pin over (route-17 and route-14, sign-off clocks group) | met |
-| Gray pointer skew and delay | 150 ps, 900 ps | every bus within both at SS and FF (route-17) | met |
-| SLVT share | at most 28% of cells | 11.4% (route-17) | met |
-| Static IR drop | 3% per rail | 1.66% on VDD, 1.60% on VSS (route-17, sign-off) | met |
-| DRC, LVS | no class beyond a stock block's | pass (route-17 and route-14, sign-off) | met |
+| Routed setup, extracted | 0 ps | met in both modes at every corner, +15.1 ps at SS (route-19, RTL `2aa744b`, full sign-off); route-17 (RTL `48b249e`) met too | met |
+| Routed hold, extracted | 0 ps | -5.6 ps at FF on 23 SRAM write data inputs of bank 0, 47.4 ps in all (route-19); -1.9 ps on one such input (route-17); met on route-14 | open |
+| Slew and capacitance | Liberty's limits | 19 pins over at FF and none at SS or TT, worst 335.0 ps against 320 ps, all OR3x1 inputs on one net of 98 loads; no capacitance miss (route-19); 12 pins at SS on read data multiplexer inputs (route-17) | open |
+| Skew within each domain | 80 ps | core_clk 55.0 ps at SS, 46.6 ps at FF; lanes 30.8 to 41.8 ps, hclk 37.7 ps at SS (route-19, routed) | met |
+| Insertion delay, core and lane clocks | 350 ps | core_clk 304.9 ps at SS, 222.3 ps at FF; lanes 147.8 to 179.2 ps at SS (route-19, routed) | met |
+| Clock pin slew at TT | 60 ps | no register clock pin over (route-19, sign-off clocks group, 40 of 40 items; route-17 too) | met |
+| Gray pointer skew and delay | 150 ps, 900 ps | every bus within both at SS and FF (route-19) | met |
+| SLVT share | at most 28% of cells | 11.9% (route-19) | met |
+| Static IR drop | 3% per rail | not measured on route-19: the check needs the power of the workload run on the final netlist, which misses its egress rate; 1.66% on VDD, 1.60% on VSS (route-17, sign-off) | open |
+| DRC, LVS | no class beyond a stock block's | pass (route-19 and route-17, sign-off) | met |
 | Coverage | 90% of lines and branches | not measured on `2aa744b`, because the workload run fails; 98.77% lines, 97.94% branches on `48b249e` | open |
 | Mutants | 85% of all, 70% in control logic | not drawn on `2aa744b`, because the workload run fails; 28 of 30, 18 of 20 on `48b249e` | open |
 | Hand-off timing models against flat timing | no port better than flat by over 5 ps | every port within 5 ps at SS, TT and FF (route-5; route-2) | met on route-5 |
@@ -96,14 +104,17 @@ weaknesses:
   design review) found that nothing bounds the nets above the taps (the centre net reaches
   a quadrant buffer with 102.4 ps of slew at TT), that a whole-branch pad can drive up to
   eight leaves, and that the south banks' SRAM leaves are the latest sinks; these are open.
-- Detailed routing needs about 45 GB. The router keeps every finished worker until its
+- Detailed routing needed about 45 GB up to route-17. The router keeps every finished worker until its
   batch, a quarter of the die, ends, so its peaks follow the batch and not the thread count
   (15.9 GB at four threads against 16.7 GB at eight at the same point). route-5 peaked at
   45.0 GB in its first iterations and at 47.3 GB in its stubborn-tile iterations, on a
   48.3 GB machine, with a 16 GB swap file switched on by hand as a guard (2.2 GB used at
   most); route-7 ran with the same guard. The mesh above M7 is hidden from the router,
   which saves about 3 GB a batch. route-2's router needed 23.9 GB on a design of the same
-  size; the cause of the doubling is not known.
+  size, and route-19, the first routed layout whose trunk and branch nets have no
+  double-spacing rule (`b1ea9e1`), peaked at 23.3 GB and took 56 minutes, against 46.3 GB
+  and 1 h 53 min for route-17 with the rule; whether the rule causes the doubling was not
+  tested on its own. A 32 GB swap file was switched on by hand as a guard for that run.
 - The core trunk nets' double width broke the deck's width rule W.3 (a width may not be an
   even multiple of the minimum) and the router's rectangle-only rule in route-5. The trunk
   rule keeps the minimum width since `ee5377f`, and route-7 is the first layout with it.
@@ -151,7 +162,9 @@ weaknesses:
   available to read here. The sign-off bench has no run with three mismatches in a row,
   only `make ci-seeds` (test=scrambler_state).
 - The routed ECO also swaps cells on failing hold paths to their slower twins (`47cec38`).
-  It was tried on the platform's gcd design only, and no routed run of this design has it.
+  On route-19 it found one such cell, and hold stayed at -5.6 ps on 25 endpoints on the
+  ECO's extraction: the ECO adds no buffers, and the failing paths into the SRAM's write
+  data have little logic to slow.
 - A word whose framing header was broken while word lock held was taken as data, so one
   flipped bit in an express frame's EOP word held the express port until the next frame
   arrived (test=lane_lost missed at seed 26 of 48 from the same cause). Such a word now
@@ -159,22 +172,26 @@ weaknesses:
   the extra bench run test=bad_header; lane_lost and reset_lane pass at 48 of 48 seeds. A
   repeated skip word at metaframe position 3 with a broken header is taken as a skip by its
   content (design review E1, test=broken_skip). Header errors are counted nowhere (E3).
-- The slew pins are AO22 inputs of the bank read data multiplexers. Their nets leave the
-  channel of each SRAM pair, open only to the north, and the global router takes them round
-  the row at two to three times their Steiner length, where the slew repair never looks.
-  Three attempts are recorded: 25% margins with a 120 um wire cut (route-14, eight pins,
+- Slew: route-19's 19 pins over the limit, all at FF, are OR3x1 inputs on one net
+  (`net17201`, 98 loads) driven by a placement buffer (BUFx10); none is over at SS or TT.
+  The bank read data multiplexer inputs that failed on route-14 and route-17 (their nets
+  leave the channel of each SRAM pair, open only to the north, and route round the row)
+  pass on route-19 after the repeaters at the middle of routed detours (`3255637`, seven
+  inserted). Earlier attempts: 25% margins with a 120 um wire cut (route-14, eight pins,
   382.5 ps), a second slew repair (route-15, taken out) and an 80 um cut (route-17, twelve
-  pins, 327.7 ps). Repeaters at the middle of the routed detour are in the flow since
-  `3255637` and not yet routed.
-- The hold miss of route-17 is an SRAM write data input (50 ps of library hold, its clock
-  44 ps after the register's) left inside the margin when the hold repair at global route
-  spent its 2% bound.
-- route-17's sign-off was recorded (`runs/signoff.csv`), so the record check now compares
-  with route-17's figures; route-13 and route-14 had failed it against route-11's eco-2.
-- A clean `make signoff` takes about 6 hours at eight threads (route-17: synthesis and
-  placement 28 minutes, tree 23, global route with its repairs 117, detailed route 113, ECO,
-  fill and GDS about 10, sign-off 68, reports 15, hand-off views more), which leaves a
-  session little room.
+  pins, 327.7 ps).
+- Hold: route-19 misses at FF on 23 write data inputs of bank 0's SRAM (50 ps of library
+  hold, the SRAM's clock later than its registers'). The hold repair at global route
+  mended every failing endpoint and spent its 2% bound on endpoints inside the 15 ps margin
+  (2,944 buffers, worst +9.9 ps), and detailed routing took the rest, as on route-17 (one
+  such input, -1.9 ps).
+- route-19's sign-off was recorded (`runs/signoff.csv`), so the record check now compares
+  with route-19's figures.
+- A clean `make signoff` takes about 7 hours at eight threads (route-18 and route-19:
+  synthesis and placement 35 minutes, tree 27 to 32, global route with its repairs 217, of
+  which the slew repair with its 80 um wire cut took about 80 and the hold repair about 80,
+  detailed route 56, ECO about 10, fill, final report and GDS 15, sign-off 61 at twelve cores,
+  reports 7, hand-off views more), which leaves a session little room.
 - Global routing of the current RTL is congested by the south banks' read data: route-12a
   needed thirty overflow iterations where route-11 needed nine, and one read data net
   detoured to 1,550 ps of wire delay. With layer resistance in the cost (route-12) no net
