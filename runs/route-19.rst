@@ -69,7 +69,6 @@ The full run took 61 minutes at twelve cores:
 
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     N/A   antenna      the kit has no antenna rules
     PASS  size         2 of 2 items passed, 52 s
     PASS  structure    7 of 7 items passed, 78 s
@@ -111,7 +110,8 @@ The full run took 61 minutes at twelve cores:
 
 Setup is met in both modes at every corner, worst +15.1 ps at SS in the functional mode.
 DRC, LVS, routing, the rtl check, equivalence, crossings, clocks (40 of 40), the SDC and
-exception checks pass. The hold misses are 23 write data inputs of bank 0's SRAM at FF in
+exception checks pass. The lock group found no locked limits beside the worktree and is
+not applicable there (its line is left out above). The hold misses are 23 write data inputs of bank 0's SRAM at FF in
 both modes; in the flow's final report of ``wd_in[49]`` the SRAM's clock comes 56 ps after
 its register's against 50 ps of library hold. The 19 slew pins, at FF only, are OR3x1
 inputs on one net, ``net17201``, that a placement buffer (``place17202``, BUFx10) drives into
