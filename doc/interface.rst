@@ -570,4 +570,5 @@ Register accesses
    * - Configuration change in traffic
      - ``CONTROL`` applies to frames whose descriptor arrives after it reaches the core.
        ``EXPRESS_RESERVE`` applies from its next comparison, and cells already taken stay
-       taken. ``DRR_QUANTUMn`` applies from the next visit of each ONU.
+       taken. ``DRR_QUANTUMn`` applies from the next visit whose ONU is picked after the write
+       reaches the core. An ONU already picked keeps the quantum in force at its pick.

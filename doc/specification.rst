@@ -644,8 +644,8 @@ The bench checks the rate over the workload and in directed runs: one ONU's back
 one-word last fragment, drained one port at a time (``test=visit_tails``), and backlogs of
 short frames at small quanta (``test=drr_rates``). Each ``test=drr_rates`` case builds a
 backlog of 60 frames a port behind a held framer and drains it, on port 0 and then on
-port 1, or once on both ports at once. The table gives the lowest rate of each case at
-seeds 1 to 9, from bench runs of ``2aa744b``.
+port 1, or once on both ports at once. The figures in the table are the lowest rates seen
+for each case, from bench runs of ``2aa744b``.
 
 .. list-table::
    :header-rows: 1
@@ -658,7 +658,7 @@ seeds 1 to 9, from bench runs of ``2aa744b``.
      - 1.0000
    * - Four ONUs of 41 to 56-byte frames at a quantum of 256 bytes
      - 1.0000
-     - 0.9677 to 0.9917
+     - 0.961 to 1.000
    * - Two ONUs of 121 to 128-byte frames at a quantum of 128, 140 or 160 bytes
      - 1.0000
      -

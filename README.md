@@ -71,7 +71,7 @@ lock,design,bench,coverage,mutants`). Figures name their run; see `runs/`.
 | Core clock setup at SS with OCV, placed | within about 5% of 1,071.67 ps (-54 ps) | -23.8 ps on 14 endpoints (route-18's placement, RTL `2aa744b`), +1.3 ps after the repair that follows the tree; -3.7 ps (place-17, RTL `48b249e`) | met at placement |
 | Lane and AHB clocks, placed | 2,598.4 / 2,500 ps | +608.8 / +371.3 ps (route-18's placement); +633.0 / +413.7 ps (place-17) | met at placement |
 | Express latency, bench | 16 cycles or fewer, from the write of word 0 | 15 cycles in the sign-off workload run, 14 to 15 at every one of 48 seeds (`2aa744b`) | met |
-| Egress words per cycle, bench | 1.0 | 0.9998 in the sign-off workload run; 0.9998 to 0.9999 at 9 of 48 workload seeds; test=drr_rates 0.9677 to 0.9917 and 0.9982 in two cases on both ports; 1.0000 in test=visit_tails and test=onu_backlog at all 48 seeds (`2aa744b`) | open, listed in `signoff/pending` |
+| Egress words per cycle, bench | 1.0 | 0.9998 in the sign-off workload run; 0.9998 to 0.9999 at 9 of 48 workload seeds; test=drr_rates as low as 0.961 and 0.9982 in two cases on both ports; 1.0000 in test=visit_tails and test=onu_backlog at all 48 seeds (`2aa744b`) | open, listed in `signoff/pending` |
 | Ingress bits per lane word clock, bench | 256 | 256.00 | met |
 | Workload length, bench | under 40,000 core cycles, zero errors | 33,324 cycles, one error (the egress rate) (`2aa744b`) | open |
 | Starting utilisation, 3:2 | 54% | 54.4% in the fixed core of 307.476 x 205.2 um (route-18's placement, on which route-19 was built, RTL `2aa744b`, floorplan check and `make reports`); 54.0% (route-17) | met |
@@ -138,7 +138,7 @@ weaknesses:
   to three words (0.27 measured for frames of 1 to 8 bytes).
 - Egress: test=drr_rates drains backlogs of short frames at small DRR quanta. Every
   one-port case and the two-ONU cases on both ports read 1.0000 on `2aa744b`; four ONUs of
-  41 to 56-byte frames on both ports read 0.9677 to 0.9917 (one link read under way at a
+  41 to 56-byte frames on both ports read as low as 0.961 (one link read under way at a
   time in the shared link RAM) and two ONUs at a quantum of 200 bytes on both ports 0.9982
   at seeds 1 and 4 (one cycle at the end of the drain). The workload loses one or two cycles
   at 9 of 48 seeds to bank collisions at run starts after express frames and one-read
