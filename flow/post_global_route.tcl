@@ -14,8 +14,12 @@ source [file join $::env(FLOW_DIR) clock_balance.tcl]
 # 108 um from its four multiplexer inputs over 186 um of routed wire, 382.5 ps at SS
 # extracted. With 80 um (route-16 and route-17, 3,810 buffers in 2,727 nets against 1,716
 # in 1,361) the worst such pin read 277 to 292 ps at global route, against 322 ps.
+# Nets are also split at 64 loads. Route-19's one slew failure was a placement buffer's net
+# of 98 OR3x1 inputs spread over the context registers of an engine: 222 ps at its loads at
+# global route, under the margin, and 335 ps at FF after extraction.
 estimate_parasitics -global_routing
 set snapshot [placement_snapshot]
+set_max_fanout 64 [current_design]
 puts "Before repair: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 repair_design -slew_margin 25 -cap_margin 20 -max_wire_length 80 -verbose
 puts "After repair: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
@@ -54,9 +58,17 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # -12.9 ps. Hold repair takes no bound on its moves, and with global route parasitics it
 # placed about 80 buffers a minute. It stops with an error (RSZ-0060) at the bound and keeps
 # the buffers it placed, so the error is caught.
+# SRAM inputs get 10 ps more margin than the rest, by a hold uncertainty of 18 ps on the
+# SRAM clock pins in place of the clock's 8 ps, removed again after the repair. In route-19,
+# 26 SRAM inputs were inside the 15 ps margin after the repair, and 23 of them failed at
+# sign-off by up to 5.6 ps (bank 0's wd_in[99]: +14.6 ps at global route, -5.6 ps at FF),
+# while no other endpoint failed. The bound is 3%, because route-19 spent its 2% with 2,820
+# endpoints under the margin and the guard adds about 450 SRAM inputs to them.
 estimate_parasitics -global_routing
 set snapshot [placement_snapshot]
 set instances [llength [[ord::get_db_block] getInsts]]
+set sram_clock_pins [get_pins {*u_macro/clk *u_macro/wclk *u_macro/rclk}]
+set_clock_uncertainty -hold 18 $sram_clock_pins
 set failing [sta::endpoint_violation_count min]
 sta::with_output_to_variable margin_report {
     report_checks -path_delay min -slack_max $::env(HOLD_SLACK_MARGIN) -group_path_count 1000000 \
@@ -66,7 +78,7 @@ set under_margin [regexp -all -line {\((VIOLATED|MET)\)$} $margin_report]
 if {$under_margin < $failing} {
     error "Hold repair: $under_margin endpoints counted under the margin, fewer than the $failing failing"
 }
-set hold_buffer_percent [expr {min(2.0, max(0.2, 600.0 * $under_margin / $instances))}]
+set hold_buffer_percent [expr {min(3.0, max(0.2, 600.0 * $under_margin / $instances))}]
 puts [format "Hold repair: %d endpoints fail hold, %d under the %s ps margin, bound %.2f%% of %d instances" \
     $failing $under_margin $::env(HOLD_SLACK_MARGIN) $hold_buffer_percent $instances]
 if {$failing && [catch {repair_timing_helper -hold -max_buffer_percent $hold_buffer_percent} message]} {
@@ -74,6 +86,8 @@ if {$failing && [catch {repair_timing_helper -hold -max_buffer_percent $hold_buf
 }
 puts [format "Hold repair: added %d cells, %d endpoints still fail hold" \
     [expr {[llength [[ord::get_db_block] getInsts]] - $instances}] [sta::endpoint_violation_count min]]
+unset_clock_uncertainty -hold $sram_clock_pins
+puts [format "Hold repair: worst hold slack %.1f ps without the SRAM guard" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
 # Legalise the hold buffers alone and route the changed nets
 global_route -start_incremental
