@@ -38,6 +38,7 @@ module tern_dss_tb;
     localparam int EXPRESS_QUEUES = 8;
     localparam int RESERVE_CELLS = 32;
     localparam int METAFRAME_WORDS = 64;
+    localparam int ONU_HEADS_BACKLOGS = 300;
 
     // Fewest wait states of a lane counter read. Its request needs two lane cycles to cross and be
     // acknowledged, and the acknowledge two hclk cycles to return, so a faster read cannot hold a
@@ -3335,6 +3336,66 @@ module tern_dss_tb;
         check_counters();
     endtask
 
+    // One single-cell frame for each ONU of a port, stored behind a held framer and then drained
+    // Every visit then finds the prefetched next ONU with a one-frame queue, whose head is also its
+    // tail, so the scheduler's read of that head's link returns a cell of no frame of the queue.
+    // EXPRESS_RESERVE is 0 so that all 256 frames are stored and none is dropped.
+    task automatic test_onu_heads();
+        int order[CELLS];
+        int port;
+        int quantum;
+        int length;
+        int swap;
+        int pick;
+        bench_frame frame;
+
+        u_ahb.write(REG_EXPRESS_RESERVE, 0);
+        for (int backlog = 0; backlog < ONU_HEADS_BACKLOGS; backlog++) begin
+            port = backlog % PORTS;
+            quantum = random.range(0, 300);
+            u_ahb.write(REG_DRR_QUANTUM0 + 16'(4 * port), quantum);
+            note($sformatf("backlog %0d: one frame for each ONU of port %0d, quantum %0d", backlog, port, quantum));
+
+            // Shuffle the ONUs
+            foreach (order[index]) begin
+                order[index] = index;
+            end
+            for (int index = CELLS - 1; index > 0; index--) begin
+                pick = random.range(0, index);
+                swap = order[index];
+                order[index] = order[pick];
+                order[pick] = swap;
+            end
+
+            // Store the frames behind the held framer
+            // A frame below 41 bytes is preceded by idle words up to the lane time of a 41-byte
+            // frame, the shortest that one port takes back to back at the full lane rate.
+            set_ready(READY_ALWAYS, READY_ALWAYS);
+            ready_mode[port] = READY_NEVER;
+            foreach (order[index]) begin
+                length = random.range(1, 128);
+                frame = make_frame(port, 0, order[index], length);
+                if (length < 41) begin
+                    frame.gap_before = 6 - (length + 7) / 8;
+                end
+                board.add(frame);
+            end
+            wait_sent(frame);
+            wait_cycles(INGRESS_LATENCY_CYCLES);
+
+            // Drain the port and count the cells
+            drain(4000);
+            u_ahb.expect_read(REG_FREE_CELLS, CELLS, $sformatf("FREE_CELLS after backlog %0d", backlog));
+            if (errors > 0) begin
+                break;
+            end
+        end
+        u_ahb.write(REG_EXPRESS_RESERVE, RESERVE_CELLS);
+        u_ahb.write(REG_DRR_QUANTUM0, 256);
+        u_ahb.write(REG_DRR_QUANTUM1, 256);
+        check_counters();
+    endtask
+
     // Run selection
     initial begin
         real watchdog_ns;
@@ -3391,6 +3452,7 @@ module tern_dss_tb;
             "lane_lost": watchdog_ns = 150000.0;
             "broken_skip": watchdog_ns = 120000.0;
             "scrambler_state": watchdog_ns = 60000.0;
+            "onu_heads": watchdog_ns = 1600000.0;
             "long_express", "buffer_full", "write_guard", "long_frames", "bad_header": watchdog_ns = 45000.0;
             default: watchdog_ns = 30000.0;
         endcase
@@ -3431,6 +3493,7 @@ module tern_dss_tb;
             "onu_backlog": test_onu_backlog();
             "visit_tails": test_visit_tails();
             "drr_rates": test_drr_rates();
+            "onu_heads": test_onu_heads();
             "long_frames": test_long_frames();
             "bad_header": test_bad_header();
             "broken_skip": test_broken_skip();
