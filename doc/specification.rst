@@ -782,7 +782,11 @@ The scheduler also reads the link of the prefetched next ONU's head while that O
 at the lowest priority of its link port, and the visit opens with that link. A visit often
 opens with the last fragment of a one-cell frame, which is committed at once, and the next
 head would otherwise wait for a read. An enqueue to the next ONU whose only frame is its
-head forwards the new frame's first cell into that link. A read for the visited ONU's head
+head forwards the new frame's first cell into that link. The link of a head that is also
+its queue's tail names no cell of the queue, and often a free one, so the scheduler keeps
+no such link, for the visited ONU or the next one, until an enqueue forwards the real one.
+The bench drains backlogs of one single-cell frame for each of a port's 256 ONUs in
+``test=onu_heads`` and checks after each that ``FREE_CELLS`` reads 256. A read for the visited ONU's head
 can take over a request for the next ONU's head link that the link RAM has not yet
 accepted, and that read is made later.
 

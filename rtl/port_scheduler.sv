@@ -528,8 +528,11 @@ module port_scheduler #(
 
     // Drop a link that returns after the visit has closed. Left set, it would hold the oldest
     // free cell back until the next visit, and an idle block would read one cell short.
+    // Drop the link of a head that is also the tail too. It names no cell of the queue, and often a
+    // cell that is already free. An enqueue behind that head forwards the real link.
     assign spec_arrives = link_wait_valid & ~link_wait_dequeue & sched_link_data_valid
-                        & (link_wait_cell == current_head) & ~spec_forwarded & ~spec_wanted & current_valid;
+                        & (link_wait_cell == current_head) & (current_head != current_tail)
+                        & ~spec_forwarded & ~spec_wanted & current_valid;
     assign spec_now_valid = spec_valid | spec_arrives;
     assign spec_now_cell = spec_arrives ? sched_link_next : spec_cell;
 
@@ -539,7 +542,8 @@ module port_scheduler #(
     logic [7:0] next_spec_now_cell;
 
     assign next_spec_arrives = link_wait_valid & ~link_wait_dequeue & sched_link_data_valid & next_valid
-                             & (link_wait_cell == next_head) & ~next_spec_forwarded & ~next_spec_wanted;
+                             & (link_wait_cell == next_head) & (next_head != next_tail)
+                             & ~next_spec_forwarded & ~next_spec_wanted;
     assign next_spec_now_valid = next_spec_valid | next_spec_arrives;
     assign next_spec_now_cell = next_spec_arrives ? sched_link_next : next_spec_cell;
 
