@@ -663,9 +663,9 @@ module tern_dss_tb;
     endtask
 
     // Resume traffic once the lanes are aligned again
-    task automatic resume();
+    task automatic resume(int timeout_cycles = 6000);
         wait_cycles(60);
-        wait_aligned(6000);
+        wait_aligned(timeout_cycles);
         stream.paused = 0;
     endtask
 
@@ -2701,7 +2701,7 @@ module tern_dss_tb;
     endtask
 
     // Lock every lane again at a new metaframe length, with the stream paused
-    task automatic relock_lanes(int length);
+    task automatic relock_lanes(int length, int timeout_cycles = 6000);
         logic [31:0] status;
         longint start;
         note($sformatf("lanes lock again at a metaframe length of %0d words", length));
@@ -2716,7 +2716,7 @@ module tern_dss_tb;
         if ((status & 32'h0000_1111) != 0) begin
             fail($sformatf("lanes kept word lock through 24 bad framing headers, status %h", status));
         end
-        resume();
+        resume(timeout_cycles);
     endtask
 
     // Fail when the lanes fall out of alignment within a number of cycles
@@ -3250,6 +3250,44 @@ module tern_dss_tb;
         check_counters();
     endtask
 
+    // Express frames of 41 to 64 bytes back to back at the full lane rate
+    // Each frame is one burst whose EOP rides in the control word that carries the next frame's
+    // SOP, with no idle word between frames. Every frame must arrive and no lane may overflow.
+    task automatic test_express_back_to_back();
+        int lows[4] = '{41, 41, 41, 49};
+        int highs[4] = '{64, 64, 48, 56};
+        bit one_port[4] = '{0, 1, 0, 1};
+        bench_frame frame;
+        logic [31:0] frames_in;
+        int port;
+
+        // Lock at 2,048 words, allowing five metaframes at about 2.5 core cycles a lane word
+        relock_lanes(2048, 5 * 2048 * 5 / 2);
+        set_ready(READY_ALWAYS, READY_ALWAYS);
+        stream.gap_max = 0;
+        u_ahb.read(REG_FRAMES_IN, frames_in);
+
+        // Send each round whole, then drain it
+        for (int round = 0; round < 4; round++) begin
+            port = one_port[round] ? random.range(0, 1) : -1;
+            note($sformatf("400 express frames of %0d to %0d bytes back to back on %s, round %0d", lows[round],
+                           highs[round], (port < 0) ? "both ports" : $sformatf("port %0d", port), round));
+            for (int count = 0; count < 400; count++) begin
+                frame = make_frame((port < 0) ? random.range(0, 1) : port, 1, random.range(0, EXPRESS_QUEUES - 1),
+                                   random.range(lows[round], highs[round]));
+                frame.gap_before = 0;
+                board.add(frame);
+            end
+            wait_sent(frame);
+            drain(3000);
+            expect_growth(REG_FRAMES_IN, frames_in, 400, "FRAMES_IN");
+            for (int lane = 0; lane < LANES; lane++) begin
+                expect_counter(REG_LANE_OVERFLOW0 + 16'(4 * lane), 0, $sformatf("LANE_OVERFLOW%0d", lane));
+            end
+        end
+        expect_clean("the back-to-back express frames");
+    endtask
+
     // Drain backlogs of several ONUs taking turns, on one port or both, and return the lower of
     // the ports' words per counted cycle
     task automatic drain_onus(bit [1:0] ports, int onus, int count, int low, int high, output real ratio);
@@ -3390,6 +3428,7 @@ module tern_dss_tb;
             "reset_lane": watchdog_ns = 90000.0;
             "lane_lost": watchdog_ns = 150000.0;
             "broken_skip": watchdog_ns = 120000.0;
+            "express_back_to_back": watchdog_ns = 90000.0;
             "scrambler_state": watchdog_ns = 60000.0;
             "long_express", "buffer_full", "write_guard", "long_frames", "bad_header": watchdog_ns = 45000.0;
             default: watchdog_ns = 30000.0;
@@ -3444,6 +3483,7 @@ module tern_dss_tb;
             "descriptor_drops": test_descriptor_drops();
             "express_ends_short": test_express_ends_short();
             "latency_ports": test_latency_ports();
+            "express_back_to_back": test_express_back_to_back();
             "reset_all": begin
                 check_drop_counters = 0;
                 expect_no_overflow = 0;

@@ -37,7 +37,8 @@ bench-seeds:
 # two descriptor drops in one cycle. test=express_ends_short and
 # test=latency_ports check the express read stream of a frame that ends short and the latency
 # monitor beside an express frame for the other port, and test=drr_rates the egress rate of
-# DRR visits of short frames.
+# DRR visits of short frames. test=express_back_to_back checks that express frames of 41 to 64
+# bytes sent back to back keep the lane rate with no elastic buffer overflow.
 CI_SEEDS_OUT ?= build/bench_seeds_ci
 
 ci-seeds: queues-32
@@ -53,7 +54,8 @@ ci-seeds: queues-32
 		write_guard:13 broken_skip:1 broken_skip:2 broken_skip:3 broken_skip:4 scrambler_state:1 \
 		scrambler_state:2 scrambler_state:3 scrambler_state:4 express_admission:1 express_admission:2 \
 		express_queues express_overrun:1 express_overrun:2 stray_control start_crc short_express \
-		descriptor_drops express_ends_short:1 express_ends_short:2 latency_ports:1 latency_ports:2 drr_rates
+		descriptor_drops express_ends_short:1 express_ends_short:2 latency_ports:1 latency_ports:2 drr_rates \
+		express_back_to_back:1 express_back_to_back:2
 
 # Run test=express_queues on a copy of the bench and the RTL with EXPRESS_QUEUES set to 32, the
 # largest value accepted. The sign-off bench may not override a parameter, so the copy changes the

@@ -227,10 +227,11 @@ test=onu_backlog and test=lane_lost over 48 seeds each, test=ready_toggle over 1
 listed runs of test=write_guard, test=broken_skip, test=scrambler_state,
 test=express_admission, test=express_queues, test=express_overrun, test=stray_control,
 test=start_crc, test=short_express, test=descriptor_drops, test=express_ends_short,
-test=latency_ports and test=drr_rates, and test=express_queues on a bench built with 32
-express queues by `make queues-32`), the flow through placement, the floorplan and scan
-check with two copies that must fail (one with a turned bank, one whose scan_out AND takes
-scan_en in place of test_mode), and `signoff run --early` on the placed database.
+test=latency_ports, test=drr_rates and test=express_back_to_back, and test=express_queues on
+a bench built with 32 express queues by `make queues-32`), the flow through placement, the
+floorplan and scan check with two copies that must fail (one with a turned bank, one whose
+scan_out AND takes scan_en in place of test_mode), and `signoff run --early` on the placed
+database.
 
 | Command | What it does |
 | --- | --- |
