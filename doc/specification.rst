@@ -518,7 +518,7 @@ header word leaves once buffer word 0 is written whenever ``L`` is 12 or more. A
 written in the parse cycle of its end or in the one before, because the parser waits for
 the next half only when word 1 of a half completes a buffer word, and never for a half that
 ends a frame. The burst unit therefore has the end before it pushes the frame, and the
-report follows the push by one cycle, whatever pause follows in the ingress. A frame whose
+report comes with the push, whatever pause follows in the ingress. A frame whose
 header has left always finishes at its committed length, because missing words are padded
 and the inverted bytes lie only in the words that waited for the end report.
 
@@ -538,6 +538,15 @@ engines, and the engine never reads a word of the frame before ``express_written
 passed it. Ingress is slower than egress, so ``egN_valid`` can drop inside an express
 frame. Preemptible frames are enqueued only after their CRC24 has passed and their last
 word has entered the buffer queue.
+
+The burst unit follows one express frame at a time, because each engine's tracker must see
+the end report of a frame before the next frame's word 0 enters the buffer queue. The next
+express frame's word 0 therefore waits in the parse until the frame before it has been
+pushed and its end reported. The end is reported with the push, or from the end event
+itself once the buffer queue has taken the frame's last word, so that the wait stays within
+what the lane rate leaves over. Back-to-back express frames of 41 bytes or more then keep
+the full lane rate on any mix of ports, as ``test=express_back_to_back`` checks with frames
+of 41 to 64 bytes whose EOP shares a control word with the next frame's SOP.
 
 Choice loop and latency
 =======================
@@ -602,8 +611,8 @@ the next bank or starts a new fragment without the continuing rank, and the seco
 make up the lost cycle. The table assumes that buffer word 0 is written when the flag
 rises. The header word needs no other buffer word (see `Bad express frames`_), so a pause
 in ingress after word 0, such as a lane metaframe boundary, delays later words but not the
-header. A frame of 11 bytes or fewer also needs its end report, which follows its push by
-one cycle and so comes before the header can leave. That leaves two cycles of margin
+header. A frame of 11 bytes or fewer also needs its end report, which comes with its push
+and so before the header can leave. That leaves two cycles of margin
 against the specification's limit of 16 cycles. The bench places frames of 1 to 11 bytes
 just before a metaframe pause, with the next frame's descriptor beside their end, in
 ``test=short_express``.

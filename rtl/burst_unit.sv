@@ -614,9 +614,17 @@ module burst_unit #(
     assign express_first_accepted = (express_state == ExpressLoaded) & write_valid_q & write_ready;
     assign express_push_now = (express_state == ExpressStarted) & (express_written != 8'd0);
 
-    // End only after the push and after the last word has entered the buffer queue
-    assign express_end_now_out = (express_state == ExpressPushed) & express_end_pending
-                               & ~(write_valid_q & write_express);
+    // Report the end with the push or after it, once the last word is taken by the buffer. The report
+    // comes straight from the end event where it can, because the next frame's word 0 waits for it.
+    logic express_end_known;
+    logic express_end_known_bad;
+    logic express_last_held;
+
+    assign express_end_known = express_end_pending | express_end_now;
+    assign express_end_known_bad = express_end_pending ? express_end_pending_bad : (end_failed | express_cut);
+    assign express_last_held = (write_valid_q & write_express & ~write_ready) | (express_end_now & write_load);
+    assign express_end_now_out = ((express_state == ExpressPushed) | express_push_now) & express_end_known
+                               & ~express_last_held;
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -630,7 +638,7 @@ module burst_unit #(
         end else begin
             express_push_valid <= express_push_now;
             express_end_valid <= express_end_now_out;
-            express_end_bad <= express_end_now_out & express_end_pending_bad;
+            express_end_bad <= express_end_now_out & express_end_known_bad;
             express_cell_valid <= take & frame_express & (frame_cell_count != 5'd0);
             case (express_state)
                 ExpressIdle: begin
@@ -644,7 +652,9 @@ module burst_unit #(
                     end
                 end
                 ExpressStarted: begin
-                    if (express_push_now) begin
+                    if (express_end_now_out) begin
+                        express_state <= ExpressIdle;
+                    end else if (express_push_now) begin
                         express_state <= ExpressPushed;
                     end
                 end
@@ -654,7 +664,7 @@ module burst_unit #(
                     end
                 end
             endcase
-            if (express_end_now) begin
+            if (express_end_now && !express_end_now_out) begin
                 express_end_pending <= 1'b1;
                 express_end_pending_bad <= end_failed | express_cut;
             end else if (express_end_now_out) begin
