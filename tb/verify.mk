@@ -38,7 +38,9 @@ bench-seeds:
 # test=latency_ports check the express read stream of a frame that ends short and the latency
 # monitor beside an express frame for the other port, and test=drr_rates the egress rate of
 # DRR visits of short frames. test=onu_heads at seeds 1 and 2 drains 300 backlogs of one
-# single-cell frame for each ONU of a port and checks that every cell is freed.
+# single-cell frame for each ONU of a port and checks that every cell is freed, and
+# test=express_back_to_back checks that express frames of 41 to 64 bytes sent back to back
+# keep the lane rate with no elastic buffer overflow.
 CI_SEEDS_OUT ?= build/bench_seeds_ci
 
 ci-seeds: queues-32
@@ -55,7 +57,7 @@ ci-seeds: queues-32
 		scrambler_state:2 scrambler_state:3 scrambler_state:4 express_admission:1 express_admission:2 \
 		express_queues express_overrun:1 express_overrun:2 stray_control start_crc short_express \
 		descriptor_drops express_ends_short:1 express_ends_short:2 latency_ports:1 latency_ports:2 drr_rates \
-		onu_heads:1 onu_heads:2
+		onu_heads:1 onu_heads:2 express_back_to_back:1 express_back_to_back:2
 
 # Run test=express_queues on a copy of the bench and the RTL with EXPRESS_QUEUES set to 32, the
 # largest value accepted. The sign-off bench may not override a parameter, so the copy changes the
