@@ -57,6 +57,8 @@ module fragment_engine #(
     output logic [2:0]   read_bank,
     output logic [7:0]   read_bank_hot,
     output logic         read_continues,
+    output logic         read_urgent,
+    output logic         read_pad,
     output logic         read_second_valid,
     output logic [7:0]   read_second_cell,
     output logic [2:0]   read_second_bank,
@@ -1227,6 +1229,7 @@ module fragment_engine #(
     logic [7:0] tail_express_free_cell;
 
     assign read_valid = first_read;
+    assign read_pad = first_pad;
     assign read_cell = first_cell;
     assign read_bank = first_bank;
     assign read_bank_hot = first_bank_hot;
@@ -1295,6 +1298,28 @@ module fragment_engine #(
             reserved <= '0;
         end else begin
             reserved <= reserved_next;
+        end
+    end
+
+    // Ask for the bank first while two words or fewer stand ahead of the aligner
+    // The flag is registered from sums made ahead for each issue count, so the grants only pick it.
+    logic [2:0] urgent_kept;
+    logic [2:0] urgent_taken;
+
+    always_comb begin
+        for (int k = 0; k < 3; k++) begin
+            urgent_kept[k] = (reserved + 4'(k)) <= 4'd2;
+            urgent_taken[k] = (reserved + 4'(k)) <= 4'd3;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            read_urgent <= 1'b1;
+        end else if (aligner_take) begin
+            read_urgent <= pick_issued(urgent_taken, first_issue, second_issue);
+        end else begin
+            read_urgent <= pick_issued(urgent_kept, first_issue, second_issue);
         end
     end
 
@@ -1692,12 +1717,13 @@ module fragment_engine #(
 
     // Mark a primary read that continues the granted stream
     // A new fragment's first read starts a run even right after a granted read, because it jumps to
-    // another bank and may land on the bank that the other engine is still waiting for.
+    // another bank and may land on the bank that the other engine is still waiting for. That holds
+    // too for a first read that was paired as a second read and not granted.
     always_ff @(posedge clk) begin
         if (reset) begin
             read_continues <= 1'b0;
         end else begin
-            read_continues <= first_read & read_grant & ~choice_normal;
+            read_continues <= first_read & read_grant & ~choice_normal & ~(tail_pending & ~second_issue);
         end
     end
 
@@ -2058,6 +2084,13 @@ module fragment_engine #(
     always_ff @(posedge clk) begin
         if (!reset && reset_seen_q) begin
             assert (!(choice_early && select_express && !limit_ended));
+        end
+    end
+
+    // Check the urgency flag against the count of words ahead of the aligner
+    always_ff @(posedge clk) begin
+        if (!reset && reset_seen_q) begin
+            assert (read_urgent == (reserved <= 4'd2));
         end
     end
 

@@ -21,6 +21,8 @@ module packet_buffer (
     input  logic [1:0][2:0]       read_bank,
     input  logic [1:0][7:0]       read_bank_hot,
     input  logic [1:0]            read_continues,
+    input  logic [1:0]            read_urgent,
+    input  logic [1:0]            read_pad,
     input  logic [1:0]            read_second_valid,
     input  logic [1:0][7:0]       read_second_cell,
     input  logic [1:0][2:0]       read_second_bank,
@@ -79,13 +81,26 @@ module packet_buffer (
     assign bank_primary = primary_request[0] | primary_request[1];
 
     // Rank the two primaries
+    // An engine with two words or fewer ahead of its aligner outranks one with more, because a read
+    // that waits a cycle behind three words or more still reaches the aligner in time.
     logic primary_conflict;
+    logic equal_need;
     logic equal_rank;
     logic primary_winner;
 
     assign primary_conflict = |(primary_request[0] & primary_request[1]);
+    assign equal_need = read_urgent[0] == read_urgent[1];
     assign equal_rank = read_continues[0] == read_continues[1];
-    assign primary_winner = equal_rank ? start_turn : read_continues[1];
+
+    always_comb begin
+        if (!equal_need) begin
+            primary_winner = read_urgent[1];
+        end else if (!equal_rank) begin
+            primary_winner = read_continues[1];
+        end else begin
+            primary_winner = start_turn;
+        end
+    end
 
     // Grant primaries
     assign read_grant[0] = read_valid[0] & ~reset & ~(primary_conflict & primary_winner);
@@ -305,7 +320,14 @@ module packet_buffer (
         write_chosen_data <= pick_data;
     end
 
-    // Grant second reads in the banks left over, and only with their primary, so that data returns in stream order
+    // Issue each engine's first slot, a granted primary or a padding word
+    logic [1:0] first_issued;
+
+    assign first_issued[0] = (read_valid[0] | read_pad[0]) & ~reset & ~(primary_conflict & primary_winner);
+    assign first_issued[1] = (read_valid[1] | read_pad[1]) & ~reset & ~(primary_conflict & ~primary_winner);
+
+    // Grant second reads in the banks left over, and only behind an issued first slot, so that data returns in
+    // stream order
     // The primary grants are the latest inputs here and go in last, because the engines' choices wait for both grants.
     logic [1:0][Banks-1:0] second_wanted;
     logic [1:0]            second_free;
@@ -320,16 +342,16 @@ module packet_buffer (
     end
 
     assign second_same = second_free[0] & second_free[1] & |(read_second_bank_hot[0] & read_second_bank_hot[1]);
-    assign second_conflict = second_same & read_grant[0] & read_grant[1];
-    assign read_second_grant[0] = read_grant[0] & second_free[0] & ~(second_same & read_grant[1] & second_turn);
-    assign read_second_grant[1] = read_grant[1] & second_free[1] & ~(second_same & read_grant[0] & ~second_turn);
+    assign second_conflict = second_same & first_issued[0] & first_issued[1];
+    assign read_second_grant[0] = first_issued[0] & second_free[0] & ~(second_same & first_issued[1] & second_turn);
+    assign read_second_grant[1] = first_issued[1] & second_free[1] & ~(second_same & first_issued[0] & ~second_turn);
 
     // Drive the bank ports
     logic [1:0][Banks-1:0] primary_at;
     logic [1:0][Banks-1:0] second_at;
 
     // Settle each bank's conflict from the decoded requests, so that the bank pins wait for no engine's grant
-    // A second read still needs its own primary granted, and that grant goes in last.
+    // A second read still needs its own first slot issued, and that goes in last.
     logic [Banks-1:0] bank_open;
 
     always_comb begin
@@ -337,10 +359,10 @@ module packet_buffer (
             primary_at[0][w] = primary_request[0][w] & ~reset & ~(primary_request[1][w] & primary_winner);
             primary_at[1][w] = primary_request[1][w] & ~reset & ~(primary_request[0][w] & ~primary_winner);
             bank_open[w] = ~bank_primary[w] & ~write_bank_now[w];
-            second_at[0][w] = second_wanted[0][w] & bank_open[w] & ~(second_wanted[1][w] & read_grant[1] & second_turn)
-                            & read_grant[0];
-            second_at[1][w] = second_wanted[1][w] & bank_open[w] & ~(second_wanted[0][w] & read_grant[0] & ~second_turn)
-                            & read_grant[1];
+            second_at[0][w] = second_wanted[0][w] & bank_open[w] & ~(second_wanted[1][w] & first_issued[1] & second_turn)
+                            & first_issued[0];
+            second_at[1][w] = second_wanted[1][w] & bank_open[w] & ~(second_wanted[0][w] & first_issued[0] & ~second_turn)
+                            & first_issued[1];
         end
         for (int w = 0; w < Banks; w++) begin
             bank_enable[w] = primary_at[0][w] | primary_at[1][w] | second_at[0][w] | second_at[1][w] | bank_written[w];
@@ -382,7 +404,9 @@ module packet_buffer (
             start_turn <= 1'b0;
             second_turn <= 1'b0;
         end else begin
-            if (primary_conflict & equal_rank) begin
+            // Give the next tie to the engine that lost a conflict of any rank, so that no read loses
+            // two in a row to one that starts again in the same bank
+            if (primary_conflict) begin
                 start_turn <= ~primary_winner;
             end
             if (second_conflict) begin

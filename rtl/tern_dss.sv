@@ -342,6 +342,8 @@ module tern_dss #(
     logic [1:0][2:0]     read_bank;
     logic [1:0][7:0]     read_bank_hot;
     logic [1:0]          read_continues;
+    logic [1:0]          read_urgent;
+    logic [1:0]          read_pad;
     logic [1:0]          read_second_valid;
     logic [1:0][7:0]     read_second_cell;
     logic [1:0][2:0]     read_second_bank;
@@ -370,6 +372,8 @@ module tern_dss #(
         .read_bank              (read_bank),
         .read_bank_hot          (read_bank_hot),
         .read_continues         (read_continues),
+        .read_urgent            (read_urgent),
+        .read_pad               (read_pad),
         .read_second_valid      (read_second_valid),
         .read_second_cell       (read_second_cell),
         .read_second_bank       (read_second_bank),
@@ -613,6 +617,8 @@ module tern_dss #(
             .read_bank              (read_bank[port]),
             .read_bank_hot          (read_bank_hot[port]),
             .read_continues         (read_continues[port]),
+            .read_urgent            (read_urgent[port]),
+            .read_pad               (read_pad[port]),
             .read_second_valid      (read_second_valid[port]),
             .read_second_cell       (read_second_cell[port]),
             .read_second_bank       (read_second_bank[port]),
