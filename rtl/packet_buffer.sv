@@ -163,7 +163,16 @@ module packet_buffer (
     logic [7:0]         write_bus_cell;
     logic [127:0]       write_bus_data;
 
-    assign write_bank_now = write_pending ? write_bank : (incoming_bank & {Banks{write_accept}} & ~queued_bank);
+    // Leave the bank of a needy engine's second read to it, and queue an arriving preemptible word instead
+    // Such a second read makes up a lost cycle, and the words of a frame that arrives one bank ahead of it
+    // would otherwise take its bank cycle after cycle. Express words are written at once.
+    logic [Banks-1:0] second_needed;
+
+    assign second_needed = (read_second_bank_hot[0] & {Banks{read_second_valid[0] & read_urgent[0]}})
+                         | (read_second_bank_hot[1] & {Banks{read_second_valid[1] & read_urgent[1]}});
+
+    assign write_bank_now = write_pending ? write_bank
+                          : (incoming_bank & {Banks{write_accept}} & ~queued_bank & ~(second_needed & {Banks{~write_express}}));
     assign write_bus_cell = write_pending ? write_chosen_cell : write_cell;
     assign write_bus_data = write_pending ? write_chosen_data : write_data;
 
