@@ -415,14 +415,18 @@ Packet buffer banks
    * - Requests
      - Outcome
    * - Primary reads of both engines in one bank
-     - An engine that continues a run wins over one that starts a run. Two starters
-       alternate, the loser of one cycle winning the next such contest. The loser is
-       not granted and asks again.
+     - An engine with two words or fewer ahead of its aligner wins over one with more.
+       Between engines of equal need, one that continues a run wins over one that starts
+       a run, and of two starters the engine that lost the last conflict between
+       primaries wins. The loser is not granted and asks again.
    * - An engine's read and the writer in one bank
      - The read wins, and a write chosen for that bank in the previous cycle is
        cancelled. The word stays queued and is written later.
    * - Writer and a second read in one bank
-     - The writer wins.
+     - The writer wins, except that an arriving preemptible word that is written in its
+       own cycle yields to the second read of an engine with two words or fewer ahead of
+       its aligner, and is queued. A second read is granted only beside its engine's
+       granted primary or padding word of the same cycle.
    * - Second reads of both engines in one bank
      - They alternate.
    * - A read of a word that is still queued for writing

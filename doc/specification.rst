@@ -346,16 +346,28 @@ Bank access
 Each bank serves one access per cycle. An engine reads its stream in order and so walks
 the banks in sequence. Every cycle each bank is granted in this order:
 
-#. an engine that continues a run, meaning that its primary read was granted in the
-   previous cycle and its new primary read is the next word of the same fragment,
+#. the primary read of an engine that holds two words or fewer ahead of its aligner (read
+   or padded and not yet taken), when the other engine holds more,
+#. among engines of equal need, an engine that continues a run, meaning that its primary
+   read was granted in the previous cycle and its new primary read is the next word of the
+   same fragment,
 #. an engine that starts a run, which includes an engine that resumes after a stall or
-   after any lost cycle, two starters alternating round robin,
-#. the writer,
+   after any lost cycle, two starters alternating,
+#. the writer, except for an arriving word that yields (below),
 #. a second read by an engine, two of them alternating round robin.
 
-The first read of a new fragment starts a run, even right after a granted read. Every
-frame starts in bank 0, so a short fragment and the next frame often ask for the same bank
-in a row, and an engine that kept its rank there would beat a waiting engine twice.
+Need comes first because a read that waits a cycle behind three words or more still
+reaches the aligner in time, while one with two words or fewer ahead can cost an egress
+cycle. A stalled engine fills its prefetch queue and so never needs the bank. The engine
+registers its need (``read_urgent``) from its count of words ahead, so the grants wait for
+no sum.
+
+The first read of a new fragment starts a run, even right after a granted read, and also
+when it was paired as a second read and not granted. Every frame starts in bank 0, so a
+short fragment and the next frame often ask for the same bank in a row, and an engine that
+kept its rank there would beat a waiting engine twice. For the same reason the engine that
+lost any conflict between primaries, of whatever rank, wins the next tie between two
+starters.
 
 Each engine may make a second read in a cycle, of the word after its primary, into a
 prefetch queue of six words. It uses the second read to make up a cycle lost to a
@@ -372,16 +384,25 @@ not the bank written in the current cycle. An engine that made a primary request
 expected one bank beyond the bank it asks for next, and an engine that paused for one cycle
 is expected back at the bank where it stopped. When no queued word qualifies, a stored
 arriving word can be chosen. When nothing is chosen, the arriving word is written in its own
-cycle, unless an older word for its bank is still queued. That older word can belong to a
+cycle, unless an older word for its bank is still queued, or it is a preemptible word and
+an engine in need asks for a second read of its bank. That older word can belong to a
 frame dropped for its CRC, whose cells are freed while its words still wait, so the new word
 can be for the same cell and bank. The bench reaches this case in ``test=write_guard``,
 where short dropped frames free cells whose words wait for bank 0 while both engines drain a
 backlog, and a copy of the buffer without the rule fails at seeds 4, 5 and 6 (9 of seeds 1 to 40).
 
+An arriving preemptible word yields to the second read of an engine in need and waits in
+the queue, because that second read makes up a lost cycle, and the words of a frame that
+arrives one bank ahead of it would otherwise take its bank cycle after cycle. Express words
+never yield, so their wait for a bank does not grow.
+
 A primary read of the chosen bank wins it and cancels the write. The word keeps its slot
 and is chosen again later, so a word holds its slot until it is written and
 ``write_ready`` falls only when all eight slots are held. Second reads are never granted in
-the chosen bank. While the expectation holds, the readers can delay a word by at most two
+the chosen bank. A second read is granted only behind its engine's first slot of the same
+cycle, a granted primary or a padding word, so that data returns in stream order. The
+padding case follows an express frame whose last buffer word is padding, when the next
+fragment's first read is paired beside it. While the expectation holds, the readers can delay a word by at most two
 cycles. Each read that it misses costs one write cycle, which happens for the first two
 reads of a run that starts from idle, the read after a second read, and the first read of a
 fragment in another bank. Ingress needs at most 82.5% of the write slots (98.5 Gb/s into
@@ -597,9 +618,11 @@ with four words owed ahead of it. The plan puts the flag in cycle 1.
      - The express header leaves the pins behind the fragment's last word.
 
 The header reaches the pins in cycle 13, or in cycle 14 when a bank collision delays it.
-A read loses at most one collision in a row, because the engine that beat it moves on to
-the next bank or starts a new fragment without the continuing rank, and the second reads
-make up the lost cycle. The table assumes that buffer word 0 is written when the flag
+An engine with two words or fewer ahead of its aligner loses at most one collision in a
+row, because the engine that beat it moves on to the next bank, or starts again in the
+same bank and loses the tie. An engine with more words ahead can lose more, but each such
+read still reaches the aligner before the words ahead of it have left. The second reads
+make up the lost cycles. The table assumes that buffer word 0 is written when the flag
 rises. The header word needs no other buffer word (see `Bad express frames`_), so a pause
 in ingress after word 0, such as a lane metaframe boundary, delays later words but not the
 header. A frame of 11 bytes or fewer also needs its end report, which follows its push by
@@ -1752,6 +1775,12 @@ Refinements of the architecture
      - One ONU's backlog otherwise left at 0.939 words a cycle for frames of 130 bytes,
        and at 0.958 for frames of 41 to 56 bytes beside long frames on the other port
        (bench test=onu_backlog).
+   * - A primary read of an engine with two words or fewer ahead of its aligner wins its
+       bank over the other engine's, ahead of the continuing rank.
+     - With the continuing rank first, a run start after a short express frame lost to
+       the other engine's continuing primary while that engine held four or five words,
+       and one egress cycle was lost (bench test=workload at 9 of 48 seeds on
+       ``2aa744b``, seed 1 among them).
    * - A choice waits until the chosen header can reach the pins within five cycles, and
        no read passes an unmade choice.
      - Back-to-back fragments otherwise push express latency past 16 cycles (second
