@@ -14,12 +14,8 @@ source [file join $::env(FLOW_DIR) clock_balance.tcl]
 # 108 um from its four multiplexer inputs over 186 um of routed wire, 382.5 ps at SS
 # extracted. With 80 um (route-16 and route-17, 3,810 buffers in 2,727 nets against 1,716
 # in 1,361) the worst such pin read 277 to 292 ps at global route, against 322 ps.
-# Nets are also split at 64 loads. Route-19's one slew failure was a placement buffer's net
-# of 98 OR3x1 inputs spread over the context registers of an engine: 222 ps at its loads at
-# global route, under the margin, and 335 ps at FF after extraction.
 estimate_parasitics -global_routing
 set snapshot [placement_snapshot]
-set_max_fanout 64 [current_design]
 puts "Before repair: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 repair_design -slew_margin 25 -cap_margin 20 -max_wire_length 80 -verbose
 puts "After repair: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
