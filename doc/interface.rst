@@ -318,8 +318,8 @@ are cleared by that domain's reset.
      - RO
      - 0
      - ``[7:0]`` largest express latency of port 0 in core cycles, from the cycle in which
-       word 0 is written to its bank to the one in which the XGEM header is accepted at the
-       pins, saturating at 255. Only the frames named in the specification, Choice
+       the buffer write port takes word 0 to the one in which the XGEM header is accepted
+       at the pins, saturating at 255. Only the frames named in the specification, Choice
        loop and latency, are counted.
    * - ``0x024``
      - ``EXPRESS_LATENCY1``

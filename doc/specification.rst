@@ -387,6 +387,15 @@ reads of a run that starts from idle, the read after a second read, and the firs
 fragment in another bank. Ingress needs at most 82.5% of the write slots (98.5 Gb/s into
 119.4 Gb/s).
 
+An express frame's word 0 goes ahead of every other word, because the express pending flag
+waits for its write (see `Choice loop and latency`_). When it arrives while a chosen word
+waits, it is written in its own cycle in place of that word, which stays queued. When a
+primary read cancels its write, it is chosen for the next cycle ahead of every queued word,
+whatever reads are expected, and retried in each following cycle until it is written. Like
+any word, it waits behind an older word for bank 0. The buffer registers whether a word for
+bank 0 is queued, so that the choice between the chosen word and word 0 waits for no slot
+decode before the bank pins.
+
 Because the writer may write words out of order, the packet buffer reports
 ``express_written``, the number of leading words of the current express frame that are
 written with every earlier word also written. The engines use this count and never a
@@ -612,18 +621,22 @@ In the RTL the flag takes three cycles from the write instead of one. The packet
 count includes word 0 from cycle 1, the burst unit registers the push in cycle 2, and the
 scheduler registers the flag in cycle 3. Every cycle of flag delay moves the whole table
 by one cycle, so the RTL's worst case is cycle 15, or 16 after a collision, which meets
-the limit with no margin. The latency counts from the write of word 0 to its bank, so a
-wait in the write queue (see `Bank access`_) comes before it. Primary reads that cancel the
-write can hold word 0 there for several cycles (five in one workload trace).
+the limit with no margin when word 0 is written in the cycle that the buffer write port
+takes it. The latency counts from that take, so each cycle that word 0 waits in the write
+queue adds one. Word 0 therefore goes ahead of every other queued word (see `Bank
+access`_), but a primary read of bank 0 still cancels its write. When both engines read
+bank 0 in the cycle of the take and in the next, or an older word for bank 0 is written in
+the cycle of the take, word 0 is written two cycles late. A frame that meets this and the
+worst case of the table reaches the pins in cycle 17, one cycle over the limit.
 
-Each engine measures the latency from the cycle in which the frame's word 0 is written to
-its bank to the cycle in which its header is accepted at the pins, and keeps the
-largest value in ``EXPRESS_LATENCYn``. It counts only frames that find no other express
-frame waiting on their port and see ``egN_ready`` high throughout. An express frame of the
-port that is still leaving the pins counts as waiting, so a frame queued behind it is
-neither held to the limit nor counted. A frame is also left
-out when another express frame of its port is chosen ahead of it, and express frames for
-the other port do not disturb the measurement. The bench takes the larger of the two
+Each engine measures the latency from the cycle in which the buffer write port takes the
+frame's word 0 (``write_valid`` and ``write_ready`` high) to the cycle in which its header
+is accepted at the pins, and keeps the largest value in ``EXPRESS_LATENCYn``. It counts
+only frames that find no other express frame waiting on their port and see ``egN_ready``
+high throughout. An express frame of the port that is still leaving the pins counts as
+waiting, so a frame queued behind it is neither held to the limit nor counted. A frame is
+also left out when another express frame of its port is chosen ahead of it, and express
+frames for the other port do not disturb the measurement. The bench takes the larger of the two
 registers as its express latency figure and holds it to 16 cycles.
 
 Egress throughput

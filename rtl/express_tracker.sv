@@ -24,7 +24,6 @@ module express_tracker (
     output logic [7:0]  frame_accepted,
     output logic [7:0]  frame_accepted_now,
     output logic [7:0]  frame_written,
-    output logic        frame_written_start,
     output logic        frame_ended,
     output logic        frame_bad,
     output logic [4:0]  frame_cell_count,
@@ -38,7 +37,6 @@ module express_tracker (
 
     logic       word_accepted;
     logic       word_first;
-    logic       written_seen;
 
     assign word_accepted = write_valid & write_ready & write_express;
     assign word_first = word_accepted & (write_index == 7'd0);
@@ -79,19 +77,6 @@ module express_tracker (
                 frame_ended <= 1'b1;
                 frame_bad <= express_end_bad;
             end
-        end
-    end
-
-    // Signal the first word of a new frame written to its bank
-    assign frame_written_start = frame_valid & ~written_seen & (express_written != 8'd0) & ~word_first;
-
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            written_seen <= 1'b0;
-        end else if (word_first) begin
-            written_seen <= 1'b0;
-        end else if (frame_written_start) begin
-            written_seen <= 1'b1;
         end
     end
 

@@ -150,7 +150,6 @@ module fragment_engine #(
     logic       tracker_start;
     logic [7:0] tracker_accepted;
     logic [7:0] tracker_written;
-    logic       tracker_written_start;
     logic       tracker_ended;
     logic       tracker_bad;
     logic [4:0] tracker_cell_count;
@@ -179,7 +178,6 @@ module fragment_engine #(
         .frame_accepted      (tracker_accepted),
         .frame_accepted_now  (express_received_words),
         .frame_written       (tracker_written),
-        .frame_written_start (tracker_written_start),
         .frame_ended         (tracker_ended),
         .frame_bad           (tracker_bad),
         .frame_cell_count    (tracker_cell_count),
@@ -2611,15 +2609,11 @@ module fragment_engine #(
                 latency_count <= latency_count + 8'd1;
             end
 
-            // Start on every frame's word 0 unless a frame of this port is measured, and count
-            // from the cycle in which word 0 is written to its bank. The written count shows the
-            // word one cycle after that write, so the count restarts at 2 then.
+            // Start at the write port's take of every frame's word 0, unless a frame of this
+            // port is measured
             if (tracker_start && !latency_measuring) begin
                 latency_state <= LATENCY_STARTED;
                 latency_count <= 8'd1;
-            end
-            if (tracker_written_start && (latency_state == LATENCY_STARTED)) begin
-                latency_count <= 8'd2;
             end
 
             // Keep a frame of this port that finds no other express frame waiting on the port

@@ -138,19 +138,28 @@ module packet_buffer (
 
     // Drive this cycle's write from the choice register
     // The write was chosen in the previous cycle. Without a queued word chosen, the write port takes
-    // the arriving word at once unless an older word for its bank is still queued.
+    // the arriving word at once unless an older word for its bank is still queued. An express frame's
+    // word 0 also goes ahead of a chosen word, which stays queued, because the express pending flag
+    // waits for its write. The bank 0 flag is registered to keep the slot decode off the bank pins.
     logic               write_pending;
+    logic               write_first;
     logic [Slots-1:0]   write_slot;
     logic [Banks-1:0]   write_bank;
+    logic               bank_first_queued;
+    logic               express_now;
+    logic               incoming_now;
     logic [7:0]         write_chosen_cell;
     logic [127:0]       write_chosen_data;
     logic [Banks-1:0]   write_bank_now;
     logic [7:0]         write_bus_cell;
     logic [127:0]       write_bus_data;
 
-    assign write_bank_now = write_pending ? write_bank : (incoming_bank & {Banks{write_accept}} & ~queued_bank);
-    assign write_bus_cell = write_pending ? write_chosen_cell : write_cell;
-    assign write_bus_data = write_pending ? write_chosen_data : write_data;
+    assign express_now = write_pending & write_valid & write_ready & write_express & (write_index == 7'd0)
+                       & ~bank_first_queued;
+    assign incoming_now = ~write_pending | express_now;
+    assign write_bank_now = incoming_now ? (incoming_bank & {Banks{write_accept}} & ~queued_bank) : write_bank;
+    assign write_bus_cell = incoming_now ? write_cell : write_chosen_cell;
+    assign write_bus_data = incoming_now ? write_data : write_chosen_data;
 
     // Cancel the write on a bank that a primary read takes
     // Reads win their bank, so a primary request of this cycle only cancels the write. The word stays
@@ -163,8 +172,8 @@ module packet_buffer (
 
     assign bank_written = write_bank_now & ~bank_primary;
     assign write_done = |bank_written;
-    assign slot_written = write_slot & {Slots{write_pending & write_done}};
-    assign incoming_write = ~write_pending & write_done;
+    assign slot_written = write_slot & {Slots{~incoming_now & write_done}};
+    assign incoming_write = incoming_now & write_done;
     assign incoming_store = write_accept & ~incoming_write;
 
     // Predict the banks of next cycle's primary reads
@@ -229,12 +238,33 @@ module packet_buffer (
         end
     end
 
-    assign write_retry = write_pending & ~write_done & ~|(write_bank & bank_predicted) & ~|(eligible & slot_before_write);
+    assign write_retry = write_pending & (express_now | ~write_done)
+                       & (write_first | (~|(write_bank & bank_predicted) & ~|(eligible & slot_before_write)));
 
     // Pick the arriving word when it is stored and no slot can go
     logic incoming_pick;
 
     assign incoming_pick = incoming_store & ~any_eligible & ~|(incoming_bank & (bank_blocked | queued_bank));
+
+    // Choose an express frame's word 0 ahead of every other word, and retry it whatever the predicted
+    // reads, because the express pending flag waits for its write. Only the current frame's word 0 is
+    // marked express with index 0, and it waits behind an older word for bank 0 as any word does.
+    logic [Slots-1:0] express_pick;
+    logic             express_slot_pick;
+    logic             express_incoming_pick;
+    logic             express_pick_any;
+
+    always_comb begin
+        for (int s = 0; s < Slots; s++) begin
+            express_pick[s] = candidate[s] & slot_express[s] & (slot_index[s] == 7'd0) & slot_bank[s][0]
+                            & ~(write_pending & write_bank[0]);
+        end
+    end
+
+    assign express_slot_pick = |express_pick;
+    assign express_incoming_pick = incoming_store & write_express & (write_index == 7'd0) & ~queued_bank[0]
+                                 & ~(write_pending & write_bank[0]);
+    assign express_pick_any = (express_slot_pick | express_incoming_pick) & ~(write_retry & write_first);
 
     // Choose the slot for an arriving word
     logic [Slots-1:0] free_slot;
@@ -255,18 +285,25 @@ module packet_buffer (
     logic [7:0]       pick_cell;
     logic [127:0]     pick_data;
 
-    assign write_load = ~write_retry & (any_eligible | incoming_pick);
+    logic             write_keep;
+    logic             pick_from_slot;
+    logic [Slots-1:0] pick_chosen;
+
+    assign write_keep = write_retry & ~express_pick_any;
+    assign write_load = express_pick_any | (~write_retry & (any_eligible | incoming_pick));
+    assign pick_from_slot = express_slot_pick | (~express_incoming_pick & any_eligible);
+    assign pick_chosen = express_slot_pick ? express_pick : write_pick;
 
     always_comb begin
-        if (any_eligible) begin
-            pick_slot = write_pick;
+        if (pick_from_slot) begin
+            pick_slot = pick_chosen;
             pick_bank = '0;
             pick_cell = '0;
             pick_data = '0;
             for (int s = 0; s < Slots; s++) begin
-                pick_bank = pick_bank | (slot_bank[s] & {Banks{write_pick[s]}});
-                pick_cell = pick_cell | (slot_cell[s] & {8{write_pick[s]}});
-                pick_data = pick_data | (slot_data[s] & {128{write_pick[s]}});
+                pick_bank = pick_bank | (slot_bank[s] & {Banks{pick_chosen[s]}});
+                pick_cell = pick_cell | (slot_cell[s] & {8{pick_chosen[s]}});
+                pick_data = pick_data | (slot_data[s] & {128{pick_chosen[s]}});
             end
         end else begin
             pick_slot = free_slot;
@@ -279,11 +316,13 @@ module packet_buffer (
     always_ff @(posedge clk) begin
         if (reset) begin
             write_pending <= 1'b0;
+            write_first <= 1'b0;
             write_slot <= '0;
             write_bank <= '0;
         end else begin
-            write_pending <= write_retry | write_load;
-            if (~write_retry) begin
+            write_pending <= write_keep | write_load;
+            if (~write_keep) begin
+                write_first <= express_pick_any;
                 write_slot <= pick_slot;
                 write_bank <= pick_bank;
             end
@@ -366,13 +405,14 @@ module packet_buffer (
         end
     end
 
-    // Check the one-hot banks against the bank numbers
+    // Check the one-hot banks against the bank numbers, and the bank 0 flag against the queue
     always_ff @(posedge clk) begin
         if (!reset && reset_seen_q) begin
             for (int e = 0; e < 2; e++) begin
                 assert (read_bank_hot[e] == (8'b1 << read_bank[e]));
                 assert (read_second_bank_hot[e] == (8'b1 << read_second_bank[e]));
             end
+            assert (bank_first_queued == queued_bank[0]);
         end
     end
 
@@ -417,6 +457,15 @@ module packet_buffer (
     assign new_express_frame = write_accept & write_express & (write_index == 7'd0);
     assign slot_valid_next = (slot_valid & ~slot_written) | (free_slot & {Slots{incoming_store}});
 
+    // Note a queued word for bank 0 in the next cycle
+    logic [Slots-1:0] slot_first_bank_next;
+
+    always_comb begin
+        for (int s = 0; s < Slots; s++) begin
+            slot_first_bank_next[s] = (incoming_store & free_slot[s]) ? (write_word == 3'd0) : slot_bank[s][0];
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (reset) begin
             slot_valid <= '0;
@@ -424,9 +473,11 @@ module packet_buffer (
             slot_older <= '0;
             slot_age <= '0;
             write_ready <= 1'b0;
+            bank_first_queued <= 1'b0;
         end else begin
             slot_valid <= slot_valid_next;
             write_ready <= ~&slot_valid_next;
+            bank_first_queued <= |(slot_valid_next & slot_first_bank_next);
             for (int s = 0; s < Slots; s++) begin
                 if (incoming_store & free_slot[s]) begin
                     slot_express[s] <= write_express;
