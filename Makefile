@@ -25,5 +25,5 @@ include flow/flow.mk
 include tb/verify.mk
 
 # Checks that CI runs on every landing
-ci: model-test bench ci-coverage ci-seeds link-check ci-flow
+ci: model-test bench ci-coverage ci-seeds link-check take-check ci-flow
 	@echo "ci: every step above passed"

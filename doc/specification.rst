@@ -637,7 +637,11 @@ high throughout. An express frame of the port that is still leaving the pins cou
 waiting, so a frame queued behind it is neither held to the limit nor counted. A frame is
 also left out when another express frame of its port is chosen ahead of it, and express
 frames for the other port do not disturb the measurement. The bench takes the larger of the two
-registers as its express latency figure and holds it to 16 cycles.
+registers as its express latency figure and holds it to 16 cycles. ``test=express_busy``
+sends express frames of 1 to 160 bytes while both engines stream backlogs of long
+preemptible frames, so that word 0 often meets a read of bank 0 or a chosen write at its
+take. ``make take-check`` binds a second count into a copy of the bench, started at the
+take of word 0, and compares the register with it for every measured frame.
 
 Egress throughput
 =================

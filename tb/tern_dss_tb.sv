@@ -3250,6 +3250,49 @@ module tern_dss_tb;
         check_counters();
     endtask
 
+    // Express latency while both engines stream preemptible backlogs
+    // The express frames arrive at random phases of both read streams, so that word 0 often meets a
+    // read of bank 0 or a busy write port at its take. Ports alternate and each frame follows the
+    // one before by enough that every frame is measured on its own port.
+    task automatic test_express_busy();
+        bench_frame frame;
+        int worst;
+        int latency[PORTS];
+        for (int round = 0; round < 6; round++) begin
+            note($sformatf("express frames beside two read streams, round %0d", round));
+
+            // Build a backlog of long frames on both ports
+            set_ready(READY_NEVER, READY_NEVER);
+            for (int count = 0; count < 8; count++) begin
+                board.add(make_frame(1, 0, 80 + count, random.range(1200, 1518)));
+                frame = make_frame(0, 0, 120 + count, random.range(1200, 1518));
+                board.add(frame);
+            end
+            wait_sent(frame);
+            wait_cycles(INGRESS_LATENCY_CYCLES);
+
+            // Release both framers and send express frames of any length while the backlogs drain
+            set_ready(READY_ALWAYS, READY_ALWAYS);
+            for (int count = 0; count < 8; count++) begin
+                frame = make_frame((round + count) % 2, 1, random.range(0, EXPRESS_QUEUES - 1), random.range(1, 160));
+                frame.gap_before = random.range(12, 30);
+                board.add(frame);
+            end
+            drain(3000);
+        end
+
+        // Expect both ports measured within the limit
+        read_express_latency(worst, latency[0], latency[1]);
+        note($sformatf("EXPRESS_LATENCY0 %0d, EXPRESS_LATENCY1 %0d", latency[0], latency[1]));
+        for (int port = 0; port < PORTS; port++) begin
+            if (latency[port] == 0 || latency[port] > 16) begin
+                fail($sformatf("EXPRESS_LATENCY%0d reads %0d after express frames beside two read streams", port,
+                               latency[port]));
+            end
+        end
+        check_counters();
+    endtask
+
     // Drain backlogs of several ONUs taking turns, on one port or both, and return the lower of
     // the ports' words per counted cycle
     task automatic drain_onus(bit [1:0] ports, int onus, int count, int low, int high, output real ratio);
@@ -3444,6 +3487,7 @@ module tern_dss_tb;
             "descriptor_drops": test_descriptor_drops();
             "express_ends_short": test_express_ends_short();
             "latency_ports": test_latency_ports();
+            "express_busy": test_express_busy();
             "reset_all": begin
                 check_drop_counters = 0;
                 expect_no_overflow = 0;

@@ -4,7 +4,7 @@ PYTHON ?= python3
 SCAN_FLUSH_DATABASE ?= build/tern_dss/results/asap7/tern_dss/base/6_final.odb
 RESET_SIM_NETLIST ?= build/tern_dss/results/asap7/tern_dss/base/1_2_yosys.v
 
-.PHONY: scan-flush reset-sim ci-coverage bench-seeds ci-seeds queues-32 link-check
+.PHONY: scan-flush reset-sim ci-coverage bench-seeds ci-seeds queues-32 link-check take-check
 
 # Shift a pattern through every scan chain of the database
 scan-flush:
@@ -37,7 +37,8 @@ bench-seeds:
 # two descriptor drops in one cycle. test=express_ends_short and
 # test=latency_ports check the express read stream of a frame that ends short and the latency
 # monitor beside an express frame for the other port, and test=drr_rates the egress rate of
-# DRR visits of short frames.
+# DRR visits of short frames. test=express_busy holds the express latency registers to 16 cycles
+# while both engines stream preemptible backlogs.
 CI_SEEDS_OUT ?= build/bench_seeds_ci
 
 ci-seeds: queues-32
@@ -53,7 +54,8 @@ ci-seeds: queues-32
 		write_guard:13 broken_skip:1 broken_skip:2 broken_skip:3 broken_skip:4 scrambler_state:1 \
 		scrambler_state:2 scrambler_state:3 scrambler_state:4 express_admission:1 express_admission:2 \
 		express_queues express_overrun:1 express_overrun:2 stray_control start_crc short_express \
-		descriptor_drops express_ends_short:1 express_ends_short:2 latency_ports:1 latency_ports:2 drr_rates
+		descriptor_drops express_ends_short:1 express_ends_short:2 latency_ports:1 latency_ports:2 drr_rates \
+		express_busy:1 express_busy:2
 
 # Run test=express_queues on a copy of the bench and the RTL with EXPRESS_QUEUES set to 32, the
 # largest value accepted. The sign-off bench may not override a parameter, so the copy changes the
@@ -79,7 +81,8 @@ queues-32:
 # fragment engines, failing on a mismatch, or on a run that starts frames of two cells or more
 # and follows no link. A run that signoff/pending lists as a bench miss must fail, and with no
 # link check error; one that it does not list must pass. The sign-off bench may not reach inside the design, so the check builds
-# its own copy of the bench.
+# its own copy of the bench. The copy also carries the express take check of take-check, and an
+# error of that check fails a run that is not listed.
 # LINK_CHECK_RTL names another RTL folder, such as a faulted copy.
 LINK_CHECK_RTL ?= rtl
 LINK_CHECK_OUT ?= build/link_check
@@ -94,7 +97,8 @@ link-check:
 	@echo "Building the bench with the link check from $(LINK_CHECK_RTL)"
 	verilator --binary --timing -Wno-fatal -j $(LINK_CHECK_JOBS) --top-module tern_dss_tb -Mdir $(LINK_CHECK_OUT)/obj \
 		tb/tern_dss_bench_pkg.sv tb/link_shadow_check.sv tb/interlaken_lane_source.sv tb/xgem_egress_monitor.sv \
-		tb/ahb_master.sv tb/tern_dss_tb.sv $(LINK_CHECK_RTL)/*.sv tb/models/*.v > $(LINK_CHECK_OUT)/build.log 2>&1
+		tb/express_take_check.sv tb/ahb_master.sv tb/tern_dss_tb.sv $(LINK_CHECK_RTL)/*.sv tb/models/*.v \
+		> $(LINK_CHECK_OUT)/build.log 2>&1
 	@echo "Running $(LINK_CHECK_TESTS)"
 	echo $(LINK_CHECK_TESTS) | tr ' ' '\n' | xargs -P $(LINK_CHECK_JOBS) -I{} sh -c \
 		'$(LINK_CHECK_OUT)/obj/Vtern_dss_tb +test={} +period_ns=1.07167 > $(LINK_CHECK_OUT)/{}.log 2>&1; true'
@@ -121,3 +125,34 @@ link-check:
 	done; \
 	echo "link check: $$misses failing runs"; \
 	[ $$misses -eq 0 ]
+
+# Compare EXPRESS_LATENCYn with a count from the buffer write port's take of each measured frame's
+# word 0, made by express_take_check.sv in the bench copy that link-check builds. A run fails on a
+# mismatch or when it measures no frame, and the runs together must measure frames whose word 0
+# was written to its bank after its take, so that the two start points differ. test=express_busy
+# meets such takes at every seed, and the workload seeds add the random traffic.
+TAKE_CHECK_RUNS ?= express_busy:1 express_busy:2 express_busy:3 express_busy:4 workload:1 workload:2 \
+	workload:3 workload:4
+
+take-check: link-check
+	@misses=0; late=0; \
+	for run in $(TAKE_CHECK_RUNS); do \
+		test=$${run%%:*}; \
+		seed=$${run#*:}; \
+		log=$(LINK_CHECK_OUT)/take_$${test}_$$seed.log; \
+		echo "Running test=$$test at seed $$seed with the take check"; \
+		$(LINK_CHECK_OUT)/obj/Vtern_dss_tb +test=$$test +seed=$$seed +period_ns=1.07167 > $$log 2>&1; \
+		summary=$$(grep -a 'take check: [0-9]* frames measured' $$log | sed 's/.*take check: //'); \
+		frames=$$(echo "$$summary" | sed -n 's/^\([0-9]*\) frames measured.*/\1/p'); \
+		waited=$$(echo "$$summary" | sed -n 's/.*, \([0-9]*\) with word 0 written after its take.*/\1/p'); \
+		error=$$(grep -a -m 1 '^ERROR.*take check\|%Error' $$log); \
+		if [ -n "$$frames" ] && [ "$$frames" -gt 0 ] && [ -z "$$error" ]; then \
+			echo "test=$$test seed $$seed: $$summary"; \
+			late=$$((late + waited)); \
+		else \
+			echo "test=$$test seed $$seed: FAIL $${error:-no frame measured}"; \
+			misses=$$((misses + 1)); \
+		fi; \
+	done; \
+	echo "take check: $$misses failing runs, $$late frames with word 0 written after its take"; \
+	[ $$misses -eq 0 ] && [ $$late -gt 0 ]
