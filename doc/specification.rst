@@ -391,8 +391,10 @@ An express frame's word 0 goes ahead of every other word, because the express pe
 waits for its write (see `Choice loop and latency`_). When it arrives while a chosen word
 waits, it is written in its own cycle in place of that word, which stays queued. When a
 primary read cancels its write, it is chosen for the next cycle ahead of every queued word,
-whatever reads are expected, and retried in each following cycle until it is written. Like
-any word, it waits behind an older word for bank 0. The buffer registers whether a word for
+whatever reads are expected, and retried in each following cycle until it is written.
+Queued words of earlier express frames go first in the same way, oldest first, because the
+written count of the new frame stays at zero until they are written. Like any word, each of
+these waits behind an older word for its bank. The buffer registers whether a word for
 bank 0 is queued, so that the choice between the chosen word and word 0 waits for no slot
 decode before the bank pins.
 

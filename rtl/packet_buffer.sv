@@ -247,8 +247,11 @@ module packet_buffer (
     assign incoming_pick = incoming_store & ~any_eligible & ~|(incoming_bank & (bank_blocked | queued_bank));
 
     // Choose an express frame's word 0 ahead of every other word, and retry it whatever the predicted
-    // reads, because the express pending flag waits for its write. Only the current frame's word 0 is
-    // marked express with index 0, and it waits behind an older word for bank 0 as any word does.
+    // reads, because the express pending flag waits for its write. Words of earlier express frames go
+    // first, oldest first, because the written count stays at zero until they are written. Only the
+    // current frame's word 0 is marked express with index 0, and each of these words waits behind an
+    // older word for its bank as any word does.
+    logic [Slots-1:0] express_lead;
     logic [Slots-1:0] express_pick;
     logic             express_slot_pick;
     logic             express_incoming_pick;
@@ -256,8 +259,11 @@ module packet_buffer (
 
     always_comb begin
         for (int s = 0; s < Slots; s++) begin
-            express_pick[s] = candidate[s] & slot_express[s] & (slot_index[s] == 7'd0) & slot_bank[s][0]
-                            & ~(write_pending & write_bank[0]);
+            express_lead[s] = candidate[s] & (slot_older[s] | (slot_express[s] & (slot_index[s] == 7'd0)))
+                            & ~|(slot_bank[s] & write_bank & {Banks{write_pending}});
+        end
+        for (int s = 0; s < Slots; s++) begin
+            express_pick[s] = express_lead[s] & ~|(express_lead & slot_ahead[s]);
         end
     end
 
