@@ -360,7 +360,9 @@ Need comes first because a read that waits a cycle behind three words or more st
 reaches the aligner in time, while one with two words or fewer ahead can cost an egress
 cycle. A stalled engine fills its prefetch queue and so never needs the bank. The engine
 registers its need (``read_urgent``) from its count of words ahead, so the grants wait for
-no sum.
+no sum. An engine's first read of an express frame also counts as in need until it is
+granted, so that a needy engine of the other port cannot hold word 0 back for more than one
+cycle.
 
 The first read of a new fragment starts a run, even right after a granted read, and also
 when it was paired as a second read and not granted. Every frame starts in bank 0, so a

@@ -1303,6 +1303,10 @@ module fragment_engine #(
     // The flag is registered from sums made ahead for each issue count, so the grants only pick it.
     logic [2:0] urgent_kept;
     logic [2:0] urgent_taken;
+    logic       read_urgent_count;
+    logic       express_first_wait;
+
+    assign read_urgent = read_urgent_count | express_first_wait;
 
     always_comb begin
         for (int k = 0; k < 3; k++) begin
@@ -1311,13 +1315,24 @@ module fragment_engine #(
         end
     end
 
+    // Rank an express frame's first read as needy until it is granted
     always_ff @(posedge clk) begin
         if (reset) begin
-            read_urgent <= 1'b1;
+            express_first_wait <= 1'b0;
+        end else if (choice_normal && choose_express) begin
+            express_first_wait <= 1'b1;
+        end else if (first_issue) begin
+            express_first_wait <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            read_urgent_count <= 1'b1;
         end else if (aligner_take) begin
-            read_urgent <= pick_issued(urgent_taken, first_issue, second_issue);
+            read_urgent_count <= pick_issued(urgent_taken, first_issue, second_issue);
         end else begin
-            read_urgent <= pick_issued(urgent_kept, first_issue, second_issue);
+            read_urgent_count <= pick_issued(urgent_kept, first_issue, second_issue);
         end
     end
 
@@ -2088,7 +2103,7 @@ module fragment_engine #(
     // Check the urgency flag against the count of words ahead of the aligner
     always_ff @(posedge clk) begin
         if (!reset && reset_seen_q) begin
-            assert (read_urgent == (reserved <= 4'd2));
+            assert (read_urgent_count == (reserved <= 4'd2));
         end
     end
 
