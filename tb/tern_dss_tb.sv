@@ -3434,6 +3434,83 @@ module tern_dss_tb;
         check_counters();
     endtask
 
+    // Backlogs of three-word frames on both ports, released a few cycles apart, with preemptible
+    // frames arriving at the full lane rate while they drain
+    // The engines then keep a fixed phase against each other, and the arriving words must still find
+    // every bank. Arrivals for the backlog's own ONU wait behind it, and arrivals for other ONUs are read
+    // soon after they are enqueued, while their last words may still be queued for a bank.
+    task automatic test_write_starve();
+        int offsets[8] = '{2, 2, 0, 1, 3, 2, 0, 3};
+        int lows[8] = '{64, 49, 64, 64, 49, 64, 57, 49};
+        bit own_onu[8] = '{1, 1, 1, 1, 0, 0, 1, 0};
+        bench_frame frame;
+        logic [31:0] frames_in;
+        longint start;
+        int arrivals;
+        int port;
+
+        set_ready(READY_ALWAYS, READY_ALWAYS);
+        u_ahb.read(REG_FRAMES_IN, frames_in);
+        for (int round = 0; round < 8; round++) begin
+            note($sformatf("round %0d: backlogs of 41 to 48-byte frames, port 1 released %0d cycles after port 0, %0d to 64-byte arrivals for %s",
+                           round, offsets[round], lows[round], own_onu[round] ? "the backlog ONUs" : "other ONUs"));
+
+            // Store 60 frames for one ONU of each port behind held framers
+            set_ready(READY_NEVER, READY_NEVER);
+            stream.gap_max = 0;
+            for (int index = 0; index < 60; index++) begin
+                for (port = 0; port < PORTS; port++) begin
+                    frame = make_frame(port, 0, 70 + port, random.range(41, 48));
+                    board.add(frame);
+                end
+            end
+            wait_sent(frame);
+
+            // Keep preemptible frames waiting at the lanes from here on
+            arrivals = 0;
+            start = cycle;
+            while (cycle - start < longint'(INGRESS_LATENCY_CYCLES)) begin
+                while (stream.pending.size() < 4) begin
+                    port = random.range(0, 1);
+                    board.add(make_frame(port, 0, own_onu[round] ? 70 + port : random.range(100, 131),
+                                         random.range(lows[round], 64)));
+                    arrivals++;
+                end
+                @(posedge core_clk);
+            end
+
+            // Release port 0, then port 1 after the offset
+            ready_mode[0] = READY_ALWAYS;
+            wait_cycles(offsets[round]);
+            ready_mode[1] = READY_ALWAYS;
+
+            // Go on arriving until well after both backlogs have left
+            start = cycle;
+            while (cycle - start < 400) begin
+                while (stream.pending.size() < 4) begin
+                    port = random.range(0, 1);
+                    board.add(make_frame(port, 0, own_onu[round] ? 70 + port : random.range(100, 131),
+                                         random.range(lows[round], 64)));
+                    arrivals++;
+                end
+                @(posedge core_clk);
+            end
+
+            // Drain, then check the lanes and the frame count
+            drain(3000);
+            note($sformatf("round %0d: %0d arrivals", round, arrivals));
+            expect_growth(REG_FRAMES_IN, frames_in, 120 + arrivals, "FRAMES_IN");
+            for (int lane = 0; lane < LANES; lane++) begin
+                expect_counter(REG_LANE_OVERFLOW0 + 16'(4 * lane), 0, $sformatf("LANE_OVERFLOW%0d", lane));
+            end
+            u_ahb.expect_read(REG_FREE_CELLS, CELLS, $sformatf("FREE_CELLS after round %0d", round));
+            if (errors > 0) begin
+                break;
+            end
+        end
+        check_counters();
+    endtask
+
     // Run selection
     initial begin
         real watchdog_ns;
@@ -3490,6 +3567,7 @@ module tern_dss_tb;
             "lane_lost": watchdog_ns = 150000.0;
             "broken_skip": watchdog_ns = 120000.0;
             "express_back_to_back": watchdog_ns = 90000.0;
+            "write_starve": watchdog_ns = 90000.0;
             "scrambler_state": watchdog_ns = 60000.0;
             "onu_heads": watchdog_ns = 1600000.0;
             "long_express", "buffer_full", "write_guard", "long_frames", "bad_header": watchdog_ns = 45000.0;
@@ -3547,6 +3625,7 @@ module tern_dss_tb;
             "express_ends_short": test_express_ends_short();
             "latency_ports": test_latency_ports();
             "express_back_to_back": test_express_back_to_back();
+            "write_starve": test_write_starve();
             "reset_all": begin
                 check_drop_counters = 0;
                 expect_no_overflow = 0;

@@ -40,7 +40,10 @@ bench-seeds:
 # DRR visits of short frames. test=onu_heads at seeds 1 and 2 drains 300 backlogs of one
 # single-cell frame for each ONU of a port and checks that every cell is freed, and
 # test=express_back_to_back checks that express frames of 41 to 64 bytes sent back to back
-# keep the lane rate with no elastic buffer overflow.
+# keep the lane rate with no elastic buffer overflow. test=write_starve at seeds 1 and 2 drains
+# backlogs of three-word frames on both ports, released zero to three cycles apart, while
+# preemptible frames of 49 to 64 bytes arrive at the full lane rate, and checks that no lane
+# overflows, every frame arrives intact and every cell is freed.
 CI_SEEDS_OUT ?= build/bench_seeds_ci
 
 ci-seeds: queues-32
@@ -57,7 +60,7 @@ ci-seeds: queues-32
 		scrambler_state:2 scrambler_state:3 scrambler_state:4 express_admission:1 express_admission:2 \
 		express_queues express_overrun:1 express_overrun:2 stray_control start_crc short_express \
 		descriptor_drops express_ends_short:1 express_ends_short:2 latency_ports:1 latency_ports:2 drr_rates \
-		onu_heads:1 onu_heads:2 express_back_to_back:1 express_back_to_back:2
+		onu_heads:1 onu_heads:2 express_back_to_back:1 express_back_to_back:2 write_starve:1 write_starve:2
 
 # Run test=express_queues on a copy of the bench and the RTL with EXPRESS_QUEUES set to 32, the
 # largest value accepted. The sign-off bench may not override a parameter, so the copy changes the
