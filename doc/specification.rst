@@ -404,8 +404,12 @@ and is chosen again later, so a word holds its slot until it is written and
 the chosen bank. A second read is granted only behind its engine's first slot of the same
 cycle, a granted primary or a padding word, so that data returns in stream order. The
 padding case follows an express frame whose last buffer word is padding, when the next
-fragment's first read is paired beside it. While the expectation holds, the readers can delay a word by at most two
-cycles. Each read that it misses costs one write cycle, which happens for the first two
+fragment's first read is paired beside it. While the expectation holds, the readers can
+delay a word by at most two cycles. It fails when both engines read three-word frames one
+cycle apart: each is then expected at bank 3 in the cycles that the other leaves, no queued
+word for bank 3 is ever chosen, and the queue fills with such words until a backlog ends.
+``test=write_starve`` shows this as a listed miss, with all eight slots held and the lanes
+overflowing. Each read that it misses costs one write cycle, which happens for the first two
 reads of a run that starts from idle, the read after a second read, and the first read of a
 fragment in another bank. Ingress needs at most 82.5% of the write slots (98.5 Gb/s into
 119.4 Gb/s).
@@ -662,8 +666,10 @@ takes it. The latency counts from that take, so each cycle that word 0 waits in 
 queue adds one. Word 0 therefore goes ahead of every other queued word (see `Bank
 access`_), but a primary read of bank 0 still cancels its write. When both engines read
 bank 0 in the cycle of the take and in the next, or an older word for bank 0 is written in
-the cycle of the take, word 0 is written two cycles late. A frame that meets this and the
-worst case of the table reaches the pins in cycle 17, one cycle over the limit.
+the cycle of the take, word 0 is written two cycles late, and later still behind earlier
+express words (five cycles once in the workload). A frame that meets this and the worst case
+of the table reaches the pins in cycle 17 or later, over the limit. The workload reads 17
+cycles at 6 of 48 seeds, and the miss is listed in ``signoff/pending``.
 
 Each engine measures the latency from the cycle in which the buffer write port takes the
 frame's word 0 (``write_valid`` and ``write_ready`` high) to the cycle in which its header
