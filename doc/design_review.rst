@@ -698,3 +698,60 @@ CRC24 check values are wrong after a broken control word until the next real one
 harmless because a reopening SOP restarts the check. No probe combined a broken word with
 an overflow or a lane reset.
 
+Review of the bank order by need
+================================
+
+This review covers the bank order of ``c8a1832`` and ``3629c50`` (a primary read of an
+engine with two words or fewer ahead of its aligner first, the tie to the last loser, second
+reads behind a padding word, arriving preemptible words that yield to a needy engine's
+second read) and the express word 0 ahead of the write queue of ``fdd3ed1`` and ``8e68f31``.
+The reviewer had only the requirements and the specification, and worked the cases on the
+plan and on a cycle model of its stated rules. Each finding was then run against the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 10 40
+
+   * - ID
+     - Failing case
+     - Severity
+     - State
+   * - N1
+     - Both ports drain three-word frames (banks 0 to 2, then a pause) with their engines
+       one cycle apart while 49 to 64-byte frames arrive at the lane rate. Each engine is
+       expected at bank 3 in the cycles that the other leaves, so no queued bank-3 word is
+       chosen, every later one queues behind it, all eight slots fill and the lanes
+       overflow. The fault is older than the bank order and is in ``2aa744b`` too.
+     - serious
+     - open. ``test=write_starve`` fails at seeds 1 to 12 (seed 1: ``write_ready`` low for
+       174 cycles, every ``LANE_OVERFLOWn`` at 2, 39 frames lost) and stands as a listed
+       miss. A copy of the buffer that ignores the expected banks for one choice after a
+       cycle in which no write was chosen while words were queued passes it at seeds 1 to
+       12 and changes no other run that was tried. It is not made here.
+   * - N2
+     - An express frame's first read starts with three or four words ahead of its aligner
+       and so without need, and a needy engine of the other port reading one-word frames
+       wins bank 0 in two cycles running. The header reaches the pins two cycles late.
+     - serious
+     - fixed in ``bdb6c15``: the first read of an express frame counts as in need until it
+       is granted. The workload at seed 40 read 18 cycles before the fix and meets 16 after.
+   * - N3
+     - The latency counted from the bank write leaves out the write queue, and a word 0
+       behind queued words is written later.
+     - serious
+     - The register and the bench count from the take of word 0, and word 0 and earlier
+       express words go ahead of the queue. The workload still reads 17 cycles at 6 of 48
+       seeds, where reads hold bank 0 at the take, listed in ``signoff/pending``.
+   * - N4
+     - A preemptible frame is enqueued while one of its words waits in the queue, and its
+       engine reads that word before it is written.
+     - moderate
+     - no fault in the RTL. A read of a word that is still queued is served from the queue,
+       as the interface states, and ``test=write_starve`` saw one such read with correct
+       data.
+   * - N5
+     - An arriving word yields to a second read that cannot be granted, and the plan's
+       count of lost write cycles and its refinement rows omit the yield and the six-word
+       prefetch queue.
+     - minor
+     - open. No run was made for the yield to an ungranted read, and the rows are not added.
