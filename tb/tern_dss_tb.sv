@@ -3332,6 +3332,138 @@ module tern_dss_tb;
         check_counters();
     endtask
 
+    // Express word 0 of port 0 against one-word frames that start on an idle port 1
+    // Port 0 drains a backlog of long frames while each trial sends a burst of one-word frames for
+    // several ONUs of port 1 and an express frame for port 0, so that both engines often start reads
+    // of bank 0 in the same cycles. The offset between the burst and the express frame sweeps both
+    // orders. In every other round port 1's framer is held through the burst and released near the
+    // express frame, so that its engine has fragments ready. Every other trial mixes in frames of nine
+    // words, whose last read in bank 0 the next frame's first read can follow in the next cycle.
+    task automatic test_express_need();
+        bench_frame frame;
+        bench_frame express;
+        bench_frame burst[$];
+        int worst;
+        int latency[PORTS];
+        int previous;
+        int offset;
+        int trial;
+        int frames;
+        int length;
+        longint words;
+        longint cycles;
+        int waited;
+        bit hold;
+        real ratio;
+        previous = 0;
+        trial = 0;
+        for (int round = 0; round < 24; round++) begin
+            hold = round % 2;
+            note($sformatf("round %0d, port 1 framer %s", round,
+                           hold ? string'("held through each burst") : string'("ready")));
+
+            // Build a backlog of long frames on port 0 behind a held framer
+            set_ready(READY_NEVER, READY_ALWAYS);
+            for (int count = 0; count < 16; count++) begin
+                frame = make_frame(0, 0, 120 + count, random.range(1200, 1518));
+                board.add(frame);
+            end
+            wait_sent(frame);
+            wait_cycles(INGRESS_LATENCY_CYCLES);
+
+            // Release port 0 and count its words during the trials
+            set_ready(READY_ALWAYS, READY_ALWAYS);
+            wait_cycles(random.range(20, 40));
+            words = 0;
+            cycles = 0;
+            for (int step = 0; step < 9; step++) begin
+                u_port0.clear_counts();
+                // Sweep the burst from 24 idle words after the express frame to 40 before it
+                offset = -24 + 2 * (trial % 33);
+                trial++;
+                if (hold) begin
+                    set_ready(READY_ALWAYS, READY_NEVER);
+                end
+                burst.delete();
+                frames = random.range(3, 6);
+                for (int count = 0; count < frames; count++) begin
+                    if (trial % 2 == 0 || random.chance(500)) begin
+                        length = random.range(1, 8);
+                    end else if (count % 2 == 0) begin
+                        length = random.range(129, 144);
+                    end else begin
+                        length = random.range(17, 120);
+                    end
+                    burst.push_back(make_frame(1, 0, 16 * count + random.range(0, 15), length));
+                    burst[count].gap_before = 0;
+                end
+                express = make_frame(0, 1, random.range(0, EXPRESS_QUEUES - 1), random.range(12, 160));
+                if (offset >= 0) begin
+                    foreach (burst[index]) begin
+                        board.add(burst[index]);
+                    end
+                    express.gap_before = offset;
+                    board.add(express);
+                end else begin
+                    express.gap_before = 0;
+                    board.add(express);
+                    burst[0].gap_before = -offset;
+                    foreach (burst[index]) begin
+                        board.add(burst[index]);
+                    end
+                end
+
+                // Release a held port 1 at a swept distance from the express frame's end at the lane pins
+                if (hold) begin
+                    wait_sent(express);
+                    wait_cycles(trial % 12);
+                    set_ready(READY_ALWAYS, READY_ALWAYS);
+                end
+
+                // Wait for the trial's frames and read the port 0 latency register
+                waited = 0;
+                while (!(express.delivered && burst[$].delivered) && waited < 2000) begin
+                    wait_cycles(10);
+                    waited += 10;
+                end
+                if (!express.delivered || !burst[$].delivered) begin
+                    fail($sformatf("trial %0d at offset %0d: frames missing after 2000 cycles", trial, offset));
+                end
+                words += u_port0.counted_words;
+                cycles += u_port0.counted_cycles;
+                read_express_latency(worst, latency[0], latency[1]);
+                if (latency[0] != previous) begin
+                    note($sformatf("trial %0d at offset %0d, %0d frames on port 1: EXPRESS_LATENCY0 rose to %0d", trial,
+                                   offset, burst.size(), latency[0]));
+                    previous = latency[0];
+                end
+                wait_cycles(random.range(10, 30));
+            end
+
+            // Expect one word a cycle on port 0 during the trials
+            ratio = (cycles > 0) ? real'(words) / real'(cycles) : 0.0;
+            note($sformatf("round %0d: port 0 sent %0d words in %0d counted cycles of the trials, %.4f a cycle", round,
+                           words, cycles, ratio));
+            if (ratio < 1.0) begin
+                fail($sformatf("port 0 sent %.4f words a cycle beside one-word frames on port 1", ratio));
+            end
+            drain(4000);
+        end
+
+        // Expect the express frames of port 0 measured within the limit
+        read_express_latency(worst, latency[0], latency[1]);
+        note($sformatf("EXPRESS_LATENCY0 %0d, EXPRESS_LATENCY1 %0d, worst %0d, lane-to-pin %0d to %0d", latency[0],
+                       latency[1], worst, board.express_latency_min, board.express_latency_max));
+        if (latency[0] == 0 || latency[0] > 16) begin
+            fail($sformatf("EXPRESS_LATENCY0 reads %0d after express frames beside one-word frames on port 1",
+                           latency[0]));
+        end
+        if (worst > 16) begin
+            fail($sformatf("express latency figure is %0d cycles", worst));
+        end
+        check_counters();
+    endtask
+
     // Drain backlogs of several ONUs taking turns, on one port or both, and return the lower of
     // the ports' words per counted cycle
     task automatic drain_onus(bit [1:0] ports, int onus, int count, int low, int high, output real ratio);
@@ -3533,6 +3665,7 @@ module tern_dss_tb;
             "lane_lost": watchdog_ns = 150000.0;
             "broken_skip": watchdog_ns = 120000.0;
             "express_back_to_back": watchdog_ns = 90000.0;
+            "express_need": watchdog_ns = 150000.0;
             "scrambler_state": watchdog_ns = 60000.0;
             "onu_heads": watchdog_ns = 1600000.0;
             "long_express", "buffer_full", "write_guard", "long_frames", "bad_header": watchdog_ns = 45000.0;
@@ -3591,6 +3724,7 @@ module tern_dss_tb;
             "latency_ports": test_latency_ports();
             "express_back_to_back": test_express_back_to_back();
             "express_busy": test_express_busy();
+            "express_need": test_express_need();
             "reset_all": begin
                 check_drop_counters = 0;
                 expect_no_overflow = 0;

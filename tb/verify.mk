@@ -41,7 +41,8 @@ bench-seeds:
 # single-cell frame for each ONU of a port and checks that every cell is freed, and
 # test=express_back_to_back checks that express frames of 41 to 64 bytes sent back to back
 # keep the lane rate with no elastic buffer overflow. test=express_busy holds the express
-# latency registers to 16 cycles while both engines stream preemptible backlogs.
+# latency registers to 16 cycles while both engines stream preemptible backlogs, and
+# test=express_need does so for port 0 while port 1 starts bursts of short frames in bank 0.
 CI_SEEDS_OUT ?= build/bench_seeds_ci
 
 ci-seeds: queues-32
@@ -58,7 +59,8 @@ ci-seeds: queues-32
 		scrambler_state:2 scrambler_state:3 scrambler_state:4 express_admission:1 express_admission:2 \
 		express_queues express_overrun:1 express_overrun:2 stray_control start_crc short_express \
 		descriptor_drops express_ends_short:1 express_ends_short:2 latency_ports:1 latency_ports:2 drr_rates \
-		onu_heads:1 onu_heads:2 express_back_to_back:1 express_back_to_back:2 express_busy:1 express_busy:2
+		onu_heads:1 onu_heads:2 express_back_to_back:1 express_back_to_back:2 express_busy:1 express_busy:2 \
+		express_need:1 express_need:2
 
 # Run test=express_queues on a copy of the bench and the RTL with EXPRESS_QUEUES set to 32, the
 # largest value accepted. The sign-off bench may not override a parameter, so the copy changes the
