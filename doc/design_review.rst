@@ -706,7 +706,8 @@ engine with two words or fewer ahead of its aligner first, the tie to the last l
 reads behind a padding word, arriving preemptible words that yield to a needy engine's
 second read) and the express word 0 ahead of the write queue of ``fdd3ed1`` and ``8e68f31``.
 The reviewer had only the requirements and the specification, and worked the cases on the
-plan and on a cycle model of its stated rules. Each finding was then run against the RTL.
+plan and on a cycle model of its stated rules. Each finding was then run against the RTL with a
+directed bench test.
 
 .. list-table::
    :header-rows: 1
@@ -733,8 +734,12 @@ plan and on a cycle model of its stated rules. Each finding was then run against
        and so without need, and a needy engine of the other port reading one-word frames
        wins bank 0 in two cycles running. The header reaches the pins two cycles late.
      - serious
-     - fixed in ``bdb6c15``: the first read of an express frame counts as in need until it
-       is granted. The workload at seed 40 read 18 cycles before the fix and meets 16 after.
+     - not reproduced in the RTL. ``test=express_need`` (216 trials a seed) never saw an
+       express read lose twice in a row on ``7c5d938``: a read that loses from three words
+       ahead is in need in the next cycle, and the tie then goes to the last loser. The
+       first read of an express frame counts as in need until it is granted since
+       ``bdb6c15`` all the same, and with it the workload at seed 40 no longer reads 18
+       cycles, for a cause that was not traced. The test fails for the reason of N3.
    * - N3
      - The latency counted from the bank write leaves out the write queue, and a word 0
        behind queued words is written later.

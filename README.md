@@ -29,11 +29,21 @@ design review E1), a flipped scrambler state word (test=scrambler_state), short 
 frames before a lane pause (test=short_express), express overruns (test=express_overrun),
 two descriptor drops in one cycle (test=descriptor_drops), the latency monitor beside an
 express frame for the other port (test=latency_ports) and the DRR's head link reads
-(test=drr_rates, design review H2). `EXPRESS_LATENCYn` now counts from the write of word 0,
-as the requirement does, one cycle more than before. The die outline is fixed at
-311.796 x 209.52 um, as the locked limits hold it.
+(test=drr_rates, design review H2). A second round of function repairs follows on main,
+each with a bench run that fails before it: a speculative head link of a queue whose head is
+also its tail is no longer held, so no released cell stays taken (test=onu_heads,
+`a6c7d69`); an express frame's end is reported with its push or straight from its end
+event, so back-to-back express frames of 41 to 64 bytes keep the lane rate
+(test=express_back_to_back, `00079a6`); the banks are granted by need, a second read may
+follow a padding word, and an arriving preemptible word yields to a needy engine's second
+read (`c8a1832`, `3629c50`, the workload's egress); `EXPRESS_LATENCYn` counts from the
+buffer write port's take of word 0, as the requirement does, and word 0 goes ahead of the
+write queue (`fdd3ed1`, `8e68f31`, test=express_busy and `make take-check`); an express
+frame's first read ranks as in need (`bdb6c15`, design review N2). The die outline is fixed
+at 311.796 x 209.52 um, as the locked limits hold it.
 
-The current RTL (`2aa744b`) is routed as `route-19` (`build/r27`): route-18's placement
+Main's RTL (`bdb6c15`) is not laid out yet. Every layout figure below comes from RTL
+`2aa744b`, which is routed as `route-19` (`build/r27`): route-18's placement
 (`build/r26`, flow of `2aa744b`) and the tree of `b1ea9e1` without the trunk nets'
 double-spacing rule (`cts-6`), then global route, detailed route, the routed ECO, fill and
 GDS with the flow of `2c6e605`, eight threads (`runs/route-19.rst`). Global routing ended
@@ -56,13 +66,13 @@ measured, because their activity comes from the workload run on the final netlis
 misses its egress rate as the RTL does (below). `make reports` passes. The routed rows of
 the table below are route-19's.
 
-On `2aa744b` the sign-off bench passes 19 of its 20 runs. The workload run (seed 1) reads
-egress 0.9998 words a cycle, two cycles lost to bank collisions at run starts after express
-frames, so sign-off's coverage and mutant checks, which need every run to pass, measure
-nothing; `signoff/pending` lists all three. Every other figure of the workload is met:
-express latency 15 cycles, ingress 256.00 bits a lane cycle, 33,324 cycles. Bench and
-sweep figures come from `2aa744b` (`make ci-seeds`, `signoff run --only
-lock,design,bench,coverage,mutants`). Figures name their run; see `runs/`.
+On main's RTL (`bdb6c15`) the sign-off bench passes 20 of its 20 runs, and the workload
+run (seed 1) reads express latency 15 cycles counted from the take, egress 1.0 words a
+cycle, ingress 256.00 bits a lane cycle and 33,226 cycles (`signoff run --only
+lock,design,bench` on `83263ac`). COVERAGE_LINE. Over 48 workload seeds six read
+17 cycles from the take and one reads egress 0.9999, test=ready_toggle reads 17 cycles at
+seed 10, and test=write_starve fails at every seed (design review N1), all listed in
+`signoff/pending` with their causes. Figures name their run; see `runs/`.
 
 ![Routed layout, run route-19](doc/images/tern_dss_route19.png)
 
@@ -70,10 +80,10 @@ lock,design,bench,coverage,mutants`). Figures name their run; see `runs/`.
 | --- | --- | --- | --- |
 | Core clock setup at SS with OCV, placed | within about 5% of 1,071.67 ps (-54 ps) | -23.8 ps on 14 endpoints (route-18's placement, RTL `2aa744b`), +1.3 ps after the repair that follows the tree; -3.7 ps (place-17, RTL `48b249e`) | met at placement |
 | Lane and AHB clocks, placed | 2,598.4 / 2,500 ps | +608.8 / +371.3 ps (route-18's placement); +633.0 / +413.7 ps (place-17) | met at placement |
-| Express latency, bench | 16 cycles or fewer, from the write of word 0 | 15 cycles in the sign-off workload run, 14 to 15 at every one of 48 seeds (`2aa744b`) | met |
-| Egress words per cycle, bench | 1.0 | 0.9998 in the sign-off workload run; 0.9998 to 0.9999 at 9 of 48 workload seeds; test=drr_rates as low as 0.961 and 0.9982 in two cases on both ports; 1.0000 in test=visit_tails and test=onu_backlog at all 48 seeds (`2aa744b`) | open, listed in `signoff/pending` |
+| Express latency, bench | 16 cycles or fewer, from the buffer write port's take of word 0 | 15 cycles in the sign-off workload run; 17 at 6 of 48 workload seeds and at test=ready_toggle seed 10, where word 0 waits two to five cycles for bank 0 (`bdb6c15`) | open, listed in `signoff/pending` |
+| Egress words per cycle, bench | 1.0 | 1.0000 in the sign-off workload run and at 47 of 48 workload seeds, 0.9999 at seed 28; test=drr_rates as low as 0.961 and 0.9982 in two cases on both ports (`bdb6c15`, and `2aa744b` for the lowest figure); 1.0000 in test=visit_tails and test=onu_backlog (`2aa744b`) | open, listed in `signoff/pending` |
 | Ingress bits per lane word clock, bench | 256 | 256.00 | met |
-| Workload length, bench | under 40,000 core cycles, zero errors | 33,324 cycles, one error (the egress rate) (`2aa744b`) | open |
+| Workload length, bench | under 40,000 core cycles, zero errors | 33,226 cycles, no error (`bdb6c15`) | met |
 | Starting utilisation, 3:2 | 54% | 54.4% in the fixed core of 307.476 x 205.2 um (route-18's placement, on which route-19 was built, RTL `2aa744b`, floorplan check and `make reports`); 54.0% (route-17) | met |
 | Die area | 65,400 um2 at most | 65,327 um2 | met |
 | Synthesised cells | 96,000 (limit), about 48,000 planned | 124,358 with `EXPRESS_QUEUES` = 8, its minimum (route-18, RTL `2aa744b`); 122,547 (place-17) | open, corrected plan about 125,000 |
@@ -140,23 +150,32 @@ weaknesses:
   one-port case and the two-ONU cases on both ports read 1.0000 on `2aa744b`; four ONUs of
   41 to 56-byte frames on both ports read as low as 0.961 (one link read under way at a
   time in the shared link RAM) and two ONUs at a quantum of 200 bytes on both ports 0.9982
-  at seeds 1 and 4 (one cycle at the end of the drain). The workload loses one or two cycles
-  at 9 of 48 seeds to bank collisions at run starts after express frames and one-read
-  fragments. The specification gives the causes under Egress throughput. The protocol model
-  does not hold the scheduler's read of the next ONU's head link.
-- Express latency counts from the write of word 0 to its bank. Word 0 can wait in the
-  packet buffer's write queue before that write while primary reads cancel it, five cycles
-  in one workload trace; counted from the buffer write port's take of the word, 9 of 48
-  workload seeds read 17 or 18 cycles on the RTL of `2812911`. The specification's bound of
-  two cycles on such a delay holds only while the writer's expectation of the readers holds,
-  and the five-cycle case was not analysed further.
+  at seeds 1 and 4 (one cycle at the end of the drain). On `bdb6c15` the workload loses one
+  cycle at seed 28 of 48, not traced; the bank order by need took the misses of `2aa744b`
+  (9 of 48 seeds) to none on its own branch. The protocol model does not hold the
+  scheduler's read of the next ONU's head link. The need threshold of two words and the
+  argument that a read behind three words still reaches the aligner come from traces and
+  reasoning, not from a proof, and one mutant of the new rank (the continuing rank stuck
+  low among engines of equal need) survived a probe of the bench.
+- Express latency counts from the buffer write port's take of word 0. Reads win their bank,
+  so word 0 can wait two to five cycles for bank 0 (both engines reading bank 0 at the
+  take, or older words for bank 0 written first), and a frame that also meets the worst
+  case of the choice reaches the pins in 17 cycles: 6 of 48 workload seeds and
+  test=ready_toggle seed 10. test=express_need, in which port 1 starts bursts of short
+  frames in bank 0 beside port 0's express frames, reads 17 to 18 cycles and is listed. Letting preemptible reads yield bank 0 to word 0 cost egress
+  (27 seeds below 1.0 when every read yields). The flag's three cycles from the write of
+  word 0 through the burst unit's push are the other lever and were not changed.
+- The write queue's expected banks can hold one bank out of every write choice (design
+  review N1): with both engines reading three-word frames one cycle apart under full-rate
+  arrivals, the queue fills with bank-3 words and the lanes overflow (test=write_starve,
+  failing at seeds 1 to 12, also on `2aa744b`). A mend that ignores the expected banks for
+  one choice after a cycle without a chosen write passed it on a copy and is not made.
 - On a bench built with 32 express queues, test=errors fails (70 errors): its step that
   fills every queue sends 128 back-to-back express frames of 40 to 64 bytes to a held port,
   and ten lane elastic buffer overflows follow, and its descriptor case with a queue equal
   to `EXPRESS_QUEUES` cannot be encoded at 32. Only test=express_queues runs on that bench.
-  The overflows suggest that back-to-back express frames of 41 to 64 bytes do not keep the
-  full lane rate, which the specification claims for every frame of 41 bytes or more; this
-  was not checked further.
+  Back-to-back express frames of 41 to 64 bytes now keep the lane rate on the default bench
+  (test=express_back_to_back); test=errors on the 32-queue bench was not run again.
 - The scrambler state word rule (three mismatches in a row lose sync) is taken from the
   Interlaken Protocol Definition as the function repairs state it; that document was not
   available to read here. The sign-off bench has no run with three mismatches in a row,
@@ -179,12 +198,23 @@ weaknesses:
   pass on route-19 after the repeaters at the middle of routed detours (`3255637`, seven
   inserted). Earlier attempts: 25% margins with a 120 um wire cut (route-14, eight pins,
   382.5 ps), a second slew repair (route-15, taken out) and an 80 um cut (route-17, twelve
-  pins, 327.7 ps).
+  pins, 327.7 ps). The net read 222 ps at its loads at global route, under the repair's
+  margin. A fanout limit of 64 in the slew repair (route-19g) left 5,907 slew violations
+  after the repair and was taken out.
+- The scheduler still passes the engine's builders the link of a head that is also its
+  queue's tail, which names no cell of the queue; the engine's builder does not follow it
+  past the head frame's first cell, and this was not tested further. test=onu_heads runs
+  with `EXPRESS_RESERVE` at 0, so that all 256 one-cell frames are stored.
+- `express_active` of the burst unit (state pushed) no longer rises for an express frame
+  whose end is reported with its push; it drives nothing at the top.
 - Hold: route-19 misses at FF on 23 write data inputs of bank 0's SRAM (50 ps of library
   hold, the SRAM's clock later than its registers'). The hold repair at global route
   mended every failing endpoint and spent its 2% bound on endpoints inside the 15 ps margin
   (2,944 buffers, worst +9.9 ps), and detailed routing took the rest, as on route-17 (one
-  such input, -1.9 ps).
+  such input, -1.9 ps). Since `1d07748` the repair gives SRAM inputs 10 ps more margin, by
+  an 18 ps hold uncertainty on the SRAM clock pins during the repair, with a 3% bound; no
+  routed layout has it yet. On route-19's tree (route-19g, global route only) it counted
+  3,193 endpoints under the margin and 154 failing.
 - route-19's sign-off was recorded (`runs/signoff.csv`), so the record check now compares
   with route-19's figures.
 - A clean `make signoff` takes about 7 hours at eight threads (route-18 and route-19:
@@ -227,9 +257,10 @@ test=onu_backlog and test=lane_lost over 48 seeds each, test=ready_toggle over 1
 listed runs of test=write_guard, test=broken_skip, test=scrambler_state,
 test=express_admission, test=express_queues, test=express_overrun, test=stray_control,
 test=start_crc, test=short_express, test=descriptor_drops, test=express_ends_short,
-test=latency_ports, test=drr_rates, test=onu_heads and test=express_back_to_back, and
-test=express_queues on a bench built with 32 express queues by `make queues-32`), the flow
-through placement, the floorplan and scan check with two copies that must fail (one with a
+test=latency_ports, test=drr_rates, test=onu_heads, test=express_back_to_back,
+test=express_busy, test=express_need and test=write_starve, and test=express_queues on a bench built with 32
+express queues by `make queues-32`), the link check, the express take check (`make
+take-check`), the flow through placement, the floorplan and scan check with two copies that must fail (one with a
 turned bank, one whose scan_out AND takes scan_en in place of test_mode), and
 `signoff run --early` on the placed database.
 
@@ -252,6 +283,7 @@ turned bank, one whose scan_out AND takes scan_en in place of test_mode), and
 | `make ci-seeds` | The same sweep against the seeds listed as misses, then the listed bench runs (in CI) |
 | `make queues-32` | test=express_queues on a copy of the bench and RTL built with `EXPRESS_QUEUES` = 32 (in CI) |
 | `make link-check` | The bench runs with a shadow of the link RAM bound in, checking every link a fragment follows (in CI) |
+| `make take-check` | test=express_busy and test=workload at seeds 1 to 4 with a count from the take of word 0 bound in, compared with `EXPRESS_LATENCYn` for every measured frame (in CI) |
 | `make ir-estimate` | Static drop estimate on the placed design, with drop maps |
 | `make handoff-check` | Reads each hand-off SDC alone and times each model as a black box against the flat block |
 
