@@ -69,7 +69,9 @@ the table below are route-19's.
 On main's RTL (`bdb6c15`) the sign-off bench passes 20 of its 20 runs, and the workload
 run (seed 1) reads express latency 15 cycles counted from the take, egress 1.0 words a
 cycle, ingress 256.00 bits a lane cycle and 33,226 cycles (`signoff run --only
-lock,design,bench` on `83263ac`). COVERAGE_LINE. Over 48 workload seeds six read
+lock,design,bench` on `83263ac`). Sign-off's coverage reads 98.91% of lines and 98.01% of
+branches, and its mutants 28 of 30 caught and 15 of 20 in control logic, both within their
+limits. Over 48 workload seeds six read
 17 cycles from the take and one reads egress 0.9999, test=ready_toggle reads 17 cycles at
 seed 10, and test=write_starve fails at every seed (design review N1), all listed in
 `signoff/pending` with their causes. Figures name their run; see `runs/`.
@@ -97,8 +99,8 @@ seed 10, and test=write_starve fails at every seed (design review N1), all liste
 | SLVT share | at most 28% of cells | 11.9% (route-19) | met |
 | Static IR drop | 3% per rail | not measured on route-19: the check needs the power of the workload run on the final netlist, which misses its egress rate; 1.66% on VDD, 1.60% on VSS (route-17, sign-off) | open |
 | DRC, LVS | no class beyond a stock block's | pass (route-19 and route-17, sign-off) | met |
-| Coverage | 90% of lines and branches | not measured on `2aa744b`, because the workload run fails; 98.77% lines, 97.94% branches on `48b249e` | open |
-| Mutants | 85% of all, 70% in control logic | not drawn on `2aa744b`, because the workload run fails; 28 of 30, 18 of 20 on `48b249e` | open |
+| Coverage | 90% of lines and branches | 98.91% lines, 98.01% branches (`83263ac`, RTL `bdb6c15`) | met |
+| Mutants | 85% of all, 70% in control logic | 28 of 30 (93.3%), 15 of 20 (75.0%) (`83263ac`, RTL `bdb6c15`); the survivors are listed below | met |
 | Hand-off timing models against flat timing | no port better than flat by over 5 ps | every port within 5 ps at SS, TT and FF (route-5; route-2) | met on route-5 |
 
 `signoff/pending` lists every miss with its figure and cause. Other open items and known
@@ -230,8 +232,14 @@ weaknesses:
 - The bench draws every random number from one shared generator, so the order in which
   Verilator runs processes of one clock edge shapes the traffic, and any edit of the bench
   or RTL draws every seed anew. The listed seeds hold only for the sources of their commit.
-- Mutant survivors in `burst_unit.sv`, `word_lock.sv`, `config_crossing.sv` and an express
-  entry's `force_on` are argued unobservable at the ports.
+- Mutant survivors of sign-off's draw on `bdb6c15`: in `lane_rx.sv` (a control word taken as
+  a scrambler state word), `config_crossing.sv`, `word_lock.sv` and an express entry's
+  `force_on`, argued unobservable at the ports as before, and three that change only when a
+  read or a link arrives: the scheduler's early dequeue (`dequeue_cell == current_head`
+  stuck at 0), its request for the next head's link inverted, and the continuing rank
+  among engines of equal need stuck at 0. No bench run catches these three yet; adding
+  test=express_back_to_back and test=express_busy to the sign-off bench caught none of
+  them (a trial run, not kept).
 - Back-to-back frames shorter than 41 bytes on one port overflow the lane elastic buffers;
   the specification states this range, and test=drain checks 64, 41 and 9 bytes.
 - The routed ECO (`flow/eco_route.tcl`, `make eco`, run by `make route` between detailed
