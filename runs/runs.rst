@@ -425,3 +425,21 @@ area with taps and buffers, macros not included.
      - 0
      - pass (sign-off)
      - see runs/route-19.rst
+   * - ``route-19g``
+     - ``2aa744b``, cts-6's tree, flow of ``1d07748``
+     - global route only, with the SRAM hold guard and a fanout limit of 64
+     - +50.0 at global route after the repair
+     -
+     - +15.0 at global route after 3,556 buffers (3% bound not spent)
+     - 0
+     - not routed
+     - see runs/route-19g.rst
+   * - ``route-20``
+     - ``bdb6c15``, flow of ``05c3d59``
+     - placement and tree
+     - -36.75 placed, +2.7 after the tree's repair
+     - -834.2 placed
+     - -28.7 after the tree (172 endpoints, bound spent)
+     - not routed
+     - not routed
+     - see runs/route-20.rst

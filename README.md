@@ -42,8 +42,10 @@ write queue (`fdd3ed1`, `8e68f31`, test=express_busy and `make take-check`); an 
 frame's first read ranks as in need (`bdb6c15`, design review N2). The die outline is fixed
 at 311.796 x 209.52 um, as the locked limits hold it.
 
-Main's RTL (`bdb6c15`) is not laid out yet. Every layout figure below comes from RTL
-`2aa744b`, which is routed as `route-19` (`build/r27`): route-18's placement
+Main's RTL (`bdb6c15`) is not laid out yet: route-20 (`build/r28`, `runs/route-20.rst`)
+took it through placement (-36.75 ps placed, 124,680 synthesised cells) and the clock tree
+(+2.7 ps after the tree's repair), and global routing was not started. Every layout figure
+below comes from RTL `2aa744b`, which is routed as `route-19` (`build/r27`): route-18's placement
 (`build/r26`, flow of `2aa744b`) and the tree of `b1ea9e1` without the trunk nets'
 double-spacing rule (`cts-6`), then global route, detailed route, the routed ECO, fill and
 GDS with the flow of `2c6e605`, eight threads (`runs/route-19.rst`). Global routing ended
@@ -215,8 +217,9 @@ weaknesses:
   (2,944 buffers, worst +9.9 ps), and detailed routing took the rest, as on route-17 (one
   such input, -1.9 ps). Since `1d07748` the repair gives SRAM inputs 10 ps more margin, by
   an 18 ps hold uncertainty on the SRAM clock pins during the repair, with a 3% bound; no
-  routed layout has it yet. On route-19's tree (route-19g, global route only) it counted
-  3,193 endpoints under the margin and 154 failing.
+  routed layout has it yet. On route-19's tree (route-19g, global route only) it placed
+  3,556 buffers within the bound and left every endpoint at 15 ps or more and the SRAM
+  inputs 10 ps above that, on the global-route estimate (`runs/route-19g.rst`).
 - route-19's sign-off was recorded (`runs/signoff.csv`), so the record check now compares
   with route-19's figures.
 - A clean `make signoff` takes about 7 hours at eight threads (route-18 and route-19:
