@@ -155,8 +155,13 @@ weaknesses:
   41 to 56-byte frames on both ports read as low as 0.961 (one link read under way at a
   time in the shared link RAM) and two ONUs at a quantum of 200 bytes on both ports 0.9982
   at seeds 1 and 4 (one cycle at the end of the drain). On `bdb6c15` the workload loses one
-  cycle at seed 28 of 48, not traced; the bank order by need took the misses of `2aa744b`
-  (9 of 48 seeds) to none on its own branch. The protocol model does not hold the
+  cycle at seed 28 of 48: both engines choose one-read frames whose next frames also start
+  in bank 0, so four bank-0 grants are needed in three cycles. The bank order by need took
+  the misses of `2aa744b` (9 of 48 seeds) to none on its own branch. test=express_need
+  loses nine cycles at seed 3 where port 0 resumes 16 parked ONUs with last fragments of 2
+  to 8 words, because a parked ONU is gathered only once it is offered, 3 to 4 cycles after
+  the scheduler prefetched it. That test sums each round before the round's tail, so some
+  lost cycles there are not counted. The protocol model does not hold the
   scheduler's read of the next ONU's head link. The need threshold of two words and the
   argument that a read behind three words still reaches the aligner come from traces and
   reasoning, not from a proof, and one mutant of the new rank (the continuing rank stuck
