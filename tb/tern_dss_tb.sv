@@ -3374,10 +3374,8 @@ module tern_dss_tb;
             // Release port 0 and count its words during the trials
             set_ready(READY_ALWAYS, READY_ALWAYS);
             wait_cycles(random.range(20, 40));
-            words = 0;
-            cycles = 0;
+            u_port0.clear_counts();
             for (int step = 0; step < 9; step++) begin
-                u_port0.clear_counts();
                 // Sweep the burst from 24 idle words after the express frame to 40 before it
                 offset = -24 + 2 * (trial % 33);
                 trial++;
@@ -3429,8 +3427,6 @@ module tern_dss_tb;
                 if (!express.delivered || !burst[$].delivered) begin
                     fail($sformatf("trial %0d at offset %0d: frames missing after 2000 cycles", trial, offset));
                 end
-                words += u_port0.counted_words;
-                cycles += u_port0.counted_cycles;
                 read_express_latency(worst, latency[0], latency[1]);
                 if (latency[0] != previous) begin
                     note($sformatf("trial %0d at offset %0d, %0d frames on port 1: EXPRESS_LATENCY0 rose to %0d", trial,
@@ -3439,15 +3435,17 @@ module tern_dss_tb;
                 end
                 wait_cycles(random.range(10, 30));
             end
+            drain(4000);
 
-            // Expect one word a cycle on port 0 during the trials
+            // Expect one word a cycle on port 0 through the whole round
+            words = u_port0.counted_words;
+            cycles = u_port0.counted_cycles;
             ratio = (cycles > 0) ? real'(words) / real'(cycles) : 0.0;
-            note($sformatf("round %0d: port 0 sent %0d words in %0d counted cycles of the trials, %.4f a cycle", round,
+            note($sformatf("round %0d: port 0 sent %0d words in %0d counted cycles of the round, %.4f a cycle", round,
                            words, cycles, ratio));
             if (ratio < 1.0) begin
                 fail($sformatf("port 0 sent %.4f words a cycle beside one-word frames on port 1", ratio));
             end
-            drain(4000);
         end
 
         // Expect the express frames of port 0 measured within the limit

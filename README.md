@@ -158,10 +158,9 @@ weaknesses:
   cycle at seed 28 of 48: both engines choose one-read frames whose next frames also start
   in bank 0, so four bank-0 grants are needed in three cycles. The bank order by need took
   the misses of `2aa744b` (9 of 48 seeds) to none on its own branch. test=express_need
-  loses nine cycles at seed 3 where port 0 resumes 16 parked ONUs with last fragments of 2
-  to 8 words, because a parked ONU is gathered only once it is offered, 3 to 4 cycles after
-  the scheduler prefetched it. That test sums each round before the round's tail, so some
-  lost cycles there are not counted. The protocol model does not hold the
+  reads 0.9929 to 0.9993 in some rounds at 5 of 8 seeds, where port 0 resumes 16 parked
+  ONUs with last fragments of 2 to 8 words, because a parked ONU is gathered only once it
+  is offered, 3 to 4 cycles after the scheduler prefetched it. The protocol model does not hold the
   scheduler's read of the next ONU's head link. The need threshold of two words and the
   argument that a read behind three words still reaches the aligner come from traces and
   reasoning, not from a proof, and one mutant of the new rank (the continuing rank stuck
