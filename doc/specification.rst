@@ -703,7 +703,8 @@ The bench checks the rate over the workload and in directed runs: one ONU's back
 one-word last fragment, drained one port at a time (``test=visit_tails``), and backlogs of
 short frames at small quanta (``test=drr_rates``). Each ``test=drr_rates`` case builds a
 backlog of 60 frames a port behind a held framer and drains it, on port 0 and then on
-port 1, or once on both ports at once. The figures in the table are the lowest rates seen
+port 1, or once on both ports at once. ``test=drr_fours`` repeats the four-ONU case on
+one port at a time in a run of its own. The figures in the table are the lowest rates seen
 for each case, from bench runs of ``2aa744b``.
 
 .. list-table::

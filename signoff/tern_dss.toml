@@ -53,6 +53,12 @@ files = ["tb/tern_dss_bench_pkg.sv", "tb/interlaken_lane_source.sv", "tb/xgem_eg
 timescale = "1ns/1ps"
 plusargs = ["+test=bad_header"]
 
+[[extra_bench]]
+top = "tern_dss_tb"
+files = ["tb/tern_dss_bench_pkg.sv", "tb/interlaken_lane_source.sv", "tb/xgem_egress_monitor.sv", "tb/ahb_master.sv", "tb/tern_dss_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=drr_fours"]
+
 # Scan is stitched after placement. Each scan_out passes through an AND with test_mode, so
 # it stays low in the functional mode as in the RTL and is compared.
 [[inserted]]

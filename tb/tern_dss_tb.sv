@@ -3549,6 +3549,26 @@ module tern_dss_tb;
         check_counters();
     endtask
 
+    // Four ONUs of 41 to 56-byte frames at a quantum of 256 bytes, drained on port 0 and then on port 1
+    // A visit sends several four-word frames, so the head of each comes from a link read that must
+    // return while the frame ahead of it leaves, and the next ONU's head link must be read before
+    // its visit opens.
+    task automatic test_drr_fours();
+        real ratio;
+
+        for (int port = 0; port < PORTS; port++) begin
+            note($sformatf("four ONUs of 41 to 56-byte frames at a quantum of 256 on port %0d", port));
+            drain_onus(2'(1 << port), 4, 60, 41, 56, ratio);
+            $display("FIGURE fours_port%0d_words_per_cycle %.4f", port, ratio);
+            if (ratio < 1.0) begin
+                fail($sformatf("four ONUs of 41 to 56-byte frames left port %0d at %.4f words a cycle, below 1.0",
+                               port, ratio));
+            end
+        end
+        u_ahb.expect_read(REG_FREE_CELLS, CELLS, "FREE_CELLS after the four-ONU backlogs");
+        check_counters();
+    endtask
+
     // One single-cell frame for each ONU of a port, stored behind a held framer and then drained
     // Every visit then finds the prefetched next ONU with a one-frame queue, whose head is also its
     // tail, so the scheduler's read of that head's link returns a cell of no frame of the queue.
@@ -3786,6 +3806,7 @@ module tern_dss_tb;
             "onu_backlog": test_onu_backlog();
             "visit_tails": test_visit_tails();
             "drr_rates": test_drr_rates();
+            "drr_fours": test_drr_fours();
             "onu_heads": test_onu_heads();
             "long_frames": test_long_frames();
             "bad_header": test_bad_header();
