@@ -240,9 +240,14 @@ weaknesses:
   `force_on`, argued unobservable at the ports as before, and three that change only when a
   read or a link arrives: the scheduler's early dequeue (`dequeue_cell == current_head`
   stuck at 0), its request for the next head's link inverted, and the continuing rank
-  among engines of equal need stuck at 0. No bench run catches these three yet; adding
-  test=express_back_to_back and test=express_busy to the sign-off bench caught none of
-  them (a trial run, not kept).
+  among engines of equal need stuck at 0. The extra bench run test=drr_fours (four ONUs of
+  41 to 56-byte frames, one port at a time) fails with either of the first two applied to
+  port 1 in a copy of the RTL, at 0.8824 and 0.9756 egress words a cycle; the sign-off
+  mutant check has not been run with it yet. The third has no test. It moves only a
+  continuing read of port 1 that meets a run start of port 0 at equal need. In the bench's
+  runs port 1 then nearly always has three words or more ahead of its aligner, and the one
+  or two meetings a run at two words (test=long_express) moved egress words only where no
+  rate is checked.
 - Back-to-back frames shorter than 41 bytes on one port overflow the lane elastic buffers;
   the specification states this range, and test=drain checks 64, 41 and 9 bytes.
 - The routed ECO (`flow/eco_route.tcl`, `make eco`, run by `make route` between detailed
