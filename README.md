@@ -244,10 +244,13 @@ weaknesses:
   41 to 56-byte frames, one port at a time) fails with either of the first two applied to
   port 1 in a copy of the RTL, at 0.8824 and 0.9756 egress words a cycle; the sign-off
   mutant check has not been run with it yet. The third has no test. It moves only a
-  continuing read of port 1 that meets a run start of port 0 at equal need. In the bench's
-  runs port 1 then nearly always has three words or more ahead of its aligner, and the one
-  or two meetings a run at two words (test=long_express) moved egress words only where no
-  rate is checked.
+  continuing read of port 1 that meets a run start of port 0 at equal need, and port 1
+  nearly always has three words or more ahead of its aligner then. It changes no verdict
+  or figure of the bench's runs. In trial traffic of short frames on both ports with
+  express frames sent in pairs, it raised EXPRESS_LATENCY0 from 15 to 18 cycles at one
+  seed of 16 and from 16 to 19 at another, but main's RTL reads 17 and 18 cycles in the
+  same traffic at three other seeds (the listed latency miss), so no run tells the two
+  apart.
 - Back-to-back frames shorter than 41 bytes on one port overflow the lane elastic buffers;
   the specification states this range, and test=drain checks 64, 41 and 9 bytes.
 - The routed ECO (`flow/eco_route.tcl`, `make eco`, run by `make route` between detailed
