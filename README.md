@@ -170,7 +170,7 @@ weaknesses:
   take, or older words for bank 0 written first), and a frame that also meets the worst
   case of the choice reaches the pins in 17 cycles: 6 of 48 workload seeds and
   test=ready_toggle seed 10. test=express_need, in which port 1 starts bursts of short
-  frames in bank 0 beside port 0's express frames, reads 17 to 18 cycles and is listed. Letting preemptible reads yield bank 0 to word 0 cost egress
+  frames in bank 0 beside port 0's express frames, reads 17 to 18 cycles and is listed. A trial copy of test=ready_toggle with the ports' roles swapped (port 0 toggling, not kept in the bench) read 19 cycles on the ready port at seed 2 of 16, not traced. Letting preemptible reads yield bank 0 to word 0 cost egress
   (27 seeds below 1.0 when every read yields). The flag's three cycles from the write of
   word 0 through the burst unit's push are the other lever and were not changed.
 - The write queue's expected banks can hold one bank out of every write choice (design
