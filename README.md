@@ -72,8 +72,9 @@ On main's RTL (`bdb6c15`) the sign-off bench passes 20 of its 20 runs, and the w
 run (seed 1) reads express latency 15 cycles counted from the take, egress 1.0 words a
 cycle, ingress 256.00 bits a lane cycle and 33,226 cycles (`signoff run --only
 lock,design,bench` on `83263ac`). Sign-off's coverage reads 98.91% of lines and 98.01% of
-branches, and its mutants 28 of 30 caught and 15 of 20 in control logic, both within their
-limits. Over 48 workload seeds six read
+branches (`83263ac`, and the same on `7c7eb0c`), and its mutants 28 of 30 caught and 17 of 20
+in control logic on `7c7eb0c` (15 of 20 on `83263ac`, before test=drr_fours), both within
+their limits. Over 48 workload seeds six read
 17 cycles from the take and one reads egress 0.9999, test=ready_toggle reads 17 cycles at
 seed 10, and test=write_starve fails at every seed (design review N1), all listed in
 `signoff/pending` with their causes. Figures name their run; see `runs/`.
@@ -102,7 +103,7 @@ seed 10, and test=write_starve fails at every seed (design review N1), all liste
 | Static IR drop | 3% per rail | not measured on route-19: the check needs the power of the workload run on the final netlist, which misses its egress rate; 1.66% on VDD, 1.60% on VSS (route-17, sign-off) | open |
 | DRC, LVS | no class beyond a stock block's | pass (route-19 and route-17, sign-off) | met |
 | Coverage | 90% of lines and branches | 98.91% lines, 98.01% branches (`83263ac`, RTL `bdb6c15`) | met |
-| Mutants | 85% of all, 70% in control logic | 28 of 30 (93.3%), 15 of 20 (75.0%) (`83263ac`, RTL `bdb6c15`); the survivors are listed below | met |
+| Mutants | 85% of all, 70% in control logic | 28 of 30 (93.3%), 17 of 20 (85.0%) (`7c7eb0c`, RTL `bdb6c15`); the survivors are listed below | met |
 | Hand-off timing models against flat timing | no port better than flat by over 5 ps | every port within 5 ps at SS, TT and FF (route-5; route-2) | met on route-5 |
 
 `signoff/pending` lists every miss with its figure and cause. Other open items and known
@@ -246,8 +247,8 @@ weaknesses:
   stuck at 0), its request for the next head's link inverted, and the continuing rank
   among engines of equal need stuck at 0. The extra bench run test=drr_fours (four ONUs of
   41 to 56-byte frames, one port at a time) fails with either of the first two applied to
-  port 1 in a copy of the RTL, at 0.8824 and 0.9756 egress words a cycle; the sign-off
-  mutant check has not been run with it yet. The third has no test. It moves only a
+  port 1 in a copy of the RTL, at 0.8824 and 0.9756 egress words a cycle, and sign-off's
+  mutant check on `7c7eb0c` counts both as caught. The third has no test. It moves only a
   continuing read of port 1 that meets a run start of port 0 at equal need, and port 1
   nearly always has three words or more ahead of its aligner then. It changes no verdict
   or figure of the bench's runs. In trial traffic of short frames on both ports with
