@@ -1150,14 +1150,17 @@ module tern_dss_tb;
     endtask
 
     // One framer toggling ready while the other stays ready
-    task automatic test_ready_toggle();
+    task automatic ready_toggle(int toggling);
         bench_frame frame;
+        int ready;
         int worst;
-        int port0;
-        int port1;
+        int latency[2];
+        longint words;
+        longint cycles;
         real ratio;
 
         // Build a backlog of long and short frames on both ports
+        ready = 1 - toggling;
         default_mix();
         mix_express_per_mille = 0;
         mix_long_per_mille = 200;
@@ -1166,10 +1169,15 @@ module tern_dss_tb;
         set_ready(READY_NEVER, READY_NEVER);
         traffic(1400);
 
-        // Drain port 0 at full rate while port 1 toggles, with express frames arriving
-        note("port 0 ready, port 1 toggling");
-        u_port0.clear_counts();
-        set_ready(READY_ALWAYS, READY_RANDOM);
+        // Drain the ready port at full rate while the other toggles, with express frames arriving
+        note($sformatf("port %0d ready, port %0d toggling", ready, toggling));
+        if (ready == 0) begin
+            u_port0.clear_counts();
+            set_ready(READY_ALWAYS, READY_RANDOM);
+        end else begin
+            u_port1.clear_counts();
+            set_ready(READY_RANDOM, READY_ALWAYS);
+        end
         feeding = 1;
         fork
             feed();
@@ -1180,25 +1188,34 @@ module tern_dss_tb;
             board.add(frame);
         end
         feeding = 0;
-        ratio = (u_port0.counted_cycles > 0) ? real'(u_port0.counted_words) / real'(u_port0.counted_cycles) : 0.0;
-        note($sformatf("port 0 sent %0d words in %0d counted cycles, %.4f a cycle",
-                       u_port0.counted_words, u_port0.counted_cycles, ratio));
+        words = (ready == 0) ? u_port0.counted_words : u_port1.counted_words;
+        cycles = (ready == 0) ? u_port0.counted_cycles : u_port1.counted_cycles;
+        ratio = (cycles > 0) ? real'(words) / real'(cycles) : 0.0;
+        note($sformatf("port %0d sent %0d words in %0d counted cycles, %.4f a cycle", ready, words, cycles, ratio));
         if (ratio < 1.0) begin
-            fail($sformatf("ready port 0 sent %.4f words a cycle next to a toggling port", ratio));
+            fail($sformatf("ready port %0d sent %.4f words a cycle next to a toggling port", ready, ratio));
         end
         drain(4000);
 
         // Check the express latency after back-to-back fragments
-        read_express_latency(worst, port0, port1);
+        read_express_latency(worst, latency[0], latency[1]);
         note($sformatf("express latency registers: port 0 %0d, port 1 %0d cycles; lane-to-pin %0d to %0d",
-                       port0, port1, board.express_latency_min, board.express_latency_max));
-        if (port0 == 0 || port0 > 16) begin
-            fail($sformatf("express latency on the ready port is %0d cycles", port0));
+                       latency[0], latency[1], board.express_latency_min, board.express_latency_max));
+        if (latency[ready] == 0 || latency[ready] > 16) begin
+            fail($sformatf("express latency on the ready port is %0d cycles", latency[ready]));
         end
-        if (port1 > 16) begin
-            fail($sformatf("express latency on the toggling port is %0d cycles", port1));
+        if (latency[toggling] > 16) begin
+            fail($sformatf("express latency on the toggling port is %0d cycles", latency[toggling]));
         end
         check_counters();
+    endtask
+
+    task automatic test_ready_toggle();
+        ready_toggle(1);
+    endtask
+
+    task automatic test_ready_toggle_swapped();
+        ready_toggle(0);
     endtask
 
     // Long express frames on idle and on busy ports
@@ -3781,6 +3798,7 @@ module tern_dss_tb;
             "workload": test_workload();
             "drain": test_drain();
             "ready_toggle": test_ready_toggle();
+            "ready_toggle_swapped": test_ready_toggle_swapped();
             "long_express": test_long_express();
             "errors": test_errors();
             "buffer_full": test_buffer_full();
