@@ -41,7 +41,7 @@ First review
      - serious
      - An engine resuming after a stall counts as starting a run, and two starters
        alternate.
-     - ``test=ready_toggle``
+     - ``test=ready_toggle``, ``test=ready_toggle_swapped``
    * - R4
      - A bank collision at a run start is not made up for fragment lengths of 4 or 8
        modulo 16, so egress falls to 0.96 words a cycle.

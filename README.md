@@ -84,7 +84,7 @@ seed 10, and test=write_starve fails at every seed (design review N1), all liste
 | --- | --- | --- | --- |
 | Core clock setup at SS with OCV, placed | within about 5% of 1,071.67 ps (-54 ps) | -23.8 ps on 14 endpoints (route-18's placement, RTL `2aa744b`), +1.3 ps after the repair that follows the tree; -3.7 ps (place-17, RTL `48b249e`) | met at placement |
 | Lane and AHB clocks, placed | 2,598.4 / 2,500 ps | +608.8 / +371.3 ps (route-18's placement); +633.0 / +413.7 ps (place-17) | met at placement |
-| Express latency, bench | 16 cycles or fewer, from the buffer write port's take of word 0 | 15 cycles in the sign-off workload run; 17 at 6 of 48 workload seeds and at test=ready_toggle seed 10, where word 0 waits two to five cycles for bank 0 (`bdb6c15`) | open, listed in `signoff/pending` |
+| Express latency, bench | 16 cycles or fewer, from the buffer write port's take of word 0 | 15 cycles in the sign-off workload run; 17 at 6 of 48 workload seeds and at test=ready_toggle seed 10, where word 0 waits two to five cycles for bank 0, and 19 at test=ready_toggle_swapped seed 2 (`bdb6c15`) | open, listed in `signoff/pending` |
 | Egress words per cycle, bench | 1.0 | 1.0000 in the sign-off workload run and at 47 of 48 workload seeds, 0.9999 at seed 28; test=drr_rates as low as 0.961 and 0.9982 in two cases on both ports (`bdb6c15`, and `2aa744b` for the lowest figure); 1.0000 in test=visit_tails and test=onu_backlog (`2aa744b`) | open, listed in `signoff/pending` |
 | Ingress bits per lane word clock, bench | 256 | 256.00 | met |
 | Workload length, bench | under 40,000 core cycles, zero errors | 33,226 cycles, no error (`bdb6c15`) | met |
@@ -170,7 +170,7 @@ weaknesses:
   take, or older words for bank 0 written first), and a frame that also meets the worst
   case of the choice reaches the pins in 17 cycles: 6 of 48 workload seeds and
   test=ready_toggle seed 10. test=express_need, in which port 1 starts bursts of short
-  frames in bank 0 beside port 0's express frames, reads 17 to 18 cycles and is listed. A trial copy of test=ready_toggle with the ports' roles swapped (port 0 toggling, not kept in the bench) read 19 cycles on the ready port at seed 2 of 16, not traced. Letting preemptible reads yield bank 0 to word 0 cost egress
+  frames in bank 0 beside port 0's express frames, reads 17 to 18 cycles and is listed. test=ready_toggle_swapped, with port 0 toggling and port 1 ready, reads 19 cycles at seed 2 of 16 and is listed. There the ready port's word 0 is written one cycle late, but its written count waits for two queued words of port 0's earlier express frame, which lose their banks to port 0's own reads of that frame, so the flag rises five cycles late. Letting preemptible reads yield bank 0 to word 0 cost egress
   (27 seeds below 1.0 when every read yields). The flag's three cycles from the write of
   word 0 through the burst unit's push are the other lever and were not changed.
 - The write queue's expected banks can hold one bank out of every write choice (design
