@@ -667,9 +667,13 @@ queue adds one. Word 0 therefore goes ahead of every other queued word (see `Ban
 access`_), but a primary read of bank 0 still cancels its write. When both engines read
 bank 0 in the cycle of the take and in the next, or an older word for bank 0 is written in
 the cycle of the take, word 0 is written two cycles late, and later still behind earlier
-express words (five cycles once in the workload). A frame that meets this and the worst case
-of the table reaches the pins in cycle 17 or later, over the limit. The workload reads 17
-cycles at 6 of 48 seeds, and the miss is listed in ``signoff/pending``.
+express words (five cycles once in the workload). The written count also stays at zero while
+queued words of an earlier express frame of the other port lose their banks to that port's
+own reads, so the flag can rise five cycles late even when word 0 is written at once. A
+frame that meets this and the worst case of the table reaches the pins in cycle 17 or
+later, over the limit. The workload reads 17 cycles at 6 of 48 seeds and
+``test=ready_toggle_swapped`` 19 cycles at seed 2, and the misses are listed in
+``signoff/pending``.
 
 Each engine measures the latency from the cycle in which the buffer write port takes the
 frame's word 0 (``write_valid`` and ``write_ready`` high) to the cycle in which its header
