@@ -4,8 +4,8 @@ route-20: the second round of function repairs, to the tree
 
 The RTL of ``bdb6c15`` (the leaked cell, the express end report, the bank order by need,
 the express latency counted from the take of word 0) with the flow of ``05c3d59``, eight
-threads, ``build/r28``. Synthesis, floorplan, placement and the clock tree ran; global
-routing was not started in this session, so there is no routed figure yet.
+threads, ``build/r28``. Synthesis, floorplan, placement, the clock tree and global routing
+with its repairs ran; detailed routing has not started, so there is no routed figure yet.
 
 Synthesis and placement
 =======================
@@ -51,9 +51,50 @@ bound as on route-18.
 The picture shows the floorplan of the tree's database (macros and pins); cells and
 wires are not drawn before routing.
 
+Global route
+============
+
+Global routing took 3 hours 31 minutes from the tree's database (pin access 7 minutes, the
+route itself 10, the slew repair with its 80 um wire cut about 70, the hold repair about
+110). The route ended with no overflow in 26.7% of the capacity. ORFS's own report of the
+stage (``5_global_route.rpt``) is written before the hook's repairs and reads -64.6 ps,
+as route-19's read -46.1 ps at the same point.
+
+The slew repair met every limit with 3,985 buffers in 2,781 nets (route-19g, with a fanout
+limit of 64, left 5,907 violations). Setup read -79.0 ps on 282 endpoints before its repair,
+worst into engine 0's primary read register, against -83.8 ps on route-19. The threshold
+voltage swaps took it to +13.9 ps and the full repair to +50.2 ps at its 50 ps margin.
+The hold repair, with the SRAM clock pins given 18 ps of extra hold uncertainty, mended
+all 97 failing endpoints and then spent its 3% bound on the 4,591 endpoints inside the
+15 ps margin.
+
+::
+
+    Before repair: 353 slew and 0 capacitance violations
+    After repair: 0 slew and 0 capacitance violations
+    Before setup repair: WNS -79.0 ps, 282 endpoints
+    After setup repair: WNS 50.2 ps, 0 endpoints
+    Hold repair: 97 endpoints fail hold, 4591 under the 15 ps margin, bound 3.00% of 146594 instances
+    [INFO RSZ-0032] Inserted 4398 hold buffers.
+    Hold repair: added 4398 cells, 0 endpoints still fail hold
+    Hold repair: worst hold slack 6.0 ps without the SRAM guard
+    Route repeaters: 22 inserted
+    tns max 0.00
+    wns max 0.00
+    worst slack min 6.39
+
+The worst hold slack without the guard is 6.0 ps, where route-19 read 9.9 ps with a 2%
+bound and no guard. Route-19 missed hold at sign-off by
+up to 5.6 ps on bank 0's write data inputs, which the guard is meant to cover. Whether it
+does is known only after detailed routing and sign-off.
+
+.. image:: ../doc/images/tern_dss_route20_grt.png
+
+As on the tree's picture, the picture tool draws the macros and pins of this database but
+no cells, and global routes are not wires, so the picture adds nothing over the floorplan.
+
 Not run
 =======
 
-Global route, detailed route, the ECO, fill, GDS, sign-off and the reports. The flow of
-``05c3d59`` carries the SRAM hold guard of ``1d07748`` (see route-19g), which no routed
-layout has yet.
+Detailed route, the ECO, fill, GDS, sign-off and the reports. ``build/r28`` holds
+``5_1_grt.odb`` for them (``make route FLOW_WORK=build/r28``).

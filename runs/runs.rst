@@ -436,10 +436,10 @@ area with taps and buffers, macros not included.
      - see runs/route-19g.rst
    * - ``route-20``
      - ``bdb6c15``, flow of ``05c3d59``
-     - placement and tree
-     - -36.75 placed, +2.7 after the tree's repair
+     - placement, tree and global route
+     - +50.2 at global route after the repair (-79.0 before it), -36.75 placed
      - -834.2 placed
-     - -28.7 after the tree (172 endpoints, bound spent)
-     - not routed
+     - +6.0 at global route after 4,398 buffers (3% bound spent; -28.7 after the tree)
+     - 0
      - not routed
      - see runs/route-20.rst

@@ -43,8 +43,10 @@ frame's first read ranks as in need (`bdb6c15`, design review N2). The die outli
 at 311.796 x 209.52 um, as the locked limits hold it.
 
 Main's RTL (`bdb6c15`) is not laid out yet: route-20 (`build/r28`, `runs/route-20.rst`)
-took it through placement (-36.75 ps placed, 124,680 synthesised cells) and the clock tree
-(+2.7 ps after the tree's repair), and global routing was not started. Every layout figure
+took it through placement (-36.75 ps placed, 124,680 synthesised cells), the clock tree
+(+2.7 ps after the tree's repair) and global routing (no overflow, 0 slew violations, setup
++50.2 ps after its repair, hold +6.0 ps after 4,398 buffers); detailed routing, the ECO and
+sign-off have not run. Every layout figure
 below comes from RTL `2aa744b`, which is routed as `route-19` (`build/r27`): route-18's placement
 (`build/r26`, flow of `2aa744b`) and the tree of `b1ea9e1` without the trunk nets'
 double-spacing rule (`cts-6`), then global route, detailed route, the routed ECO, fill and
