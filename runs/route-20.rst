@@ -4,8 +4,9 @@ route-20: the second round of function repairs, to the tree
 
 The RTL of ``bdb6c15`` (the leaked cell, the express end report, the bank order by need,
 the express latency counted from the take of word 0) with the flow of ``05c3d59``, eight
-threads, ``build/r28``. Synthesis, floorplan, placement, the clock tree and global routing
-with its repairs ran; detailed routing has not started, so there is no routed figure yet.
+threads, ``build/r28``. Every stage ran to GDS and sign-off. Sign-off fails only on hold at
+the fast corner (3 scan inputs, worst -1.9 ps) and on four rows of ``signoff/pending`` that
+route-19 needed and that nothing fails under now.
 
 Synthesis and placement
 =======================
@@ -93,8 +94,89 @@ does is known only after detailed routing and sign-off.
 As on the tree's picture, the picture tool draws the macros and pins of this database but
 no cells, and global routes are not wires, so the picture adds nothing over the floorplan.
 
-Not run
-=======
+Detailed route
+==============
 
-Detailed route, the ECO, fill, GDS, sign-off and the reports. ``build/r28`` holds
-``5_1_grt.odb`` for them (``make route FLOW_WORK=build/r28``).
+Detailed routing ran on eight threads with jemalloc in 54 minutes, with a peak of 23.4 GB,
+and converged to no violations in its fifth iteration (route-19: 56 minutes).
+
+::
+
+    [INFO DRT-0199]   Number of violations = 55218.
+    [INFO DRT-0199]   Number of violations = 10414.
+    [INFO DRT-0199]   Number of violations = 8166.
+    [INFO DRT-0199]   Number of violations = 275.
+    [INFO DRT-0199]   Number of violations = 3.
+    [INFO DRT-0199]   Number of violations = 0.
+    Total wire length = 1218546 um.
+    Total number of vias = 1708021.
+
+The routed ECO (swaps only, the flow's setting) found setup met and three hold endpoints
+failing at the fast corner. Their drivers have no slower twin that keeps the setup margin,
+so it changed nothing. Fill, GDS and the final report took 15 minutes.
+
+::
+
+    Routed: setup WNS 18.7 ps, TNS 0.0 ps, 0 endpoints; hold WNS -1.9 ps, 3 endpoints; 0 slew, 0 capacitance violations
+    Hold swaps: 0 cells swapped to a slower twin
+    ECO: 0 threshold voltage swaps, 0 cells resized, 0 cells added, 0 nets changed
+
+.. image:: ../doc/images/tern_dss_route20_routed.png
+
+Sign-off
+========
+
+``signoff run signoff/tern_dss.toml -D work=build/r28 --out build/signoff/r28_full -j 12
+--record`` on main ``713ada5`` (the same RTL and flow) ended in SIGNOFF FAIL after 43
+minutes: 23 checks pass, hold is open, and electrical, gatesim, power and IR drop fail only
+because their rows in ``signoff/pending``, written for route-19, no longer cover a failure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-19
+     - route-20
+   * - Setup slack, SS
+     - +15.1 ps
+     - +18.7 ps
+   * - Hold slack, FF
+     - -5.6 ps (23 endpoints)
+     - -1.9 ps (3 endpoints)
+   * - Worst slew
+     - 335.0 ps at FF, 19 pins over
+     - 304.8 ps at SS, none over
+   * - Sign-off workload run
+     - egress 0.9998, fails
+     - passes, latency 15 cycles
+   * - Power, TT, test=workload
+     - not measured
+     - 159.1 mW
+   * - IR drop, VDD / VSS
+     - not measured
+     - 1.83% / 1.60%
+   * - Wire length
+     - 1,198,520 um
+     - 1,218,546 um
+
+::
+
+    fail hold/func/FF: -0.00193 ns (at least 0), g_port[1].u_fragment_engine.read_bank_hot[6]$_SDFFE_PP0P_/QN
+         to g_port[1].u_fragment_engine.g_queue[4].slot_q[12]$_DFF_P_/SI; 3 of 43875 endpoints miss, by 0.004598 ns in all
+    fail hold/shift/FF: (the same three paths)
+    PASS  bench        20 of 20 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  drc          3 of 3 items passed
+    drop/VDD 1.8267 % (at most 3), 12.8 mV at clock_branch_10 (259.686, 87.21)
+    drop/VSS 1.5981 % (at most 3), 11.2 mV at g_lane[0].u_lane_rx.u_buffer_lo.u_macro (5.2, 17.808)
+    SIGNOFF FAIL tern_dss (not signed off): 23 passed; failed: gatesim, power, ir, electrical; open: slack
+
+The SRAM guard worked: no SRAM input misses hold. The three misses are scan inputs of
+engine 1's queue slots, fed straight from another register's inverted output, which the
+hold repair at global route left at +6 ps or less when its 3% bound ran out. The sign-off
+mutant draw on this layout keeps five survivors (14, 19, 96, 101, 109), 93.3% of all and
+75.0% of the control draw.
+

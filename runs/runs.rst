@@ -436,10 +436,10 @@ area with taps and buffers, macros not included.
      - see runs/route-19g.rst
    * - ``route-20``
      - ``bdb6c15``, flow of ``05c3d59``
-     - placement, tree and global route
-     - +50.2 at global route after the repair (-79.0 before it), -36.75 placed
-     - -834.2 placed
-     - +6.0 at global route after 4,398 buffers (3% bound spent; -28.7 after the tree)
+     - global and detailed route, ECO (no change), fill, GDS, full sign-off (recorded)
+     - +18.7 (sign-off, SS; +50.2 at global route after the repair, -79.0 before it)
      - 0
-     - not routed
+     - -1.9 (sign-off, FF, 3 scan inputs; +6.0 at global route after 4,398 buffers)
+     - 0
+     - pass (sign-off)
      - see runs/route-20.rst
