@@ -2916,6 +2916,69 @@ module tern_dss_tb;
         check_counters();
     endtask
 
+    // Express frames that fill a queue while the frame before each is still on its way to it
+    // A long express frame holds the engine of a held port. Four frames for queue Q follow with
+    // zero to two idle words between them, and a fifth for Q follows the fourth at once, so the
+    // fourth frame's word 0 and the fifth frame's descriptor can meet the third frame's push.
+    // The fifth must be dropped at its descriptor and counted, and its cells freed. Half the
+    // trials take the third frame from 1 to 16 bytes and the fourth from 1 to 8, because the
+    // meeting needs both short.
+    task automatic test_express_fill_race();
+        bench_frame frame;
+        logic [31:0] dropped;
+        int port;
+        int queue;
+        int other;
+        int lengths[5];
+        int gaps[4];
+        u_ahb.read(REG_DROP_EXPRESS_FULL, dropped);
+        for (int trial = 0; trial < 72; trial++) begin
+            port = trial % 2;
+            queue = random.range(0, EXPRESS_QUEUES - 1);
+            other = (queue + random.range(1, EXPRESS_QUEUES - 1)) % EXPRESS_QUEUES;
+            for (int count = 0; count < 4; count++) begin
+                lengths[count] = random.range(1, (count < 3) ? 200 : 40);
+                gaps[count] = random.range(0, 2);
+            end
+            if (trial % 4 >= 2) begin
+                lengths[2] = random.range(1, 16);
+                lengths[3] = random.range(1, 8);
+            end
+            lengths[4] = random.range(129, 300);
+            note($sformatf({"queue %0d of held port %0d filled by %0d, %0d, %0d and %0d bytes after %0d, %0d, %0d ",
+                            "and %0d idle words, then %0d bytes, trial %0d"},
+                           queue, port, lengths[0], lengths[1], lengths[2], lengths[3], gaps[0], gaps[1], gaps[2],
+                           gaps[3], lengths[4], trial));
+            if (port == 0) begin
+                set_ready(READY_NEVER, READY_ALWAYS);
+            end else begin
+                set_ready(READY_ALWAYS, READY_NEVER);
+            end
+            stream.gap_max = 0;
+
+            // Occupy the engine, then fill queue Q
+            board.add(make_frame(port, 1, other, random.range(600, 1200)));
+            for (int count = 0; count < 4; count++) begin
+                frame = make_frame(port, 1, queue, lengths[count]);
+                frame.gap_before = gaps[count];
+                board.add(frame);
+            end
+
+            // Send the fifth back to back with the fourth
+            frame = make_frame(port, 1, queue, lengths[4]);
+            frame.gap_before = 0;
+            frame.outcome = OUTCOME_DROP;
+            board.add(frame);
+            expect_drop_express_full++;
+            wait_sent(frame);
+            wait_cycles(INGRESS_LATENCY_CYCLES);
+            drain(3000);
+            expect_growth(REG_DROP_EXPRESS_FULL, dropped, 1, $sformatf("DROP_EXPRESS_FULL in trial %0d", trial));
+            u_ahb.expect_read(REG_FREE_CELLS, CELLS, $sformatf("FREE_CELLS after trial %0d", trial));
+        end
+        check_counters();
+    endtask
+
     // One express frame for every queue number, each alone on an idle port
     // Queues below EXPRESS_QUEUES must deliver and the others drop at the descriptor. CI also runs
     // this on a bench built with 32 queues.
@@ -3777,6 +3840,7 @@ module tern_dss_tb;
             "lane_lost": watchdog_ns = 150000.0;
             "broken_skip": watchdog_ns = 120000.0;
             "express_back_to_back": watchdog_ns = 90000.0;
+            "express_fill_race": watchdog_ns = 120000.0;
             "write_starve": watchdog_ns = 90000.0;
             "express_need": watchdog_ns = 150000.0;
             "scrambler_state": watchdog_ns = 60000.0;
@@ -3829,6 +3893,7 @@ module tern_dss_tb;
             "broken_skip": test_broken_skip();
             "scrambler_state": test_scrambler_state();
             "express_admission": test_express_admission();
+            "express_fill_race": test_express_fill_race();
             "express_queues": test_express_queues();
             "express_overrun": test_express_overrun();
             "stray_control": test_stray_control();
