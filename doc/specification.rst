@@ -441,10 +441,15 @@ Express queues
 
 Each port has ``EXPRESS_QUEUES`` express queues in flops, four frames deep. The lowest
 numbered queue with a frame goes first. An express frame whose queue is full is dropped
-at its descriptor, before it takes any cell. A queue counts as full when its frames and an
-admitted frame for it that is not pushed yet make four. Express frames are served before any
-preemptible fragment, and the engine chooses only at fragment boundaries, never inside a
-fragment or an express frame.
+at its descriptor, before it takes any cell. A queue counts as full when its frames and
+the admitted frames for it that its fill does not show yet make four. The fill shows a
+frame from the cycle after its push reaches the scheduler, and the next frame's word 0
+can leave the parse in the cycle of that push (see `Express path`_). A descriptor can
+therefore meet two such frames, the one being pushed and the one whose word 0 leaves the
+parse beside the descriptor. A push never finds its queue full, as
+``test=express_fill_race`` checks with a fifth frame that follows four frames for one
+queue at once. Express frames are served before any preemptible fragment, and the engine
+chooses only at fragment boundaries, never inside a fragment or an express frame.
 
 Deficit round robin
 -------------------
@@ -579,12 +584,12 @@ word has entered the buffer queue.
 
 The burst unit follows one express frame at a time, because each engine's tracker must see
 the end report of a frame before the next frame's word 0 enters the buffer queue. The next
-express frame's word 0 therefore waits in the parse until the frame before it has been
-pushed and its end reported. The end is reported with the push, or from the end event
-itself once the buffer queue has taken the frame's last word, so that the wait stays within
-what the lane rate leaves over. Back-to-back express frames of 41 bytes or more then keep
-the full lane rate on any mix of ports, as ``test=express_back_to_back`` checks with frames
-of 41 to 64 bytes whose EOP shares a control word with the next frame's SOP.
+express frame's word 0 therefore leaves the parse no earlier than the cycle in which the
+frame before it is pushed and its end reported. The end is reported with the push, or from
+the end event itself once the buffer queue has taken the frame's last word, so that the wait
+stays within what the lane rate leaves over. Back-to-back express frames of 41 bytes or more
+then keep the full lane rate on any mix of ports, as ``test=express_back_to_back`` checks
+with frames of 41 to 64 bytes whose EOP shares a control word with the next frame's SOP.
 
 Choice loop and latency
 =======================

@@ -55,6 +55,7 @@ module burst_unit #(
     // Express push and frame in flight
     input  logic [1:0][EXPRESS_QUEUES-1:0] express_queue_full,
     input  logic [1:0][EXPRESS_QUEUES-1:0] express_queue_nearly_full,
+    input  logic [1:0][EXPRESS_QUEUES-1:0] express_queue_half_full,
     output logic                           express_push_valid,
     output logic                           express_push_port,
     output logic [4:0]                     express_push_queue,
@@ -190,28 +191,35 @@ module burst_unit #(
                      | (start_express & (6'(start_queue) >= 6'(EXPRESS_QUEUES)));
 
     logic        start_queue_nearly_full;
+    logic        start_queue_half_full;
+    logic        start_queue_opening;
     logic        start_queue_unpushed;
     logic        start_queue_taken;
 
     always_comb begin
         start_queue_full = 1'b0;
         start_queue_nearly_full = 1'b0;
+        start_queue_half_full = 1'b0;
         for (int q = 0; q < EXPRESS_QUEUES; q++) begin
             if (start_queue == 5'(q)) begin
                 start_queue_full = express_queue_full[start_port][q];
                 start_queue_nearly_full = express_queue_nearly_full[start_port][q];
+                start_queue_half_full = express_queue_half_full[start_port][q];
             end
         end
     end
 
-    // Count the admitted express frame that its queue's fill does not show yet. It is either the
-    // open frame writing its word 0 beside this descriptor, or the frame between its word 0 and the
-    // cycle after its push. Only one is ever in flight, because word 0 waits for the tracker.
-    assign start_queue_unpushed = (event_write & (event_write_index == 8'd0) & frame_live & frame_express
-                                   & (frame_port == start_port) & (frame_queue == start_queue))
-                                | (express_unpushed & (express_push_port == start_port)
-                                   & (express_push_queue == start_queue));
-    assign start_queue_taken = start_queue_full | (start_queue_nearly_full & start_queue_unpushed);
+    // Count the admitted express frames that their queue's fill does not show yet. One is the open
+    // frame writing its word 0 beside this descriptor. The other is the last frame to write its word 0,
+    // up to the cycle in which its push reaches the scheduler. Both can meet, because a frame whose
+    // end is reported with its push lets the next word 0 go in that cycle.
+    assign start_queue_opening = event_write & (event_write_index == 8'd0) & frame_live & frame_express
+                               & (frame_port == start_port) & (frame_queue == start_queue);
+    assign start_queue_unpushed = express_unpushed & (express_push_port == start_port)
+                                & (express_push_queue == start_queue);
+    assign start_queue_taken = start_queue_full
+                             | (start_queue_nearly_full & (start_queue_opening | start_queue_unpushed))
+                             | (start_queue_half_full & start_queue_opening & start_queue_unpushed);
 
     // Check the write against the frame
     logic       took_last;

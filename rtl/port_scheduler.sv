@@ -31,6 +31,7 @@ module port_scheduler #(
     input  logic                      express_end_bad,
     output logic [EXPRESS_QUEUES-1:0] express_queue_full,
     output logic [EXPRESS_QUEUES-1:0] express_queue_nearly_full,
+    output logic [EXPRESS_QUEUES-1:0] express_queue_half_full,
 
     // Link RAM
     output logic                      sched_link_write_valid,
@@ -209,15 +210,17 @@ module port_scheduler #(
         end
     end
 
-    // Report full queues and queues with one entry left
+    // Report full queues and queues with one or two entries left
     always_ff @(posedge clk) begin
         if (reset) begin
             express_queue_full <= '0;
             express_queue_nearly_full <= '0;
+            express_queue_half_full <= '0;
         end else begin
             for (int q = 0; q < EXPRESS_QUEUES; q++) begin
                 express_queue_full[q] <= (fill_next[q] == 3'd4);
                 express_queue_nearly_full[q] <= (fill_next[q] == 3'd3);
+                express_queue_half_full[q] <= (fill_next[q] == 3'd2);
             end
         end
     end
@@ -902,6 +905,13 @@ module port_scheduler #(
     always_ff @(posedge clk) begin
         if (!reset && reset_seen_q) begin
             assert (!(release_valid && (free_fill == 3'd4) && !free_issue));
+        end
+    end
+
+    // Check that a push never finds its queue full
+    always_ff @(posedge clk) begin
+        if (!reset && reset_seen_q) begin
+            assert (!(push_here && (fill[express_push_queue[QUEUE_BITS-1:0]] == 3'd4)));
         end
     end
 

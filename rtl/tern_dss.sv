@@ -255,6 +255,7 @@ module tern_dss #(
 
     logic [1:0][EXPRESS_QUEUES-1:0] express_queue_full;
     logic [1:0][EXPRESS_QUEUES-1:0] express_queue_nearly_full;
+    logic [1:0][EXPRESS_QUEUES-1:0] express_queue_half_full;
 
     // Event counts
     logic       count_frame_in;
@@ -312,6 +313,7 @@ module tern_dss #(
         .enqueue_ready           (enqueue_ready),
         .express_queue_full      (express_queue_full),
         .express_queue_nearly_full (express_queue_nearly_full),
+        .express_queue_half_full  (express_queue_half_full),
         .express_push_valid      (express_push_valid),
         .express_push_port       (express_push_port),
         .express_push_queue      (express_push_queue),
@@ -529,6 +531,7 @@ module tern_dss #(
             .express_end_bad        (express_end_bad),
             .express_queue_full     (express_queue_full[port]),
             .express_queue_nearly_full (express_queue_nearly_full[port]),
+            .express_queue_half_full (express_queue_half_full[port]),
             .sched_link_write_valid (sched_link_write_valid[port]),
             .sched_link_write_cell  (sched_link_write_cell[port]),
             .sched_link_write_next  (sched_link_write_next[port]),
