@@ -47,7 +47,11 @@ bench-seeds:
 # released zero to three cycles apart, while preemptible frames of 49 to 64 bytes arrive at the
 # full lane rate, and checks that no lane overflows, every frame arrives intact and every cell
 # is freed. test=ready_toggle_swapped repeats test=ready_toggle with port 0 toggling and port 1
-# ready, at seed 2, its listed miss, and at seed 8, which reads 16 cycles.
+# ready, at seed 2, its listed miss, and at seed 8, which reads 16 cycles. test=express_fill_race
+# at seeds 1 and 2 fills an express queue of a held port with four frames of 1 to 200 bytes and
+# sends a fifth of 129 to 300 bytes right after the fourth, in 72 trials, and checks that each
+# fifth frame is dropped at its descriptor and counted in DROP_EXPRESS_FULL, every other frame
+# arrives intact and FREE_CELLS reads 256 after each drain.
 CI_SEEDS_OUT ?= build/bench_seeds_ci
 
 ci-seeds: queues-32
@@ -66,7 +70,7 @@ ci-seeds: queues-32
 		descriptor_drops express_ends_short:1 express_ends_short:2 latency_ports:1 latency_ports:2 drr_rates \
 		onu_heads:1 onu_heads:2 express_back_to_back:1 express_back_to_back:2 express_busy:1 express_busy:2 \
 		write_starve:1 write_starve:2 express_need:1 express_need:2 ready_toggle_swapped:2 \
-		ready_toggle_swapped:8
+		ready_toggle_swapped:8 express_fill_race:1 express_fill_race:2
 
 # Run test=express_queues on a copy of the bench and the RTL with EXPRESS_QUEUES set to 32, the
 # largest value accepted. The sign-off bench may not override a parameter, so the copy changes the

@@ -281,7 +281,7 @@ and mutant groups, the seed sweep and the bench runs kept outside the sign-off b
 against the misses that `signoff/pending` lists (`make ci-seeds`: test=workload,
 test=onu_backlog and test=lane_lost over 48 seeds each, test=ready_toggle over 16, the
 listed runs of test=write_guard, test=broken_skip, test=scrambler_state,
-test=express_admission, test=express_queues, test=express_overrun, test=stray_control,
+test=express_admission, test=express_fill_race, test=express_queues, test=express_overrun, test=stray_control,
 test=start_crc, test=short_express, test=descriptor_drops, test=express_ends_short,
 test=latency_ports, test=drr_rates, test=onu_heads, test=express_back_to_back,
 test=express_busy, test=express_need and test=write_starve, and test=express_queues on a bench built with 32
