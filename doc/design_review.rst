@@ -724,11 +724,13 @@ directed bench test.
        chosen, every later one queues behind it, all eight slots fill and the lanes
        overflow. The fault is older than the bank order and is in ``2aa744b`` too.
      - serious
-     - open. ``test=write_starve`` fails at seeds 1 to 12 (seed 1: ``write_ready`` low for
-       174 cycles, every ``LANE_OVERFLOWn`` at 2, 39 frames lost) and stands as a listed
-       miss. A copy of the buffer that ignores the expected banks for one choice after a
-       cycle in which no write was chosen while words were queued passes it at seeds 1 to
-       12 and changes no other run that was tried. It is not made here.
+     - mended. A bank that is expected but not read while a word for it is queued loses its
+       expectation in the write choice and its retry until a word is written to it (see
+       the specification, Bank access). ``test=write_starve`` passes at seeds 1 to 12, and
+       fails at each of them on ``bdb6c15`` with the lanes overflowing, mostly in its round
+       2, where both framers are released in the same cycle with 64-byte arrivals, and in
+       rounds 1 and 3 at seeds 5 and 3. Its round 6, also released in the same cycle, with
+       57 to 64-byte arrivals, fails the same way on ``bdb6c15`` when run first.
    * - N2
      - An express frame's first read starts with three or four words ahead of its aligner
        and so without need, and a needy engine of the other port reading one-word frames

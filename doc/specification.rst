@@ -384,9 +384,14 @@ the engines' requests arrive late in the cycle. At the end of a cycle it registe
 oldest queued word whose bank no engine is expected to read in the next cycle and which is
 not the bank written in the current cycle. An engine that made a primary request is
 expected one bank beyond the bank it asks for next, and an engine that paused for one cycle
-is expected back at the bank where it stopped. When no queued word qualifies, a stored
-arriving word can be chosen. When nothing is chosen, the arriving word is written in its own
-cycle, unless an older word for its bank is still queued, or it is a preemptible word and
+is expected back at the bank where it stopped. When a bank is expected in a cycle in which
+no engine reads it while a word for it is queued, the writer ignores the expectation of
+that bank from the next choice on, until it writes a word to that bank. An expectation
+therefore keeps a queued word from its bank for at most two free cycles of the bank each
+time a word is written to it, and beyond that only real reads hold the bank. The retry of
+a cancelled write (below) follows the same expectations. When no queued word qualifies, a
+stored arriving word can be chosen. When nothing is chosen, the arriving word is written in
+its own cycle, unless an older word for its bank is still queued, or it is a preemptible word and
 an engine in need asks for a second read of its bank. That older word can belong to a
 frame dropped for its CRC, whose cells are freed while its words still wait, so the new word
 can be for the same cell and bank. The bench reaches this case in ``test=write_guard``,
@@ -405,14 +410,16 @@ the chosen bank. A second read is granted only behind its engine's first slot of
 cycle, a granted primary or a padding word, so that data returns in stream order. The
 padding case follows an express frame whose last buffer word is padding, when the next
 fragment's first read is paired beside it. While the expectation holds, the readers can
-delay a word by at most two cycles. It fails when both engines read three-word frames one
-cycle apart: each is then expected at bank 3 in the cycles that the other leaves, no queued
-word for bank 3 is ever chosen, and the queue fills with such words until a backlog ends.
-``test=write_starve`` shows this as a listed miss, with all eight slots held and the lanes
-overflowing. Each read that it misses costs one write cycle, which happens for the first two
-reads of a run that starts from idle, the read after a second read, and the first read of a
-fragment in another bank. Ingress needs at most 82.5% of the write slots (98.5 Gb/s into
-119.4 Gb/s).
+delay a word by at most two cycles. Each read that it misses costs one write cycle, which
+happens for the first two reads of a run that starts from idle, the read after a second
+read, and the first read of a fragment in another bank. When both engines read three-word
+frames (banks 0 to 2, then a pause) one cycle apart, each is expected at bank 3 in the
+cycles that the other leaves although neither reads it. Without the rule above no word for
+bank 3 would ever be chosen, and the queue would fill with such words until the lanes
+overflow. ``test=write_starve`` drains such backlogs under arrivals at the full lane rate,
+with both framers released in the same cycle in two of its rounds, and checks that no lane
+overflows and every frame arrives. Ingress needs at most 82.5% of the write slots
+(98.5 Gb/s into 119.4 Gb/s).
 
 An express frame's word 0 goes ahead of every other word, because the express pending flag
 waits for its write (see `Choice loop and latency`_). When it arrives while a chosen word

@@ -222,10 +222,30 @@ module packet_buffer (
         end
     end
 
-    // Keep next cycle's write off predicted banks and off the bank written now
+    // Drop the prediction for a bank whose expected read did not come
+    // A pair of engines with a fixed phase can be expected in a bank that neither reads, cycle after
+    // cycle, and a queued word for it would never be chosen. Once a predicted bank goes unread while a
+    // word for it waits, the bank's prediction is ignored until a word is written to it.
+    logic [Banks-1:0] predicted_now;
+    logic [Banks-1:0] prediction_lifted;
+    logic [Banks-1:0] bank_expected;
+
+    assign bank_expected = bank_predicted & ~prediction_lifted;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            predicted_now <= '0;
+            prediction_lifted <= '0;
+        end else begin
+            predicted_now <= bank_predicted;
+            prediction_lifted <= queued_bank & ((prediction_lifted & ~bank_written) | (predicted_now & ~bank_primary));
+        end
+    end
+
+    // Keep next cycle's write off expected banks and off the bank written now
     logic [Banks-1:0] bank_blocked;
 
-    assign bank_blocked = bank_predicted | (write_bank & {Banks{write_pending}});
+    assign bank_blocked = bank_expected | (write_bank & {Banks{write_pending}});
 
     // Find the oldest slot of each bank
     logic [Slots-1:0] candidate;
@@ -264,7 +284,7 @@ module packet_buffer (
     end
 
     assign write_retry = write_pending & (express_now | ~write_done)
-                       & (write_first | (~|(write_bank & bank_predicted) & ~|(eligible & slot_before_write)));
+                       & (write_first | (~|(write_bank & bank_expected) & ~|(eligible & slot_before_write)));
 
     // Pick the arriving word when it is stored and no slot can go
     logic incoming_pick;

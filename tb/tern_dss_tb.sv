@@ -3648,7 +3648,8 @@ module tern_dss_tb;
     // frames arriving at the full lane rate while they drain
     // The engines then keep a fixed phase against each other, and the arriving words must still find
     // every bank. Arrivals for the backlog's own ONU wait behind it, and arrivals for other ONUs are read
-    // soon after they are enqueued, while their last words may still be queued for a bank.
+    // soon after they are enqueued, while their last words may still be queued for a bank. Rounds 2 and 6
+    // release both framers in the same cycle, with arrivals for the backlog ONUs.
     task automatic test_write_starve();
         int offsets[8] = '{2, 2, 0, 1, 3, 2, 0, 3};
         int lows[8] = '{64, 49, 64, 64, 49, 64, 57, 49};

@@ -176,11 +176,6 @@ weaknesses:
   frames in bank 0 beside port 0's express frames, reads 17 to 18 cycles and is listed. test=ready_toggle_swapped, with port 0 toggling and port 1 ready, reads 19 cycles at seed 2 of 16 and is listed. There the ready port's word 0 is written one cycle late, but its written count waits for two queued words of port 0's earlier express frame, which lose their banks to port 0's own reads of that frame, so the flag rises five cycles late. Letting preemptible reads yield bank 0 to word 0 cost egress
   (27 seeds below 1.0 when every read yields). The flag's three cycles from the write of
   word 0 through the burst unit's push are the other lever and were not changed.
-- The write queue's expected banks can hold one bank out of every write choice (design
-  review N1): with both engines reading three-word frames one cycle apart under full-rate
-  arrivals, the queue fills with bank-3 words and the lanes overflow (test=write_starve,
-  failing at seeds 1 to 12, also on `2aa744b`). A mend that ignores the expected banks for
-  one choice after a cycle without a chosen write passed it on a copy and is not made.
 - On a bench built with 32 express queues, test=errors fails (70 errors): its step that
   fills every queue sends 128 back-to-back express frames of 40 to 64 bytes to a held port,
   and ten lane elastic buffer overflows follow, and its descriptor case with a queue equal
