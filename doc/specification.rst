@@ -680,7 +680,12 @@ own reads, so the flag can rise five cycles late even when word 0 is written at 
 frame that meets this and the worst case of the table reaches the pins in cycle 17 or
 later, over the limit. The workload reads 17 cycles at 6 of 48 seeds and
 ``test=ready_toggle_swapped`` 19 cycles at seed 2, and the misses are listed in
-``signoff/pending``.
+``signoff/pending``. In backlogs of short frames on both ports the wait of word 0 has no
+derived bound. Both engines start every short frame in bank 0, and word 0 waits behind
+every older queued word for bank 0, each of which needs a cycle in which neither engine
+reads that bank. ``test=express_short`` holds both framers for 350 frames of 9 to 40 bytes,
+then releases them while 350 more arrive with one in ten express, and reads up to 21 cycles
+over seeds 1 to 16.
 
 Each engine measures the latency from the cycle in which the buffer write port takes the
 frame's word 0 (``write_valid`` and ``write_ready`` high) to the cycle in which its header

@@ -3722,6 +3722,84 @@ module tern_dss_tb;
         check_counters();
     endtask
 
+    // Backlogs of short frames on both ports, drained while more arrive, with express frames among the
+    // arrivals
+    // Both engines start every short frame in bank 0, and the first words of the arriving frames queue
+    // for it, so an express frame's word 0 meets reads of bank 0 and older words waiting for it. The
+    // held phase overfills the buffer, and the frames that find it full are dropped and counted.
+    task automatic test_express_short();
+        bench_frame frame;
+        bench_frame held_last;
+        int worst;
+        int latency[PORTS];
+        int count;
+        int port;
+        int queue;
+        int held[PORTS][EXPRESS_QUEUES];
+        bit released;
+        longint released_cycle;
+
+        // Hold both framers for 350 frames, then release them while 350 more arrive. A held express frame
+        // goes only to a queue with room, so that no queue overflows, and the frames that arrive up to 100
+        // cycles after the release may still find the buffer full.
+        note("short frames with one in ten express, behind held framers and then released");
+        set_ready(READY_NEVER, READY_NEVER);
+        stream.gap_max = 0;
+        for (port = 0; port < PORTS; port++) begin
+            for (queue = 0; queue < EXPRESS_QUEUES; queue++) begin
+                held[port][queue] = 0;
+            end
+        end
+        count = 0;
+        released = 0;
+        held_last = null;
+        while (count < 700) begin
+            while (stream.pending.size() < 4 && count < 700) begin
+                port = count % 2;
+                queue = random.range(0, EXPRESS_QUEUES - 1);
+                if (random.chance(100) && (count >= 350 || held[port][queue] < 4)) begin
+                    if (count < 350) begin
+                        held[port][queue]++;
+                    end
+                    frame = make_frame(port, 1, queue, random.range(9, 40));
+                end else begin
+                    frame = make_frame(port, 0, 20 + 6 * port + random.range(0, 5), random.range(9, 40));
+                end
+                if (count < 350) begin
+                    held_last = frame;
+                end
+                if (!released || cycle < released_cycle + 100) begin
+                    frame.may_lose = 1;
+                    frame.reason = "buffer full";
+                end
+                board.add(frame);
+                count++;
+            end
+            if (!released && held_last != null && held_last.end_sent_cycle >= 0) begin
+                note("releasing both framers");
+                set_ready(READY_ALWAYS, READY_ALWAYS);
+                released = 1;
+                released_cycle = cycle;
+            end
+            @(posedge core_clk);
+        end
+        drain(4000);
+        expect_drop_full = board.lost_count;
+        note($sformatf("%0d frames lost to the full buffer", board.lost_count));
+        u_ahb.expect_read(REG_FREE_CELLS, CELLS, "FREE_CELLS after draining");
+
+        // Expect both ports measured within the limit
+        read_express_latency(worst, latency[0], latency[1]);
+        note($sformatf("EXPRESS_LATENCY0 %0d, EXPRESS_LATENCY1 %0d", latency[0], latency[1]));
+        for (port = 0; port < PORTS; port++) begin
+            if (latency[port] == 0 || latency[port] > 16) begin
+                fail($sformatf("EXPRESS_LATENCY%0d reads %0d after express frames among short frames", port,
+                               latency[port]));
+            end
+        end
+        check_counters();
+    endtask
+
     // Run selection
     initial begin
         real watchdog_ns;
@@ -3779,6 +3857,7 @@ module tern_dss_tb;
             "broken_skip": watchdog_ns = 120000.0;
             "express_back_to_back": watchdog_ns = 90000.0;
             "write_starve": watchdog_ns = 90000.0;
+            "express_short": watchdog_ns = 60000.0;
             "express_need": watchdog_ns = 150000.0;
             "scrambler_state": watchdog_ns = 60000.0;
             "onu_heads": watchdog_ns = 1600000.0;
@@ -3841,6 +3920,7 @@ module tern_dss_tb;
             "express_back_to_back": test_express_back_to_back();
             "express_busy": test_express_busy();
             "write_starve": test_write_starve();
+            "express_short": test_express_short();
             "express_need": test_express_need();
             "reset_all": begin
                 check_drop_counters = 0;

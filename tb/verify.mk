@@ -47,7 +47,8 @@ bench-seeds:
 # released zero to three cycles apart, while preemptible frames of 49 to 64 bytes arrive at the
 # full lane rate, and checks that no lane overflows, every frame arrives intact and every cell
 # is freed. test=ready_toggle_swapped repeats test=ready_toggle with port 0 toggling and port 1
-# ready, at seed 2, its listed miss, and at seed 8, which reads 16 cycles.
+# ready, at seed 2, its listed miss, and at seed 8, which reads 16 cycles. test=express_short at seed 2,
+# its listed miss, drains backlogs of short frames on both ports with express frames among the arrivals.
 CI_SEEDS_OUT ?= build/bench_seeds_ci
 
 ci-seeds: queues-32
@@ -66,7 +67,7 @@ ci-seeds: queues-32
 		descriptor_drops express_ends_short:1 express_ends_short:2 latency_ports:1 latency_ports:2 drr_rates \
 		onu_heads:1 onu_heads:2 express_back_to_back:1 express_back_to_back:2 express_busy:1 express_busy:2 \
 		write_starve:1 write_starve:2 express_need:1 express_need:2 ready_toggle_swapped:2 \
-		ready_toggle_swapped:8
+		ready_toggle_swapped:8 express_short:2
 
 # Run test=express_queues on a copy of the bench and the RTL with EXPRESS_QUEUES set to 32, the
 # largest value accepted. The sign-off bench may not override a parameter, so the copy changes the
