@@ -678,9 +678,8 @@ express words (five cycles once in the workload). The written count also stays a
 queued words of an earlier express frame of the other port lose their banks to that port's
 own reads, so the flag can rise five cycles late even when word 0 is written at once. A
 frame that meets this and the worst case of the table reaches the pins in cycle 17 or
-later, over the limit. The workload reads 17 cycles at 6 of 48 seeds and
-``test=ready_toggle_swapped`` 19 cycles at seed 2, and the misses are listed in
-``signoff/pending``. In backlogs of short frames on both ports the wait of word 0 has no
+later, over the limit. The workload reads 17 cycles at 6 of 48 seeds, and the misses are
+listed in ``signoff/pending``. In backlogs of short frames on both ports the wait of word 0 has no
 derived bound. Both engines start every short frame in bank 0, and word 0 waits behind
 every older queued word for bank 0, each of which needs a cycle in which neither engine
 reads that bank. ``test=express_short`` holds both framers for 350 frames of 9 to 40 bytes,

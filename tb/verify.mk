@@ -47,7 +47,7 @@ bench-seeds:
 # released zero to three cycles apart, while preemptible frames of 49 to 64 bytes arrive at the
 # full lane rate, and checks that no lane overflows, every frame arrives intact and every cell
 # is freed. test=ready_toggle_swapped repeats test=ready_toggle with port 0 toggling and port 1
-# ready, at seed 2, its listed miss, and at seed 8, which reads 16 cycles. test=express_short at seed 2,
+# ready, at seeds 2 and 8. test=express_short at seed 2,
 # its listed miss, drains backlogs of short frames on both ports with express frames among the arrivals.
 CI_SEEDS_OUT ?= build/bench_seeds_ci
 
