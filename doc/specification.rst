@@ -1557,13 +1557,8 @@ incremental state open the swapped cells' nets lose their wires. On route-11, 39
 took setup from -95.0 ps (528 endpoints) to -29.6 ps (33 endpoints), as both the ECO and
 sign-off read it.
 
-Where swaps leave setup, hold, slew or capacitance failing, the ECO repairs them with new
-and resized cells, and then routes the whole design again, because the new cells' nets can
-be routed only by a full detailed route. When nothing fails after the swaps, no net is
-routed again. On route-20 the swaps left three hold endpoints at -1.9 ps, and the repair
-placed 8 hold buffers. The full route converged to no violations in about an hour, with no
-short, and the ECO then read setup +13.8 ps and hold +4.9 ps. ``ECO_SWAPS_ONLY`` set to 1
-stops the ECO after the swaps. The steps are these:
+Repairs that need new cells (the rest of setup, hold, slew) are in the ECO but switched
+off (``ECO_SWAPS_ONLY``), because their nets can be routed only by a full detailed route:
 
 #. The router's own checker looks for shorts on tiles of 40 um, because the whole die at
    once needs more memory than the machine has.
@@ -1573,8 +1568,8 @@ stops the ECO after the swaps. The steps are these:
    pins were added, moved or changed footprint, and of every net in a short, are removed.
 #. Detailed routing runs in a process of its own on the saved database. A route of the
    changed nets alone, with every other net's guides cleared, counted 2.15 million
-   violations on the wires it read back (eco-3), so ``ECO_REROUTE_ALL`` (the flow's
-   setting) routes every signal net from its guides, in about an hour. The routing is written before any
+   violations on the wires it read back (eco-3), so ``ECO_REROUTE_ALL`` routes every
+   signal net from its guides, in about 95 minutes. The routing is written before any
    check. Where the router stops with DRT-1231 or its checker finds a short that it did
    not flag before the ECO, the nets named are routed afresh in the next attempt, at most
    five times.

@@ -100,11 +100,9 @@ export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/post_detail_route.tcl
 # The routed ECO (flow/eco_route.tcl) runs as a stage of its own on the saved routed
 # database, because an error inside the detailed route step would lose the routing
 export ECO_THREADS = 8
-# Repair with new cells where swaps fall short, then route every signal net again from its
-# guides, since a route of the changed nets alone began with millions of markers (eco-3).
-# On route-20 this placed 8 hold buffers and rerouted to no violations in about 60 minutes.
-export ECO_SWAPS_ONLY = 0
-export ECO_REROUTE_ALL = 1
+# Swaps only, until a reroute of the changed nets works: route-11's ECO route, started
+# from the saved database in a process of its own, began with 4.7 million markers
+export ECO_SWAPS_ONLY = 1
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/layer_rc.tcl

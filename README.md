@@ -256,15 +256,17 @@ weaknesses:
 - Back-to-back frames shorter than 41 bytes on one port overflow the lane elastic buffers;
   the specification states this range, and test=drain checks 64, 41 and 9 bytes.
 - The routed ECO (`flow/eco_route.tcl`, `make eco`, run by `make route` between detailed
-  route and fill) swaps threshold voltages first. Where a failure remains, it repairs with
-  new cells and routes every signal net again from its guides (`ECO_REROUTE_ALL = 1`),
-  because a route of the changed nets alone does not work on this design: with every other
-  net's guides cleared, the router counted 2.15 million violations on the kept wires it read
-  back (eco-3). That full route takes about an hour at eight threads (route-20e). The swaps
-  alone are applied by `flow/eco_apply.tcl` in a process without the global router, which
-  otherwise removes the swapped cells' wires. The repair after global routing cuts wires at
-  80 um and repairs setup with a 50 ps margin, besides slew, capacitance and hold, to leave
-  less for the ECO.
+  route and fill) swaps threshold voltages only (`ECO_SWAPS_ONLY = 1`). A detailed route of
+  the changed nets alone does not work on this design: with every other net's guides
+  cleared, the router still counted 2.15 million violations on the kept wires it read back
+  (eco-3). With `ECO_REROUTE_ALL = 1` the ECO removes every signal wire and routes the whole
+  design from its guides, which converged to 0 violations in 95 minutes on eco-3's repair;
+  that routing was lost to a check that took a pin the router's checker flags on every
+  route of route-11 for a short, and the script now keeps the routing before its checks.
+  The swaps are applied by `flow/eco_apply.tcl` in a process without the global router,
+  which otherwise removes the swapped cells' wires. The repair after global routing cuts
+  wires at 80 um and repairs setup with a 50 ps margin, besides slew, capacitance and hold,
+  to leave less for the ECO.
 
 ## Building and testing
 
