@@ -791,12 +791,16 @@ clear at the frame's last fragment, and the write has priority over a context re
 context memory keeps its contents through a reset, so a 256-bit map in flops marks the
 entries that hold a suspended frame, and a core reset clears it.
 
-The engine prepares fragments ahead in two builders. One builder prepares the successor
-of each committed fragment, from the position and link that the commit carries. The other
-gathers the ONU that the DRR offers, or ahead of time the scheduler's prefetched next ONU.
-Each committed fragment enters a pending list of eight entries, in commit order, which
-holds the ONU, the position after the fragment and the link after its last cell, and
-leaves the list in the cycle its context write happens. A builder takes an ONU's state
+The engine prepares fragments ahead in two builders. The follow builder prepares the
+successor of each committed fragment that leaves its frame unfinished, from the position
+and link that the commit carries. The stage builder gathers the ONU that the DRR offers,
+or ahead of time the scheduler's prefetched next ONU. While the stage builder holds the
+offered ONU's last fragment of a frame, the follow builder gathers the next ONU ahead
+instead, and keeps it when that fragment is committed. The next ONU's first fragment is
+then ready when its visit opens, whether it resumes from a pending entry, from the context
+memory or at its head frame. Each committed fragment enters a pending list of eight
+entries, in commit order, which holds the ONU, the position after the fragment and the
+link after its last cell, and leaves the list in the cycle its context write happens. A builder takes an ONU's state
 from that ONU's latest pending entry when it is suspended, else from the context entry
 when the suspended map is set, else it starts the head frame at the scheduler's head cell.
 A builder that starts a head frame takes the scheduler's read of the head's link as it
@@ -917,18 +921,19 @@ read which the map of suspended entries does not allow shows as an error.
        word while further enqueues keep the queue table busy.
 
 Each configuration also states what it must reach: a stage that resumes from a pending
-entry, a follow builder that gathers a head frame, five pending entries, an express frame
-chosen ahead of waiting fragments, an enqueue that waits for the queue table, a dequeue
-that waits for its link, a prefetched next ONU, a builder that takes the scheduler's read
-of a head's link, and a scheduler link read that starts in the cycle in which the previous
-one returns. Every configuration except four ONUs must also make a head frame of two cells
-ready on the scheduler's read of its link in the cycle its length arrives. The four-ONU and
-busy-port configurations must also read a parked state back from the context memory. The
-configurations with two frames an ONU must start a head's link read in the cycle in which a
-returning dequeue link names the head. The one-cell configuration must forward an enqueue
-into the link of a one-cell head, must start a head's link read in the cycle in which a
-commit names the head, and must start one in the cycle in which the early read resolves a
-waiting dequeue. A run that misses any of these fails. The table gives the states and wall
+entry, a follow builder that gathers a head frame, a follow builder that gathers the next
+ONU ahead, five pending entries, an express frame chosen ahead of waiting fragments, an
+enqueue that waits for the queue table, a dequeue that waits for its link, a prefetched
+next ONU, a builder that takes the scheduler's read of a head's link, and a scheduler link
+read that starts in the cycle in which the previous one returns. Every configuration except
+four ONUs must also make a head frame of two cells ready on the scheduler's read of its
+link in the cycle its length arrives. The four-ONU and busy-port configurations must also
+read a parked state back from the context memory, into each builder. The configurations
+with two frames an ONU must start a head's link read in the cycle in which a returning
+dequeue link names the head. The one-cell configuration must forward an enqueue into the
+link of a one-cell head, must start a head's link read in the cycle in which a commit
+names the head, and must start one in the cycle in which the early read resolves a waiting
+dequeue. A run that misses any of these fails. The table gives the states and wall
 seconds of the model run of the RTL of ``d90951a`` (model run s11b), made on two threads
 beside the flow's routers.
 
@@ -1077,6 +1082,13 @@ points.
   model reaches the cycle (fault run above), while removing the idle-follow gather or the
   commit hold on gathering, or a context read one cycle slower, does not. The model shows
   this at two and four ONUs with its own frame shapes, not at 256.
+* The follow builder that gathers the next ONU ahead shares the one context request with
+  the stage. A stage read that a write-back holds off is never replaced, because the follow
+  builder gathers ahead only once the stage's fragment is worked out. A stage read asked
+  for while a write-back holds off the follow builder's read replaces that read, and the
+  follow builder drops its target, which is gathered again later. The follow builder is
+  loaded with the successor of a push in any cycle, so on the follow builder a load wins
+  over a context return of the old epoch in the same cycle.
 * A dequeue that the held link resolves must start no read of its own. In the model of the
   RTL of ``32f20da`` the registered dequeue request took the link port in that cycle, so
   the early read for the new head never started (its reach check was never hit), which is

@@ -142,7 +142,7 @@ module fragment_engine #(
     logic [1:0] head_link_builder;
     logic [1:0] info_return_here;
     logic [1:0] link_ask;
-    logic       context_arrives;
+    logic [1:0] context_arrives;
     logic       stage_drop;
 
     // Express frame in reception
@@ -318,7 +318,8 @@ module fragment_engine #(
     // A builder holds the position of one ONU's next fragment, gathers what the fragment needs,
     // works the fragment out and fetches the link after its last cell. The follow builder takes the
     // successor of each commit. The stage builder gathers the ONU that the scheduler offers, when no
-    // builder holds it, or else the ONU that the scheduler has prefetched as its next one.
+    // builder holds it, or else the ONU that the scheduler has prefetched as its next one. While the
+    // stage holds the offered ONU's last fragment of a frame, the follow builder gathers the next ONU.
     // The flags that the builder loop writes are packed, as the pending entries are
     logic [1:0]  builder_valid;
     logic [1:0]  builder_epoch;
@@ -385,6 +386,7 @@ module fragment_engine #(
     // Choose a target to gather while no commit is in flight, so that the offer is current
     logic       gather_load;
     logic       gather_offer;
+    logic       gather_ahead;
     logic       stage_load;
     logic       follow_gather;
     logic [7:0] stage_onu;
@@ -393,17 +395,22 @@ module fragment_engine #(
     always_comb begin
         gather_load = 1'b0;
         gather_offer = 1'b0;
+        gather_ahead = 1'b0;
         stage_onu = drr_offer_onu;
         stage_head = drr_offer_head;
         if (!commit_valid) begin
             if (drr_offer_valid && !offer_held) begin
                 gather_load = 1'b1;
                 gather_offer = 1'b1;
-            end else if (drr_next_valid && !next_held && (drr_next_onu != drr_offer_onu)
-                         && !(drr_offer_valid && builder_has_offer[STAGE])) begin
-                gather_load = 1'b1;
+            end else if (drr_next_valid && !next_held && (drr_next_onu != drr_offer_onu)) begin
                 stage_onu = drr_next_onu;
                 stage_head = drr_next_head;
+                if (!(drr_offer_valid && builder_has_offer[STAGE])) begin
+                    gather_load = 1'b1;
+                end else if (fragment_valid[STAGE] && fragment_final[STAGE]) begin
+                    gather_load = 1'b1;
+                    gather_ahead = 1'b1;
+                end
             end
         end
     end
@@ -436,23 +443,35 @@ module fragment_engine #(
     assign stage_from_context = ~stage_pending_hit & context_live[stage_onu];
 
     // Let an idle follow builder gather a head frame of the offered ONU, so that the stage stays on the
-    // next ONU
-    assign follow_gather = gather_offer & ~builder_valid[FOLLOW] & ~stage_from_pending & ~stage_from_context;
+    // next ONU, and let the follow builder gather the next ONU ahead of its offer
+    assign follow_gather = gather_ahead | (gather_offer & ~builder_valid[FOLLOW] & ~stage_from_pending & ~stage_from_context);
     assign stage_load = gather_load & ~follow_gather;
 
-    // Read the context entry when the memory is free of a write-back
+    // Ask for the context entry for the builder that takes the target
+    // A builder that takes another target forgets its read. A stage read replaces a follow read that
+    // a write-back holds off, and the follow builder then drops its target.
+    logic [1:0] builder_load;
+    logic       context_load;
+    logic       context_owner;
+    logic       follow_context_lost;
+
+    assign context_load = (stage_load | follow_gather) & stage_from_context;
     assign context_read = context_wanted & ~writeback_valid;
+    assign follow_context_lost = stage_load & stage_from_context & context_wanted & ~context_read
+                               & (context_owner == 1'(FOLLOW));
 
     always_ff @(posedge clk) begin
         if (reset) begin
             context_wanted <= 1'b0;
             context_busy <= 1'b0;
+            context_owner <= 1'(STAGE);
             context_read_onu <= '0;
         end else begin
-            if (stage_load) begin
-                context_wanted <= stage_from_context;
+            if (context_load) begin
+                context_wanted <= 1'b1;
+                context_owner <= stage_load ? 1'(STAGE) : 1'(FOLLOW);
                 context_read_onu <= stage_onu;
-            end else if (context_read) begin
+            end else if (context_read || builder_load[context_owner]) begin
                 context_wanted <= 1'b0;
             end
             context_busy <= context_read;
@@ -461,14 +480,17 @@ module fragment_engine #(
 
     assign context_return_valid = context_busy;
 
-    // Keep the stage's epoch of the context read
+    // Keep the owner and its epoch of the context read
     logic context_epoch;
+    logic context_return_owner;
 
     always_ff @(posedge clk) begin
         if (reset) begin
             context_epoch <= 1'b0;
+            context_return_owner <= 1'(STAGE);
         end else if (context_read) begin
-            context_epoch <= builder_epoch[STAGE];
+            context_epoch <= builder_epoch[context_owner];
+            context_return_owner <= context_owner;
         end
     end
 
@@ -502,8 +524,7 @@ module fragment_engine #(
         push_position = {~push_final, push_cell, push_index_after, push_sent_after, push_held_after, 1'b0};
     end
 
-    // Load the follow builder with the successor of each push
-    logic [1:0]  builder_load;
+    // Load the follow builder with the successor of each push that leaves its frame unfinished
     logic [7:0]  load_onu     [2];
     logic [7:0]  load_head    [2];
     logic [7:0]  load_cell    [2];
@@ -513,19 +534,39 @@ module fragment_engine #(
     logic        load_held    [2];
     logic [11:0] load_length  [2];
     logic [15:0] load_port_id [2];
+    logic [7:0]  gather_cell;
+    logic [7:0]  gather_next;
+    logic [6:0]  gather_index;
+    logic [10:0] gather_sent;
+    logic        gather_held;
 
     always_comb begin
-        builder_load[FOLLOW] = push | follow_gather;
+        // Take a gathered target from the latest pending entry, or at the head frame until its context arrives
+        if (stage_from_pending) begin
+            gather_cell = stage_pending_position[30:23];
+            gather_next = stage_pending_link;
+            gather_index = stage_pending_position[22:16];
+            gather_sent = stage_pending_position[15:5];
+            gather_held = (stage_pending_position[4:1] != 4'd0);
+        end else begin
+            gather_cell = stage_head;
+            gather_next = stage_head;
+            gather_index = '0;
+            gather_sent = '0;
+            gather_held = 1'b0;
+        end
+
+        builder_load[FOLLOW] = (push & ~push_final) | follow_gather;
         load_length[FOLLOW] = push_length;
         load_port_id[FOLLOW] = push_port_id;
         if (follow_gather) begin
             load_onu[FOLLOW] = stage_onu;
             load_head[FOLLOW] = stage_head;
-            load_cell[FOLLOW] = stage_head;
-            load_next[FOLLOW] = stage_head;
-            load_index[FOLLOW] = '0;
-            load_sent[FOLLOW] = '0;
-            load_held[FOLLOW] = 1'b0;
+            load_cell[FOLLOW] = gather_cell;
+            load_next[FOLLOW] = gather_next;
+            load_index[FOLLOW] = gather_index;
+            load_sent[FOLLOW] = gather_sent;
+            load_held[FOLLOW] = gather_held;
         end else begin
             load_onu[FOLLOW] = push_onu;
             load_head[FOLLOW] = push_head;
@@ -536,25 +577,16 @@ module fragment_engine #(
             load_held[FOLLOW] = (push_held_after != 4'd0);
         end
 
-        // Load the stage from the latest pending entry, or at the head frame until its context arrives
         builder_load[STAGE] = stage_load;
         load_onu[STAGE] = stage_onu;
         load_head[STAGE] = stage_head;
         load_length[STAGE] = '0;
         load_port_id[STAGE] = '0;
-        if (stage_from_pending) begin
-            load_cell[STAGE] = stage_pending_position[30:23];
-            load_next[STAGE] = stage_pending_link;
-            load_index[STAGE] = stage_pending_position[22:16];
-            load_sent[STAGE] = stage_pending_position[15:5];
-            load_held[STAGE] = (stage_pending_position[4:1] != 4'd0);
-        end else begin
-            load_cell[STAGE] = stage_head;
-            load_next[STAGE] = stage_head;
-            load_index[STAGE] = '0;
-            load_sent[STAGE] = '0;
-            load_held[STAGE] = 1'b0;
-        end
+        load_cell[STAGE] = gather_cell;
+        load_next[STAGE] = gather_next;
+        load_index[STAGE] = gather_index;
+        load_sent[STAGE] = gather_sent;
+        load_held[STAGE] = gather_held;
     end
 
     genvar gb;
@@ -761,6 +793,7 @@ module fragment_engine #(
             logic        contents_clk;
             logic        contents_enable;
             logic        context_here;
+            logic        context_taken;
             logic [7:0]  onu_q;
             logic [7:0]  head_q;
             logic [7:0]  cell_q;
@@ -781,8 +814,16 @@ module fragment_engine #(
             // match, which come late in the cycle through the ONU compares (route-13 missed setup by
             // 17.9 ps at the gate enables). Those registers are clocked ungated and hold by their
             // enables, which then have the whole cycle.
-            assign context_here = (gb == STAGE) & context_arrives;
+            assign context_here = context_arrives[gb];
             assign contents_enable = context_here;
+
+            // Let a load in the cycle of a context return win on the follow builder, whose loads
+            // include the successor of a push and so cannot wait for the return
+            if (gb == STAGE) begin : g_context_stage
+                assign context_taken = context_here;
+            end else begin : g_context_follow
+                assign context_taken = context_here & ~builder_load[gb];
+            end
 
             clock_gate u_contents_gate (
                 .clk       (clk),
@@ -827,7 +868,7 @@ module fragment_engine #(
                         length_q <= load_length[gb];
                         port_id_q <= load_port_id[gb];
                     end
-                    if (context_here) begin
+                    if (context_taken) begin
                         cell_q <= context_read_data[30:23];
                         next_q <= context_read_data[103:96];
                         index_q <= context_read_data[22:16];
@@ -966,9 +1007,15 @@ module fragment_engine #(
         end
     end
 
-    // Drop the stage when its ONU moves on, and take its context entry
+    // Drop the stage when its ONU moves on, and take the context entry into the builder that asked
     assign stage_drop = push & ((push_builder == 1'(STAGE)) | (builder_onu[STAGE] == push_onu));
-    assign context_arrives = context_return_valid & (context_return_epoch == builder_epoch[STAGE]);
+
+    always_comb begin
+        for (int b = 0; b < 2; b++) begin
+            context_arrives[b] = context_return_valid & (context_return_owner == 1'(b))
+                               & (context_return_epoch == builder_epoch[b]);
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -1011,9 +1058,11 @@ module fragment_engine #(
                 end
             end
 
-            // Load the stage from the context entry
-            if (context_arrives) begin
-                builder_position_valid[STAGE] <= 1'b1;
+            // Load a builder from the context entry
+            for (int b = 0; b < 2; b++) begin
+                if (context_arrives[b]) begin
+                    builder_position_valid[b] <= 1'b1;
+                end
             end
 
             // Start the stage on its target
@@ -1033,24 +1082,36 @@ module fragment_engine #(
 
             // Follow the pushed fragment with its successor
             // The frame after a finished one is left to the stage, because its information entry
-            // may be read only once the scheduler names its first cell.
+            // may be read only once the scheduler names its first cell. A target that the follow
+            // builder gathered stays through the stage's push of a frame's last fragment, while a
+            // successor is dropped, since the aligner no longer holds its bytes.
+            if (push) begin
+                if (!push_final) begin
+                    builder_valid[FOLLOW] <= 1'b1;
+                    builder_epoch[FOLLOW] <= ~builder_epoch[FOLLOW];
+                    builder_position_valid[FOLLOW] <= 1'b1;
+                    builder_fresh[FOLLOW] <= 1'b0;
+                    builder_parked[FOLLOW] <= 1'b1;
+                    builder_info_valid[FOLLOW] <= 1'b1;
+                    builder_after_valid[FOLLOW] <= 1'b0;
+                    fragment_valid[FOLLOW] <= 1'b0;
+                end else if ((push_builder == 1'(FOLLOW)) || builder_parked[FOLLOW]) begin
+                    builder_valid[FOLLOW] <= 1'b0;
+                    builder_epoch[FOLLOW] <= ~builder_epoch[FOLLOW];
+                end
+            end else if (follow_context_lost) begin
+                builder_valid[FOLLOW] <= 1'b0;
+                builder_epoch[FOLLOW] <= ~builder_epoch[FOLLOW];
+            end
+
+            // Gather a target into the follow builder
             if (follow_gather) begin
                 builder_valid[FOLLOW] <= 1'b1;
                 builder_epoch[FOLLOW] <= ~builder_epoch[FOLLOW];
-                builder_position_valid[FOLLOW] <= 1'b1;
-                builder_fresh[FOLLOW] <= 1'b1;
+                builder_position_valid[FOLLOW] <= ~stage_from_context;
+                builder_fresh[FOLLOW] <= ~stage_from_pending & ~stage_from_context;
                 builder_parked[FOLLOW] <= 1'b0;
                 builder_info_valid[FOLLOW] <= 1'b0;
-                builder_after_valid[FOLLOW] <= 1'b0;
-                fragment_valid[FOLLOW] <= 1'b0;
-            end
-            if (push) begin
-                builder_valid[FOLLOW] <= ~push_final;
-                builder_epoch[FOLLOW] <= ~builder_epoch[FOLLOW];
-                builder_position_valid[FOLLOW] <= 1'b1;
-                builder_fresh[FOLLOW] <= 1'b0;
-                builder_parked[FOLLOW] <= 1'b1;
-                builder_info_valid[FOLLOW] <= 1'b1;
                 builder_after_valid[FOLLOW] <= 1'b0;
                 fragment_valid[FOLLOW] <= 1'b0;
             end

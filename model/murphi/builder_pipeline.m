@@ -227,9 +227,11 @@ type
     context: array [onu_t] of context_entry_t;
     context_live: array [onu_t] of boolean;
     context_wanted: boolean;
+    context_owner: builder_t;
     context_onu: onu_t;
     context_busy: boolean;
     context_epoch: boolean;
+    context_return_owner: builder_t;
     info_first: read_return_t;
     info_second: read_return_t;
     link_first: link_return_t;
@@ -528,8 +530,10 @@ begin
     engine.context[onu].residual.step := 0;
   end;
   engine.context_wanted := false;
+  engine.context_owner := 1;
   engine.context_busy := false;
   engine.context_epoch := false;
+  engine.context_return_owner := 1;
   engine.info_first.valid := false;
   engine.info_second.valid := false;
   engine.link_first.valid := false;
@@ -636,6 +640,7 @@ var
   next_held: boolean;
   gather_load: boolean;
   gather_offer: boolean;
+  gather_ahead: boolean;
   stage_onu: onu_t;
   stage_head: cell_t;
   stage_hit: boolean;
@@ -644,8 +649,11 @@ var
   from_context: boolean;
   follow_gather: boolean;
   stage_load: boolean;
+  builder_load: array [builder_t] of boolean;
+  context_load: boolean;
   context_read: boolean;
-  context_arrives: boolean;
+  context_arrives: array [builder_t] of boolean;
+  follow_context_lost: boolean;
   info_here: array [builder_t] of boolean;
   link_here: array [builder_t] of boolean;
   head_link_valid: boolean;
@@ -999,19 +1007,29 @@ begin
   next_held := has_next[0] | has_next[1];
 
   -- Choose a target to gather while no commit is in flight
+  -- While the stage holds the offered ONU's last fragment of a frame, the follow builder gathers
+  -- the next ONU.
   gather_load := false;
   gather_offer := false;
+  gather_ahead := false;
   stage_onu := old_sched.offer_onu;
   stage_head := old_sched.offer_head;
+  b := old_engine.builder[1];
   if !old_engine.commit_valid then
     if old_sched.offer_valid & !offer_held then
       gather_load := true;
       gather_offer := true;
-    elsif old_sched.next.valid & !next_held & old_sched.next.onu != old_sched.offer_onu
-          & !(old_sched.offer_valid & has_offer[1]) then
-      gather_load := true;
+    elsif old_sched.next.valid & !next_held & old_sched.next.onu != old_sched.offer_onu then
       stage_onu := old_sched.next.onu;
       stage_head := old_sched.next.head;
+      if !(old_sched.offer_valid & has_offer[1]) then
+        gather_load := true;
+      elsif b.fragment_valid then
+        if fragment_final(b.position, b.shape) then
+          gather_load := true;
+          gather_ahead := true;
+        end;
+      end;
     end;
   end;
 
@@ -1034,17 +1052,27 @@ begin
   else
     from_context := !stage_hit;
   end;
-  follow_gather := gather_offer & !old_engine.builder[0].valid & !from_pending & !from_context;
+  follow_gather := gather_ahead | (gather_offer & !old_engine.builder[0].valid & !from_pending & !from_context);
   stage_load := gather_load & !follow_gather;
+  cover "follow builder gathers the next ONU ahead" gather_ahead;
 
   -- Context memory, with the parked state's write ahead of a read
+  -- A stage read replaces a follow read that a write-back holds off, and the follow builder then
+  -- drops its target.
   writeback := old_engine.park_valid;
+  context_load := (stage_load | follow_gather) & from_context;
   context_read := old_engine.context_wanted & !writeback;
-  context_arrives := old_engine.context_busy & old_engine.context_epoch = old_engine.builder[1].epoch;
+  for i: builder_t do
+    context_arrives[i] := old_engine.context_busy & old_engine.context_return_owner = i
+                          & old_engine.context_epoch = old_engine.builder[i].epoch;
+  end;
+  follow_context_lost := stage_load & from_context & old_engine.context_wanted & !context_read
+                         & old_engine.context_owner = 0;
+  cover "follow builder resumes from the context memory" !COVER_CONTEXT_READ | context_arrives[0];
 
   -- Stop on a stage load in the cycle of its context return
   -- The returned contents are written after the load, so the stage would take its previous target's position.
-  assert !(stage_load & context_arrives) "data: stage load in the cycle of a context return";
+  assert !(stage_load & context_arrives[1]) "data: stage load in the cycle of a context return";
 
   -- Reads that return in this cycle
   for i: builder_t do
@@ -1389,9 +1417,11 @@ begin
     end;
   end;
 
-  -- Load the stage from the context entry
-  if context_arrives then
-    new_engine.builder[1].position_valid := true;
+  -- Load a builder from the context entry
+  for i: builder_t do
+    if context_arrives[i] then
+      new_engine.builder[i].position_valid := true;
+    end;
   end;
 
   -- Start the stage on its target, or drop it when its ONU moves on
@@ -1423,34 +1453,15 @@ begin
 
   -- Let the returned context entry override the loaded position
   -- The RTL writes the builder contents after a load in the same cycle, while the load's flags win.
-  if context_arrives then
+  if context_arrives[1] then
     new_engine.builder[1].position := old_engine.context_data.position;
     new_engine.builder[1].stored := true;
     new_engine.builder[1].residual := old_engine.context_data.residual;
   end;
 
-  -- Let an idle follow builder gather a head frame of the offered ONU
-  if follow_gather then
-    new_engine.builder[0].valid := true;
-    new_engine.builder[0].epoch := !old_engine.builder[0].epoch;
-    new_engine.builder[0].position_valid := true;
-    new_engine.builder[0].fresh := true;
-    new_engine.builder[0].parked := false;
-    new_engine.builder[0].info_valid := false;
-    new_engine.builder[0].after_valid := false;
-    new_engine.builder[0].fragment_valid := false;
-    new_engine.builder[0].onu := stage_onu;
-    new_engine.builder[0].head := stage_head;
-    new_engine.builder[0].stored := false;
-    new_engine.builder[0].position.suspended := true;
-    new_engine.builder[0].position.step := 0;
-    new_engine.builder[0].position.cell := stage_head;
-    new_engine.builder[0].position.next := stage_head;
-    new_engine.builder[0].position.held := false;
-  end;
-
   -- Commit the pushed fragment and follow it with its successor
   new_engine.commit_valid := push;
+  push_final := false;
   if push then
     pusher := old_engine.builder[push_builder];
     push_shape := shape_now[push_builder];
@@ -1505,19 +1516,61 @@ begin
       undefine entry.position.held;
     end;
 
-    new_engine.builder[0].valid := !push_final;
+    -- Follow the fragment with its successor, or keep a target that the follow builder gathered
+    -- through the stage's push of a frame's last fragment
+    -- An invalid follow builder takes the pushed fragment's contents, which no check reads, so
+    -- that its stale contents do not add states.
+    if !push_final | push_builder = 0 | old_engine.builder[0].parked then
+      new_engine.builder[0].valid := !push_final;
+      new_engine.builder[0].epoch := !old_engine.builder[0].epoch;
+      new_engine.builder[0].position_valid := true;
+      new_engine.builder[0].fresh := false;
+      new_engine.builder[0].parked := true;
+      new_engine.builder[0].info_valid := true;
+      new_engine.builder[0].after_valid := false;
+      new_engine.builder[0].fragment_valid := false;
+      new_engine.builder[0].onu := pusher.onu;
+      new_engine.builder[0].head := pusher.head;
+      new_engine.builder[0].stored := false;
+      new_engine.builder[0].position := entry.position;
+      new_engine.builder[0].shape := push_shape;
+    end;
+  elsif follow_context_lost then
+    new_engine.builder[0].valid := false;
     new_engine.builder[0].epoch := !old_engine.builder[0].epoch;
-    new_engine.builder[0].position_valid := true;
-    new_engine.builder[0].fresh := false;
-    new_engine.builder[0].parked := true;
-    new_engine.builder[0].info_valid := true;
+  end;
+
+  -- Gather a target into the follow builder
+  if follow_gather then
+    new_engine.builder[0].valid := true;
+    new_engine.builder[0].epoch := !old_engine.builder[0].epoch;
+    new_engine.builder[0].position_valid := !from_context;
+    new_engine.builder[0].fresh := !from_pending & !from_context;
+    new_engine.builder[0].parked := false;
+    new_engine.builder[0].info_valid := false;
     new_engine.builder[0].after_valid := false;
     new_engine.builder[0].fragment_valid := false;
-    new_engine.builder[0].onu := pusher.onu;
-    new_engine.builder[0].head := pusher.head;
+    new_engine.builder[0].onu := stage_onu;
+    new_engine.builder[0].head := stage_head;
     new_engine.builder[0].stored := false;
-    new_engine.builder[0].position := entry.position;
-    new_engine.builder[0].shape := push_shape;
+    if from_pending then
+      new_engine.builder[0].position := stage_entry.position;
+    else
+      new_engine.builder[0].position.suspended := true;
+      new_engine.builder[0].position.step := 0;
+      new_engine.builder[0].position.cell := stage_head;
+      new_engine.builder[0].position.next := stage_head;
+      new_engine.builder[0].position.held := false;
+    end;
+  end;
+
+  -- Let a load of the follow builder win over its context return in the same cycle
+  builder_load[0] := (push & !push_final) | follow_gather;
+  builder_load[1] := stage_load;
+  if context_arrives[0] & !builder_load[0] then
+    new_engine.builder[0].position := old_engine.context_data.position;
+    new_engine.builder[0].stored := true;
+    new_engine.builder[0].residual := old_engine.context_data.residual;
   end;
 
   -- Let the returned frame length override the loaded one
@@ -1639,16 +1692,18 @@ begin
     new_engine.pending_count := new_engine.pending_count + 1;
   end;
 
-  -- Context read for the stage
-  if stage_load then
-    new_engine.context_wanted := from_context;
+  -- Context read for the builder that takes the target, forgotten when that builder takes another
+  if context_load then
+    new_engine.context_wanted := true;
+    new_engine.context_owner := stage_load ? 1 : 0;
     new_engine.context_onu := stage_onu;
-  elsif context_read then
+  elsif context_read | builder_load[old_engine.context_owner] then
     new_engine.context_wanted := false;
   end;
   new_engine.context_busy := context_read;
   if context_read then
-    new_engine.context_epoch := old_engine.builder[1].epoch;
+    new_engine.context_epoch := old_engine.builder[old_engine.context_owner].epoch;
+    new_engine.context_return_owner := old_engine.context_owner;
     new_engine.context_data := old_engine.context[old_engine.context_onu];
   else
     undefine new_engine.context_data;
