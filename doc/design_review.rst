@@ -658,8 +658,8 @@ and both word positions).
      - The follow builder's residual gate has an enable that is always low, so its 64
        residual flops only take reset, as before the change.
      - note
-     - open: tie the follow builder's residual to zero and keep the gate and flops for
-       the stage builder only
+     - closed: the follow builder takes the context entry of a next ONU that it gathers
+       ahead, so its residual gate and flops serve (``test=parked_visits``)
    * - G3
      - 384 flops per block are now clocked every cycle: at most about 0.4 mW at TT, about
        0.25% of the workload's power, estimated from the flop's Liberty energy.

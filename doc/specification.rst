@@ -725,7 +725,10 @@ short frames at small quanta (``test=drr_rates``). Each ``test=drr_rates`` case 
 backlog of 60 frames a port behind a held framer and drains it, on port 0 and then on
 port 1, or once on both ports at once. ``test=drr_fours`` repeats the four-ONU case on
 one port at a time in a run of its own. The figures in the table are the lowest rates seen
-for each case, from bench runs of ``2aa744b``.
+for each case, from bench runs of ``2aa744b``. ``test=parked_visits`` drains 250 backlogs of
+one frame of 1,200 to 1,518 bytes for each of 16 ONUs at a quantum of 256 bytes, one port at
+a time, so that most visits resume a parked frame and many end with a short last
+fragment.
 
 .. list-table::
    :header-rows: 1
@@ -761,6 +764,16 @@ fragment of one read has no second read to make up the cycle. Nor is the second 
 chosen one read early, because the engine never chooses early when both fragments end a
 frame and the second takes one read (the scheduler takes one last cell a cycle). One cycle
 is therefore lost on one port.
+
+``test=parked_visits`` falls short at the end of some drains, by one to nine cycles in one
+to three of its 250 backlogs at six of seeds 1 to 8 (0.9938 to 0.9993 words a cycle). There
+every frame left has only its last fragment of one to eight words, so each visit sends one
+short fragment. The scheduler names its next ONU three to four cycles after the previous
+next ONU's visit opens, which is then one to four cycles before the new next ONU's offer,
+and a parked state must still be read from the context memory, behind any write-back,
+before its fragment is ready. Over the rest of a drain the next ONU is named early enough,
+and the follow builder has its fragment ready when the visit moves on. The miss is listed in
+``signoff/pending``.
 
 Context and queue table
 =======================

@@ -3647,6 +3647,76 @@ module tern_dss_tb;
         check_counters();
     endtask
 
+    // One frame of 1,200 to 1,518 bytes for each of 16 ONUs, stored behind a held framer and then
+    // drained at a quantum of 256 bytes, on port 0 and port 1 in turn
+    // Each visit sends two or three fragments and parks the frame, so the next visit resumes a parked
+    // frame, and a frame's last fragment may be a single word. A loss of one word in a backlog of
+    // 1,500 shows, so the run drains many backlogs.
+    task automatic test_parked_visits();
+        localparam int BACKLOGS = 250;
+        localparam int ONUS = 16;
+        bench_frame frame;
+        int onus[$];
+        int onu;
+        int port;
+        int below;
+        longint words;
+        longint cycles;
+        real ratio;
+        real worst;
+
+        u_ahb.write(REG_DRR_QUANTUM0, 256);
+        u_ahb.write(REG_DRR_QUANTUM1, 256);
+        worst = 2.0;
+        below = 0;
+        for (int backlog = 0; backlog < BACKLOGS; backlog++) begin
+            port = backlog % 2;
+
+            // Store the backlog behind the held framer
+            set_ready((port == 0) ? READY_NEVER : READY_ALWAYS, (port == 1) ? READY_NEVER : READY_ALWAYS);
+            onus.delete();
+            while (onus.size() < ONUS) begin
+                onu = random.range(0, 255);
+                if (!(onu inside {onus})) begin
+                    onus.push_back(onu);
+                end
+            end
+            foreach (onus[index]) begin
+                frame = make_frame(port, 0, onus[index], random.range(1200, 1518));
+                frame.gap_before = 0;
+                board.add(frame);
+            end
+            wait_sent(frame);
+            wait_cycles(INGRESS_LATENCY_CYCLES);
+            u_port0.clear_counts();
+            u_port1.clear_counts();
+
+            // Drain it and count the port's words
+            drain(4000);
+            words = (port == 0) ? u_port0.counted_words : u_port1.counted_words;
+            cycles = (port == 0) ? u_port0.counted_cycles : u_port1.counted_cycles;
+            ratio = (cycles > 0) ? real'(words) / real'(cycles) : 0.0;
+            if (ratio < worst) begin
+                worst = ratio;
+            end
+            if (ratio < 1.0) begin
+                below++;
+                fail($sformatf("backlog %0d on port %0d left at %0d words in %0d counted cycles, %.4f a cycle", backlog,
+                               port, words, cycles, ratio));
+            end else if (backlog % 25 == 24) begin
+                note($sformatf("%0d backlogs drained, %0d below one word a cycle", backlog + 1, below));
+            end
+        end
+        $display("FIGURE parked_visits_words_per_cycle %.4f", worst);
+        note($sformatf("%0d of %0d backlogs below one word a cycle", below, BACKLOGS));
+
+        // Restore the quanta and check that every cell came back
+        u_ahb.write(REG_DRR_QUANTUM0, 256);
+        u_ahb.write(REG_DRR_QUANTUM1, 256);
+        u_ahb.expect_read(REG_FREE_CELLS, CELLS, "FREE_CELLS after the parked-frame backlogs");
+        check_counters();
+    endtask
+
     // One single-cell frame for each ONU of a port, stored behind a held framer and then drained
     // Every visit then finds the prefetched next ONU with a one-frame queue, whose head is also its
     // tail, so the scheduler's read of that head's link returns a cell of no frame of the queue.
@@ -3925,6 +3995,7 @@ module tern_dss_tb;
             "express_need": watchdog_ns = 150000.0;
             "scrambler_state": watchdog_ns = 60000.0;
             "onu_heads": watchdog_ns = 1600000.0;
+            "parked_visits": watchdog_ns = 1600000.0;
             "long_express", "buffer_full", "write_guard", "long_frames", "bad_header": watchdog_ns = 45000.0;
             default: watchdog_ns = 30000.0;
         endcase
@@ -3968,6 +4039,7 @@ module tern_dss_tb;
             "drr_rates": test_drr_rates();
             "drr_fours": test_drr_fours();
             "onu_heads": test_onu_heads();
+            "parked_visits": test_parked_visits();
             "long_frames": test_long_frames();
             "bad_header": test_bad_header();
             "broken_skip": test_broken_skip();

@@ -52,7 +52,9 @@ bench-seeds:
 # at seeds 1 and 2 fills an express queue of a held port with four frames of 1 to 200 bytes and
 # sends a fifth of 129 to 300 bytes right after the fourth, in 72 trials, and checks that each
 # fifth frame is dropped at its descriptor and counted in DROP_EXPRESS_FULL, every other frame
-# arrives intact and FREE_CELLS reads 256 after each drain.
+# arrives intact and FREE_CELLS reads 256 after each drain. test=parked_visits drains 250
+# backlogs of one frame of 1,200 to 1,518 bytes for each of 16 ONUs, one port at a time at a
+# quantum of 256 bytes, and checks one word a counted cycle and every frame, at seeds 1 and 2.
 CI_SEEDS_OUT ?= build/bench_seeds_ci
 
 ci-seeds: queues-32
@@ -71,7 +73,8 @@ ci-seeds: queues-32
 		descriptor_drops express_ends_short:1 express_ends_short:2 latency_ports:1 latency_ports:2 drr_rates \
 		onu_heads:1 onu_heads:2 express_back_to_back:1 express_back_to_back:2 express_busy:1 express_busy:2 \
 		write_starve:1 write_starve:2 express_need:1 express_need:2 ready_toggle_swapped:2 \
-		ready_toggle_swapped:8 express_fill_race:1 express_fill_race:2 express_short:2
+		ready_toggle_swapped:8 express_fill_race:1 express_fill_race:2 express_short:2 parked_visits:1 \
+		parked_visits:2
 
 # Run test=express_queues on a copy of the bench and the RTL with EXPRESS_QUEUES set to 32, the
 # largest value accepted. The sign-off bench may not override a parameter, so the copy changes the
