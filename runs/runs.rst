@@ -443,3 +443,12 @@ area with taps and buffers, macros not included.
      - 0
      - pass (sign-off)
      - see runs/route-20.rst
+   * - ``eco-5``
+     - ``bdb6c15``, route-20's routed database, ECO with new cells and a full reroute
+     - routed ECO, fill, GDS, full sign-off
+     - +13.8 (sign-off, SS)
+     - 0
+     - +4.4 (sign-off, FF, after 8 hold buffers)
+     - 0
+     - fail (sign-off: 28 routed shapes missing from the GDS, M2, M3 and V1 markers)
+     - see runs/eco-5.rst
