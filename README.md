@@ -39,73 +39,74 @@ follow a padding word, and an arriving preemptible word yields to a needy engine
 read (`c8a1832`, `3629c50`, the workload's egress); `EXPRESS_LATENCYn` counts from the
 buffer write port's take of word 0, as the requirement does, and word 0 goes ahead of the
 write queue (`fdd3ed1`, `8e68f31`, test=express_busy and `make take-check`); an express
-frame's first read ranks as in need (`bdb6c15`, design review N2). The die outline is fixed
-at 311.796 x 209.52 um, as the locked limits hold it.
+frame's first read ranks as in need (`bdb6c15`, design review N2). A third round follows,
+each with a bench run that fails on `bdb6c15`: the express admission counts both admitted
+frames that a queue's fill does not show yet, so no push finds its queue full
+(test=express_fill_race, `ea4090d`); an expected read that does not come lifts its bank's
+expectation, so the write queue is no longer shut out of a bank until the lanes overflow
+(test=write_starve, design review N1, `e685c97`); the engine gathers the scheduler's
+prefetched next ONU ahead while the stage holds the offer's last fragment
+(test=parked_visits, `cd05361`). The die outline is fixed at 311.796 x 209.52 um, as the
+locked limits hold it.
 
-Main's RTL (`bdb6c15`) is not laid out yet: route-20 (`build/r28`, `runs/route-20.rst`)
-took it through placement (-36.75 ps placed, 124,680 synthesised cells), the clock tree
-(+2.7 ps after the tree's repair) and global routing (no overflow, 0 slew violations, setup
-+50.2 ps after its repair, hold +6.0 ps after 4,398 buffers); detailed routing, the ECO and
-sign-off have not run. Every layout figure
-below comes from RTL `2aa744b`, which is routed as `route-19` (`build/r27`): route-18's placement
-(`build/r26`, flow of `2aa744b`) and the tree of `b1ea9e1` without the trunk nets'
-double-spacing rule (`cts-6`), then global route, detailed route, the routed ECO, fill and
-GDS with the flow of `2c6e605`, eight threads (`runs/route-19.rst`). Global routing ended
-with no overflow; setup read +50.0 ps after its repair there (-83.8 ps before it) and hold
-+9.9 ps after 2,944 buffers. Detailed routing converged to 0 violations in 56 minutes, and
-the ECO's three threshold voltage swaps took setup from -6.3 ps to +15.1 ps. Its full
-sign-off (`build/signoff/r27_full`, recorded in `runs/signoff.csv`) gave SIGNOFF FAIL with
-18 checks passed: open on listed rows were bench, coverage, mutants, slack (hold) and
-electrical (slew); failed were gatesim, power, ir and goals, whose misses all follow from
-the workload run's egress rate and were not listed when the run started. `signoff/pending`
-lists them now. A run of gatesim, power and ir alone with the rows
-(`build/signoff/r27_listed`) reads all three open, and one of size, bench and goals
-(`build/signoff/r27_goals`) reads the three bench goals open on their row; its die area goal
-errs there for want of the layout's figure, and passed in the full run.
-Setup is met in both modes at every corner (+15.1 ps at SS), and DRC, LVS, the routing,
-clock, crossing, equivalence and rtl checks pass. Hold misses by up to 5.6 ps at FF on 23
-SRAM write data inputs of bank 0, 19 inputs on one net driven by a placement buffer exceed
-the slew limit at FF (worst 335.0 ps against 320 ps), and power and IR drop are not
-measured, because their activity comes from the workload run on the final netlist, which
-misses its egress rate as the RTL does (below). `make reports` passes. The routed rows of
-the table below are route-19's.
+Main's RTL (the third round, merged at `d0a5e9f`) is not laid out yet. route-21
+(`build/r29`) started from it in a worktree of that commit and reached the clock tree when
+this README was last written; its global route, detailed route, ECO and sign-off are open.
 
-On main's RTL (`bdb6c15`) the sign-off bench passes 20 of its 20 runs, and the workload
-run (seed 1) reads express latency 15 cycles counted from the take, egress 1.0 words a
-cycle, ingress 256.00 bits a lane cycle and 33,226 cycles (`signoff run --only
-lock,design,bench` on `83263ac`). Sign-off's coverage reads 98.91% of lines and 98.01% of
-branches (`83263ac`, and the same on `7c7eb0c`), and its mutants 28 of 30 caught and 17 of 20
-in control logic on `7c7eb0c` (15 of 20 on `83263ac`, before test=drr_fours), both within
-their limits. Over 48 workload seeds six read
-17 cycles from the take and one reads egress 0.9999, test=ready_toggle reads 17 cycles at
-seed 10, and test=write_starve fails at every seed (design review N1), all listed in
-`signoff/pending` with their causes. Figures name their run; see `runs/`.
+Every layout figure below comes from route-20 (`build/r28`, `runs/route-20.rst`), the RTL
+of `bdb6c15` with the flow of `05c3d59`, eight threads: placement (124,680 synthesised
+cells), the clock tree, global routing with its repairs (no overflow, setup +50.2 ps after
+its repair, hold +6.0 ps after 4,398 buffers), detailed routing to no violations in 54
+minutes, the swaps-only ECO (no change), fill and GDS. Its full sign-off
+(`build/signoff/r28_full`, recorded in `runs/signoff.csv`) gave SIGNOFF FAIL with 23
+checks passed. Hold misses by up to 1.9 ps at FF on three scan inputs of engine 1's queue
+slots (listed in `signoff/pending`). Electrical, gatesim, power and IR drop failed only
+because their rows in `signoff/pending`, written for route-19, covered no failure any
+more; those rows are removed. Setup is met in both modes at every corner (+18.7 ps at SS),
+no pin exceeds the slew or capacitance limits, the sign-off workload run passes on the
+final netlist, power reads 159.1 mW at TT, IR drop 1.83% on VDD and 1.60% on VSS, and
+DRC, LVS, the routing, clock, crossing, equivalence and rtl checks pass. `make reports`
+passes. eco-5 (`runs/eco-5.rst`) gave a copy of route-20 the full routed ECO (8 hold
+buffers, every signal net routed again): timing closed at sign-off (hold +4.4 ps), but its
+final DEF and GDS lack most routed segments and the deck fails, so the flow keeps the
+swaps-only ECO.
 
-![Routed layout, run route-19](doc/images/tern_dss_route19.png)
+On main's RTL the sign-off bench, coverage and mutant figures of `runs/` come from
+`bdb6c15` unless named otherwise: the bench passes 20 of its 20 runs, and the workload run
+(seed 1) reads express latency 15 cycles counted from the take, egress 1.0 words a cycle,
+ingress 256.00 bits a lane cycle and 33,226 cycles, on `bdb6c15` (route-20's sign-off) and
+on main's merged RTL (a bench build of `d0a5e9f`). route-20's sign-off read coverage within
+its limits and mutants at 93.3% of all and 75.0% of the control draw, with five survivors.
+Over 48 workload seeds some read 17 cycles from the take or lose one egress cycle, and
+test=ready_toggle, test=express_need, test=express_short, test=drr_rates and
+test=parked_visits miss at listed seeds, all in `signoff/pending` with their causes.
+Figures name their run; see `runs/`.
+
+![Routed layout, run route-20](doc/images/tern_dss_route20_routed.png)
 
 | Target | Limit | Measured | State |
 | --- | --- | --- | --- |
-| Core clock setup at SS with OCV, placed | within about 5% of 1,071.67 ps (-54 ps) | -23.8 ps on 14 endpoints (route-18's placement, RTL `2aa744b`), +1.3 ps after the repair that follows the tree; -3.7 ps (place-17, RTL `48b249e`) | met at placement |
+| Core clock setup at SS with OCV, placed | within about 5% of 1,071.67 ps (-54 ps) | -36.75 ps (route-20, RTL `bdb6c15`), +2.7 ps after the repair that follows the tree; -23.8 ps (route-18's placement, RTL `2aa744b`) | met at placement |
 | Lane and AHB clocks, placed | 2,598.4 / 2,500 ps | +608.8 / +371.3 ps (route-18's placement); +633.0 / +413.7 ps (place-17) | met at placement |
-| Express latency, bench | 16 cycles or fewer, from the buffer write port's take of word 0 | 15 cycles in the sign-off workload run; 17 at 6 of 48 workload seeds and at test=ready_toggle seed 10, where word 0 waits two to five cycles for bank 0, and 19 at test=ready_toggle_swapped seed 2 (`bdb6c15`) | open, listed in `signoff/pending` |
-| Egress words per cycle, bench | 1.0 | 1.0000 in the sign-off workload run and at 47 of 48 workload seeds, 0.9999 at seed 28; test=drr_rates as low as 0.961 and 0.9982 in two cases on both ports (`bdb6c15`, and `2aa744b` for the lowest figure); 1.0000 in test=visit_tails and test=onu_backlog (`2aa744b`) | open, listed in `signoff/pending` |
+| Express latency, bench | 16 cycles or fewer, from the buffer write port's take of word 0 | 15 cycles in the sign-off workload run; 17 at some workload seeds and at test=ready_toggle seed 10, where word 0 waits two to five cycles for bank 0; 17 to 21 in test=express_short over seeds 1 to 16 (backlogs of short frames on both ports), for which no bound is derived | open, listed in `signoff/pending` |
+| Egress words per cycle, bench | 1.0 | 1.0000 in the sign-off workload run; one lost cycle at a listed workload seed; test=drr_rates as low as 0.961 and 0.9982 in two cases on both ports; test=parked_visits 0.9965 in one backlog of 250 at seed 2 (`cd05361`) | open, listed in `signoff/pending` |
 | Ingress bits per lane word clock, bench | 256 | 256.00 | met |
 | Workload length, bench | under 40,000 core cycles, zero errors | 33,226 cycles, no error (`bdb6c15`) | met |
-| Starting utilisation, 3:2 | 54% | 54.4% in the fixed core of 307.476 x 205.2 um (route-18's placement, on which route-19 was built, RTL `2aa744b`, floorplan check and `make reports`); 54.0% (route-17) | met |
+| Starting utilisation, 3:2 | 54% | 54% in the fixed core of 307.476 x 205.2 um (route-20, RTL `bdb6c15`) | met |
 | Die area | 65,400 um2 at most | 65,327 um2 | met |
-| Synthesised cells | 96,000 (limit), about 48,000 planned | 124,358 with `EXPRESS_QUEUES` = 8, its minimum (route-18, RTL `2aa744b`); 122,547 (place-17) | open, corrected plan about 125,000 |
-| Routed setup, extracted | 0 ps | met in both modes at every corner, +15.1 ps at SS (route-19, RTL `2aa744b`, full sign-off); route-17 (RTL `48b249e`) met too | met |
-| Routed hold, extracted | 0 ps | -5.6 ps at FF on 23 SRAM write data inputs of bank 0, 47.4 ps in all (route-19); -1.9 ps on one such input (route-17); met on route-14 | open |
-| Slew and capacitance | Liberty's limits | 19 pins over at FF and none at SS or TT, worst 335.0 ps against 320 ps, all OR3x1 inputs on one net of 98 loads; no capacitance miss (route-19); 12 pins at SS on read data multiplexer inputs (route-17) | open |
-| Skew within each domain | 80 ps | core_clk 55.0 ps at SS, 46.6 ps at FF; lanes 30.8 to 41.8 ps, hclk 37.7 ps at SS (route-19, routed) | met |
-| Insertion delay, core and lane clocks | 350 ps | core_clk 304.9 ps at SS, 222.3 ps at FF; lanes 147.8 to 179.2 ps at SS (route-19, routed) | met |
-| Clock pin slew at TT | 60 ps | no register clock pin over (route-19, sign-off clocks group, 40 of 40 items; route-17 too) | met |
-| Gray pointer skew and delay | 150 ps, 900 ps | every bus within both at SS and FF (route-19) | met |
-| SLVT share | at most 28% of cells | 11.9% (route-19) | met |
-| Static IR drop | 3% per rail | not measured on route-19: the check needs the power of the workload run on the final netlist, which misses its egress rate; 1.66% on VDD, 1.60% on VSS (route-17, sign-off) | open |
-| DRC, LVS | no class beyond a stock block's | pass (route-19 and route-17, sign-off) | met |
+| Synthesised cells | 96,000 (limit), about 48,000 planned | 124,680 with `EXPRESS_QUEUES` = 8, its minimum (route-20, RTL `bdb6c15`); 124,358 (route-18, RTL `2aa744b`) | open, corrected plan about 125,000 |
+| Routed setup, extracted | 0 ps | met in both modes at every corner, +18.7 ps at SS (route-20, RTL `bdb6c15`, full sign-off); route-19 (RTL `2aa744b`) met too | met |
+| Routed hold, extracted | 0 ps | -1.9 ps at FF on 3 scan inputs, 4.6 ps in all (route-20); +4.4 ps after eco-5's 8 hold buffers, whose GDS fails the deck; -5.6 ps on 23 SRAM inputs (route-19) | open |
+| Slew and capacitance | Liberty's limits | no pin over at SS, TT or FF, worst slew 304.8 ps at SS against 320 ps, worst load 18.8 fF against 23.04 fF (route-20) | met |
+| Skew within each domain | 80 ps | core_clk 58.2 ps at SS, 49.7 ps at FF; lanes 24.7 to 38.8 ps, hclk 35.9 ps at SS (route-20, routed) | met |
+| Insertion delay, core and lane clocks | 350 ps | core_clk 312.0 ps at SS, 229.0 ps at FF; lanes 157.4 to 173.0 ps at SS (route-20, routed) | met |
+| Clock pin slew at TT | 60 ps | no register clock pin over (route-20, sign-off clocks group, 40 of 40 items) | met |
+| Gray pointer skew and delay | 150 ps, 900 ps | every bus within both at SS and FF (route-20) | met |
+| SLVT share | at most 28% of cells | 11.5% (route-20) | met |
+| Static IR drop | 3% per rail | 1.83% on VDD, 1.60% on VSS (route-20, sign-off, 159.1 mW at TT on the workload run) | met |
+| DRC, LVS | no class beyond a stock block's | pass (route-20, sign-off) | met |
 | Coverage | 90% of lines and branches | 98.91% lines, 98.01% branches (`83263ac`, RTL `bdb6c15`) | met |
-| Mutants | 85% of all, 70% in control logic | 28 of 30 (93.3%), 17 of 20 (85.0%) (`7c7eb0c`, RTL `bdb6c15`); the survivors are listed below | met |
+| Mutants | 85% of all, 70% in control logic | 28 of 30 (93.3%) and 15 of 20 (75.0%) in route-20's sign-off draw (RTL `bdb6c15`); 17 of 20 in the draw on `7c7eb0c`; the survivors are listed below | met |
 | Hand-off timing models against flat timing | no port better than flat by over 5 ps | every port within 5 ps at SS, TT and FF (route-5; route-2) | met on route-5 |
 
 `signoff/pending` lists every miss with its figure and cause. Other open items and known
@@ -135,10 +136,9 @@ weaknesses:
 - The core trunk nets' double width broke the deck's width rule W.3 (a width may not be an
   even multiple of the minimum) and the router's rectangle-only rule in route-5. The trunk
   rule keeps the minimum width since `ee5377f`, and route-7 is the first layout with it.
-- Placed timing misses by 23.8 ps (route-18's placement, RTL `2aa744b`) on 14 paths from
-  port 1's scheduler (its current ONU through the enqueue compare) into the fragment
-  engine's builder; the repair after the tree met it (+1.3 ps). place-17 (RTL `48b249e`)
-  missed by 3.7 ps.
+- Placed timing misses by 36.75 ps (route-20, RTL `bdb6c15`) on paths from the scheduler's
+  current ONU through the enqueue compare into the fragment engine's builder; the repair
+  after the tree met it (+2.7 ps). route-18's placement (RTL `2aa744b`) missed by 23.8 ps.
 - The hand-off models assume the specification's BUFx4 driver on every input, and describe
   the functional mode only.
 - Bench gaps: the builder load against a context return in the same cycle is not reached
@@ -154,28 +154,31 @@ weaknesses:
   specification derives under Context entries: 0.25 to 0.75 words a cycle for frames of one
   to three words (0.27 measured for frames of 1 to 8 bytes).
 - Egress: test=drr_rates drains backlogs of short frames at small DRR quanta. Every
-  one-port case and the two-ONU cases on both ports read 1.0000 on `2aa744b`; four ONUs of
-  41 to 56-byte frames on both ports read as low as 0.961 (one link read under way at a
-  time in the shared link RAM) and two ONUs at a quantum of 200 bytes on both ports 0.9982
-  at seeds 1 and 4 (one cycle at the end of the drain). On `bdb6c15` the workload loses one
-  cycle at seed 28 of 48: both engines choose one-read frames whose next frames also start
-  in bank 0, so four bank-0 grants are needed in three cycles. The bank order by need took
-  the misses of `2aa744b` (9 of 48 seeds) to none on its own branch. test=express_need
-  reads 0.9929 to 0.9993 in some rounds at 5 of 8 seeds, where port 0 resumes 16 parked
-  ONUs with last fragments of 2 to 8 words, because a parked ONU is gathered only once it
-  is offered, 3 to 4 cycles after the scheduler prefetched it. The protocol model does not hold the
-  scheduler's read of the next ONU's head link. The need threshold of two words and the
-  argument that a read behind three words still reaches the aligner come from traces and
-  reasoning, not from a proof, and one mutant of the new rank (the continuing rank stuck
-  low among engines of equal need) survived a probe of the bench.
+  one-port case and the two-ONU cases on both ports read 1.0000; four ONUs of 41 to 56-byte
+  frames on both ports read as low as 0.961 (one link read under way at a time in the
+  shared link RAM) and two ONUs at a quantum of 200 bytes on both ports 0.9982 (one cycle at
+  the end of the drain). The workload can lose one cycle where both engines choose one-read
+  frames whose next frames also start in bank 0, so four bank-0 grants are needed in three
+  cycles (seed 28 on `bdb6c15`). test=parked_visits, in which each visit moves to an ONU
+  whose long frame is parked, lost 1 to 5 cycles in 15 of 250 backlogs on `bdb6c15`; since
+  the engine gathers the prefetched next ONU ahead (`cd05361`) one backlog at seed 2 still
+  reads 0.9965, and one to three backlogs at six of eight seeds lose one to nine cycles
+  (listed, cause not traced further). test=express_need loses cycles in single rounds at
+  seeds 3 and 4. The protocol model does not hold the scheduler's read of the next ONU's
+  head link. The need threshold of two words and the argument that a read behind three
+  words still reaches the aligner come from traces and reasoning, not from a proof.
 - Express latency counts from the buffer write port's take of word 0. Reads win their bank,
-  so word 0 can wait two to five cycles for bank 0 (both engines reading bank 0 at the
-  take, or older words for bank 0 written first), and a frame that also meets the worst
-  case of the choice reaches the pins in 17 cycles: 6 of 48 workload seeds and
-  test=ready_toggle seed 10. test=express_need, in which port 1 starts bursts of short
-  frames in bank 0 beside port 0's express frames, reads 17 to 18 cycles and is listed. test=ready_toggle_swapped, with port 0 toggling and port 1 ready, reads 19 cycles at seed 2 of 16 and is listed. There the ready port's word 0 is written one cycle late, but its written count waits for two queued words of port 0's earlier express frame, which lose their banks to port 0's own reads of that frame, so the flag rises five cycles late. Letting preemptible reads yield bank 0 to word 0 cost egress
-  (27 seeds below 1.0 when every read yields). The flag's three cycles from the write of
-  word 0 through the burst unit's push are the other lever and were not changed.
+  and word 0 keeps the order of older words for its bank, because an older word may belong
+  to a frame whose cell has been freed and taken again. Word 0 can therefore wait for bank 0
+  behind queued words and behind both engines' reads of it. A frame that also meets the
+  worst case of the choice reaches the pins in 17 cycles at some workload seeds and at
+  test=ready_toggle seed 10. test=express_need reads 17 to 18 cycles, and test=express_short
+  (backlogs of 9 to 40-byte frames on both ports, one in ten express) reads 17 to 21 over
+  seeds 1 to 16. No bound on this wait has been derived: nothing found rules out both
+  engines keeping bank 0 busy for long stretches in backlogs of short frames. A trial in
+  which word 0 went ahead of older bank-0 words and took bank 0 from any primary read met 16
+  cycles at all 48 workload seeds, but lost egress at 33 of them (0.9996 to 0.9999) and put
+  a term into the engines' grant path, so it was not kept.
 - On a bench built with 32 express queues, test=errors fails (70 errors): its step that
   fills every queue sends 128 back-to-back express frames of 40 to 64 bytes to a held port,
   and ten lane elastic buffer overflows follow, and its descriptor case with a queue equal
@@ -187,9 +190,8 @@ weaknesses:
   available to read here. The sign-off bench has no run with three mismatches in a row,
   only `make ci-seeds` (test=scrambler_state).
 - The routed ECO also swaps cells on failing hold paths to their slower twins (`47cec38`).
-  On route-19 it found one such cell, and hold stayed at -5.6 ps on 25 endpoints on the
-  ECO's extraction: the ECO adds no buffers, and the failing paths into the SRAM's write
-  data have little logic to slow.
+  On route-20 it found none for the three failing scan inputs, whose drivers are registers
+  with too little setup slack to slow.
 - A word whose framing header was broken while word lock held was taken as data, so one
   flipped bit in an express frame's EOP word held the express port until the next frame
   arrived (test=lane_lost missed at seed 26 of 48 from the same cause). Such a word now
@@ -197,37 +199,28 @@ weaknesses:
   the extra bench run test=bad_header; lane_lost and reset_lane pass at 48 of 48 seeds. A
   repeated skip word at metaframe position 3 with a broken header is taken as a skip by its
   content (design review E1, test=broken_skip). Header errors are counted nowhere (E3).
-- Slew: route-19's 19 pins over the limit, all at FF, are OR3x1 inputs on one net
-  (`net17201`, 98 loads) driven by a placement buffer (BUFx10); none is over at SS or TT.
-  The bank read data multiplexer inputs that failed on route-14 and route-17 (their nets
-  leave the channel of each SRAM pair, open only to the north, and route round the row)
-  pass on route-19 after the repeaters at the middle of routed detours (`3255637`, seven
-  inserted). Earlier attempts: 25% margins with a 120 um wire cut (route-14, eight pins,
-  382.5 ps), a second slew repair (route-15, taken out) and an 80 um cut (route-17, twelve
-  pins, 327.7 ps). The net read 222 ps at its loads at global route, under the repair's
-  margin. A fanout limit of 64 in the slew repair (route-19g) left 5,907 slew violations
-  after the repair and was taken out.
+- Slew: route-20 meets every limit (worst 304.8 ps at SS against 320 ps). route-19 had 19
+  pins over at FF on one net of 98 loads driven by a placement buffer. The bank read data
+  multiplexer inputs, whose nets leave the channel of each SRAM pair, open only to the
+  north, and route round the row, pass since the repeaters at the middle of routed detours
+  (`3255637`) and the 80 um wire cut.
 - The scheduler still passes the engine's builders the link of a head that is also its
   queue's tail, which names no cell of the queue; the engine's builder does not follow it
   past the head frame's first cell, and this was not tested further. test=onu_heads runs
   with `EXPRESS_RESERVE` at 0, so that all 256 one-cell frames are stored.
 - `express_active` of the burst unit (state pushed) no longer rises for an express frame
   whose end is reported with its push; it drives nothing at the top.
-- Hold: route-19 misses at FF on 23 write data inputs of bank 0's SRAM (50 ps of library
-  hold, the SRAM's clock later than its registers'). The hold repair at global route
-  mended every failing endpoint and spent its 2% bound on endpoints inside the 15 ps margin
-  (2,944 buffers, worst +9.9 ps), and detailed routing took the rest, as on route-17 (one
-  such input, -1.9 ps). Since `1d07748` the repair gives SRAM inputs 10 ps more margin, by
-  an 18 ps hold uncertainty on the SRAM clock pins during the repair, with a 3% bound; no
-  routed layout has it yet. On route-19's tree (route-19g, global route only) it placed
-  3,556 buffers within the bound and left every endpoint at 15 ps or more and the SRAM
-  inputs 10 ps above that, on the global-route estimate (`runs/route-19g.rst`).
-- route-19's sign-off was recorded (`runs/signoff.csv`), so the record check now compares
-  with route-19's figures.
-- A clean `make signoff` takes about 7 hours at eight threads (route-18 and route-19:
-  synthesis and placement 35 minutes, tree 27 to 32, global route with its repairs 217, of
-  which the slew repair with its 80 um wire cut took about 80 and the hold repair about 80,
-  detailed route 56, ECO about 10, fill, final report and GDS 15, sign-off 61 at twelve cores,
+- Hold: route-20 misses at FF by up to 1.9 ps on three scan inputs of engine 1's queue
+  slots, fed straight from another register. The hold repair at global route mended all 97
+  failing endpoints and spent its 3% bound (4,398 buffers) on the 4,591 endpoints inside
+  the 15 ps margin, and detailed routing took the rest. The SRAM inputs, which route-19
+  missed by up to 5.6 ps, keep 10 ps more margin in the repair (`1d07748`) and pass.
+- route-20's sign-off was recorded (`runs/signoff.csv`), so the record check now compares
+  with route-20's figures.
+- A clean `make signoff` takes about 7 hours at eight threads (route-20: synthesis and
+  placement 31 minutes, tree 24, global route with its repairs 211, of which the slew
+  repair with its 80 um wire cut took about 70 and the hold repair about 110, detailed
+  route 54, ECO about 5, fill, final report and GDS 15, sign-off 45 at twelve cores,
   reports 7, hand-off views more), which leaves a session little room.
 - Global routing of the current RTL is congested by the south banks' read data: route-12a
   needed thirty overflow iterations where route-11 needed nine, and one read data net
@@ -237,7 +230,8 @@ weaknesses:
 - The bench draws every random number from one shared generator, so the order in which
   Verilator runs processes of one clock edge shapes the traffic, and any edit of the bench
   or RTL draws every seed anew. The listed seeds hold only for the sources of their commit.
-- Mutant survivors of sign-off's draw on `bdb6c15`: in `lane_rx.sv` (a control word taken as
+- Mutant survivors of sign-off's draws on `bdb6c15` (route-20's sign-off, survivors 14, 19, 96,
+  101 and 109): in `lane_rx.sv` (a control word taken as
   a scrambler state word), `config_crossing.sv`, `word_lock.sv` and an express entry's
   `force_on`, argued unobservable at the ports as before, and three that change only when a
   read or a link arrives: the scheduler's early dequeue (`dequeue_cell == current_head`
@@ -260,9 +254,10 @@ weaknesses:
   the changed nets alone does not work on this design: with every other net's guides
   cleared, the router still counted 2.15 million violations on the kept wires it read back
   (eco-3). With `ECO_REROUTE_ALL = 1` the ECO removes every signal wire and routes the whole
-  design from its guides, which converged to 0 violations in 95 minutes on eco-3's repair;
-  that routing was lost to a check that took a pin the router's checker flags on every
-  route of route-11 for a short, and the script now keeps the routing before its checks.
+  design from its guides. On eco-5 (route-20 with 8 hold buffers) that route converged to 0
+  violations in about an hour and closed timing at sign-off, but the final DEF and GDS held
+  only a fraction of the routed segments (389,426 against route-20's 3,380,820) and failed
+  the deck. The cause was not traced, so the flow keeps swaps only.
   The swaps are applied by `flow/eco_apply.tcl` in a process without the global router,
   which otherwise removes the swapped cells' wires. The repair after global routing cuts
   wires at 80 um and repairs setup with a 50 ps margin, besides slew, capacitance and hold,
