@@ -75,8 +75,9 @@ On main's RTL the sign-off bench, coverage and mutant figures of `runs/` come fr
 `bdb6c15` unless named otherwise: the bench passes 20 of its 20 runs, and the workload run
 (seed 1) reads express latency 15 cycles counted from the take, egress 1.0 words a cycle,
 ingress 256.00 bits a lane cycle and 33,226 cycles, on `bdb6c15` (route-20's sign-off) and
-on main's merged RTL (a bench build of `d0a5e9f`). route-20's sign-off read coverage within
-its limits and mutants at 93.3% of all and 75.0% of the control draw, with five survivors.
+on main's merged RTL (a bench build of `d0a5e9f`). Sign-off's coverage check reads 98.8% of lines and
+97.9% of branches on `b47beed`, and its mutant check 93.3% of all and 75.0% of the control
+draw there and in route-20's sign-off, with the same five survivors.
 Over 48 workload seeds some read 17 cycles from the take or lose one egress cycle, and
 test=ready_toggle, test=express_need, test=express_short, test=drr_rates and
 test=parked_visits miss at listed seeds, all in `signoff/pending` with their causes.
@@ -105,8 +106,8 @@ Figures name their run; see `runs/`.
 | SLVT share | at most 28% of cells | 11.5% (route-20) | met |
 | Static IR drop | 3% per rail | 1.83% on VDD, 1.60% on VSS (route-20, sign-off, 159.1 mW at TT on the workload run) | met |
 | DRC, LVS | no class beyond a stock block's | pass (route-20, sign-off) | met |
-| Coverage | 90% of lines and branches | 98.91% lines, 98.01% branches (`83263ac`, RTL `bdb6c15`) | met |
-| Mutants | 85% of all, 70% in control logic | 28 of 30 (93.3%) and 15 of 20 (75.0%) in route-20's sign-off draw (RTL `bdb6c15`); 17 of 20 in the draw on `7c7eb0c`; the survivors are listed below | met |
+| Coverage | 90% of lines and branches | 98.8% lines, 97.9% branches (`b47beed`, main's RTL); 98.91% and 98.01% on `bdb6c15` | met |
+| Mutants | 85% of all, 70% in control logic | 28 of 30 (93.3%) and 15 of 20 (75.0%) in the draw on `b47beed` (main's RTL) and in route-20's sign-off draw (RTL `bdb6c15`); the survivors are listed below | met |
 | Hand-off timing models against flat timing | no port better than flat by over 5 ps | every port within 5 ps at SS, TT and FF (route-5; route-2) | met on route-5 |
 
 `signoff/pending` lists every miss with its figure and cause. Other open items and known
