@@ -3860,7 +3860,10 @@ module tern_dss_tb;
     // Both engines start every short frame in bank 0, and the first words of the arriving frames queue
     // for it, so an express frame's word 0 meets reads of bank 0 and older words waiting for it. The
     // held phase overfills the buffer, and the frames that find it full are dropped and counted.
-    task automatic test_express_short();
+    // test=express_short sends to six ONUs a port and test=express_short_two to two. The plusarg
+    // +framers=ready or +framers=toggle keeps both framers ready or toggling from the start in place of
+    // the held phase, for latency sweeps of like traffic.
+    task automatic test_express_short(int onus);
         bench_frame frame;
         bench_frame held_last;
         int worst;
@@ -3870,13 +3873,26 @@ module tern_dss_tb;
         int queue;
         int held[PORTS][EXPRESS_QUEUES];
         bit released;
+        bit settling;
         longint released_cycle;
+        string framers;
 
-        // Hold both framers for 350 frames, then release them while 350 more arrive. A held express frame
-        // goes only to a queue with room, so that no queue overflows, and the frames that arrive up to 100
-        // cycles after the release may still find the buffer full.
-        note("short frames with one in ten express, behind held framers and then released");
-        set_ready(READY_NEVER, READY_NEVER);
+        // Hold both framers for 350 frames, then release them while 350 more arrive. The frames made up to
+        // 100 cycles after the release may still find the buffer full. An express frame made until then
+        // goes only to a queue with fewer than four such frames, because the frames queued behind the last
+        // held one reach the parser before the queues drain.
+        if (!$value$plusargs("framers=%s", framers)) begin
+            framers = "held";
+        end
+        note($sformatf("short frames for %0d ONUs a port with one in ten express, framers %s", onus, framers));
+        case (framers)
+            "held": set_ready(READY_NEVER, READY_NEVER);
+            "ready": set_ready(READY_ALWAYS, READY_ALWAYS);
+            "toggle": set_ready(READY_RANDOM, READY_RANDOM);
+            default: fail($sformatf("unknown framers %s", framers));
+        endcase
+        released = framers != "held";
+        released_cycle = cycle;
         stream.gap_max = 0;
         for (port = 0; port < PORTS; port++) begin
             for (queue = 0; queue < EXPRESS_QUEUES; queue++) begin
@@ -3884,24 +3900,24 @@ module tern_dss_tb;
             end
         end
         count = 0;
-        released = 0;
         held_last = null;
         while (count < 700) begin
             while (stream.pending.size() < 4 && count < 700) begin
                 port = count % 2;
                 queue = random.range(0, EXPRESS_QUEUES - 1);
-                if (random.chance(100) && (count >= 350 || held[port][queue] < 4)) begin
-                    if (count < 350) begin
+                settling = !released || cycle < released_cycle + 100;
+                if (random.chance(100) && (!settling || held[port][queue] < 4)) begin
+                    if (settling) begin
                         held[port][queue]++;
                     end
                     frame = make_frame(port, 1, queue, random.range(9, 40));
                 end else begin
-                    frame = make_frame(port, 0, 20 + 6 * port + random.range(0, 5), random.range(9, 40));
+                    frame = make_frame(port, 0, 20 + onus * port + random.range(0, onus - 1), random.range(9, 40));
                 end
                 if (count < 350) begin
                     held_last = frame;
                 end
-                if (!released || cycle < released_cycle + 100) begin
+                if (settling) begin
                     frame.may_lose = 1;
                     frame.reason = "buffer full";
                 end
@@ -3924,6 +3940,8 @@ module tern_dss_tb;
         // Expect both ports measured within the limit
         read_express_latency(worst, latency[0], latency[1]);
         note($sformatf("EXPRESS_LATENCY0 %0d, EXPRESS_LATENCY1 %0d", latency[0], latency[1]));
+        $display("FIGURE express_latency_port0_cycles %0d", latency[0]);
+        $display("FIGURE express_latency_port1_cycles %0d", latency[1]);
         for (port = 0; port < PORTS; port++) begin
             if (latency[port] == 0 || latency[port] > 16) begin
                 fail($sformatf("EXPRESS_LATENCY%0d reads %0d after express frames among short frames", port,
@@ -3991,7 +4009,7 @@ module tern_dss_tb;
             "express_back_to_back": watchdog_ns = 90000.0;
             "express_fill_race": watchdog_ns = 120000.0;
             "write_starve": watchdog_ns = 90000.0;
-            "express_short": watchdog_ns = 60000.0;
+            "express_short", "express_short_two": watchdog_ns = 60000.0;
             "express_need": watchdog_ns = 150000.0;
             "scrambler_state": watchdog_ns = 60000.0;
             "onu_heads": watchdog_ns = 1600000.0;
@@ -4057,7 +4075,8 @@ module tern_dss_tb;
             "express_back_to_back": test_express_back_to_back();
             "express_busy": test_express_busy();
             "write_starve": test_write_starve();
-            "express_short": test_express_short();
+            "express_short": test_express_short(6);
+            "express_short_two": test_express_short(2);
             "express_need": test_express_need();
             "reset_all": begin
                 check_drop_counters = 0;
