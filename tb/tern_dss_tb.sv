@@ -3860,9 +3860,9 @@ module tern_dss_tb;
     // Both engines start every short frame in bank 0, and the first words of the arriving frames queue
     // for it, so an express frame's word 0 meets reads of bank 0 and older words waiting for it. The
     // held phase overfills the buffer, and the frames that find it full are dropped and counted.
-    // test=express_short sends to six ONUs a port and test=express_short_two to two. The plusarg
-    // +framers=ready or +framers=toggle keeps both framers ready or toggling from the start in place of
-    // the held phase, for latency sweeps of like traffic.
+    // test=express_short sends to six ONUs a port and test=express_short_two to two. For latency sweeps
+    // of like traffic, +framers=ready or +framers=toggle keeps both framers ready or toggling from the
+    // start in place of the held phase, and +length_max=N sets the longest frame (40 bytes unless set).
     task automatic test_express_short(int onus);
         bench_frame frame;
         bench_frame held_last;
@@ -3876,6 +3876,7 @@ module tern_dss_tb;
         bit settling;
         longint released_cycle;
         string framers;
+        int length_max;
 
         // Hold both framers for 350 frames, then release them while 350 more arrive. The frames made up to
         // 100 cycles after the release may still find the buffer full. An express frame made until then
@@ -3884,7 +3885,11 @@ module tern_dss_tb;
         if (!$value$plusargs("framers=%s", framers)) begin
             framers = "held";
         end
-        note($sformatf("short frames for %0d ONUs a port with one in ten express, framers %s", onus, framers));
+        if (!$value$plusargs("length_max=%d", length_max)) begin
+            length_max = 40;
+        end
+        note($sformatf("frames of 9 to %0d bytes for %0d ONUs a port with one in ten express, framers %s",
+                       length_max, onus, framers));
         case (framers)
             "held": set_ready(READY_NEVER, READY_NEVER);
             "ready": set_ready(READY_ALWAYS, READY_ALWAYS);
@@ -3910,9 +3915,9 @@ module tern_dss_tb;
                     if (settling) begin
                         held[port][queue]++;
                     end
-                    frame = make_frame(port, 1, queue, random.range(9, 40));
+                    frame = make_frame(port, 1, queue, random.range(9, length_max));
                 end else begin
-                    frame = make_frame(port, 0, 20 + onus * port + random.range(0, onus - 1), random.range(9, 40));
+                    frame = make_frame(port, 0, 20 + onus * port + random.range(0, onus - 1), random.range(9, length_max));
                 end
                 if (count < 350) begin
                     held_last = frame;
