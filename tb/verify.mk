@@ -4,7 +4,7 @@ PYTHON ?= python3
 SCAN_FLUSH_DATABASE ?= build/tern_dss/results/asap7/tern_dss/base/6_final.odb
 RESET_SIM_NETLIST ?= build/tern_dss/results/asap7/tern_dss/base/1_2_yosys.v
 
-.PHONY: scan-flush reset-sim ci-coverage bench-seeds ci-seeds queues-32 link-check take-check
+.PHONY: scan-flush reset-sim ci-coverage bench-seeds ci-seeds queues-32 link-check take-check latency-sweep
 
 # Shift a pattern through every scan chain of the database
 scan-flush:
@@ -22,6 +22,14 @@ ci-coverage:
 # Run test=workload over 48 seeds, failing on any miss
 bench-seeds:
 	scripts/bench_seeds.sh 1 48 build/bench_seeds
+
+# Read both express latency registers of test=express_short_two and test=express_short over
+# seeds 1 to 32 and print the largest of each port, failing only on a run that breaks
+LATENCY_SWEEP_OUT ?= build/latency_sweep
+
+latency-sweep:
+	scripts/latency_sweep.sh 1 32 $(LATENCY_SWEEP_OUT)
+	TEST=express_short scripts/latency_sweep.sh 1 32 $(LATENCY_SWEEP_OUT)
 
 # Run the same sweep in CI against the seeds that signoff/pending lists as misses, failing
 # on a miss that is not listed and on a listed seed that passes, then test=ready_toggle over
@@ -55,6 +63,8 @@ bench-seeds:
 # arrives intact and FREE_CELLS reads 256 after each drain. test=parked_visits drains 250
 # backlogs of one frame of 1,200 to 1,518 bytes for each of 16 ONUs, one port at a time at a
 # quantum of 256 bytes, and checks one word a counted cycle and every frame, at seeds 1 and 2.
+# test=express_short_two at seed 65, its listed miss, sends the traffic of test=express_short to
+# two ONUs a port and holds both express latency registers to 16 cycles.
 CI_SEEDS_OUT ?= build/bench_seeds_ci
 
 ci-seeds: queues-32
@@ -74,7 +84,7 @@ ci-seeds: queues-32
 		onu_heads:1 onu_heads:2 express_back_to_back:1 express_back_to_back:2 express_busy:1 express_busy:2 \
 		write_starve:1 write_starve:2 express_need:1 express_need:2 ready_toggle_swapped:2 \
 		ready_toggle_swapped:8 express_fill_race:1 express_fill_race:2 express_short:2 parked_visits:1 \
-		parked_visits:2
+		parked_visits:2 express_short_two:65
 
 # Run test=express_queues on a copy of the bench and the RTL with EXPRESS_QUEUES set to 32, the
 # largest value accepted. The sign-off bench may not override a parameter, so the copy changes the
