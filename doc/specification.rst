@@ -684,12 +684,17 @@ queued words of an earlier express frame of the other port lose their banks to t
 own reads, so the flag can rise five cycles late even when word 0 is written at once. A
 frame that meets this and the worst case of the table reaches the pins in cycle 17 or
 later, over the limit. The workload reads 17 cycles at 6 of 48 seeds, and the misses are
-listed in ``signoff/pending``. In backlogs of short frames on both ports the wait of word 0 has no
-derived bound. Both engines start every short frame in bank 0, and word 0 waits behind
-every older queued word for bank 0, each of which needs a cycle in which neither engine
-reads that bank. ``test=express_short`` holds both framers for 350 frames of 9 to 40 bytes,
-then releases them while 350 more arrive with one in ten express, and reads up to 21 cycles
-over seeds 1 to 16.
+listed in ``signoff/pending``. In backlogs of short frames on both ports the latency has no
+bound. Both engines start every short frame in bank 0, and word 0 waits behind every older
+queued word for bank 0, each of which is written only in a cycle in which neither engine
+reads that bank. A frame of 9 to 24 bytes takes two egress words, so each engine can read
+bank 0 in every second cycle and the two engines together in every cycle for as long as
+both backlogs hold such frames. ``test=express_short`` and ``test=express_short_two`` hold
+both framers for 350 frames of 9 to 40 bytes for six or two ONUs a port, then release them
+while 350 more arrive with one in ten express, and ``+length_max=N`` sets the longest frame.
+The largest latency seen is 58 cycles, in ``test=express_short_two`` with ``+length_max=24``
+at seed 79 on ``5fa662f``, and 28 cycles with frames of up to 40 bytes, in
+``test=express_short`` at seed 23.
 
 Each engine measures the latency from the cycle in which the buffer write port takes the
 frame's word 0 (``write_valid`` and ``write_ready`` high) to the cycle in which its header

@@ -79,8 +79,9 @@ on main's merged RTL (a bench build of `d0a5e9f`). Sign-off's coverage check rea
 97.9% of branches on `b47beed`, and its mutant check 93.3% of all and 75.0% of the control
 draw there and in route-20's sign-off, with the same five survivors.
 Over 48 workload seeds some read 17 cycles from the take or lose one egress cycle, and
-test=ready_toggle, test=express_need, test=express_short, test=drr_rates and
-test=parked_visits miss at listed seeds, all in `signoff/pending` with their causes.
+test=ready_toggle, test=express_need, test=express_short, test=express_short_two,
+test=drr_rates and test=parked_visits miss at listed seeds, all in `signoff/pending` with
+their causes.
 Figures name their run; see `runs/`.
 
 ![Routed layout, run route-20](doc/images/tern_dss_route20_routed.png)
@@ -89,7 +90,7 @@ Figures name their run; see `runs/`.
 | --- | --- | --- | --- |
 | Core clock setup at SS with OCV, placed | within about 5% of 1,071.67 ps (-54 ps) | -36.75 ps (route-20, RTL `bdb6c15`), +2.7 ps after the repair that follows the tree; -23.8 ps (route-18's placement, RTL `2aa744b`) | met at placement |
 | Lane and AHB clocks, placed | 2,598.4 / 2,500 ps | +608.8 / +371.3 ps (route-18's placement); +633.0 / +413.7 ps (place-17) | met at placement |
-| Express latency, bench | 16 cycles or fewer, from the buffer write port's take of word 0 | 15 cycles in the sign-off workload run; 17 at some workload seeds and at test=ready_toggle seed 10, where word 0 waits two to five cycles for bank 0; 17 to 21 in test=express_short over seeds 1 to 16 (backlogs of short frames on both ports), for which no bound is derived | open, listed in `signoff/pending` |
+| Express latency, bench | 16 cycles or fewer, from the buffer write port's take of word 0 | 15 cycles in the sign-off workload run; 17 at some workload seeds and at test=ready_toggle seed 10, where word 0 waits two to five cycles for bank 0; no bound in backlogs of short frames on both ports, largest seen 58 cycles (test=express_short_two with `+length_max=24`, seed 79, `5fa662f`), 28 in the default traffic of test=express_short (seed 23) | missed, listed in `signoff/pending` |
 | Egress words per cycle, bench | 1.0 | 1.0000 in the sign-off workload run; one lost cycle at a listed workload seed; test=drr_rates as low as 0.961 and 0.9982 in two cases on both ports; test=parked_visits 0.9965 in one backlog of 250 at seed 2 (`cd05361`) | open, listed in `signoff/pending` |
 | Ingress bits per lane word clock, bench | 256 | 256.00 | met |
 | Workload length, bench | under 40,000 core cycles, zero errors | 33,226 cycles, no error (`bdb6c15`) | met |
@@ -173,13 +174,16 @@ weaknesses:
   to a frame whose cell has been freed and taken again. Word 0 can therefore wait for bank 0
   behind queued words and behind both engines' reads of it. A frame that also meets the
   worst case of the choice reaches the pins in 17 cycles at some workload seeds and at
-  test=ready_toggle seed 10. test=express_need reads 17 to 18 cycles, and test=express_short
-  (backlogs of 9 to 40-byte frames on both ports, one in ten express) reads 17 to 21 over
-  seeds 1 to 16. No bound on this wait has been derived: nothing found rules out both
-  engines keeping bank 0 busy for long stretches in backlogs of short frames. A trial in
-  which word 0 went ahead of older bank-0 words and took bank 0 from any primary read met 16
-  cycles at all 48 workload seeds, but lost egress at 33 of them (0.9996 to 0.9999) and put
-  a term into the engines' grant path, so it was not kept.
+  test=ready_toggle seed 10. test=express_need reads 17 to 18 cycles. In backlogs of short
+  frames on both ports the latency has no bound, because both engines start every short
+  frame in bank 0 and can read it in every cycle while such frames last. test=express_short
+  and test=express_short_two (backlogs of 9 to 40-byte frames on both ports for six or two
+  ONUs a port, one in ten express) read up to 28 cycles (test=express_short, seed 23,
+  `5fa662f`), and up to 58 with frames of 9 to 24 bytes (test=express_short_two with
+  `+length_max=24`, seed 79). `make latency-sweep` measures both tests over seeds 1 to 32.
+  A trial in which word 0 went ahead of older bank-0 words and took bank 0 from any primary
+  read met 16 cycles at all 48 workload seeds, but lost egress at 33 of them (0.9996 to
+  0.9999) and put a term into the engines' grant path, so it was not kept.
 - On a bench built with 32 express queues, test=errors fails (70 errors): its step that
   fills every queue sends 128 back-to-back express frames of 40 to 64 bytes to a held port,
   and ten lane elastic buffer overflows follow, and its descriptor case with a queue equal
@@ -298,6 +302,7 @@ turned bank, one whose scan_out AND takes scan_en in place of test_mode), and
 | `make reset-sim` | The four-state reset simulation of the synthesised netlist in Icarus |
 | `make bench-seeds` | test=workload over 48 seeds, failing on any missed figure |
 | `make ci-seeds` | The same sweep against the seeds listed as misses, then the listed bench runs (in CI) |
+| `make latency-sweep` | Both express latency registers of test=express_short_two and test=express_short over seeds 1 to 32, with the largest of each port (`scripts/latency_sweep.sh` for other tests, seeds and plusargs) |
 | `make queues-32` | test=express_queues on a copy of the bench and RTL built with `EXPRESS_QUEUES` = 32 (in CI) |
 | `make link-check` | The bench runs with a shadow of the link RAM bound in, checking every link a fragment follows (in CI) |
 | `make take-check` | test=express_busy and test=workload at seeds 1 to 4 with a count from the take of word 0 bound in, compared with `EXPRESS_LATENCYn` for every measured frame (in CI) |
