@@ -36,7 +36,7 @@ tag=$test
 if [ -n "$plusargs" ]; then
     tag=${test}_$(echo "$plusargs" | tr -cs 'a-zA-Z0-9' '_' | sed 's/^_//; s/_$//')
 fi
-echo "Running test=$test $plusargs at seeds $first to $last, $jobs at a time"
+echo "Running test=$test ${plusargs:+$plusargs }at seeds $first to $last, $jobs at a time"
 seq "$first" "$last" | xargs -P "$jobs" -I{} sh -c \
     "'$bench' +test=$test +seed={} +period_ns=1.07167 $plusargs > '$out/${tag}_{}.log' 2>&1"
 
@@ -71,6 +71,6 @@ for seed in $(seq "$first" "$last"); do
     printf "seed %3d  EXPRESS_LATENCY0 %3s  EXPRESS_LATENCY1 %3s  %s\n" "$seed" "${latency[0]}" "${latency[1]}" "$verdict"
 done
 
-echo "test=$test $plusargs seeds $first to $last: $over over 16 cycles, $broken broken runs"
+echo "test=$test ${plusargs:+$plusargs }seeds $first to $last: $over over 16 cycles, $broken broken runs"
 echo "largest EXPRESS_LATENCY0 ${largest[0]} (seed ${largest_seed[0]}), EXPRESS_LATENCY1 ${largest[1]} (seed ${largest_seed[1]})"
 [ "$broken" -eq 0 ]
