@@ -1218,6 +1218,149 @@ module tern_dss_tb;
         ready_toggle(0);
     endtask
 
+    // Framer ready patterns
+    // A process sets each patterned port's ready mode at the falling edge, so that the framer
+    // model drives the pattern from the next rising edge. A port with no high run keeps its mode.
+    bit pattern_running;
+    int pattern_high[PORTS];
+    int pattern_low[PORTS];
+
+    task automatic run_ready_patterns();
+        int place[PORTS];
+        place = '{0, 0};
+        while (pattern_running) begin
+            @(negedge core_clk);
+            for (int port = 0; port < PORTS; port++) begin
+                if (pattern_high[port] > 0 && pattern_running) begin
+                    ready_mode[port] = (place[port] < pattern_high[port]) ? READY_ALWAYS : READY_NEVER;
+                    place[port] = (place[port] + 1) % (pattern_high[port] + pattern_low[port]);
+                end
+            end
+        end
+    endtask
+
+    // Stop the patterns, drain both ports and check the round
+    task automatic ready_half_check(string label, int sent, ref logic [31:0] frames_in);
+        pattern_running = 0;
+        wait_cycles(2);
+        drain(6000);
+        expect_growth(REG_FRAMES_IN, frames_in, sent, $sformatf("FRAMES_IN in %s", label));
+        for (int lane = 0; lane < LANES; lane++) begin
+            expect_counter(REG_LANE_OVERFLOW0 + 16'(4 * lane), 0, $sformatf("LANE_OVERFLOW%0d after %s", lane, label));
+        end
+        u_ahb.expect_read(REG_FREE_CELLS, CELLS, $sformatf("FREE_CELLS after %s", label));
+        if (board.lost_count != 0 || board.express_bad != 0) begin
+            fail($sformatf("%s: %0d frames lost, %0d express frames bad", label, board.lost_count, board.express_bad));
+        end
+    endtask
+
+    // Frames at the full lane rate to framers that drop ready in fixed patterns
+    // In the first eight rounds one port's framer is ready one cycle in two and the other always,
+    // and each group opens with a long frame for the toggling port, mostly express, while most of
+    // the frames behind it go to the other port. The other sixteen rounds send random frames while
+    // each framer is ready one cycle in two, in runs of 1 to 9 cycles with low runs no longer than
+    // high ones, or at random. Ports are chosen in proportion to their ready share, so that no
+    // framer is offered more than it takes.
+    task automatic test_ready_half();
+        bench_frame frame;
+        logic [31:0] frames_in;
+        int toggling;
+        int port;
+        int sent;
+        int kind;
+        int weight[PORTS];
+        longint start;
+
+        relock_lanes(2048, 5 * 2048 * 5 / 2);
+        set_ready(READY_ALWAYS, READY_ALWAYS);
+        stream.gap_max = 0;
+        u_ahb.read(REG_FRAMES_IN, frames_in);
+
+        // Send twelve groups a round behind one toggling framer
+        for (int round = 0; round < 8; round++) begin
+            toggling = round % 2;
+            note($sformatf("round %0d: port %0d ready one cycle in two, port %0d always, twelve groups led by %s frames",
+                           round, toggling, 1 - toggling, (round < 4) ? string'("express") : string'("express or preemptible")));
+            pattern_high = '{0, 0};
+            pattern_low = '{0, 0};
+            pattern_high[toggling] = 1;
+            pattern_low[toggling] = 1;
+            pattern_running = 1;
+            fork
+                run_ready_patterns();
+            join_none
+            sent = 0;
+            for (int group = 0; group < 12; group++) begin
+                if (round < 4 || random.chance(500)) begin
+                    frame = make_frame(toggling, 1, random.range(0, EXPRESS_QUEUES - 1), random.range(1000, 2048));
+                end else begin
+                    frame = make_frame(toggling, 0, random.range(0, 255), random.range(1000, 2048));
+                end
+                frame.gap_before = 0;
+                board.add(frame);
+                sent++;
+                repeat (random.range(1, 3)) begin
+                    port = random.chance(800) ? 1 - toggling : toggling;
+                    frame = make_frame(port, 0, random.range(0, 255), random.range(41, 2048));
+                    frame.gap_before = 0;
+                    board.add(frame);
+                    sent++;
+                end
+            end
+            wait_sent(frame);
+            ready_half_check($sformatf("round %0d", round), sent, frames_in);
+            if (errors > 0) begin
+                break;
+            end
+        end
+
+        // Send random frames while both framers follow fixed or random patterns
+        for (int round = 8; round < 24 && errors == 0; round++) begin
+            pattern_high = '{0, 0};
+            pattern_low = '{0, 0};
+            for (port = 0; port < PORTS; port++) begin
+                kind = random.range(0, 2);
+                if (kind == 0) begin
+                    pattern_high[port] = 1;
+                    pattern_low[port] = 1;
+                end else if (kind == 1) begin
+                    pattern_high[port] = random.range(1, 9);
+                    pattern_low[port] = random.range(1, pattern_high[port]);
+                end
+                ready_mode[port] = (kind == 2) ? READY_RANDOM : READY_ALWAYS;
+                weight[port] = (kind == 2) ? 500 : 1000 * pattern_high[port] / (pattern_high[port] + pattern_low[port]);
+            end
+            note($sformatf("round %0d: random frames, port 0 ready %s, port 1 ready %s", round,
+                           (pattern_high[0] > 0) ? $sformatf("%0d on, %0d off", pattern_high[0], pattern_low[0])
+                                                 : string'("at random"),
+                           (pattern_high[1] > 0) ? $sformatf("%0d on, %0d off", pattern_high[1], pattern_low[1])
+                                                 : string'("at random")));
+            pattern_running = 1;
+            fork
+                run_ready_patterns();
+            join_none
+            sent = 0;
+            start = cycle;
+            while (cycle - start < 3000) begin
+                while (stream.pending.size() < 4) begin
+                    port = (random.range(0, weight[0] + weight[1] - 1) < weight[0]) ? 0 : 1;
+                    if (random.chance(100)) begin
+                        frame = make_frame(port, 1, random.range(0, EXPRESS_QUEUES - 1), random.range(41, 2048));
+                    end else begin
+                        frame = make_frame(port, 0, random.range(0, 255), random.range(41, 2048));
+                    end
+                    frame.gap_before = 0;
+                    board.add(frame);
+                    sent++;
+                end
+                @(posedge core_clk);
+            end
+            wait_sent(frame);
+            ready_half_check($sformatf("round %0d", round), sent, frames_in);
+        end
+        check_counters();
+    endtask
+
     // Long express frames on idle and on busy ports
     task automatic test_long_express();
         int lengths[8] = '{1500, 1501, 1518, 1600, 1999, 2000, 2047, 2048};
@@ -3991,6 +4134,7 @@ module tern_dss_tb;
             "express_back_to_back": watchdog_ns = 90000.0;
             "express_fill_race": watchdog_ns = 120000.0;
             "write_starve": watchdog_ns = 90000.0;
+            "ready_half": watchdog_ns = 300000.0;
             "express_short": watchdog_ns = 60000.0;
             "express_need": watchdog_ns = 150000.0;
             "scrambler_state": watchdog_ns = 60000.0;
@@ -4014,6 +4158,7 @@ module tern_dss_tb;
             "drain": test_drain();
             "ready_toggle": test_ready_toggle();
             "ready_toggle_swapped": test_ready_toggle_swapped();
+            "ready_half": test_ready_half();
             "long_express": test_long_express();
             "errors": test_errors();
             "buffer_full": test_buffer_full();
