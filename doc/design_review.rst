@@ -725,8 +725,9 @@ directed bench test.
        overflow. The fault is older than the bank order and is in ``2aa744b`` too.
      - serious
      - mended. A bank that is expected but not read while a word for it is queued loses its
-       expectation in the write choice and its retry until a word is written to it (see
-       the specification, Bank access). ``test=write_starve`` passes at seeds 1 to 12, and
+       expectation in the write choice and its retry until a word is written to it, unless
+       the expected engine asks for the bank below it in that cycle (see the specification,
+       Bank access). ``test=write_starve`` passes at seeds 1 to 12, and
        fails at each of them on ``bdb6c15`` with the lanes overflowing, mostly in its round
        2, where both framers are released in the same cycle with 64-byte arrivals, and in
        rounds 1 and 3 at seeds 5 and 3. Its round 6, also released in the same cycle, with

@@ -379,24 +379,29 @@ Each engine registers the bank of each read both as a number and one hot, and th
 takes its requests, conflicts and free banks from the one-hot bits, so that no decoder
 stands between the engines' registers and the grants.
 
-The writer keeps a queue of eight words and chooses each write one cycle ahead, because
-the engines' requests arrive late in the cycle. At the end of a cycle it registers the
-oldest queued word whose bank no engine is expected to read in the next cycle and which is
-not the bank written in the current cycle. An engine that made a primary request is
-expected one bank beyond the bank it asks for next, and an engine that paused for one cycle
-is expected back at the bank where it stopped. When a bank is expected in a cycle in which
+The writer keeps a queue of eight words and chooses each write one cycle ahead, because the
+engines' requests arrive late in the cycle. At the end of a cycle it registers the oldest
+queued word whose bank no engine is expected to read in the next cycle and which is not the
+bank written in the current cycle. An engine that made a primary request is expected one
+bank beyond the bank it asks for next, and an engine that paused for one cycle is expected
+back at the bank where it stopped. When an engine is expected at a bank in a cycle in which
 no engine reads it while a word for it is queued, the writer ignores the expectation of
-that bank from the next choice on, until it writes a word to that bank. An expectation
-therefore keeps a queued word from its bank for at most two free cycles of the bank each
-time a word is written to it, and beyond that only real reads hold the bank. The retry of
-a cancelled write (below) follows the same expectations. When no queued word qualifies, a
-stored arriving word can be chosen. When nothing is chosen, the arriving word is written in
-its own cycle, unless an older word for its bank is still queued, or it is a preemptible word and
-an engine in need asks for a second read of its bank. That older word can belong to a
-frame dropped for its CRC, whose cells are freed while its words still wait, so the new word
-can be for the same cell and bank. The bench reaches this case in ``test=write_guard``,
-where short dropped frames free cells whose words wait for bank 0 while both engines drain a
-backlog, and a copy of the buffer without the rule fails at seeds 4, 5 and 6 (9 of seeds 1 to 40).
+that bank from the next choice on, until it writes a word to that bank. An engine that asks
+for the bank just below its expected one in that cycle is late rather than wrong, and its
+expectation stands. An engine that reads one cycle in two is expected one bank ahead of
+each of its reads, and lifting those expectations would put the writes in step with its
+reads, so that every second write is cancelled. Apart from the cycles in which its engine
+asks for the bank below, an expectation keeps a queued word from its bank for at most two
+free cycles of the bank each time a word is written to it, and beyond that only real reads
+hold the bank. The retry of a cancelled write (below) follows the same expectations. When
+no queued word qualifies, a stored arriving word can be chosen. When nothing is chosen, the
+arriving word is written in its own cycle, unless an older word for its bank is still
+queued, or it is a preemptible word and an engine in need asks for a second read of its
+bank. That older word can belong to a frame dropped for its CRC, whose cells are freed
+while its words still wait, so the new word can be for the same cell and bank. The bench
+reaches this case in ``test=write_guard``, where short dropped frames free cells whose
+words wait for bank 0 while both engines drain a backlog, and a copy of the buffer without
+the rule fails at seeds 4, 5 and 6 (9 of seeds 1 to 40).
 
 An arriving preemptible word yields to the second read of an engine in need and waits in
 the queue, because that second read makes up a lost cycle, and the words of a frame that
@@ -404,22 +409,24 @@ arrives one bank ahead of it would otherwise take its bank cycle after cycle. Ex
 never yield, so their wait for a bank does not grow.
 
 A primary read of the chosen bank wins it and cancels the write. The word keeps its slot
-and is chosen again later, so a word holds its slot until it is written and
-``write_ready`` falls only when all eight slots are held. Second reads are never granted in
-the chosen bank. A second read is granted only behind its engine's first slot of the same
-cycle, a granted primary or a padding word, so that data returns in stream order. The
-padding case follows an express frame whose last buffer word is padding, when the next
-fragment's first read is paired beside it. While the expectation holds, the readers can
-delay a word by at most two cycles. Each read that it misses costs one write cycle, which
-happens for the first two reads of a run that starts from idle, the read after a second
-read, and the first read of a fragment in another bank. When both engines read three-word
-frames (banks 0 to 2, then a pause) one cycle apart, each is expected at bank 3 in the
-cycles that the other leaves although neither reads it. Without the rule above no word for
-bank 3 would ever be chosen, and the queue would fill with such words until the lanes
-overflow. ``test=write_starve`` drains such backlogs under arrivals at the full lane rate,
-with both framers released in the same cycle in two of its rounds, and checks that no lane
-overflows and every frame arrives. Ingress needs at most 82.5% of the write slots
-(98.5 Gb/s into 119.4 Gb/s).
+and is chosen again later, so a word holds its slot until it is written and ``write_ready``
+falls only when all eight slots are held. Second reads are never granted in the chosen
+bank. A second read is granted only behind its engine's first slot of the same cycle, a
+granted primary or a padding word, so that data returns in stream order. The padding case
+follows an express frame whose last buffer word is padding, when the next fragment's first
+read is paired beside it. While the expectation holds, the readers can delay a word by at
+most two cycles. Each read that it misses costs one write cycle, which happens for the
+first two reads of a run that starts from idle, the read after a second read, the first
+read of a fragment in another bank, and each read of an engine that pauses between reads.
+When both engines read three-word frames (banks 0 to 2, then a pause) one cycle apart, each
+is expected at bank 3 in the cycles that the other leaves although neither reads it.
+Without the rule above no word for bank 3 would ever be chosen, and the queue would fill
+with such words until the lanes overflow. ``test=write_starve`` drains such backlogs under
+arrivals at the full lane rate, with both framers released in the same cycle in two of its
+rounds, and checks that no lane overflows and every frame arrives. ``test=ready_half``
+sends frames at the full lane rate while one framer is ready one cycle in two and the other
+always, and then while both follow fixed on-off patterns or random ready, and checks the
+same. Ingress needs at most 82.5% of the write slots (98.5 Gb/s into 119.4 Gb/s).
 
 An express frame's word 0 goes ahead of every other word, because the express pending flag
 waits for its write (see `Choice loop and latency`_). When it arrives while a chosen word

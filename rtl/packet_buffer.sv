@@ -205,40 +205,55 @@ module packet_buffer (
     // A stream walks the banks in order, so an engine that asks now will ask one bank on in the next
     // cycle, and one that paused for a cycle resumes where it stopped. A wrong guess costs a cancelled
     // write.
-    logic [1:0]       last_request;
-    logic [1:0]       earlier_request;
-    logic [1:0][2:0]  stream_bank;
-    logic [Banks-1:0] bank_predicted;
+    logic [1:0]            last_request;
+    logic [1:0]            earlier_request;
+    logic [1:0][2:0]       stream_bank;
+    logic [1:0][Banks-1:0] engine_predicted;
+    logic [Banks-1:0]      bank_predicted;
 
     always_comb begin
-        bank_predicted = '0;
         for (int e = 0; e < 2; e++) begin
+            engine_predicted[e] = '0;
             if (last_request[e]) begin
-                bank_predicted[stream_bank[e] + 3'd1] = 1'b1;
+                engine_predicted[e][stream_bank[e] + 3'd1] = 1'b1;
             end
             if (~last_request[e] & earlier_request[e]) begin
-                bank_predicted[stream_bank[e]] = 1'b1;
+                engine_predicted[e][stream_bank[e]] = 1'b1;
             end
         end
     end
 
+    assign bank_predicted = engine_predicted[0] | engine_predicted[1];
+
     // Drop the prediction for a bank whose expected read did not come
     // A pair of engines with a fixed phase can be expected in a bank that neither reads, cycle after
-    // cycle, and a queued word for it would never be chosen. Once a predicted bank goes unread while a
-    // word for it waits, the bank's prediction is ignored until a word is written to it.
-    logic [Banks-1:0] predicted_now;
-    logic [Banks-1:0] prediction_lifted;
-    logic [Banks-1:0] bank_expected;
+    // cycle, and a queued word for it would never be chosen. Once an engine's expected bank goes unread
+    // while a word for it waits, the bank's prediction is ignored until a word is written to it.
+    // An engine that asks for the bank just below its expected one is late, not wrong, and lifts
+    // nothing. An engine that reads one cycle in two is expected a bank ahead of every read, and a
+    // lift there lets the writes fall in step with its reads, each write cancelled.
+    logic [1:0][Banks-1:0] engine_expected_now;
+    logic [Banks-1:0]      expectation_missed;
+    logic [Banks-1:0]      prediction_lifted;
+    logic [Banks-1:0]      bank_expected;
+
+    always_comb begin
+        expectation_missed = '0;
+        for (int e = 0; e < 2; e++) begin
+            expectation_missed = expectation_missed | (engine_expected_now[e] & ~bank_primary
+                                                       & ~{primary_request[e][Banks-2:0], primary_request[e][Banks-1]});
+        end
+    end
 
     assign bank_expected = bank_predicted & ~prediction_lifted;
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            predicted_now <= '0;
+            engine_expected_now <= '0;
             prediction_lifted <= '0;
         end else begin
-            predicted_now <= bank_predicted;
-            prediction_lifted <= queued_bank & ((prediction_lifted & ~bank_written) | (predicted_now & ~bank_primary));
+            engine_expected_now <= engine_predicted;
+            prediction_lifted <= queued_bank & ((prediction_lifted & ~bank_written) | expectation_missed);
         end
     end
 

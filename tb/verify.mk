@@ -55,6 +55,11 @@ bench-seeds:
 # arrives intact and FREE_CELLS reads 256 after each drain. test=parked_visits drains 250
 # backlogs of one frame of 1,200 to 1,518 bytes for each of 16 ONUs, one port at a time at a
 # quantum of 256 bytes, and checks one word a counted cycle and every frame, at seeds 1 and 2.
+# test=ready_half at seeds 1 and 2 sends frames at the full lane rate, in eight rounds of twelve
+# groups led by a frame of 1,000 to 2,048 bytes for a port whose framer is ready one cycle in two,
+# then in sixteen rounds of random frames while both framers follow fixed on-off patterns or random
+# ready, and checks that no lane overflows, every frame arrives intact and FREE_CELLS reads 256
+# after each round.
 CI_SEEDS_OUT ?= build/bench_seeds_ci
 
 ci-seeds: queues-32
@@ -74,7 +79,7 @@ ci-seeds: queues-32
 		onu_heads:1 onu_heads:2 express_back_to_back:1 express_back_to_back:2 express_busy:1 express_busy:2 \
 		write_starve:1 write_starve:2 express_need:1 express_need:2 ready_toggle_swapped:2 \
 		ready_toggle_swapped:8 express_fill_race:1 express_fill_race:2 express_short:2 parked_visits:1 \
-		parked_visits:2
+		parked_visits:2 ready_half:1 ready_half:2
 
 # Run test=express_queues on a copy of the bench and the RTL with EXPRESS_QUEUES set to 32, the
 # largest value accepted. The sign-off bench may not override a parameter, so the copy changes the
