@@ -57,6 +57,15 @@ foreach balance_clock {core_clk lane_clk0 lane_clk1 lane_clk2 lane_clk3 hclk} {
             }
         }
         lassign [pad_plan $means $gaps] branch_pads leaf_pads
+
+        # Stop once no leaf needs a pad, before the legalisation and incremental route of a
+        # round, which took about a minute for each clock at 146,000 instances
+        if {![llength $branch_pads] && ![llength $leaf_pads]} {
+            puts [format "%s round %d: leaves from %.1f to %.1f ps, %d below %.1f ps, no pads" \
+                $balance_clock $round [lindex $ranked 1] [lindex $ranked end] [dict size $gaps] \
+                [expr {$target - $balance_window}]]
+            break
+        }
         set snapshot [placement_snapshot]
         if {$::balance_parasitics eq "global_routing"} {
             global_route -start_incremental
