@@ -86,8 +86,8 @@ export SKIP_LAST_GASP = 1
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # Global route
+# The repairs after global routing run in processes of their own (flow.mk, grt-repair)
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/pre_global_route.tcl
-export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/post_global_route.tcl
 # Route critical nets with the layers' resistance in the cost. In route-12a's thirty
 # congestion iterations, bank 6's read_data[106] detoured over M2 and M3 to 1,550 ps of wire
 # delay (-957.7 ps of setup at global route).

@@ -10,7 +10,7 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_A
 ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk FLOW_HOME=$(FLOW_HOME) \
 	WORK_HOME=$(FLOW_WORK) NUM_CORES=8 "DONT_USE_CELLS=$(FLOW_DONT_USE)"
 
-.PHONY: synth floorplan place cts route eco finish check-floorplan check-floorplan-fault
+.PHONY: synth floorplan place cts route grt-repair eco finish check-floorplan check-floorplan-fault
 .PHONY: timing-placed layout-picture routed-picture bumps bumps-check flow-early ci-flow
 .PHONY: ir-estimate handoff-check handoff-faults clock-picture
 .PHONY: reports clock-report gray-report cells-report report-faults handoff clean-flow tap-nets
@@ -34,9 +34,31 @@ ROUTE_THREADS = 8
 route:
 	test -f $(JEMALLOC) || { echo "make route needs jemalloc ($(JEMALLOC), Debian package libjemalloc2)"; exit 1; }
 	$(ORFS) $(FLOW_RESULTS)/5_1_grt.odb
+	$(MAKE) grt-repair
 	LD_PRELOAD=$(JEMALLOC) $(ORFS) NUM_CORES=$(ROUTE_THREADS) $(FLOW_RESULTS)/5_2_route.odb
 	LD_PRELOAD=$(JEMALLOC) $(MAKE) eco
 	$(ORFS) route
+
+grt-repair: $(FLOW_RESULTS)/5_1_grt_repaired.odb
+
+# Repairs after global routing, one step a process (flow/global_route_repair.tcl): clock
+# balance and slew, setup, then hold and route repeaters. The router's result is kept as
+# 5_1_grt_unrepaired.odb, and the repairs always start from it. A global route equal to
+# the last repaired result is not taken as the router's.
+GRT_REPAIR_FILES = flow/global_route_repair.tcl flow/grt_repair_design.tcl flow/grt_repair_setup.tcl \
+	flow/grt_repair_hold.tcl flow/clock_balance.tcl flow/clock_procs.tcl flow/route_repeaters.tcl
+$(FLOW_RESULTS)/5_1_grt_repaired.odb: $(FLOW_RESULTS)/5_1_grt.odb $(GRT_REPAIR_FILES)
+	if ! cmp -s $(FLOW_RESULTS)/5_1_grt.odb $@; then \
+		cp -p $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt_unrepaired.odb; \
+		cp -p $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/5_1_grt_unrepaired.sdc; fi
+	rm -f $@
+	for step in design setup hold; do \
+		GRT_REPAIR_STEP=$$step $(ORFS) run RUN_SCRIPT=flow/global_route_repair.tcl \
+			RUN_LOG_NAME_STEM=5_1_grt_repair_$$step || exit 1; \
+	done
+	test -f $@
+	cp -p $@ $(FLOW_RESULTS)/5_1_grt.odb
+	cp -p $(FLOW_RESULTS)/5_1_grt_repaired.sdc $(FLOW_RESULTS)/5_1_grt.sdc
 
 eco: $(FLOW_RESULTS)/5_2_eco.odb
 

@@ -1,59 +1,14 @@
-# Repair after global routing
+# Hold repair and route repeaters after global routing
 
-# Balance the clock leaves again on the routed clock wires
-set ::balance_parasitics global_routing
-set ::balance_stage route
-source [file join $::env(FLOW_DIR) clock_balance.tcl]
-
-# Repair slew and capacitance with global route parasitics. Margins of 10% left 32 pins
-# over the slew limit after extraction in route-2, the worst 15% over (368 ps against
-# 320 ps), so the margins now cover 25% on slew and 20% on capacitance.
-# Wires are also cut at 80 um whatever their estimate, because the repair measures a wire by
-# its Steiner tree while the bank read data leave through the channel of their SRAM pair,
-# open only to the north, and route round the row. In route-14 a 120 um cut left a BUFx6f
-# 108 um from its four multiplexer inputs over 186 um of routed wire, 382.5 ps at SS
-# extracted. With 80 um (route-16 and route-17, 3,810 buffers in 2,727 nets against 1,716
-# in 1,361) the worst such pin read 277 to 292 ps at global route, against 322 ps.
-estimate_parasitics -global_routing
-set snapshot [placement_snapshot]
-puts "Before repair: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
-repair_design -slew_margin 25 -cap_margin 20 -max_wire_length 80 -verbose
-puts "After repair: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
-
-# Legalise the new and resized cells alone, and route their nets
-global_route -start_incremental
-legalise_changed $snapshot "Slew repair"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
-
-# Repair setup with a margin for detailed routing, which cost route-11 22 ps (-72.6 ps at
-# global route, -95.0 ps extracted). Threshold voltage swaps go first, since they keep
-# every cell in place; route-11's routed ECO took -95.0 ps to -29.6 ps by swaps alone, and
-# its full repair then met setup with 15 resized cells and one clone.
-# The margin is 50 ps: route-14's paths within 60 ps lost 14.7 ps at the median between
-# global route and sign-off, and up to 46 ps where bank read data reach the packet buffer's
-# engines, which a 30 ps margin never reached.
-estimate_parasitics -global_routing
-set snapshot [placement_snapshot]
-puts [format "Before setup repair: WNS %.1f ps, %d endpoints" \
-    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::endpoint_violation_count max]]
-repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffering \
-    -skip_buffer_removal -skip_size_down -skip_last_gasp -setup_margin 50 -max_passes 20
-repair_timing -setup -setup_margin 50 -skip_last_gasp -max_iterations 200
-puts [format "After setup repair: WNS %.1f ps, %d endpoints" \
-    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::endpoint_violation_count max]]
-
-# Legalise the new and resized cells alone, and route their nets
-global_route -start_incremental
-legalise_changed $snapshot "Setup repair"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_setup.rpt
+# Load the snapshot and legalisation procedures
+source [file join $::env(FLOW_DIR) clock_procs.tcl]
 
 # Repair hold at both corners with a bound that follows the count of endpoints that the
 # repair works on: six buffers an endpoint under the hold margin, at least 0.2% and at most
 # 2% of the instances. Route-13 counted its bound from the endpoints under zero slack (209
 # of the 3,853 under the margin), spent its 1,255 buffers and left 9 endpoints failing at
-# -12.9 ps. Hold repair takes no bound on its moves, and with global route parasitics it
-# placed about 80 buffers a minute. It stops with an error (RSZ-0060) at the bound and keeps
-# the buffers it placed, so the error is caught.
+# -12.9 ps. Hold repair takes no bound on its moves. It stops with an error (RSZ-0060) at
+# the bound and keeps the buffers it placed, so the error is caught.
 # SRAM inputs get 10 ps more margin than the rest, by a hold uncertainty of 18 ps on the
 # SRAM clock pins in place of the clock's 8 ps, removed again after the repair. In route-19,
 # 26 SRAM inputs were inside the 15 ps margin after the repair, and 23 of them failed at
