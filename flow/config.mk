@@ -78,8 +78,8 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
 
 # Repair setup after the tree on the worst tenth of the failing endpoints, with a bound of
 # 300 moves. With a bound of 600, a repair of 357 moves took the core clock from -187 to
-# -7 ps in 15 minutes. At global route the bound was not kept, so the project's hook
-# repairs slew, capacitance, setup and hold there, with bounds of its own.
+# -7 ps in 15 minutes. At global route the bound was not kept, so the project's own steps
+# repair slew, capacitance, setup and hold there, with bounds of their own.
 export SETUP_REPAIR_ITERATIONS = 300
 export TNS_END_PERCENT = 10
 export SKIP_LAST_GASP = 1
