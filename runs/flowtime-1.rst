@@ -2,8 +2,8 @@
 flowtime-1: where the global-route stage spends its time
 ==================================================================
 
-Main's RTL placed by the lead's run ``build/r30`` (``3_place.odb`` of 15:16), taken through
-the tree stage and global route with the flow of branch ``flowtime`` in
+Main's RTL (``5fa662f``) placed by run ``build/r30`` (``3_place.odb`` of 15:16), taken through
+the tree stage and global route with the flow now on main (merged at ``bbfbac0``) in
 ``/var/cache/tern-dss/flowtime_build`` (``r30a`` and the copies ``r30w``, ``r30b``). The tree
 stage ran on one thread, pin access and the route on four, every repair process on one.
 Route-20 (``build/r28``, eight threads) is the baseline: its global-route stage took 3 h 31
@@ -140,7 +140,7 @@ Not checked
   buffers and legalisation). Route-20 recorded no final setup figure at global route, so
   this is not compared; 13 endpoints lie within 50 ps.
 - The tree stage with the changes took 43 min on one thread (its hook 1,977 s) against the
-  lead's 26.5 min on eight (hook 1,171 s), and its final setup read -2.72 ps against 0 on
+  26.5 min on eight in build/r30 (hook 1,171 s), and its final setup read -2.72 ps against 0 on
   placement parasitics. Variant ``r30b`` (tree hold margin 20 ps, 13,607 buffers to its
   10% bound) was built but not routed.
 - Detailed routing, the ECO and sign-off did not run, so hold and setup at extraction,

@@ -452,3 +452,12 @@ area with taps and buffers, macros not included.
      - 0
      - fail (sign-off: 28 routed shapes missing from the GDS, M2, M3 and V1 markers)
      - see runs/eco-5.rst
+   * - ``flowtime-1``
+     - ``5fa662f``, placement of ``build/r30``, flow of ``bbfbac0``
+     - tree stage and global route, the repairs after global routing one step a process
+     - +22.3 at global route after the repairs (-55.8 before the setup repair)
+     - 0
+     - +14.5 at global route after 2,215 buffers (+15.0 without the SRAM guard)
+     - 0
+     - not routed
+     - see runs/flowtime-1.rst

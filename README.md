@@ -42,16 +42,23 @@ write queue (`fdd3ed1`, `8e68f31`, test=express_busy and `make take-check`); an 
 frame's first read ranks as in need (`bdb6c15`, design review N2). A third round follows,
 each with a bench run that fails on `bdb6c15`: the express admission counts both admitted
 frames that a queue's fill does not show yet, so no push finds its queue full
-(test=express_fill_race, `ea4090d`); an expected read that does not come lifts its bank's
-expectation, so the write queue is no longer shut out of a bank until the lanes overflow
-(test=write_starve, design review N1, `e685c97`); the engine gathers the scheduler's
-prefetched next ONU ahead while the stage holds the offer's last fragment
+(test=express_fill_race, `ea4090d`); an engine's expected read that does not come lifts its
+bank's expectation, unless that engine asks for the bank just below, so the write queue is
+shut out of no bank until the lanes overflow (test=write_starve, design review N1,
+`e685c97`) and an engine that reads one cycle in two no longer halves the write rate
+(test=ready_half, `945a2c9`, which fails on `e685c97` and its successors); the engine gathers
+the scheduler's prefetched next ONU ahead while the stage holds the offer's last fragment
 (test=parked_visits, `cd05361`). The die outline is fixed at 311.796 x 209.52 um, as the
 locked limits hold it.
 
-Main's RTL (the third round, merged at `d0a5e9f`) is not laid out yet. route-21
-(`build/r29`) started from it in a worktree of that commit and reached the clock tree when
-this README was last written; its global route, detailed route, ECO and sign-off are open.
+Main's RTL (merged at `bbfbac0`) is not laid out yet, so no finished layout carries the
+repairs of `ea4090d`, `e685c97`, `cd05361` and `945a2c9`. route-22 (`build/r32`) started from
+it in a worktree of that commit, with the flow of `bbfbac0`, in which the repairs after
+global routing run one step a process and the tree stage cuts long wires and repairs hold
+to the margin (`runs/flowtime-1.rst`: 35 minutes of repairs after global routing on one
+thread, against about three hours in route-20). When this README was last written route-22
+was in placement; its clock tree, global route, detailed route, ECO and sign-off are open.
+The last finished layout is route-20, on the RTL of `bdb6c15`.
 
 Every layout figure below comes from route-20 (`build/r28`, `runs/route-20.rst`), the RTL
 of `bdb6c15` with the flow of `05c3d59`, eight threads: placement (124,680 synthesised
@@ -164,9 +171,11 @@ weaknesses:
   cycles (seed 28 on `bdb6c15`). test=parked_visits, in which each visit moves to an ONU
   whose long frame is parked, lost 1 to 5 cycles in 15 of 250 backlogs on `bdb6c15`; since
   the engine gathers the prefetched next ONU ahead (`cd05361`) one backlog at seed 2 still
-  reads 0.9965, and one to three backlogs at six of eight seeds lose one to nine cycles
-  (listed, cause not traced further). test=express_need loses cycles in single rounds at
-  seeds 3 and 4. The protocol model does not hold the scheduler's read of the next ONU's
+  reads 0.9965, and one to three backlogs at six of eight seeds lose one to nine cycles.
+  There each visit sends one short last fragment, the scheduler names its next ONU one to
+  four cycles before that ONU's offer, and the parked state is read from the context memory
+  behind write-backs (listed, with the trace). test=express_need loses cycles in single
+  rounds at seeds 3 and 4 from the same cause. The protocol model does not hold the scheduler's read of the next ONU's
   head link. The need threshold of two words and the argument that a read behind three
   words still reaches the aligner come from traces and reasoning, not from a proof.
 - Express latency counts from the buffer write port's take of word 0. Reads win their bank,
