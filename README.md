@@ -194,8 +194,9 @@ weaknesses:
   read met 16 cycles at all 48 workload seeds, but lost egress at 33 of them (0.9996 to
   0.9999) and put a term into the engines' grant path, so it was not kept.
 - With frames of 9 to 24 bytes (test=express_short_two with `+length_max=24`, seed 90) a lane
-  elastic buffer overflows and frames are lost or arrive damaged (208 errors on `bbfbac0`,
-  the same on `5fa662f`), although frames that alternate between the ports should keep the
+  elastic buffer overflows and frames are lost or arrive damaged (on `5fa662f` LANE_OVERFLOW1
+  counts 1 and 7 frames are missing; on `bbfbac0` the run fails with 208 errors, the first a
+  damaged frame in cycle 2561, while lanes 0, 2 and 3 count no overflow), although frames that alternate between the ports should keep the
   full lane rate from 9 bytes. The likely cause is the write queue starved of bank 0 by both
   engines' reads of it; not traced, and no test of the bench runs this case in CI.
 - On a bench built with 32 express queues, test=errors fails (70 errors): its step that
