@@ -56,8 +56,10 @@ repairs of `ea4090d`, `e685c97`, `cd05361` and `945a2c9`. route-22 (`build/r32`)
 it in a worktree of that commit, with the flow of `bbfbac0`, in which the repairs after
 global routing run one step a process and the tree stage cuts long wires and repairs hold
 to the margin (`runs/flowtime-1.rst`: 35 minutes of repairs after global routing on one
-thread, against about three hours in route-20). When this README was last written route-22
-was in placement; its clock tree, global route, detailed route, ECO and sign-off are open.
+thread, against about three hours in route-20). route-22's placement read -27.4 ps, and its
+tree stage ended at -9.5 ps setup on placement parasitics with no hold endpoint failing
+(11,452 hold buffers). It was in global routing when this README was last written; its
+global route, repairs, detailed route, ECO and sign-off are open.
 The last finished layout is route-20, on the RTL of `bdb6c15`.
 
 Every layout figure below comes from route-20 (`build/r28`, `runs/route-20.rst`), the RTL
